@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan of Kemnay-TSU was reviewed before design work by reviewers who had no
+part in it, against the requirements and the plan. They worked concrete cases
+through it step by step and reported only faults that they could show with a
+failing case. The plan was then fixed, and "Kemnay-TSU specification" holds
+the result. Findings R1 to R10 came from that review. R11 to R15 are further
+failing cases that also held for the plan and are fixed in the specification.
+
+Every finding below is covered by a named bench run, script or run record.
+The bench runs are listed in "Kemnay-TSU specification", section Verification,
+and the walker pipeline model is described in "Protocol models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A quad at y0 = 48 lies in tile row 3 but its luma row 48 uses chroma
+       row 23, which is in tile row 2. A window built from the quad origin
+       never looked that tile up, so bank C3 read a word of an unrelated slot.
+     - high
+     - The window rows start at tile (y0 - 1) >> 4 and the columns at
+       x0 >> 4, modulo 512. A needed-tile mask lets only a miss in a tile
+       that the probe reads stall it.
+     - bench run directed (y0 mod 16 = 0, 1, 14, 15, x0 mod 16 = 14, 15,
+       v = 0, and a hit beside an unneeded missing tile within 18 cycles)
+   * - R2
+     - Probe P hits and sits in issue while Q misses. With one common enable,
+       either Q enters issue and never issues, so the fill that waits for an
+       empty issue stage deadlocks, or P issues twice.
+     - high
+     - A miss holds the walk register and sends a bubble into issue. Issue
+       decides from the conflict check and the credits only.
+     - walker pipeline model, bench run directed (hit then miss, miss after a
+       conflict, miss on the first request after a core reset)
+   * - R3
+     - An 8-bit weight cannot hold 256. An isotropic white sample returns 0,
+       or 4079 with a weight of 255.
+     - high
+     - Weights are 9 bits and the accumulator multiplies 12 x 9 bits.
+     - bench run directed (isotropic white returns 4095 on every channel)
+   * - R4
+     - One lane's matrix is estimated at 5,400 to 6,500 cells against 3,000
+       planned. Four lanes place about 61,000 cells and exceed 53% at the
+       planned outline.
+     - high
+     - Lanes are budgeted at 6,000 cells each and the filter with the
+       accumulator at 6,700. LANES is set from the first synthesis to the
+       value nearest 50,000 placed cells. The RTL is correct at 2, 3 and 4
+       lanes.
+     - first synthesis record in runs/ (cells per unit and the LANES
+       decision)
+   * - R5
+     - The front units need about 1,720 um2 (2,850 scan flops and 7,550
+       other cells), while a 30 x 42 um control gap offers 1,260 um2 before
+       taps, buffers, a spare island and about 416 pin landings.
+     - high
+     - The tag store and the fill beat staging move to the south band below
+       the gap. The gap widens to about 40 um, and the macro row takes about
+       331 um of the 341 um width.
+     - floorplan check script (macro row), first placement record in runs/
+   * - R6
+     - B0 adds a NOR2 and an AND2 from an island up to 20 um away to each
+       two-word path, 50 to 100 ps at SS, against 50 ps kept. The reuse hits
+       have no timing path to the advance in A0, so no report shows their
+       margin.
+     - high
+     - The two-word terms keep 120 ps of setup slack to the advance. Each
+       reuse hit must arrive 150 ps before the required time at its
+       conflict-OR input. An island in the issue cluster holds NOR2, AND2,
+       OR2 and a spare scan flop. The B0 edit is tried before A0 sign-off.
+     - B0 margin script on every routed A0, trial B0 run
+   * - R7
+     - A spare flop has no reset, so STATUS bit 2 reads unknown after reset.
+       On a leaf gated by the advance it misses the stall cycle, and on an
+       activity-gated leaf an idle STATUS write does not clear it.
+     - medium
+     - D = (Q or stall) and not (status_clear or core_reset). A0 keeps
+       ``stall``, ``core_reset`` and an ungated clk_core leaf beside the
+       issue-cluster spare flop.
+     - trial B0 run (bit read after each reset, after a conflict and after
+       an idle STATUS write), four-state simulation of B0
+   * - R8
+     - Back-to-back 4-probe samples change weights from 64, 64, 64, 64 to
+       16, 112, 112, 16. A copy after probe 0 weights a sample by 304, so
+       white overflows. A coefficient change mid-sample mixes BT.601 and
+       BT.709 texels.
+     - medium
+     - COMMIT copies the whole set in one cycle at a sample boundary, after
+       the stages behind setup are empty. An AXI reset restores only the
+       shadow set.
+     - bench run commit, bench run reset_axi
+   * - R9
+     - On a 25 um island grid a flop at the centre of a square is 25 um from
+       every island as a wire runs.
+     - medium
+     - The island pitch is at most 20 um, and the Manhattan distance from
+       every flop is measured.
+     - spare coverage check of the floorplan check script, which must fail
+       once on a sparser grid
+   * - R10
+     - 1,300 spare gates of 0.084 um2 make 110 um2, which is 1.6% of
+       7,000 um2.
+     - medium
+     - The spare set is sized from the standard-cell area measured after
+       placement (about 1,900 gates planned) and counted in the cell budget.
+     - spare area figure of the floorplan check script
+   * - R11
+     - A pending COMMIT could copy a mixture of two coefficient sets, when a
+       coefficient was written after the COMMIT but before the copy, or an
+       AXI reset came during the wait.
+     - high
+     - From an accepted COMMIT until its copy the AXI port takes no write,
+       and STATUS.COMMIT_PENDING shows the wait. An AXI or core reset cancels
+       a pending copy.
+     - bench run commit
+   * - R12
+     - A fill could start while the last read was in flight and leave a
+       stale word in a reuse register.
+     - high
+     - Reuse registers are cleared and fill writes start only when the
+       issue, read and gather stages are all empty.
+     - bench run conflict, walker pipeline model
+   * - R13
+     - The AXI port accepted a COMMIT during a core reset and lost it.
+     - high
+     - The AXI ready outputs are held low while the synchronized core reset
+       is asserted.
+     - bench run reset_core
+   * - R14
+     - A0 need not serve a half-reused chroma pair in one cycle, which B0
+       requires.
+     - high
+     - The first issue cycle of A0 reads the missing word of a half-reused
+       pair and keeps the reused one, so the B0 term leaves nothing unread.
+     - bench run conflict (half-reused pairs), trial B0 run
+   * - R15
+     - The position of texel centres in the request coordinates was not
+       defined.
+     - medium
+     - Integer coordinates are texel centres, x0 = u[20:8], and the address
+       stage subtracts one half texel. This is to be confirmed at chip
+       integration.
+     - bench run directed

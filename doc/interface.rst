@@ -1,0 +1,709 @@
+====================
+Kemnay-TSU interface
+====================
+
+Kemnay-TSU has four links on clk_core (request, fill request, fill data and
+result), an AXI4-Lite register port on clk_axi, two resets and the scan ports.
+This document gives what you see at each port. The behaviour behind the ports
+is given in "Kemnay-TSU specification".
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 1.188 GHz
+   * - clk_axi
+     - in
+     - 1
+     -
+     - AXI clock, clk_core / 2 with rising edges aligned to clk_core
+   * - rst_core_n
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - rst_axi_n
+     - in
+     - 1
+     - asynchronous
+     - AXI reset, active low
+   * - req_valid
+     - in
+     - 1
+     - clk_core
+     - request valid
+   * - req_ready
+     - out
+     - 1
+     - clk_core
+     - request ready
+   * - req_data
+     - in
+     - 128
+     - clk_core
+     - request word (section Request word)
+   * - fill_req_valid
+     - out
+     - 1
+     - clk_core
+     - fill request valid
+   * - fill_req_ready
+     - in
+     - 1
+     - clk_core
+     - fill request ready
+   * - fill_req_line
+     - out
+     - 26
+     - clk_core
+     - line address of the fill (section Fill link)
+   * - fill_valid
+     - in
+     - 1
+     - clk_core
+     - fill beat valid
+   * - fill_ready
+     - out
+     - 1
+     - clk_core
+     - fill beat ready
+   * - fill_data
+     - in
+     - 256
+     - clk_core
+     - fill beat (section Fill link)
+   * - res_valid
+     - out
+     - 1
+     - clk_core
+     - result valid
+   * - res_ready
+     - in
+     - 1
+     - clk_core
+     - result ready
+   * - res_rgb
+     - out
+     - 36
+     - clk_core
+     - result colour (section Result)
+   * - res_tag
+     - out
+     - 16
+     - clk_core
+     - tag of the request
+   * - axi_awvalid
+     - in
+     - 1
+     - clk_axi
+     - write address valid
+   * - axi_awready
+     - out
+     - 1
+     - clk_axi
+     - write address ready
+   * - axi_awaddr
+     - in
+     - 12
+     - clk_axi
+     - write byte address
+   * - axi_wvalid
+     - in
+     - 1
+     - clk_axi
+     - write data valid
+   * - axi_wready
+     - out
+     - 1
+     - clk_axi
+     - write data ready
+   * - axi_wdata
+     - in
+     - 32
+     - clk_axi
+     - write data
+   * - axi_wstrb
+     - in
+     - 4
+     - clk_axi
+     - write byte strobes
+   * - axi_bvalid
+     - out
+     - 1
+     - clk_axi
+     - write response valid
+   * - axi_bready
+     - in
+     - 1
+     - clk_axi
+     - write response ready
+   * - axi_bresp
+     - out
+     - 2
+     - clk_axi
+     - write response, always OKAY (0)
+   * - axi_arvalid
+     - in
+     - 1
+     - clk_axi
+     - read address valid
+   * - axi_arready
+     - out
+     - 1
+     - clk_axi
+     - read address ready
+   * - axi_araddr
+     - in
+     - 12
+     - clk_axi
+     - read byte address
+   * - axi_rvalid
+     - out
+     - 1
+     - clk_axi
+     - read data valid
+   * - axi_rready
+     - in
+     - 1
+     - clk_axi
+     - read data ready
+   * - axi_rdata
+     - out
+     - 32
+     - clk_axi
+     - read data
+   * - axi_rresp
+     - out
+     - 2
+     - clk_axi
+     - read response, always OKAY (0)
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture, bypasses the reset synchronizers
+   * - scan_en
+     - in
+     - 1
+     - both
+     - scan shift enable, test enable of every clock gate
+   * - scan_in
+     - in
+     - 16
+     - chain clock
+     - scan chain inputs, unread in the RTL
+   * - scan_out
+     - out
+     - 16
+     - chain clock
+     - scan chain outputs, 0 in the RTL
+
+The AXI4-Lite port has no prot signals.
+
+Request word
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Format
+   * - 20:0
+     - u
+     - unsigned 13.8 texel coordinate in the mip level
+   * - 41:21
+     - v
+     - unsigned 13.8
+   * - 55:42
+     - du
+     - signed 6.8 step along the major axis (two's complement, 14 bits)
+   * - 69:56
+     - dv
+     - signed 6.8
+   * - 73:70
+     - level
+     - mip level
+   * - 77:74
+     - texture
+     - texture id
+   * - 80:78
+     - count_m1
+     - probe count minus one (N = count_m1 + 1, 1 to 8)
+   * - 96:81
+     - tag
+     - returned with the result
+   * - 127:97
+     - reserved
+     - ignored
+
+Integer coordinates are texel centres. The address stage must already have
+subtracted one half texel, so u = 10.0 samples texel 10 alone. Coordinates
+wrap modulo 8192 texels. The probe positions are given in "Kemnay-TSU
+specification", section Probes.
+
+Result
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Port
+     - Bits
+     - Content
+   * - res_rgb
+     - 35:24
+     - R, 8.4 fixed point, 0 to 4095
+   * - res_rgb
+     - 23:12
+     - G
+   * - res_rgb
+     - 11:0
+     - B
+   * - res_tag
+     - 15:0
+     - tag field of the request
+
+Results leave in request order. Every channel is computed bit exactly as in
+"Kemnay-TSU specification", section Arithmetic.
+
+Fill link
+=========
+
+Fill request line
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Content
+   * - 25:22
+     - texture
+     - texture id
+   * - 21:18
+     - level
+     - mip level
+   * - 17:9
+     - tile_y
+     - tile row, y >> 4
+   * - 8:0
+     - tile_x
+     - tile column, x >> 4
+
+The line is one tile, which holds luma texels x = 16 tile_x to 16 tile_x + 15
+and y = 16 tile_y to 16 tile_y + 15, and chroma pairs k = 8 tile_x to
+8 tile_x + 7 and m = 8 tile_y to 8 tile_y + 7. In the beat layout below, x, y,
+k and m are counted within the tile.
+
+Fill beats
+----------
+
+After the fill request transfers, the L1 side returns exactly 12 beats in the
+order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Beat
+     - fill_data bits
+     - Content
+   * - r = 0 to 7
+     - [64q+63:64q], q = 0 to 3
+     - luma texels x = 4q to 4q+3 of rows y = 2r and 2r+1. Byte n of the word
+       (bits [8n+7:8n]) is texel x = 4q + n[1:0] of row y = 2r + n[2].
+   * - 8 + b, b = 0 to 3
+     - [64i+63:64i], i = 0 to 3
+     - chroma row m = 4 b[1] + i, columns k = 4 b[0] to 4 b[0] + 3. Bits
+       [16p+15:16p] of the word hold the pair of column k = 4 b[0] + p, with
+       Cb in the low byte and Cr in the high byte.
+
+So beat 8 holds chroma rows 0 to 3 and columns 0 to 3, beat 9 rows 0 to 3 and
+columns 4 to 7, beat 10 rows 4 to 7 and columns 0 to 3, and beat 11 rows 4 to 7
+and columns 4 to 7.
+
+Outputs while not valid
+=======================
+
+Every output has a defined value in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Output
+     - Value
+   * - res_rgb, res_tag
+     - 0 while res_valid is 0
+   * - fill_req_line
+     - 0 while fill_req_valid is 0
+   * - axi_rdata
+     - 0 while axi_rvalid is 0
+   * - axi_bresp, axi_rresp
+     - always 0 (OKAY)
+   * - scan_out
+     - 0 in the RTL. It carries the chains only in the stitched netlist, and
+       the functional testbench does not check it.
+
+Handshakes
+==========
+
+A transfer happens at a rising edge of the link's clock at which valid and
+ready are both high. Once valid is raised, it stays high with stable data until
+the transfer. The block keeps this rule on its outputs and you must keep it on
+its inputs. The block may rely on it, but never on valid being held beyond
+it.
+
+Every ready, valid and data output comes straight from a flop next to its pin.
+Every input goes straight into a flop, except res_ready. res_ready feeds only
+the read side of the result FIFO, which loads the output register for the next
+cycle. It reaches no output in the same cycle and never reaches the pipeline.
+
+Request link
+   req_ready comes from the flop of a two-entry skid buffer, so the block can
+   take one request every cycle. You must not assume that req_ready is high in
+   any particular cycle.
+
+Fill request
+   The block raises fill_req_valid with fill_req_line and holds both until
+   fill_req_ready is high. One fill is outstanding at a time, so no new fill
+   request is raised until the last beat of the current one has transferred.
+
+Fill data
+   fill_ready is high only while beats of the requested line are expected and
+   can be written, so it can be low for a few cycles after the request and
+   can drop between beats. A beat that was not asked
+   for is never taken, so fill_valid must not be raised without an
+   outstanding request. You can insert any number of idle cycles between
+   beats.
+
+Result
+   The block holds res_valid with res_rgb and res_tag until res_ready is high.
+   With res_ready held high, results can leave in consecutive cycles.
+
+AXI4-Lite
+   AW and W can arrive in any order or together. The write happens once both
+   have been taken, and then the B response is raised. The block takes at most
+   one write and one read at a time: no new AW or W is taken until the B
+   transfer of the previous write, and no new AR until the R transfer of the
+   previous read. A read and a write can be in progress together. The readies
+   come from flops and need not be high before valid. Every response is OKAY.
+
+Registers
+=========
+
+The register port uses 12-bit byte addresses and 32-bit data. Registers are
+word aligned and addr[1:0] is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 8 14 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - W
+     - 0
+     - bit 0 COMMIT, bit 1 INVALIDATE. Reads 0.
+   * - 0x004
+     - STATUS
+     - R, write clears
+     - 0x00000001
+     - bit 0 IDLE, bit 1 FILL_BUSY, bit 2 CONFLICT_SEEN (B0), bit 3
+       COMMIT_PENDING
+   * - 0x010
+     - COUNT_SAMPLES
+     - R
+     - 0
+     - requests accepted
+   * - 0x014
+     - COUNT_PROBES
+     - R
+     - 0
+     - probes issued, each once in its last issue cycle
+   * - 0x018
+     - COUNT_MISSES
+     - R
+     - 0
+     - fill requests transferred on the fill request port
+   * - 0x01C
+     - COUNT_STALLS
+     - R
+     - 0
+     - cycles in which the walker was stalled by a bank conflict
+   * - 0x040 + 4i, i = 0 to 8
+     - COEF_i
+     - RW
+     - table below
+     - bits 13:0 signed coefficient, 11 fraction bits
+   * - 0x064
+     - LUMA_OFFSET
+     - RW
+     - 16
+     - bits 7:0
+   * - 0x068
+     - CHROMA_OFFSET
+     - RW
+     - 128
+     - bits 7:0
+   * - 0x06C
+     - OUT_OFFSET_R
+     - RW
+     - 0
+     - bits 12:0 signed, 8.4 units
+   * - 0x070
+     - OUT_OFFSET_G
+     - RW
+     - 0
+     - bits 12:0 signed, 8.4 units
+   * - 0x074
+     - OUT_OFFSET_B
+     - RW
+     - 0
+     - bits 12:0 signed, 8.4 units
+   * - 0x080 + 4 (8 (N-1) + i)
+     - WEIGHT_N_i
+     - RW
+     - table below
+     - bits 8:0, weight of probe i in samples of N probes (N = 1 to 8,
+       i = 0 to N-1)
+
+The fields behave as follows:
+
+* Every other address, and WEIGHT_N_i with i >= N, reads 0 and ignores
+  writes. Bits above a field read 0, except that COEF_i and the OUT_OFFSET
+  registers read sign-extended to 32 bits.
+* A byte lane whose strobe in axi_wstrb is 0 keeps its old value. The CTRL
+  bits and the STATUS clear act only when the strobe of byte lane 0 is 1.
+* CTRL.COMMIT (write 1) copies the shadow set to the active set at the next
+  sample boundary. CTRL.INVALIDATE (write 1) clears every tag. A write with
+  both bits set does both. Writing 0 to a bit has no effect.
+* A write to STATUS clears the four counters and, in B0, CONFLICT_SEEN. The
+  written data is ignored.
+* STATUS.IDLE is 1 when every accepted request has left on the result port
+  and no fill is in progress. STATUS.FILL_BUSY is 1 while a fill is in
+  progress, from the raising of fill_req_valid until the line's tag is
+  written. STATUS.COMMIT_PENDING is 1 from an
+  accepted COMMIT until the copy. CONFLICT_SEEN reads 0 in A0.
+* Reads of the coefficients, offsets and weights return the shadow values.
+  The active set is not readable.
+* The counters are 32 bits and wrap. They are core-domain flops read directly
+  by the AXI side, so a read returns the count at a clk_core edge between the
+  AR transfer and the R transfer.
+
+Default values
+==============
+
+The default coefficient set converts BT.601 limited range to full-range RGB
+in 8.4 units. The shadow set returns to these values on an AXI reset, and the
+active set on a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - COEF0
+     - COEF1
+     - COEF2
+     - COEF3
+     - COEF4
+     - COEF5
+     - COEF6
+     - COEF7
+     - COEF8
+   * - Term
+     - RY
+     - RCb
+     - RCr
+     - GY
+     - GCb
+     - GCr
+     - BY
+     - BCb
+     - BCr
+   * - BT.601 (default)
+     - 2385
+     - 0
+     - 3269
+     - 2385
+     - -802
+     - -1665
+     - 2385
+     - 4131
+     - 0
+   * - BT.709
+     - 2385
+     - 0
+     - 3671
+     - 2385
+     - -437
+     - -1091
+     - 2385
+     - 4326
+     - 0
+
+To switch to BT.709 limited range, write the second row to COEF0 to COEF8 and
+then write 1 to CTRL.COMMIT. The default offsets are LUMA_OFFSET = 16,
+CHROMA_OFFSET = 128 and OUT_OFFSET_R, _G and _B = 0.
+
+The default weight of probe i in row N is::
+
+    w_i = floor(256*(i+1)/N) - floor(256*i/N)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - N
+     - WEIGHT_N_0 to WEIGHT_N_(N-1)
+   * - 1
+     - 256
+   * - 2
+     - 128, 128
+   * - 3
+     - 85, 85, 86
+   * - 4
+     - 64, 64, 64, 64
+   * - 5
+     - 51, 51, 51, 51, 52
+   * - 6
+     - 42, 43, 43, 42, 43, 43
+   * - 7
+     - 36, 37, 36, 37, 36, 37, 37
+   * - 8
+     - 32, 32, 32, 32, 32, 32, 32, 32
+
+Every default row adds up to 256. If you program a row that adds up to more,
+bright results clamp at 4095, and a row that adds up to less darkens the
+result.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A fill and reads of the same slot
+     - The victim's old tag is invalidated before the first write. Fill writes
+       wait until the issue, read and gather stages are all empty, and every
+       reuse register is cleared before the first write. No read can return
+       a mixture of old and new line contents.
+   * - Two probes or samples on the same tiles
+     - Probes issue in order. A later probe that needs a tile being filled
+       waits behind the first and hits once the tag is written, so one fill
+       serves both. Results leave in request order.
+   * - A fill that evicts a line needed by a later probe
+     - The later probe misses and the line is fetched again. A fill never
+       evicts another tile that the waiting probe itself needs.
+   * - INVALIDATE while idle
+     - Every tag is cleared. The next probes miss and fill.
+   * - INVALIDATE during a fill
+     - The fill completes its writes but leaves its tag invalid. The waiting
+       probe misses again and the line is fetched again.
+   * - INVALIDATE against probes in flight
+     - A probe that has passed the tag compare completes with the cached data.
+       Later probes miss. Write INVALIDATE while STATUS.IDLE is 1 if every
+       later sample must see new texture contents.
+   * - COMMIT against samples in flight
+     - Every sample uses one set, whole. Samples use the sets in request
+       order, so once a sample uses the new set, every later one does. A
+       sample accepted after the COMMIT's B response uses the new set.
+   * - A write while a COMMIT is pending
+     - The COMMIT write itself completes with its B response. axi_awready
+       and axi_wready then stay 0 until the copy, and the next write is
+       taken after it. Reads are served meanwhile.
+   * - A STATUS write and a counter increment in the same clk_core cycle
+     - The clear wins. The counter reads 0 afterwards. In B0 a STATUS write
+       and a conflict stall in the same cycle leave CONFLICT_SEEN at 0.
+   * - An AXI read and a write of one register, with the AR transfer and
+       the last write transfer at the same clk_axi edge
+     - The read returns the value before the write.
+   * - AW and W
+     - Their order is free. The write happens once both have been taken.
+
+Resets at the ports
+===================
+
+The minimum reset lengths and the internal effect of each reset are given in
+"Kemnay-TSU specification", section Resets. A port accepts no transfer while
+the logic behind it is in reset. The table gives what is lost and what
+completes when one domain is reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Port
+     - Core reset
+     - AXI reset
+   * - Request
+     - req_ready is 0. Every accepted request whose result has not left is
+       lost, and no result is returned for it.
+     - No effect. Later samples use the active set unchanged.
+   * - Fill request
+     - fill_req_valid is 0. A request that has not transferred is withdrawn.
+     - No effect.
+   * - Fill data
+     - fill_ready is 0. A fill in progress is dropped and its remaining beats
+       are never taken. The L1 side must share the core reset.
+     - No effect.
+   * - Result
+     - res_valid is 0. Results in the FIFO and the output register are lost.
+       A result that transferred before the reset is complete.
+     - No effect.
+   * - AXI4-Lite
+     - axi_awready, axi_wready and axi_arready are 0. A write or read taken
+       before the reset completes with OKAY, and shadow register writes keep
+       their effect. A COMMIT, INVALIDATE or STATUS clear is cancelled if the
+       reset catches it before the core acted on it. A pending COMMIT is
+       cancelled. Counters read 0 after the reset.
+     - Every AXI ready and valid output is 0. A transaction in progress is
+       dropped without a response. The shadow set and the other AXI-side
+       registers return to their defaults, and a pending COMMIT is cancelled.
+       An INVALIDATE or STATUS clear whose AW and W had both been taken may or
+       may not have acted.
+
+Each port takes a transfer again from the first edge after its domain's
+synchronized reset is released. The testbench checks an access in that first
+cycle.
+
+Latency and throughput
+======================
+
+The hit latency of a sample is t1 - t0 in clk_core cycles. t0 is the edge at
+which the request is accepted, and t1 is the first edge at which res_valid is
+high for that sample, with res_ready held high. For an isotropic sample
+(N = 1) that hits in every needed tile without a bank conflict, the latency
+must be at most 18 cycles. Each further probe adds 4/L cycles.
+
+With L lanes, an N-probe sample that hits without a conflict takes 4N/L cycles
+in steady state. The measured throughput must reach at least 99% of this rate.
+A two-word conflict in A0 adds one cycle for that probe, and a miss adds the
+fill time of the L1 side and the 12 beats.

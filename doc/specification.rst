@@ -1,0 +1,898 @@
+========================
+Kemnay-TSU specification
+========================
+
+Design
+======
+
+Kemnay-TSU (top module ``tsu``) is the convert-first anisotropic YUV 4:2:0
+texture sampler of one shader core. It is one flat ASAP7 block, clocked at
+1.188 GHz. You send it a sample request from the address stage. The block
+expands the request into one to eight probes along the anisotropy line, reads
+each probe's bilinear quad of luma and the chroma around it from twelve on-block
+SRAMs, converts every texel to RGB, filters the quad and accumulates the probes
+with their weights. The result leaves as three 12-bit channels (8.4 fixed
+point) with the request's tag, in request order.
+
+The block is split into four groups:
+
+* The front (instance ``u_front``) holds the request skid buffer, the probe
+  walker, the tag store, the issue stage and the fill unit. It decides every
+  cycle which probe goes to the banks.
+* The data path (instance ``u_datapath``) holds eight luma banks and four chroma
+  banks with their reuse registers and byte gather, the crossbar, the
+  conversion lanes, the bilinear filter, the accumulator and the result FIFO.
+* The register block (``u_regs_axi`` on clk_axi, ``u_regs_core`` on clk_core)
+  holds the shadow and active coefficient sets, the commands and the counters
+  behind the AXI4-Lite port.
+* Two reset synchronizers (``u_core_reset_sync``, ``u_axi_reset_sync``)
+  release the core and AXI resets.
+
+The ports, the request and result formats and the registers are given in the
+document "Kemnay-TSU interface". How to connect the block is given in
+"Kemnay-TSU integration notes".
+
+Lanes and throughput
+--------------------
+
+The block has ``LANES`` conversion lanes (L), set in the package ``tsu_pkg``.
+Each lane upsamples chroma and converts one texel per cycle, so a quad of four
+texels takes 4/L cycles. The walker issues one probe every 4/L cycles, and an
+N-probe sample that hits without a conflict takes 4N/L cycles in steady state.
+
+The RTL is correct for L = 2, 3 and 4. The value used for the implementation is
+set from the first synthesis, to the one whose placed cell count comes nearest
+50,000. The planned budgets give about 49,000 placed cells at two lanes and
+about 61,000 at four, so the block is configured with ``LANES = 2`` unless the
+first synthesis says otherwise. The first synthesis record in runs/ holds the
+decision.
+
+Pipeline and latency
+--------------------
+
+The table gives the pipeline at four lanes. Edge e0 is the clk_core rising edge
+at which the request is accepted (req_valid and req_ready both high).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Register
+     - Work before it
+   * - e0
+     - request register (head of the two-entry skid buffer)
+     - capture
+   * - e1
+     - setup
+     - first probe position p_0, N, weight row, tag
+   * - e2
+     - walk
+     - probe position, x0, y0, fx, fy, tile window, needed mask, sets,
+       weight w_i, first and last flags
+   * - e3
+     - issue (probe in issue)
+     - tag compare of the window's four tiles against four ways each, giving
+       slots and hit or miss
+   * - e4
+     - bank address registers
+     - issue: bank addresses, reuse check, conflict check, credits, advance
+   * - e5
+     - SRAM (internal latch)
+     - read
+   * - e6
+     - gather registers beside each bank (and reuse registers)
+     - reuse select and byte gather
+   * - e7
+     - crossbar registers at the lanes
+     - final luma and chroma select for each texel
+   * - e8
+     - upsample
+     - chroma at the fixed siting weights
+   * - e9, e10
+     - matrix
+     - 3x3 products, sums, offsets, clamp
+   * - e11, e12
+     - bilinear
+     - H0 and H1, vertical
+   * - e13
+     - accumulate
+     - w_i times B, running sum
+   * - e14
+     - normalize
+     - round and clamp at the last probe
+   * - e15
+     - result output register (FIFO head, an empty FIFO is bypassed)
+     -
+
+res_valid is therefore sampled high at e16. The hit latency is measured as
+defined in "Kemnay-TSU interface", section Latency and throughput. Its budget is
+18 cycles for an isotropic sample that hits without a conflict. The allocation
+above needs 16 cycles at four lanes. At two lanes the lane feed spreads each
+quad over two cycles and the bilinear stage waits for the whole quad, so 17
+cycles are expected. Each further probe of a sample adds 4/L cycles.
+
+You can move work between stages, but the budget must hold at every value of
+``LANES``.
+
+Hold rules
+----------
+
+The issue stage decides in one cycle whether its probe goes to the banks. It
+uses only the conflict check and the credits (signal ``advance``). A probe that
+misses in a needed tile holds the walk register and sends a bubble into issue,
+so the probe ahead of it in issue always leaves. No stage after issue ever
+stalls.
+
+Probes
+======
+
+Request expansion
+-----------------
+
+The request word carries the sample point (u, v) in unsigned 13.8 texel
+coordinates of the mip level, the major-axis step (du, dv) in signed 6.8, the
+level, the texture, the probe count N (1 to 8) and a tag. Integer coordinates
+are texel centres, because the address stage has already subtracted one half
+texel. The bilinear quad origin is therefore the integer part of the
+coordinate, and the fraction is its low 8 bits. This convention is to be
+confirmed at chip integration.
+
+Probe i (0 to N-1) lies at the following position, in 1/256 texel units,
+modulo 2^21 (coordinates wrap modulo 8192). The operator ``>>>`` is an
+arithmetic shift of the exact signed product, and the +1 rounds halves up::
+
+    px_i = u + ((((2*i - (N-1)) * du) + 1) >>> 1)
+    py_i = v + ((((2*i - (N-1)) * dv) + 1) >>> 1)
+
+    x0 = px_i[20:8]    fx = px_i[7:0]
+    y0 = py_i[20:8]    fy = py_i[7:0]
+
+The position equals px_0 + i*du exactly, so the walker can step
+incrementally after the first probe.
+
+Tile window
+-----------
+
+A tile is 16 x 16 luma texels, with its 8 x 8 chroma pairs, of one level of one
+texture (tile_x = x >> 4, tile_y = y >> 4, 9 bits each). Every probe looks up a
+window of two by two tiles, which covers the luma quad and its chroma
+footprint::
+
+    columns  tx0 = x0 >> 4                   and tx0 + 1   (mod 512)
+    rows     ty0 = ((y0 - 1) mod 8192) >> 4  and ty0 + 1   (mod 512)
+
+The rows start one luma row above the quad, because a quad on an even row
+uses the chroma row above it, which can lie in the tile above. Window tile
+(c, r) has c and r in {0, 1}.
+
+A tile is needed when it holds one of the quad's four luma texels or one of
+the chroma samples that the quad uses. The chroma columns are k = x0 >> 1 and
+k + 1. With j = y0 >> 1, the chroma rows are j - 1, j and j + 1 if y0 is even,
+and j and j + 1 if y0 is odd. Chroma row m lies in tile row m >> 3 and chroma
+column k in tile column k >> 3 (chroma coordinates modulo 4096, tile
+coordinates modulo 512). Only a miss in a needed tile stalls the probe.
+
+Arithmetic
+==========
+
+Every probe is computed bit exactly as below. The reference model in the
+testbench follows the same formulas.
+
+The quad's texels are T00 = (x0, y0), T10 = (x0+1, y0), T01 = (x0, y0+1) and
+T11 = (x0+1, y0+1), all modulo 8192. Luma Y(x, y) is 8 bits. The chroma plane
+holds 4096 x 4096 pairs (Cb, Cr) of 8 bits each, and C(k, m) is the pair at
+chroma column k and chroma row m (modulo 4096).
+
+Chroma upsampling follows the MPEG-2 4:2:0 siting (chroma co-sited with even
+luma columns and midway between luma rows). For a texel at luma (x, y), each
+component of the pair is::
+
+    k  = x >> 1
+    h(m) = (x even) ? 2*C(k, m) : C(k, m) + C(k+1, m)        1/2 units
+    j  = y >> 1
+    up = (y even) ? 3*h(j) + h(j-1) : 3*h(j) + h(j+1)       1/8 units, 0..2040
+
+Conversion uses nine signed coefficients of 14 bits with 11 fraction bits
+(-4 <= c < 4), a luma offset, a chroma offset and three output offsets (signed
+13 bits in 8.4 units)::
+
+    Yd   = 8*Y - 8*luma_offset
+    Cbd  = up_Cb - 8*chroma_offset
+    Crd  = up_Cr - 8*chroma_offset
+    S_ch = coef[3*ch+0]*Yd + coef[3*ch+1]*Cbd + coef[3*ch+2]*Crd   ch = 0 R, 1 G, 2 B
+    V_ch = ((S_ch + 512) >>> 10) + out_offset[ch]
+    T_ch = clamp(V_ch, 0, 4095)                                    8.4 fixed point
+
+The bilinear filter works per channel with one rounding, and its result never
+exceeds 4095::
+
+    H0 = (256-fx)*T00 + fx*T10
+    H1 = (256-fx)*T01 + fx*T11
+    B  = ((256-fy)*H0 + fy*H1 + 32768) >> 16
+
+The probes of a sample are accumulated with the 9-bit weights w_i of row N of
+the weight table and normalized once::
+
+    A = sum over i of w_i * B_i
+    R = min(4095, (A + 128) >> 8)
+
+The weights of one row should add up to 256. The default rows do (see
+"Kemnay-TSU interface", section Default values), and an isotropic sample then
+has the single weight 256, which is why the weights have 9 bits.
+
+Cache and banks
+===============
+
+Lines and tags
+--------------
+
+The cache holds 64 lines in 16 sets of four ways, and each line holds one
+tile. The set of a tile is {tile_y[1:0], tile_x[1:0]}, so the four tiles of a
+window always fall in four different sets. The tag is {texture, level,
+tile_y[8:2], tile_x[8:2]} (22 bits) with a valid bit, held in flops. Each set
+has a 2-bit round-robin victim pointer, which advances when a line of that set
+is written. A line's location is its slot, {set[3:0], way[1:0]}.
+
+Because one probe needs at most one tile in each set, a fill for one of its
+tiles never evicts another tile that the same probe needs. A waiting probe
+therefore hits in every needed tile after at most four fills, unless an
+INVALIDATE intervenes.
+
+Bank layout
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Memory
+     - Word (64 bits)
+     - Bank
+     - Address in bank
+     - Byte or pair
+   * - luma banks 0 to 7
+     - 4 x 2 texels of Y (x in 4q to 4q+3, rows 2r and 2r+1)
+     - {y[1], x[3:2]}
+     - {slot[5:0], y[3:2]}
+     - byte {y[0], x[1:0]} at bits [8n+7:8n]
+   * - chroma banks 8 to 11
+     - four CbCr pairs of one chroma row (columns 4q to 4q+3)
+     - 8 + m[1:0]
+     - {slot[5:0], m[2], k[2]}
+     - pair p = k[1:0] at bits [16p+15:16p], Cb in the low byte
+
+Here m[2:0] and k[2:0] are the chroma row and column within the tile. A line
+takes 32 luma words and 16 chroma words.
+
+The words of a luma quad always lie in four different banks. The chroma
+footprint of a quad is two columns by two or three rows and uses one bank per
+row. A row needs two words of its bank when columns k and k + 1 straddle a
+word boundary (k[1:0] = 3). This is the two-word case, and it is the only bank
+conflict.
+
+Reuse registers
+---------------
+
+Each luma bank has one reuse register and each chroma bank has two. Each holds
+a word last read from its bank together with that word's bank address (slot
+included). A needed word that sits in a reuse register is taken from it and is
+not read again. Every luma read replaces its bank's reuse register. In a chroma
+bank the new word replaces the register that the current probe does not use,
+or, if the probe uses neither, the one written longer ago. A fill clears every
+reuse register before its first write.
+
+Issue and conflicts
+-------------------
+
+A probe that needs two words of one chroma bank takes two issue cycles in A0,
+whatever the reuse registers hold, and the walker stalls for one cycle. In the
+first cycle each bank reads a needed word that is not in a reuse register (for
+a two-word chroma bank, the word of the lower column if it is missing, else
+the upper one). In the second cycle each bank reads what is still missing. The
+probe's data goes down the pipeline only with its last issue cycle, when every
+needed word is in the read data or in the reuse registers.
+
+If one word of a two-word pair is in a reuse register, the first cycle
+already reads the missing word and keeps the reused one, so both are
+delivered. A0 must get this case right in one cycle, because revision B0
+removes the second cycle for it (section Revision B0).
+
+The issue stage sends the data path one slot a cycle on the signals listed for
+``tsu_front`` and ``tsu_datapath`` in the RTL (``bank_read``, ``bank_addr``,
+``slot_valid``, ``chroma_src_lo``, ``chroma_src_hi``, ``chroma_load`` and the
+slot fields).
+
+Fill
+----
+
+A probe that misses in a needed tile waits in the walk register. The fill unit
+requests the first missing needed tile of the window, in the order (0,0),
+(1,0), (0,1), (1,1), and keeps one fill outstanding at a time. The line then
+arrives as 12 beats of 256 bits (layout in "Kemnay-TSU interface", section
+Fill link). Each luma beat writes four luma banks at once, and each chroma
+beat writes the four chroma banks.
+
+The fill proceeds in this order:
+
+#. The victim way is taken from the set's round-robin pointer when the fill
+   starts. Its old tag is invalidated before the first write.
+#. The fill unit waits until the issue, read and gather stages are all empty,
+   so that no read of the victim slot can be in flight.
+#. Every reuse register is cleared.
+#. Each accepted beat is registered and written to the SRAMs the next cycle.
+#. The new tag is written valid with the last beat's write, and the waiting
+   probe looks up again.
+
+Credits and lane rate
+---------------------
+
+Two credits decide whether a probe may issue its last cycle.
+
+Result credits
+   The walker issues a sample's first probe only when an entry of the result
+   FIFO (20 entries, output register included) is reserved for it. The credit
+   returns when the result leaves on the result port (``res_pop``), so
+   res_ready never reaches the pipeline. The loop from issue to the result
+   port is about 12 stages long, so 20 entries let the walker run at one
+   sample per cycle while res_ready stays high.
+
+Lane rate
+   A token counter c gains L every cycle up to a cap of 3 + L. A probe may
+   issue its last cycle only if c >= 4, and c then drops by 4. This gives one
+   probe every 4/L cycles on average and never more quads than the lanes
+   take. With L < 4 the lane feed passes the quad's texels in order over 4/L
+   cycles (a small gearbox at L = 3).
+
+Coefficient commit
+------------------
+
+The registers hold a shadow set (coefficients, offsets and weights) and the
+lanes use an active set. Writing CTRL.COMMIT sets a pending copy. The walker
+then holds the next sample's first probe until every stage after setup (walk,
+issue, read, gather, crossbar, lanes, bilinear, accumulate and normalize) is
+empty. It copies the whole shadow set into the active set in one clk_core
+cycle (``commit_take``) and resumes. If no sample is waiting, the copy happens
+as soon as those stages are empty. Every sample therefore uses one set.
+
+From an accepted COMMIT write until the copy, the AXI port takes no write
+(axi_awready and axi_wready are 0) and STATUS.COMMIT_PENDING reads 1. Reads
+still work. A core reset or an AXI reset cancels a pending copy. The outcome
+for samples in flight is given in "Kemnay-TSU interface", section Requests that
+meet.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Functional (func)
+     - Scan shift (shift)
+   * - clk_core
+     - 841.7 ps (1.188 GHz)
+     - 5 ns (200 MHz)
+   * - clk_axi
+     - 1683.4 ps, clk_core divided by two outside the block
+     - 5 ns (200 MHz)
+
+Every rising edge of clk_axi coincides with a rising edge of clk_core. The two
+clocks are synchronous and every transfer between them is an ordinary timed
+path. No clock is asynchronous, so the only synchronizers are the two reset
+synchronizers.
+
+Resets
+------
+
+rst_core_n and rst_axi_n are active low and asserted asynchronously. Each goes
+through ``tsu_reset_sync`` in its own domain: two flops with asynchronous clear
+and synchronous release. The output (``core_reset``, ``axi_reset``) is active
+high, rises at once and falls two edges after the port rises. Every other flop
+resets synchronously from it, because the ASAP7 scan flops have no
+asynchronous reset. In scan_mode the output is the raw port, so the tester
+controls it.
+
+A core reset alone does the following:
+
+* It empties the skid buffer, the walker, the issue stage, the data pipeline
+  and the result FIFO. Every accepted request whose result has not left
+  on the result port is lost.
+* It invalidates every tag and drops a fill in progress. The L1 side of the
+  fill link shares this reset.
+* It clears the four counters and the credit state.
+* It restores the active coefficients, offsets and weights to their defaults.
+  The shadow registers keep their values.
+* It cancels a pending COMMIT. The AXI side sees the synchronized core reset
+  and clears its own pending state.
+* In B0, it clears STATUS.CONFLICT_SEEN.
+
+While the synchronized core reset is asserted, req_ready, fill_req_valid,
+fill_ready and res_valid are 0, and so are axi_awready, axi_wready and
+axi_arready, because the commit and invalidate logic behind the AXI port is in
+the core domain. A write or read that the AXI side had accepted before the
+core reset completes normally with its OKAY response. A COMMIT, INVALIDATE or
+STATUS clear that it carried is cancelled if the reset catches it before the
+core acted on it.
+
+An AXI reset alone does the following:
+
+* It restores the AXI-side registers, the shadow coefficients, offsets and
+  weights to their defaults.
+* It drops any AXI transaction in progress, and no response is sent for it.
+* It cancels a pending COMMIT.
+* It leaves the active set at the lanes alone, so samples in flight and later
+  samples keep using it. The counters, the tags, the pipeline and, in B0,
+  STATUS.CONFLICT_SEEN are not touched.
+
+While the synchronized AXI reset is asserted, every AXI ready and valid output
+is 0.
+
+The minimum reset lengths follow from three facts. Every flop of a domain
+resets at the first edge that sees the synchronized reset, so one edge is
+enough inside the domain. A handshake in flight between the domains is
+cancelled only when the other domain has seen the synchronized reset at two of
+its own edges. The two extra edges of the synchronizer release are not
+counted, because scan_mode bypasses the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - rst_core_n
+     - 4 rising edges of clk_core
+     - the AXI side must see it at two clk_axi edges, and two clk_axi edges
+       are four clk_core edges
+   * - rst_axi_n
+     - 4 rising edges of clk_axi (8 of clk_core)
+     - the core side needs two clk_core edges, which is one clk_axi edge, and
+       the AXI side needs one. The core reset's count of four own edges is
+       kept, which covers both with margin.
+
+The two resets can be released in any order.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as in the clock table
+   * - shift
+     - 1
+     - 1
+     - both at 200 MHz
+
+Scan and clock gating
+=====================
+
+The block is full scan. The flops are stitched into 16 chains after
+placement, from scan_in[i] to scan_out[i]. Each chain holds flops of one clock
+domain only, so no lockup latches are needed. In the RTL scan_in is unread and
+scan_out is tied to 0.
+
+Wide register groups that load rarely are clocked through ``tsu_clock_gate``,
+which wraps the integrated clock gate ICGx1_ASAP7_75t_L. These groups are the
+tag store (one gate per set), the reuse registers (one per bank), the result
+FIFO entries, the shadow and active register sets and the skid entries. Each
+gate's enable comes from a flop or from simple logic early in the cycle, to
+keep the enable path short. Its test enable is scan_en, so every gate is open
+in shift.
+
+The SRAMs sit behind ``tsu_sram``, which wraps ``fakeram_256x64``. A read
+returns data after the edge that latched the address, valid for the whole next
+cycle. With ce_in at 0 the output is unknown, so rd_out must never be used in
+the cycle after a cycle without a read.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 4:1 strip between the address and L1 cluster to the north and
+the shader return path to the south. Its starting utilization (cells, taps and
+macros over the core area) is 53%. The planned outline is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Planned
+   * - standard cells at two lanes (about 49,000 placed)
+     - 7,000 um2
+   * - SRAMs, 12 x 16.72 um x 42 um
+     - 8,427 um2
+   * - total
+     - 15,427 um2
+   * - core area, total / 0.53
+     - 29,110 um2
+   * - height h, with width 4h, from 4h^2 = 29,110 um2
+     - 85.3 um
+   * - width
+     - 341 um
+
+The outline is fixed at RTL freeze, from the area measured in the first
+synthesis with the same derivation. The figures above are planned, not
+measured.
+
+Macro row
+---------
+
+The twelve SRAMs stand unrotated in one row against the north edge. Their pins
+are on one long edge on M4. They are placed in mirrored pairs whose pin edges
+face a common channel of 15 um. From west to east the row is:
+
+    L0 L1, L2 L3, C0 C1, control gap, C2 C3, L4 L5, L6 L7
+
+Ln is luma bank n and Cn is chroma bank 8 + n. The row takes
+12 x 16.72 + 6 x 15 + 40 = 331 um of the 341 um width, with a control gap of
+about 40 um. Luma banks 0 to 3 (y[1] = 0) are on the west side and 4 to 7 on
+the east, so the top and bottom word rows of a quad come from different sides.
+The chroma banks are nearest the middle. The band south of the macros is
+85.3 - 42 = 43 um tall.
+
+Regions
+-------
+
+* The control gap holds the request skid, setup, walker, issue and fill
+  request logic, directly under the request and fill pins.
+* The tag store and the fill beat staging sit in the south band directly below
+  the gap.
+* Each bank's reuse registers and gather logic sit in its pair's channel. Each
+  luma side sends only four candidate bytes per texel to the lanes, and each
+  chroma bank sends two pairs.
+* The south band holds the crossbar's final select, the lanes, the bilinear
+  filter, the accumulator and the result FIFO at mid-length, above the result
+  pins.
+* The register block sits at the west end, beside the AXI, clock, reset and
+  test pins.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Ports
+     - Count
+   * - north
+     - request link, fill request and fill data
+     - 416
+   * - south
+     - result link
+     - 54
+   * - west
+     - AXI4-Lite, clocks, resets and test ports
+     - 144
+   * - east
+     - none
+     - 0
+
+Signals route on M2 to M7. Request and fill nets cross the SRAMs on M5 and M7,
+above the macros' obstructions on M1 to M4. M8 and M9 carry power only.
+
+Clock tree
+==========
+
+The clk_core pin is on the west edge. Its trunk runs along the strip to a
+balanced tree at mid-length. The SRAM clock pins are hung on the register
+tree after the tree is built, with an early arrival where hold at the SRAM
+inputs needs it (50 ps of hold in the typical-only SRAM Liberty). About 3,500
+hold buffers are planned at the roughly 900 SRAM inputs.
+
+clk_axi has a small tree over the register region. Its insertion delay there
+is matched to that of clk_core within 30 ps, because every path between the
+domains is timed with the edges aligned at the pins.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps that cross
+each SRAM's M4 rails, and an M8 and M9 mesh. The M9 straps are the block's
+supply pins. No signal uses M8 or M9.
+
+Static IR drop must stay within 3% on each rail, with 3 mW in each SRAM
+(36 mW for the twelve). The SRAM Liberty has a typical corner only, so every
+IR drop and power figure that rests on it is an estimate. Timing through the
+SRAMs is derated by 10% at sign-off for the same reason.
+
+Spare cells
+===========
+
+Spare islands are placed on a square grid over all standard-cell area,
+channels included. The pitch is at most 20 um. On a square grid of pitch p,
+the farthest point from any island is the centre of a square, at a Manhattan
+distance of p/2 + p/2 = p, so every flop is within 20 um of an island as a
+wire runs. One island sits inside the issue cluster and holds NOR2, AND2, OR2
+gates and a spare scan flop for revision B0.
+
+The islands hold mixed gates (NAND2, NOR2, INV, AND2, OR2, AOI22, OAI22,
+XOR2, AO22, BUF) and 16 spare scan flops. The gates are sized to 2% of the
+standard-cell area measured after placement. That is about 1,900 gates
+planned, and they are counted in the cell budget.
+
+The islands are placed after global placement and before clock tree
+synthesis. Their inputs are tied on M2 or above, so that B0 can reconnect them
+without touching M1. Their outputs are left open and they are marked
+dont_touch.
+
+Threshold voltage mix
+=====================
+
+SLVT cells must stay at or below 35% of all cells. LVT cells can be used
+freely.
+
+Revision B0
+===========
+
+Changes
+-------
+
+A0 ships without two changes, and B0 adds them by a metal-only respin of A0:
+
+#. A chroma word that sits in a reuse register no longer counts toward the
+   conflict stall. The stall term of each chroma bank becomes
+   ``chroma_two_word AND NOT (chroma_hit_lo OR chroma_hit_hi)``.
+#. STATUS bit 2 (CONFLICT_SEEN) records that a conflict stall occurred. It is
+   set by a stall, cleared by a STATUS write or a core reset, and kept
+   through an AXI reset. In A0 it reads 0.
+
+The flag is a spare scan flop in the issue cluster with the next state::
+
+    D = (Q or stall) and not (status_clear or core_reset)
+
+Here ``status_clear`` is the STATUS write strobe and ``core_reset`` the
+synchronized core reset. The flop's clock pin joins an ungated clk_core leaf
+net beside it, so that it sees every stall cycle and every STATUS write. It
+is spliced into the nearest clk_core scan chain.
+
+Metal-only rules
+----------------
+
+B0 rewires placed spare cells only. No cell is added or moved, and every layer
+up to and including M1 must be XOR-clean against A0. The edit is a script on
+the A0 database, and the matching RTL change is a patch applied to a copy of
+the A0 RTL, so that the A0 database can still be rebuilt. B0 is signed off
+under its own configuration, ``tsu_b0``, with the same limits.
+
+Kept nets
+---------
+
+The nets that B0 taps exist by name in A0 and are kept through synthesis
+(``(* keep *)``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Net
+     - Module
+     - Meaning
+   * - ``chroma_two_word[3:0]``
+     - ``tsu_issue``
+     - chroma bank needs two words
+   * - ``chroma_hit_lo[3:0]``
+     - ``tsu_issue``
+     - lower-column word is in a reuse register
+   * - ``chroma_hit_hi[3:0]``
+     - ``tsu_issue``
+     - upper-column word is in a reuse register
+   * - ``conflict_any``
+     - ``tsu_issue``
+     - OR over the banks' conflict terms
+   * - ``stall``
+     - ``tsu_issue``
+     - the walker is held by a conflict this cycle
+   * - ``core_reset``
+     - ``tsu``
+     - synchronized core reset, active high
+   * - ``status_clear``
+     - register block, core side
+     - one-cycle STATUS write strobe
+   * - ``status_read_sel``
+     - register block, AXI side
+     - read select of the STATUS register
+
+The ungated clk_core leaf net beside the issue-cluster spare flop is kept as
+well.
+
+Margins
+-------
+
+B0 puts a NOR2 and an AND2 from an island up to 20 um away into each chroma
+bank's two-word path, which adds about 50 to 100 ps at SS. A0 therefore keeps
+these margins:
+
+* Every ``chroma_two_word`` term keeps 120 ps of setup slack to the advance at
+  SS.
+* Every reuse hit (``chroma_hit_lo``, ``chroma_hit_hi``) arrives at least
+  150 ps before the required time at its conflict-OR input. The hits have no
+  timing path to the advance in A0, so no timing report shows this margin,
+  and the B0 margin script measures it on every routed A0.
+
+The B0 edit is tried on the A0 database (the trial B0 run) before A0 is
+signed off.
+
+Targets
+=======
+
+The specification's targets apply at SS, 0.63 V, 100 C, with hold also at FF.
+The locked limits of the sign-off configuration hold the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Target
+     - Value
+     - Checked by
+   * - core clock
+     - 1.188 GHz (841.7 ps)
+     - sign-off timing
+   * - AXI4-Lite clock
+     - 594 MHz (1683.4 ps), clk_core / 2, synchronous
+     - sign-off timing
+   * - scan shift clocks
+     - 200 MHz (5 ns)
+     - sign-off timing
+   * - clock uncertainty
+     - 25 ps setup, 8 ps hold
+     - sign-off timing
+   * - on-chip variation
+     - 5% early and late
+     - sign-off timing
+   * - request port
+     - input 340 ps, output 420 ps
+     - sign-off timing
+   * - fill ports
+     - input 380 ps, output 420 ps
+     - sign-off timing
+   * - result port
+     - input (res_ready) 420 ps, output 340 ps
+     - sign-off timing
+   * - AXI4-Lite port
+     - 840 ps each way
+     - sign-off timing
+   * - test ports
+     - 30% of the period, and every port in shift
+     - sign-off timing
+   * - modes
+     - func and shift, full scan, clock gating
+     - sign-off timing, scan shift simulation
+   * - starting utilization
+     - 53%
+     - floorplan check script
+   * - routing layers
+     - signals up to M7, power on M8 and M9
+     - sign-off, floorplan check script
+   * - static IR drop
+     - 3% per rail, with 3 mW per SRAM
+     - sign-off power grid check
+   * - Vt mix
+     - SLVT at most 35% of cells, LVT free
+     - Vt mix script
+   * - spare cells
+     - mixed gates at 2% of standard-cell area, 16 scan flops, every flop
+       within 20 um of an island
+     - spare coverage script
+   * - throughput
+     - at least 99% of the stated 4N/L cycles
+     - bench run workload
+   * - hit latency
+     - at most 18 cycles (isotropic hit without conflict)
+     - bench run workload
+   * - cell count
+     - at most 100,000 (planned about 49,000 placed)
+     - sign-off
+   * - B0 margins
+     - 120 ps and 150 ps (section Revision B0)
+     - B0 margin script, trial B0 run
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and 25 ps of
+uncertainty, must reach 95% of the period at the first placement and the full
+period at sign-off.
+
+Verification
+============
+
+The specification and a bit-exact SystemVerilog reference model
+(``tsu_ref_pkg``) come before the RTL. The self-checking testbench (top
+``tsu_tb``) is written from this specification by an engineer other than the
+RTL's author. Every run prints its progress, checks every result against the
+reference model and every output in every cycle, and ends with ``BENCH PASS``
+or ``BENCH FAIL``. Each run has a watchdog, and the twelve runs take less than
+40 s together. The sign-off command adds ``+period_ns`` last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run (plusargs)
+     - Covers
+   * - ``+test=workload``
+     - sustained conflict-free hits with N = 1 to 8. It prints
+       ``FIGURE throughput_pct`` and ``FIGURE hit_latency_cycles``, and its
+       activity gives the power figures.
+   * - ``+test=random +seed=1``
+     - a random mix of misses, fills with random L1 delays, conflicts, reuse
+       and back-pressure
+   * - ``+test=random +seed=2``
+     - the same with another seed
+   * - ``+test=directed``
+     - window rows and columns (y0 mod 16 = 0, 1, 14, 15 and x0 mod 16 = 14,
+       15), v = 0 wrapping to tile row 511, a hit whose window holds an
+       unneeded missing tile within the latency budget, a hit then a miss, a
+       miss right after a conflict, a miss on the first request after a core
+       reset, an isotropic white sample returning 4095 on every channel, and
+       the texel-centre convention (u = 10.0 returns texel 10 exactly)
+   * - ``+test=commit``
+     - COMMIT at every cycle offset within streaming 8-probe samples, AXI
+       writes held off by a pending COMMIT, an AXI reset during a pending
+       COMMIT
+   * - ``+test=registers``
+     - every register's default, read and write, reads as zero and ignored
+       writes, wstrb, the counters, a STATUS clear against an increment, a
+       read and a write of one register together, INVALIDATE when idle and
+       during a fill, IDLE and FILL_BUSY
+   * - ``+test=conflict``
+     - two-word chroma cases, half-reused pairs, reuse across probes, a fill
+       against a read still in flight to the victim slot
+   * - ``+test=reset_core``
+     - a core reset alone in mid-traffic at minimum length, an access in the
+       first cycle after it, a COMMIT during a core reset
+   * - ``+test=reset_axi``
+     - an AXI reset alone in mid-traffic at minimum length, an access in the
+       first cycle after it
+   * - ``+test=reset_both``
+     - both resets together at minimum length from a random state, and a
+       reset in each cycle of each transfer between clk_axi and clk_core
+   * - ``+test=model_cases``
+     - one test for each counterexample of the protocol models
+   * - ``+test=backpressure``
+     - res_ready throttling with a full result FIFO, and delays on
+       fill_req_ready and fill_valid
+
+``FIGURE throughput_pct`` is 100 times the stated cycles (4N/L for each
+sample) over the measured cycles in a steady-state window. You can run the
+testbench at another lane count with ``+define+TSU_LANES=3``.
+
+Coverage must reach 90% of lines and 90% of branches from RTL freeze on.
+Mutants are run from the first landing whose testbench passes, and every
+surviving mutant gets a better test.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation through every chain of the stitched netlist,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the floorplan and scan check of every placed database (utilization,
+  keep-outs, pin sides, macro orientation, chains and routing layers),
+* the spare coverage check (Manhattan distance from every flop to the nearest
+  island, and the spare area against the placed standard-cell area),
+* the Vt mix count,
+* the B0 margin script of section Revision B0.
+
+Each script must be seen to fail once on a bad input.
+
+Protocol models
+===============
+
+See the document "Protocol models".
