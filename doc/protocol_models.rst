@@ -1,0 +1,242 @@
+Protocol models
+===============
+
+The fill link and the walker's tag, reuse and fill pipeline were model-checked
+in Murphi before their RTL was written. The models are in ``models/`` and run
+with ``make model``, which generates each verifier with rumur, compiles it
+with ``-O2 -mcx16`` under ``$(BUILD)/model/`` and runs it on four threads. The
+target fails on any error, on a verifier that does not report
+``No error found`` and on a run longer than 300 s. It is not part of CI.
+
+Each model steps one clk_core edge per rule. The parameters of the rule are
+the inputs of that cycle (L1 handshakes, lane token, result pop, INVALIDATE,
+core reset), so every interleaving of input timing is explored. Fields of an
+empty stage are undefined, so that empty stages do not multiply the states.
+
+Fill link model
+---------------
+
+``models/fill_link.m`` holds the fill unit's side of the link (request, drain,
+beats, last write), the victim line with its tag, and an L1 that takes a
+request and returns the beats of that line with any delay. A line has three
+beats, and there are two line addresses. The drain condition of the pipeline,
+a miss at the walk register, INVALIDATE and one core reset per run are free
+inputs. The core reset drops both sides of the link, as the L1 shares it.
+
+A message that the receiving state does not expect is an error. The checks
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Property
+   * - L1 request
+     - The L1 never receives a fill request while it still owes beats.
+   * - beat line and order
+     - Every beat taken belongs to the requested line and comes in order.
+   * - fill_req_valid
+     - fill_req_valid is high exactly while the request waits for its
+       transfer, so it is never withdrawn.
+   * - fill_ready
+     - fill_ready is high only in the beat phase, while beats are owed.
+   * - whole line
+     - A valid tag covers a line whose every beat was written from that line.
+   * - INVALIDATE
+     - A fill that met INVALIDATE after its request was raised never leaves
+       its tag valid.
+   * - liveness
+     - From every state a state with no fill in progress can be reached.
+
+Walker pipeline model
+---------------------
+
+``models/walker_pipeline.m`` steps the walk, issue, read (bank address
+register), SRAM and gather stages cycle by cycle. It holds the tags with
+valid bits, the round-robin victim pointers, one luma bank with its reuse
+register and one chroma bank with two reuse registers, the reuse address
+shadows, the reuse data, and the contents of both banks. Memory words hold
+the number of the tile they were filled from, so a probe can check each word
+it uses.
+
+The cache has two sets of two ways. Tiles 0, 1 and 2 share set 0, so a third
+tile evicts one of the others, and tile 3 sits alone in set 1 as the next
+window column. A tile has two words in each bank and arrives in two beats.
+Four probes are injected per run, each of one of six kinds. The kinds cover a
+single chroma word, a two-word chroma pair in one tile, a pair that straddles
+two tiles, and tiles that collide in set 0. Every probe is a whole sample, and
+there are two result credits, so two probes can issue in consecutive cycles.
+
+Only the stalls and bypasses of the specification are modelled:
+
+* The issue stage advances from the conflict check and the credits alone.
+* A miss holds the walk register and sends a bubble into issue.
+* A two-word pair takes two issue cycles, and the first cycle reads the word
+  of the lower column if it is missing.
+* Fill writes and the reuse clear start only when the issue, read and gather
+  stages are empty.
+* The victim tag is invalidated in the first request cycle, and the new tag
+  is written valid with the last beat's write.
+* INVALIDATE clears every tag and marks a fill in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Property
+   * - ownership
+     - No slot is read while a fill writes it.
+   * - bank port
+     - No bank sees a fill write and a read at the same edge.
+   * - data
+     - Every word a delivered probe uses, from the read data or a reuse
+       register, holds its own tile.
+   * - whole line
+     - A valid tag covers a slot whose words in both banks hold that tile.
+   * - one way
+     - No tile is valid in two ways.
+   * - order
+     - Probes are delivered in order, each exactly once.
+   * - slot
+     - A probe enters issue only with a slot for every tile it needs.
+   * - liveness
+     - From every state all four probes can still be delivered, given L1
+       answers, lane tokens and returned credits.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Model
+     - State bits
+     - States
+     - Rules fired
+     - Time (4 threads)
+   * - fill_link
+     - 46
+     - 164
+     - 730
+     - below 1 s
+   * - walker_pipeline
+     - 233
+     - 610,170
+     - 3,059,235
+     - 171 s
+
+Both models report no error. With four probes and one result credit the
+pipeline model took 96 s, and with three probes and two credits 23 s. Two
+credits were kept because one credit never lets two probes issue in
+consecutive cycles, which would hide a reuse hit on a word still in flight.
+
+Every check was seen to fail once on a broken copy of its model. The broken
+copies are not kept. Their traces became the directed cases in
+``tests/cases/model_counterexamples.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Broken copy
+     - Check that failed
+   * - fill_ready stays high after the last beat
+     - fill_ready
+   * - a second fill starts while one is outstanding
+     - L1 request
+   * - the L1 keeps its fill over a core reset
+     - L1 request
+   * - the line register follows a new miss after the request
+     - beat line and order (line)
+   * - the beat counter keeps its value over a core reset
+     - beat line and order (order)
+   * - INVALIDATE withdraws a waiting fill request
+     - fill_req_valid
+   * - the fill forgets an INVALIDATE
+     - INVALIDATE
+   * - the tag is written valid with the first beat (both models)
+     - whole line
+   * - the victim tag stays valid when the fill starts (both models)
+     - whole line
+   * - fill_ready drops after a beat and never returns
+     - liveness (fill link)
+   * - fill writes start while the probe in issue still has to read
+       ("fill against a read in flight")
+     - bank port, and ownership once the bank port check is taken out
+   * - the fill does not clear the reuse registers
+     - data
+   * - a two-word pair is served in one cycle without a reuse hit
+     - data
+   * - a miss also holds the issue stage (one enable for walk and issue)
+     - order (the probe in issue is delivered twice)
+   * - a probe that misses moves into issue
+     - slot
+   * - the fill waits for the walk register to empty
+     - liveness (pipeline)
+   * - the fill always fetches the tile of the lower chroma column
+     - one way
+
+Findings
+--------
+
+INVALIDATE in the cycle a fill starts
+   The first fill link model flagged a valid tag after an INVALIDATE that came
+   at the very edge at which the fill started. That fill's request leaves
+   after the INVALIDATE has acted, so it fetches current contents, and its tag
+   may stay valid. The fill unit therefore marks a fill only for an
+   INVALIDATE that arrives while ``fill_busy`` is already high, from the
+   cycle after the start up to the tag write. The testbench must accept one
+   or two fill requests when it sweeps INVALIDATE around a miss.
+
+The read and gather conditions of the fill are margin
+   A copy in which the fill waits for the issue stage alone also passed the
+   pipeline model. The first write reaches the SRAM two edges after
+   fill_ready rises, and by then the last read of the drained stages has been
+   latched. The RTL keeps the full condition of the specification, so that
+   the beat staging can change without reopening this case.
+
+A half-reused pair in one cycle
+   With the reuse check of B0 (no stall when one word of the pair is in a
+   reuse register) the first cycle reads the missing word into the register
+   that the probe does not use and delivers both. A copy of the pipeline
+   model with that conflict term passed every check (568,820 states, 145 s),
+   so A0's issue logic serves the case in one cycle.
+
+Decisions
+---------
+
+These points are not fixed by the specification and were settled in the
+models. The RTL follows them.
+
+* The first cycle of a two-word probe needs neither a result credit nor a
+  lane token. Both are checked only in the probe's last issue cycle, where
+  the probe is counted and goes down the pipeline.
+* The victim way is read from the set's pointer at the edge where
+  fill_req_valid rises. Its tag is cleared at the next edge, and the pointer
+  advances with the tag write, also when the fill met INVALIDATE.
+* fill_ready rises and the reuse shadows are cleared at the same edge, the
+  one that ends the first cycle in which the stages are empty. fill_ready
+  drops at the edge that takes the last beat.
+* A new fill can start in the cycle after the tag write, when the waiting
+  probe has compared against the new tag.
+
+What the models leave out
+-------------------------
+
+* The request skid and the setup stage. Probes enter the walk register from
+  an arbitrary source.
+* Windows of four tiles and three chroma rows. A probe needs at most two
+  tiles, and one luma and one chroma bank stand for the twelve.
+* Twelve beats. Three (fill link) and two (pipeline) beats keep the same
+  order of request, drain, clear, staging, writes and tag write.
+* Lane tokens are a free input each cycle rather than the counter, which
+  covers every token pattern.
+* Samples of several probes, COMMIT, the data path after the gather stage
+  and the result FIFO, which is a count with a free pop.
+* Core reset in the pipeline model, and more than one INVALIDATE or reset per
+  run.
+* New texture contents. INVALIDATE is checked for its effect on tags, not on
+  data, because the L1 contents are constant in the models.
