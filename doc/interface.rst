@@ -690,9 +690,12 @@ completes when one domain is reset alone.
        An INVALIDATE or STATUS clear whose AW and W had both been taken may or
        may not have acted.
 
-Each port takes a transfer again from the first edge after its domain's
-synchronized reset is released. The testbench checks an access in that first
-cycle.
+Each ready output is a flop that is cleared by the synchronized reset and set
+at the first edge after the release, so the first transfer after a reset can
+happen at the second edge after the synchronized reset falls. An access that
+you offer in the first cycle after the reset ends simply waits for ready. The
+testbench offers one there after every reset and checks that it is taken and
+answered correctly.
 
 Latency and throughput
 ======================
