@@ -1,0 +1,24 @@
+# Finishing
+
+source flow/setup.tcl
+load_design route
+set ::clock_tree_built 1
+read_sdc constraints/tsu_layout.sdc
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Save before extraction, which drops the router's patches
+save_design final
+
+# Extract and time
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/final_setup.rpt
+report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 > $reports_dir/final_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_design_area

@@ -1,0 +1,50 @@
+# Kemnay-TSU layout settings
+
+# Platform
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+# Floorplan
+# Utilization counts cells (scan flops included), taps and SRAMs over the core.
+set ::env(CORE_UTILIZATION) 53
+set ::env(CORE_ASPECT_RATIO) 0.25
+set ::env(CORE_MARGIN) 2.16
+set ::env(SRAM_CHANNEL) 15.0
+set ::env(CONTROL_GAP_MIN) 40.0
+set ::env(MACRO_ROWS_HALO_X) 0.54
+set ::env(MACRO_ROWS_HALO_Y) 1.08
+set ::env(TAPCELL_DISTANCE) 25
+
+# Pins
+set ::env(IO_PLACER_H) {M4 M6}
+set ::env(IO_PLACER_V) {M5 M7}
+
+# Placement
+set ::env(PLACE_DENSITY) 0.62
+
+# Nets that the metal-only revision taps, kept by name through every repair
+set ::env(KEEP_NETS) {u_front.u_issue.chroma_two_word* u_front.u_issue.chroma_hit_lo* u_front.u_issue.chroma_hit_hi*
+    u_front.u_issue.conflict_any u_front.u_issue.stall u_regs_core.status_clear u_regs_axi.status_read_sel}
+
+# Scan
+set ::env(SCAN_CHAINS) 16
+
+# Spare islands
+set ::env(SPARE_PITCH) 20.0
+set ::env(SPARE_AREA_SHARE) 0.02
+set ::env(SPARE_FLOPS) 16
+
+# Routing
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+
+# Fill, decaps first, in both thresholds so every implant gap closes
+set ::env(FILL_CELLS) {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$vt
+    }
+}
