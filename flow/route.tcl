@@ -11,9 +11,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_iterations 50 -verbose
 
 # Repair on the global routes, then route again where cells moved
+# The HB delay cells are allowed for hold here too, as in the clock tree stage.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -verbose
@@ -21,6 +23,13 @@ global_route -congestion_iterations 50 -verbose
 # Route in detail
 detailed_route -output_drc $reports_dir/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# Repair on extracted wires
+# Hold repaired on global routes still missed by a few ps at ports once extracted, so one more round runs on
+# the routed wires.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+repair_routed_timing -hold_margin 2 -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 # Report
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/route_setup.rpt

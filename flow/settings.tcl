@@ -36,6 +36,10 @@ set ::env(SPARE_PITCH) 20.0
 set ::env(SPARE_AREA_SHARE) 0.02
 set ::env(SPARE_FLOPS) 16
 
+# Clock tree
+# The SRAMs need 50 ps of hold on their inputs, so their clock edge aims this far (ps) ahead of the registers'.
+set ::env(SRAM_CLOCK_LEAD) 40.0
+
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7

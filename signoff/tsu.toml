@@ -25,7 +25,7 @@ sdc = ["constraints/tsu_shift.sdc"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains are stitched after global placement and stitched again along the clock leaves after the clock tree"
 
 [[crossing]]
 scheme = "reset"
