@@ -99,52 +99,70 @@ module tsu_issue (
     end
   end
 
-  // chroma columns k and k + 1, rows j - 1 (even y0 only), j and j + 1
-  logic [2:0] column_k;
-  logic       column_k1_half;
-  logic       column_k1_tile;
-  logic       straddle;
-  logic [2:0] row_j;
-  logic [2:0] row_before;
-  logic [2:0] row_after;
-  logic       row_j_tile;
-  logic       row_after_tile;
+  // chroma rows j - 1 (even y0 only), j and j + 1 each fall in their own bank
+  function automatic logic [3:0] chroma_banks_needed(input logic [3:0] y0);
+    logic [2:0] row_j;
+    logic [3:0] needed;
 
-  assign column_k = issue_x0[3:1];
-  assign straddle = column_k[1:0] == 2'd3;
-  assign column_k1_half = column_k[2] ^ straddle;
-  assign column_k1_tile = column_k == 3'd7;
-  assign row_j = issue_y0[3:1];
-  assign row_before = row_j - 3'd1;
-  assign row_after = row_j + 3'd1;
-  assign row_j_tile = issue_y0 == 4'd0;
-  assign row_after_tile = (row_j == 3'd7) | (issue_y0 == 4'd0);
+    row_j = y0[3:1];
+    needed = '0;
+    needed[row_j[1:0]] = 1'b1;
+    needed[2'(row_j + 3'd1)] = 1'b1;
+    if (~y0[0]) begin
+      needed[2'(row_j - 3'd1)] = 1'b1;
+    end
+    return needed;
+  endfunction
 
-  // chroma bank m[1:0], address {slot, m[2], k[2]}
+  // chroma bank m[1:0], address {slot, m[2], k[2]} of column k (or k + 1 when upper)
+  function automatic logic [7:0] chroma_word(input logic [2:0] column_k, input logic [3:0] y0,
+                                             input logic [3:0][5:0] slot, input logic [1:0] bank,
+                                             input logic upper);
+    logic       straddles;
+    logic [2:0] row_j;
+    logic [2:0] row_before;
+    logic [2:0] row_after;
+    logic       row_half;
+    logic       row_tile;
+
+    straddles = column_k[1:0] == 2'd3;
+    row_j = y0[3:1];
+    row_before = row_j - 3'd1;
+    row_after = row_j + 3'd1;
+
+    row_half = row_j[2];
+    row_tile = y0 == 4'd0;
+    if (~y0[0] & (row_before[1:0] == bank)) begin
+      row_half = row_before[2];
+      row_tile = 1'b0;
+    end else if (row_after[1:0] == bank) begin
+      row_half = row_after[2];
+      row_tile = (row_j == 3'd7) | (y0 == 4'd0);
+    end
+
+    if (upper) begin
+      return {slot[{row_tile, column_k == 3'd7}], row_half, column_k[2] ^ straddles};
+    end
+    return {slot[{row_tile, 1'b0}], row_half, column_k[2]};
+  endfunction
+
+  // chroma words of the probe in issue and of the probe in walk
+  logic            straddle;
   logic [3:0]      chroma_need;
   logic [3:0][7:0] chroma_low_address;
   logic [3:0][7:0] chroma_high_address;
+  logic [3:0][7:0] walk_low_address;
+  logic [3:0][7:0] walk_high_address;
+
+  assign straddle = issue_x0[2:1] == 2'd3;
+  assign chroma_need = chroma_banks_needed(issue_y0);
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      logic row_half;
-      logic row_tile;
-
-      chroma_need[bank] = 1'b1;
-      row_half = row_j[2];
-      row_tile = row_j_tile;
-      if (~issue_y0[0] & (row_before[1:0] == 2'(bank))) begin
-        row_half = row_before[2];
-        row_tile = 1'b0;
-      end else if (row_after[1:0] == 2'(bank)) begin
-        row_half = row_after[2];
-        row_tile = row_after_tile;
-      end else if (row_j[1:0] != 2'(bank)) begin
-        chroma_need[bank] = 1'b0;
-      end
-
-      chroma_low_address[bank] = {issue_slot[{row_tile, 1'b0}], row_half, column_k[2]};
-      chroma_high_address[bank] = {issue_slot[{row_tile, column_k1_tile}], row_half, column_k1_half};
+      chroma_low_address[bank] = chroma_word(issue_x0[3:1], issue_y0, issue_slot, 2'(bank), 1'b0);
+      chroma_high_address[bank] = chroma_word(issue_x0[3:1], issue_y0, issue_slot, 2'(bank), 1'b1);
+      walk_low_address[bank] = chroma_word(walk_x0[3:1], walk_y0, tile_slot, 2'(bank), 1'b0);
+      walk_high_address[bank] = chroma_word(walk_x0[3:1], walk_y0, tile_slot, 2'(bank), 1'b1);
     end
   end
 
@@ -155,7 +173,7 @@ module tsu_issue (
   logic [3:0][1:0][7:0] chroma_shadow_address;
   logic [3:0]           chroma_older;
 
-  // reuse check
+  // reuse hits, the chroma ones registered a cycle ahead
   logic [7:0]      luma_hit;
   logic [3:0][1:0] low_hit;
   logic [3:0][1:0] high_hit;
@@ -174,18 +192,13 @@ module tsu_issue (
     end
     for (int bank = 0; bank < 4; bank++) begin
       for (int register = 0; register < 2; register++) begin
-        low_hit[bank][register] = chroma_shadow_valid[bank][register] & (chroma_shadow_address[bank][register] == chroma_low_address[bank]);
-        high_hit[bank][register] = chroma_shadow_valid[bank][register] & (chroma_shadow_address[bank][register] == chroma_high_address[bank]);
         register_used[bank][register] = low_hit[bank][register] | (straddle & high_hit[bank][register]);
       end
-      chroma_hit_lo[bank] = |low_hit[bank];
-      chroma_hit_hi[bank] = |high_hit[bank];
     end
   end
 
   // A0 conflict: a two-word pair takes a second cycle whatever the reuse
   // registers hold
-  assign chroma_two_word = {4{straddle}} & chroma_need;
   assign conflict_any = |chroma_two_word;
   assign stall = issue_valid & ~issue_second & conflict_any;
 
@@ -202,9 +215,25 @@ module tsu_issue (
   logic [3:0] tokens_sum;
 
   assign final_ok = (~issue_first | (credits != 5'd0)) & (tokens >= 3'd4);
-  assign advance = issue_valid & ~stall & final_ok;
-  assign issue_cycle = stall | (issue_valid & final_ok);
-  assign issue_free = ~issue_valid | advance;
+
+  // Let conflict_any choose between two ready terms at the last gate. B0
+  // lengthens the path into conflict_any, and its required time is set by
+  // the advance, the walker's move and the reads that follow from it.
+  (* keep *) logic advance_on_conflict;
+  (* keep *) logic advance_clear;
+  (* keep *) logic cycle_on_conflict;
+  (* keep *) logic free_on_conflict;
+  (* keep *) logic free_clear;
+
+  assign advance_on_conflict = issue_valid & issue_second & final_ok;
+  assign advance_clear = issue_valid & final_ok;
+  assign cycle_on_conflict = issue_valid & (~issue_second | final_ok);
+  assign free_on_conflict = ~issue_valid | (issue_second & final_ok);
+  assign free_clear = ~issue_valid | final_ok;
+
+  assign advance = conflict_any ? advance_on_conflict : advance_clear;
+  assign issue_cycle = conflict_any ? cycle_on_conflict : advance_clear;
+  assign issue_free = conflict_any ? free_on_conflict : free_clear;
 
   assign tokens_sum = {1'b0, tokens} - (advance ? 4'd4 : 4'd0) + 4'(LANES);
 
@@ -217,6 +246,16 @@ module tsu_issue (
       credits <= credits - {4'd0, advance & issue_first} + {4'd0, pop};
       tokens <= (tokens_sum > 4'(TOKEN_CAP)) ? 3'(TOKEN_CAP) : tokens_sum[2:0];
       pop <= res_pop;
+    end
+  end
+
+  // The kept hits feed only the read request, to keep their load light. The
+  // address select and the register choice take the hits of each register.
+  logic [3:0] chroma_wanted;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      chroma_wanted[bank] = chroma_need[bank] & (~chroma_hit_lo[bank] | (straddle & ~chroma_hit_hi[bank]));
     end
   end
 
@@ -233,8 +272,8 @@ module tsu_issue (
       luma_read[bank] = issue_cycle & luma_need[bank] & ~luma_hit[bank];
     end
     for (int bank = 0; bank < 4; bank++) begin
-      chroma_read[bank] = issue_cycle & chroma_need[bank] & (~chroma_hit_lo[bank] | (straddle & ~chroma_hit_hi[bank]));
-      chroma_address[bank] = chroma_hit_lo[bank] ? chroma_high_address[bank] : chroma_low_address[bank];
+      chroma_read[bank] = issue_cycle & chroma_wanted[bank];
+      chroma_address[bank] = (|low_hit[bank]) ? chroma_high_address[bank] : chroma_low_address[bank];
 
       // replace the register the probe does not use, else the older one
       if (register_used[bank][0]) begin
@@ -281,6 +320,88 @@ module tsu_issue (
       if (chroma_read[bank]) begin
         chroma_shadow_address[bank][replace[bank]] <= chroma_address[bank];
       end
+    end
+  end
+
+  // Register the reuse terms of next cycle's probe. The issue register either
+  // keeps its probe or loads the walker's on walk_move, and each register of
+  // a bank either keeps its word or takes this cycle's read. Every case is
+  // compared in parallel. walk_move and then issue_cycle choose last, on kept
+  // nets, because both follow conflict_any and its required time sets the B0
+  // margin.
+  (* keep *) logic [3:0][1:0] low_if_issued;
+  (* keep *) logic [3:0][1:0] low_if_idle;
+  (* keep *) logic [3:0][1:0] high_if_issued;
+  (* keep *) logic [3:0][1:0] high_if_idle;
+  logic [3:0][1:0]            next_low_hit;
+  logic [3:0][1:0]            next_high_hit;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic read_hold_low;
+      logic read_hold_high;
+      logic read_move_low;
+      logic read_move_high;
+
+      read_hold_low = chroma_address[bank] == chroma_low_address[bank];
+      read_hold_high = chroma_address[bank] == chroma_high_address[bank];
+      read_move_low = chroma_address[bank] == walk_low_address[bank];
+      read_move_high = chroma_address[bank] == walk_high_address[bank];
+
+      for (int register = 0; register < 2; register++) begin
+        logic       written;
+        logic       valid;
+        logic [7:0] address;
+        logic       kept_hold_low;
+        logic       kept_hold_high;
+        logic       kept_move_low;
+        logic       kept_move_high;
+
+        valid = chroma_shadow_valid[bank][register];
+        address = chroma_shadow_address[bank][register];
+        kept_hold_low = valid & (address == chroma_low_address[bank]);
+        kept_hold_high = valid & (address == chroma_high_address[bank]);
+        kept_move_low = valid & (address == walk_low_address[bank]);
+        kept_move_high = valid & (address == walk_high_address[bank]);
+
+        // the register takes the read if the probe issues this cycle
+        written = chroma_wanted[bank] & (replace[bank] == 1'(register));
+        low_if_issued[bank][register] = walk_move ? (written ? read_move_low : kept_move_low)
+                                                  : (written ? read_hold_low : kept_hold_low);
+        high_if_issued[bank][register] = walk_move ? (written ? read_move_high : kept_move_high)
+                                                   : (written ? read_hold_high : kept_hold_high);
+        low_if_idle[bank][register] = walk_move ? kept_move_low : kept_hold_low;
+        high_if_idle[bank][register] = walk_move ? kept_move_high : kept_hold_high;
+      end
+    end
+  end
+
+  assign next_low_hit = issue_cycle ? low_if_issued : low_if_idle;
+  assign next_high_hit = issue_cycle ? high_if_issued : high_if_idle;
+
+  // clear the hits with the shadows on a fill
+  always_ff @(posedge clk) begin
+    if (reset | reuse_clear) begin
+      low_hit <= '0;
+      high_hit <= '0;
+      chroma_hit_lo <= '0;
+      chroma_hit_hi <= '0;
+    end else begin
+      low_hit <= next_low_hit;
+      high_hit <= next_high_hit;
+      for (int bank = 0; bank < 4; bank++) begin
+        chroma_hit_lo[bank] <= |next_low_hit[bank];
+        chroma_hit_hi[bank] <= |next_high_hit[bank];
+      end
+    end
+  end
+
+  // load the two-word terms with the issue register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chroma_two_word <= '0;
+    end else if (walk_move) begin
+      chroma_two_word <= {4{walk_x0[2:1] == 2'd3}} & chroma_banks_needed(walk_y0);
     end
   end
 
@@ -385,5 +506,31 @@ module tsu_issue (
 
   assign issue_empty = ~issue_valid & ~read_busy;
   assign pipe_empty = ~issue_valid & ~read_busy & ~sram_busy & ~gather_busy;
+
+  // Compare the registered reuse terms with a direct recomputation from the
+  // issue register and the shadows. Only the assertions read it, so it never
+  // reaches the netlist.
+  function automatic logic [1:0] shadow_match(input logic [1:0] valid, input logic [1:0][7:0] address,
+                                              input logic [7:0] word);
+    return {valid[1] & (address[1] == word), valid[0] & (address[0] == word)};
+  endfunction
+
+  a_two_word: assert property (@(posedge clk) disable iff (reset)
+    issue_valid |-> chroma_two_word == ({4{straddle}} & chroma_need));
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_reuse_check
+    a_low_hit: assert property (@(posedge clk) disable iff (reset)
+      issue_valid |-> low_hit[bank] == shadow_match(chroma_shadow_valid[bank], chroma_shadow_address[bank],
+                                                    chroma_low_address[bank])
+                      && chroma_hit_lo[bank] == |shadow_match(chroma_shadow_valid[bank],
+                                                              chroma_shadow_address[bank],
+                                                              chroma_low_address[bank]));
+    a_high_hit: assert property (@(posedge clk) disable iff (reset)
+      issue_valid |-> high_hit[bank] == shadow_match(chroma_shadow_valid[bank], chroma_shadow_address[bank],
+                                                     chroma_high_address[bank])
+                      && chroma_hit_hi[bank] == |shadow_match(chroma_shadow_valid[bank],
+                                                              chroma_shadow_address[bank],
+                                                              chroma_high_address[bank]));
+  end
 
 endmodule
