@@ -73,10 +73,12 @@ at which the request is accepted (req_valid and req_ready both high).
    * - e3
      - issue (probe in issue)
      - tag compare of the window's four tiles against four ways each, giving
-       slots and hit or miss
+       slots and hit or miss; chroma reuse hits and two-word terms of the
+       probe that will be in issue next
    * - e4
      - bank address registers
-     - issue: bank addresses, reuse check, conflict check, credits, advance
+     - issue: bank addresses, luma reuse check, conflict check, credits,
+       advance
    * - e5
      - SRAM (internal latch)
      - read
@@ -727,6 +729,13 @@ these margins:
   150 ps before the required time at its conflict-OR input. The hits have no
   timing path to the advance in A0, so no timing report shows this margin,
   and the B0 margin script measures it on every routed A0.
+
+To keep these margins, the issue stage computes the chroma reuse hits and the
+two-word terms of the next probe one cycle ahead and holds them in flops, so
+they arrive about 100 ps after the clock. The conflict OR enters the advance at
+its last gate. An assertion in ``tsu_issue`` compares the registered terms with
+a direct recomputation from the issue register in every cycle of every
+testbench run.
 
 The B0 edit is tried on the A0 database (the trial B0 run) before A0 is
 signed off.
