@@ -53,7 +53,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
-synthesize
+if {$mode eq "netlist"} {
+    # Keep the inner stages, which guide the equivalence check
+    synthesize -stages $out_dir/stages
+} else {
+    synthesize
+}
 report_results
 
 # Count cells by unit instance, from the units build
