@@ -1,0 +1,74 @@
+# Testbench runs
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_RTL := rtl/tsu_pkg.sv $(filter-out rtl/tsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_TB := tb/tsu_ref_pkg.sv tb/tsu_tb.sv
+BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
+BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+BENCH_PERIOD_NS := 0.8417
+BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=directed test=commit \
+  test=registers test=conflict test=reset_core test=reset_axi test=reset_both test=model_cases \
+  test=backpressure
+BENCH_LANE_RUNS := test=workload test=random,seed=1 test=random,seed=2
+VERILATOR ?= verilator
+BENCH_THREADS ?= 4
+
+# Run each entry of $(2) with the command $(1), log into $(3), and print one line per run.
+# A run passes when it exits 0 and its last line is BENCH PASS. Lines starting with "- " are
+# Verilator's own closing report and are skipped.
+define bench_loop
+	@mkdir -p $(3)
+	@passed=0; failed=0; \
+	for run in $(2); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	  log=$(3)/$$(echo $$run | tr '=,' '__').log; \
+	  start=$$(date +%s.%N); \
+	  $(1) $$args > $$log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); printf '%-44s PASS %6.2f s  %s\n' "$$args" $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-44s FAIL %6.2f s  see %s\n' "$$args" $$seconds $$log; \
+	  fi; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+# The list is written on every call, so that a changed file set never runs a stale list.
+.PHONY: $(BENCH_DIR)/files.f
+$(BENCH_DIR)/files.f:
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) > $@
+
+# every run in the simulator
+.PHONY: bench
+bench: $(BENCH_DIR)/files.f
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) -f $(BENCH_DIR)/files.f --top tsu_tb,$(BENCH_RUNS),$(BENCH_DIR)/sim)
+
+# every run in Verilator, built and run as the sign-off bench step does
+$(BENCH_DIR)/verilator/tsu_tb: $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@echo "bench: building with Verilator"
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module tsu_tb \
+	  -Mdir $(@D) -o tsu_tb $(BENCH_FILES) > $(@D)/build.log 2>&1 || (tail -n 20 $(@D)/build.log; exit 1)
+
+.PHONY: bench-verilator
+bench-verilator: $(BENCH_DIR)/verilator/tsu_tb
+	@start=$$(date +%s.%N); \
+	$(MAKE) --no-print-directory bench-verilator-runs; status=$$?; \
+	echo "bench: Verilator runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	exit $$status
+
+.PHONY: bench-verilator-runs
+bench-verilator-runs:
+	$(call bench_loop,$(BENCH_DIR)/verilator/tsu_tb,$(BENCH_RUNS),$(BENCH_DIR)/verilator/logs)
+
+# random and workload runs at three and four lanes
+.PHONY: bench-lanes
+bench-lanes: $(BENCH_DIR)/files.f
+	@echo "bench: three lanes"
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) +define+TSU_LANES=3 -f $(BENCH_DIR)/files.f --top tsu_tb,$(BENCH_LANE_RUNS),$(BENCH_DIR)/lanes3)
+	@echo "bench: four lanes"
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) +define+TSU_LANES=4 -f $(BENCH_DIR)/files.f --top tsu_tb,$(BENCH_LANE_RUNS),$(BENCH_DIR)/lanes4)
