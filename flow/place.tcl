@@ -38,8 +38,9 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 
-# Add the spare islands
+# Add the spare islands and tie their supplies
 source flow/spares.tcl
+global_connect
 
 # Legalize
 detailed_placement
