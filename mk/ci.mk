@@ -1,0 +1,76 @@
+# Continuous integration gate
+
+include tools/equiv.mk
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_THREADS := 8
+CI_DIR = $(BUILD)/ci
+CI_BAD_DIR ?= /var/cache/kemnay-tsu/ci/bad
+
+.PHONY: ci ci-function ci-early check-placed check-placed-bad
+
+# Run one step of the gate, timed, and stop the gate when it fails
+define ci_step
+	@echo "ci: step $(1) started"
+	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory $(2) || status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	if [ $$status = 0 ]; then result=passed; else result=FAILED; fi; \
+	printf '%-14s %6d s  %s\n' $(1) $$seconds $$result >> $(CI_DIR)/times.txt; \
+	echo "ci: step $(1) $$result in $$seconds s"; \
+	if [ $$status != 0 ]; then cat $(CI_DIR)/times.txt; exit 1; fi
+endef
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/times.txt
+	$(call ci_step,function,ci-function)
+	$(call ci_step,place,place FLOW_THREADS=$(CI_THREADS))
+	$(call ci_step,check-placed,check-placed)
+	$(call ci_step,early,ci-early)
+	$(call ci_step,floorplan,check-floorplan FLOW_THREADS=$(CI_THREADS))
+	$(call ci_step,equivalence,equiv EQUIV_STAGE=place EQUIV_THREADS=$(CI_THREADS))
+	@echo "ci: all steps passed"
+	@cat $(CI_DIR)/times.txt
+
+# Run the sign-off command and accept only a partial or full pass
+# The exit status goes through a file because the output is shown while it runs.
+define signoff_gate
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/$(1).status
+	@( signoff run signoff/tsu.toml $(2); echo $$? > $(CI_DIR)/$(1).status ) 2>&1 | tee $(CI_DIR)/$(1).log
+	@status=$$(cat $(CI_DIR)/$(1).status 2>/dev/null || echo missing); verdict=$$(tail -n 1 $(CI_DIR)/$(1).log); \
+	case "$$status $$verdict" in \
+	"0 SIGNOFF PASS"* | "0 SIGNOFF PARTIAL"*) echo "ci: $(1) ended with $$verdict" ;; \
+	*) echo "ci: $(1) FAILED (exit status $$status, last line '$$verdict')"; exit 1 ;; \
+	esac
+endef
+
+ci-function:
+	$(call signoff_gate,function,--only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function)
+
+ci-early:
+	$(call signoff_gate,early,--early $(FLOW_DIR)/place/tsu.def --out $(BUILD)/signoff/ci_early)
+
+# Macros, supply pins and power grid of the placed block
+check-placed:
+	PLACED_DEF=$(FLOW_DIR)/place/tsu.def openroad -threads $(CI_THREADS) -no_init -no_splash -exit \
+		scripts/check_placed.tcl
+
+# Show that the placement check fails on a moved macro and on an open supply pin
+check-placed-bad:
+	@mkdir -p $(CI_BAD_DIR)
+	@sed -E '0,/fakeram_256x64 \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \)/s//fakeram_256x64 + \1 ( 1000 1000 )/' \
+		$(FLOW_DIR)/place/tsu.def > $(CI_BAD_DIR)/macro_moved.def
+	@sed -E '0,/\( PIN VDD \) \( [^ ]+ VDD \)/s//( PIN VDD )/' $(FLOW_DIR)/place/tsu.def > $(CI_BAD_DIR)/supply_open.def
+	@for case in "macro_moved:FAIL  every macro inside the core" "supply_open:FAIL  [0-9]* supply pins off VDD or VSS"; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		cmp -s $(FLOW_DIR)/place/tsu.def $(CI_BAD_DIR)/$$name.def && { echo "ci: $$name is no different"; exit 1; }; \
+		echo "ci: checking the bad copy $$name"; \
+		status=0; PLACED_DEF=$(CI_BAD_DIR)/$$name.def openroad -threads $(CI_THREADS) -no_init -no_splash -exit \
+			scripts/check_placed.tcl > $(CI_BAD_DIR)/$$name.log 2>&1 || status=$$?; \
+		grep '^check_placed: ' $(CI_BAD_DIR)/$$name.log; \
+		if [ $$status = 0 ] || ! grep -q "$$expected" $(CI_BAD_DIR)/$$name.log; then \
+			echo "ci: the placement check missed $$name"; exit 1; \
+		fi; \
+	done
+	@echo "ci: the placement check failed on both bad copies"
