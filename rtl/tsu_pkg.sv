@@ -1,4 +1,4 @@
-// Kemnay-TSU shared parameters
+// Kemnay-TSU common parameters
 
 package tsu_pkg;
 

@@ -17,6 +17,7 @@ foreach control {Nets/Power Nets/Ground} {
 
 # A picture at the default resolution is too large to write, so give its width.
 file delete $::env(LAYOUT_IMAGE)
-save_image -width 2400 {*}$options $::env(LAYOUT_IMAGE)
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 2400}]
+save_image -width $width {*}$options $::env(LAYOUT_IMAGE)
 if {![file exists $::env(LAYOUT_IMAGE)]} { error "layout_image: no picture written" }
 puts "layout_image: wrote $::env(LAYOUT_IMAGE)"

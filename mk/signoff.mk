@@ -1,0 +1,10 @@
+# Sign-off of revision A0 from a clean checkout
+
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff
+signoff: finish
+	@echo "signoff: running every check of the sign-off command"
+	signoff run signoff/tsu.toml -j $(SIGNOFF_THREADS)
+	@echo "signoff: running the project's own checks"
+	$(MAKE) checks check-floorplan
