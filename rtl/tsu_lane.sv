@@ -44,9 +44,9 @@ module tsu_lane (
   logic signed [13:0]           coefficient [9];
   logic signed [22:0]           luma_product [3];
   logic signed [27:0]           luma_term [3];
-  logic signed [25:0]           chroma_product [3][2];
+  logic [2:0][1:0][25:0]        chroma_product;
   logic signed [27:0]           luma_term_q [3];
-  logic signed [25:0]           chroma_product_q [3][2];
+  logic [2:0][1:0][25:0]        chroma_product_q;
 
   logic [2:0][11:0]             clamped;
 
@@ -146,8 +146,8 @@ module tsu_lane (
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       logic signed [17:0] value;
-      value = 18'((luma_term_q[channel] + 28'(chroma_product_q[channel][0])
-          + 28'(chroma_product_q[channel][1])) >>> 10);
+      value = 18'((luma_term_q[channel] + 28'(signed'(chroma_product_q[channel][0]))
+          + 28'(signed'(chroma_product_q[channel][1]))) >>> 10);
       if (value[17]) begin
         clamped[channel] = 12'd0;
       end else if (value[16:12] != 5'd0) begin
