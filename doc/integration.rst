@@ -27,8 +27,8 @@ Resets
 ======
 
 rst_core_n and rst_axi_n are active low and can be asserted asynchronously.
-Each is released synchronously inside the block by its own two-flop
-synchronizer. Hold each reset low for at least the following time, with its
+Each is sampled by its own two-flop synchronizer, so the domain enters and
+leaves reset two of its clock edges after the port changes. Hold each reset low for at least the following time, with its
 clock running:
 
 .. list-table::

@@ -391,13 +391,15 @@ synchronizers.
 Resets
 ------
 
-rst_core_n and rst_axi_n are active low and asserted asynchronously. Each goes
-through ``tsu_reset_sync`` in its own domain: two flops with asynchronous clear
-and synchronous release. The output (``core_reset``, ``axi_reset``) is active
-high, rises at once and falls two edges after the port rises. Every other flop
-resets synchronously from it, because the ASAP7 scan flops have no
-asynchronous reset. In scan_mode the output is the raw port, so the tester
-controls it.
+rst_core_n and rst_axi_n are active low and may be asserted asynchronously.
+Each goes through ``tsu_reset_sync`` in its own domain, two flops that sample
+the port, so the port reaches no other flop. The output (``core_reset``,
+``axi_reset``) is active high. It rises two edges after the port falls and
+falls two edges after the port rises. Every other flop resets synchronously
+from it, because the ASAP7 scan flops have no asynchronous reset. A domain is
+in reset while its synchronized reset is high, and its ports keep working in
+the two edges before that. In scan_mode the output is the raw port, so the
+tester controls it.
 
 A core reset alone does the following:
 
@@ -438,8 +440,8 @@ The minimum reset lengths follow from three facts. Every flop of a domain
 resets at the first edge that sees the synchronized reset, so one edge is
 enough inside the domain. A handshake in flight between the domains is
 cancelled only when the other domain has seen the synchronized reset at two of
-its own edges. The two extra edges of the synchronizer release are not
-counted, because scan_mode bypasses the synchronizer.
+its own edges. The synchronizer delays the start and the end of the reset
+alike, so it adds nothing to the low time, and scan_mode bypasses it.
 
 .. list-table::
    :header-rows: 1

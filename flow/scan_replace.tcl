@@ -8,6 +8,9 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
     if {![regsub {^DFFHQNx([123])_} [[$inst getMaster] getName] {SDFHx\1_} twin]} continue
+
+    # Keep the reset synchronizers off the chains, since scan mode bypasses them
+    if {[string match u_*_reset_sync.* [$inst getName]]} continue
     set scan_master [[ord::get_db] findMaster $twin]
     if {$scan_master eq "NULL"} { error "scan_replace: no scan twin $twin for [$inst getName]" }
 

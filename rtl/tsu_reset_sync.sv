@@ -10,15 +10,11 @@ module tsu_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // assert at once, release on the second edge
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      first_stage <= 1'b1;
-      second_stage <= 1'b1;
-    end else begin
-      first_stage <= 1'b0;
-      second_stage <= first_stage;
-    end
+  // Sample the port twice, so that the domain enters and leaves reset on its own edges. The port reaches no
+  // other flop, which keeps the raw reset off every path but this chain.
+  always_ff @(posedge clk) begin
+    first_stage <= ~reset_n;
+    second_stage <= first_stage;
   end
 
   // The tester drives the reset directly in scan mode, so the synchronizer flops stay off the chains.
