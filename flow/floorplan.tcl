@@ -35,9 +35,15 @@ set pair_width [expr {2 * $sram_width + $::env(SRAM_CHANNEL)}]
 set core_height [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
 set core_width [expr {max($core_area / $core_height, 6 * $pair_width + $::env(CONTROL_GAP_MIN))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, %d%% asks for a core of %.3f x %.3f um" \
+    $cell_area $macro_area $::env(CORE_UTILIZATION) $core_width $core_height]
+
+# Use the frozen outline
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: frozen core %.3f x %.3f um at %.1f%% of cells, taps aside, and SRAMs" \
+    $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

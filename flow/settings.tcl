@@ -13,6 +13,11 @@ set ::env(CORE_ASPECT_RATIO) 0.25
 set ::env(CORE_MARGIN) 2.16
 set ::env(SRAM_CHANNEL) 15.0
 set ::env(CONTROL_GAP_MIN) 40.0
+
+# Outline fixed at RTL freeze, from the synthesis of the frozen RTL at 53% (the specification, section
+# Floorplan). The floorplan reports the utilization that the current netlist gives in it.
+set ::env(CORE_WIDTH) 333.18
+set ::env(CORE_HEIGHT) 83.16
 set ::env(MACRO_ROWS_HALO_X) 0.54
 set ::env(MACRO_ROWS_HALO_Y) 1.08
 set ::env(TAPCELL_DISTANCE) 25
