@@ -25,10 +25,10 @@ detailed_route -output_drc $reports_dir/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # Repair on extracted wires
-# Hold repaired on global routes still missed by a few ps at ports once extracted, so one more round runs on
+# Hold repaired on global routes still missed by a few ps at ports and SRAM inputs once extracted, so one more round runs on
 # the routed wires.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -hold_margin 2 -hold_args {-hold_missed_only} \
+repair_routed_timing -hold_margin 6 -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 # Report
