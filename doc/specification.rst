@@ -531,9 +531,43 @@ macros over the core area) is 53%. The planned outline is derived below.
    * - width
      - 341 um
 
-The outline is fixed at RTL freeze, from the area measured in the first
-synthesis with the same derivation. The figures above are planned, not
-measured.
+The outline is fixed at RTL freeze, from the area measured in synthesis with
+the same derivation. The figures above are planned, not measured.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen. The synthesis of the frozen RTL (``make synth``, LANES = 2)
+gives the figures below, with every flop counted at the area of its scan twin.
+The derivation keeps 0.4 points of the 53% for the taps and rounds the height
+to whole rows of 0.27 um. The frozen width is the one that the first synthesis
+of the full RTL gave, and is kept so that the SRAM row and pins do not move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - At RTL freeze
+   * - standard cells, scan flops included
+     - 6,112 um2
+   * - SRAMs
+     - 8,427 um2
+   * - core area asked by 52.6% (53% less taps)
+     - 27,640 um2
+   * - core height (whole rows), width 4 x height
+     - 83.16 um
+   * - core width, frozen
+     - 333.18 um
+   * - die, with a margin of 2.16 um on every side
+     - 337.50 x 87.48 um
+   * - utilization of the frozen core at the floorplan, taps included
+     - 52.8%
+
+The SRAM row takes 331 um of the 333.18 um core width, and the band south of
+the macros is 83.16 - 42 = 41.2 um tall. Standard cells came out smaller than
+planned (6,112 against 7,000 um2), so the strip is a little smaller than the
+planned 341 x 85.3 um.
 
 Macro row
 ---------
