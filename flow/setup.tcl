@@ -61,6 +61,14 @@ proc use_routing_layers {} {
 
 # Save a stage in the router's own database and as DEF for the open tools
 proc save_design {stage} {
+    # Keep a net named core_reset, which the metal-only revision taps. Repair may remove the buffer that
+    # carried the name, and the synchronized reset then leaves the synchronizer's kit cell under another name.
+    set block [ord::get_db_block]
+    if {[$block findNet core_reset] eq "NULL"} {
+        set select [$block findInst u_core_reset_sync.u_reset_select]
+        [[$select findITerm Y] getNet] rename core_reset
+    }
+
     set dir $::env(RESULTS_DIR)/$stage
     file mkdir $dir
     write_db $dir/tsu.odb
