@@ -9,7 +9,9 @@ failing case. The plan was then fixed, and "Kemnay-TSU specification" holds
 the result. Findings R1 to R10 came from that review. R11 to R15 are further
 failing cases that also held for the plan and are fixed in the specification.
 
-Every finding below is covered by a named bench run, script or run record.
+Each finding below names the bench run, script or run record that covers it.
+Coverage that needs revision B0 (the trial B0 run and the B0 testbench runs)
+does not exist yet, because B0 is not started, and is marked "not run yet".
 The bench runs are listed in "Kemnay-TSU specification", section Verification,
 and the walker pipeline model is described in "Protocol models".
 
@@ -77,7 +79,8 @@ and the walker pipeline model is described in "Protocol models".
        reuse hit must arrive 150 ps before the required time at its
        conflict-OR input. An island in the issue cluster holds NOR2, AND2,
        OR2 and a spare scan flop. The B0 edit is tried before A0 sign-off.
-     - B0 margin script on every routed A0, trial B0 run
+     - B0 margin script on every routed A0 (passes on the signed-off A0,
+       run record 05-b0-margin); trial B0 run not run yet
    * - R7
      - A spare flop has no reset, so STATUS bit 2 reads unknown after reset.
        On a leaf gated by the advance it misses the stall cycle, and on an
@@ -86,8 +89,8 @@ and the walker pipeline model is described in "Protocol models".
      - D = (Q or stall) and not (status_clear or core_reset). A0 keeps
        ``stall``, ``core_reset`` and an ungated clk_core leaf beside the
        issue-cluster spare flop.
-     - trial B0 run (bit read after each reset, after a conflict and after
-       an idle STATUS write), four-state simulation of B0
+     - not run yet: trial B0 run (bit read after each reset, after a conflict
+       and after an idle STATUS write), four-state simulation of B0
    * - R8
      - Back-to-back 4-probe samples change weights from 64, 64, 64, 64 to
        16, 112, 112, 16. A copy after probe 0 weights a sample by 304, so
@@ -141,7 +144,7 @@ and the walker pipeline model is described in "Protocol models".
      - high
      - The first issue cycle of A0 reads the missing word of a half-reused
        pair and keeps the reused one, so the B0 term leaves nothing unread.
-     - bench run conflict (half-reused pairs), trial B0 run
+     - bench run conflict (half-reused pairs); trial B0 run not run yet
    * - R15
      - The position of texel centres in the request coordinates was not
        defined.

@@ -47,5 +47,39 @@ more:
   testbench judged the handshakes of those edges. It now judges none before
   the reset of that domain has acted.
 
-The third run (``full3``, every group, recorded in ``runs/signoff.csv``) is
-the one that the README's table quotes.
+The third run (``full3``, every group) gave SIGNOFF PASS. The synthesized
+net of the synchronized core reset had then lost the name ``core_reset``,
+which the floorplan check holds for the metal-only revision, because repair
+removed the buffer that carried it. Each stage now names that net when it
+saves its database. The fourth run (``full4``) judged the layout built with
+that change, gave SIGNOFF PASS with the same figures, and is recorded in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 167 s
+   PASS  gatesim      24 of 24 items passed, 770 s
+   PASS  mutants      2 of 2 items passed, 837 s
+   figures: bench_throughput_pct=100 bench_hit_latency_cycles=17 synth_cells=37984 die_area_um2=29524
+   core_area_um2=27707 cell_area_um2=6731.3 power_mw=88.675 setup_slack_ns=0.023393 hold_slack_ns=0.001942
+   SIGNOFF PASS tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the same layout (``make checks``,
+``make check-floorplan``) all pass:
+
+.. code-block:: text
+
+   scan_shift PASS 16/16
+   xcheck PASS 0/9
+   vt_mix PASS 9.8%
+   clock_skew PASS 5.0ps
+   b0_margin PASS two_word=196.5ps,hit=180.5ps
+   check_floorplan: all checks passed
+
+The B0 margin moved between 113 ps and 187 ps of hit margin over the layouts
+of this session, as placement of the hit flops and of the advance's fan-out
+changed. It is measured on every layout, and a layout that misses it fails
+``make checks``.
+
+Not run: the trial of the B0 edit on this database, which the specification
+asks for before A0 is signed off. It stands in ``signoff/pending``.

@@ -1,0 +1,105 @@
+====
+Runs
+====
+
+Each row is a run of the flow on the full-size design. Setup (WNS, TNS) is at
+SS and hold at FF, with 5% OCV and the specification's uncertainties; before
+the clock tree the clocks are ideal. Overflow is the global router's, DRC the
+router's check (and the sign-off deck where the sign-off command ran). Area is
+standard cells and SRAMs, with the utilization of the core. A run that decided
+something has a record, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 9 9 10 8 18 16
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - synthesis
+     - -118.6 (estimate)
+     - -8,184
+     - not timed
+     - not run
+     - not run
+     - 13,777 um2
+     - 01-first-synthesis
+   * - 02
+     - detailed placement
+     - +14.1
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 14,817 um2, 54%
+     - 02-first-placement
+   * - 03
+     - GDS
+     - +14.8
+     - 0
+     - -0.36
+     - 0
+     - 0
+     - 15,909 um2, 58%
+     - 03-first-route
+   * - 04
+     - GDS
+     - +12.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 15,250 um2, 55%
+     - 03-first-route
+   * - 05
+     - route
+     - +12.8
+     - 0
+     - +2.35
+     - 0
+     - 0
+     - not recorded
+     - 05-b0-margin
+   * - 06 (full1)
+     - sign-off, all but function
+     - +24.7
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 15,169 um2, 55.1%
+     - 06-signoff
+   * - 07 (full2)
+     - sign-off, every check
+     - +30.7
+     - 0
+     - -0.74
+     - 0
+     - 0
+     - 15,181 um2, 55.1%
+     - 06-signoff
+   * - 08 (full3)
+     - sign-off, every check, PASS
+     - +23.4
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 15,158 um2, 55.1%
+     - 06-signoff
+   * - 09 (full4)
+     - sign-off, every check, PASS
+     - +23.4
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 15,158 um2, 55.1%
+     - 06-signoff
