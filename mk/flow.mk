@@ -109,6 +109,6 @@ flow-force:
 final-image: doc/images/tsu_a0.png
 doc/images/tsu_a0.png: $(FLOW_DIR)/final/tsu.odb scripts/layout_image.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final/tsu.def LAYOUT_IMAGE=$(FLOW_DIR)/final/tsu.png LAYOUT_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final/tsu.def LAYOUT_IMAGE=$(FLOW_DIR)/final/tsu.png LAYOUT_WIDTH=800 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl
 	cp $(FLOW_DIR)/final/tsu.png $@

@@ -76,7 +76,7 @@ The project's own checks on the same layout (``make checks``,
    b0_margin PASS two_word=196.5ps,hit=180.5ps
    check_floorplan: all checks passed
 
-The B0 margin moved between 113 ps and 187 ps of hit margin over the layouts
+The B0 margin moved between 96 ps and 187 ps of hit margin over the layouts
 of this session, as placement of the hit flops and of the advance's fan-out
 changed. It is measured on every layout, and a layout that misses it fails
 ``make checks``.
