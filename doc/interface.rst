@@ -510,7 +510,16 @@ The fields behave as follows:
   The active set is not readable.
 * The counters are 32 bits and wrap. They are core-domain flops read directly
   by the AXI side, so a read returns the count at a clk_core edge between the
-  AR transfer and the R transfer.
+  AR transfer and the R transfer. Each counter counts its event one clk_core
+  cycle after it happens.
+* A write is carried out two clk_core edges after the clk_axi edge that takes
+  the last of its AW and W transfers. A COMMIT then shows as COMMIT_PENDING
+  from the next clk_core edge, and an INVALIDATE or a STATUS clear acts in the
+  core domain within four clk_core edges of that clk_axi edge. A sample
+  accepted after the write response of a COMMIT uses the new set.
+* The port takes one write and one read at a time. A new AW or W is taken
+  only after the previous write response has transferred, and a new AR only
+  after the previous read data.
 
 Default values
 ==============
