@@ -80,7 +80,8 @@ and the walker pipeline model is described in "Protocol models".
        conflict-OR input. An island in the issue cluster holds NOR2, AND2,
        OR2 and a spare scan flop. The B0 edit is tried before A0 sign-off.
      - B0 margin script on every routed A0 (passes on the signed-off A0,
-       run record 05-b0-margin); trial B0 run not run yet
+       run record "Run 05: B0 margin of finding R6"); trial B0 run not
+       run yet
    * - R7
      - A spare flop has no reset, so STATUS bit 2 reads unknown after reset.
        On a leaf gated by the advance it misses the stall cycle, and on an

@@ -7,7 +7,7 @@ SS and hold at FF, with 5% OCV and the specification's uncertainties; before
 the clock tree the clocks are ideal. Overflow is the global router's, DRC the
 router's check (and the sign-off deck where the sign-off command ran). Area is
 standard cells and SRAMs, with the utilization of the core. A run that decided
-something has a record, named in the last column.
+something has a record in this folder, named by its title in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ something has a record, named in the last column.
      - not run
      - not run
      - 13,777 um2
-     - 01-first-synthesis
+     - Run 01: first synthesis and LANES
    * - 02
      - detailed placement
      - +14.1
@@ -39,7 +39,7 @@ something has a record, named in the last column.
      - 0
      - not run
      - 14,817 um2, 54%
-     - 02-first-placement
+     - Run 02: first placement
    * - 03
      - GDS
      - +14.8
@@ -48,7 +48,7 @@ something has a record, named in the last column.
      - 0
      - 0
      - 15,909 um2, 58%
-     - 03-first-route
+     - Run 03: first route and hold repair
    * - 04
      - GDS
      - +12.3
@@ -57,7 +57,7 @@ something has a record, named in the last column.
      - 0
      - 0
      - 15,250 um2, 55%
-     - 03-first-route
+     - Run 03: first route and hold repair
    * - 05
      - route
      - +12.8
@@ -66,7 +66,7 @@ something has a record, named in the last column.
      - 0
      - 0
      - not recorded
-     - 05-b0-margin
+     - Run 05: B0 margin of finding R6
    * - 06 (full1)
      - sign-off, all but function
      - +24.7
@@ -75,7 +75,7 @@ something has a record, named in the last column.
      - 0
      - 0
      - 15,169 um2, 55.1%
-     - 06-signoff
+     - Run 06: first whole sign-off runs
    * - 07 (full2)
      - sign-off, every check
      - +30.7
@@ -84,7 +84,7 @@ something has a record, named in the last column.
      - 0
      - 0
      - 15,181 um2, 55.1%
-     - 06-signoff
+     - Run 06: first whole sign-off runs
    * - 08 (full3)
      - sign-off, every check, PASS
      - +23.4
@@ -93,7 +93,7 @@ something has a record, named in the last column.
      - 0
      - 0
      - 15,158 um2, 55.1%
-     - 06-signoff
+     - Run 06: first whole sign-off runs
    * - 09 (full4)
      - sign-off, every check, PASS
      - +23.4
@@ -102,4 +102,4 @@ something has a record, named in the last column.
      - 0
      - 0
      - 15,158 um2, 55.1%
-     - 06-signoff
+     - Run 06: first whole sign-off runs
