@@ -79,7 +79,7 @@ and the walker pipeline model is described in "Protocol models".
        reuse hit must arrive 150 ps before the required time at its
        conflict-OR input. An island in the issue cluster holds NOR2, AND2,
        OR2 and a spare scan flop. The B0 edit is tried before A0 sign-off.
-     - B0 margin script on every routed A0 (passes on the signed-off A0,
+     - B0 margin script on every routed A0 (passes on the A0 layout of run full4,
        run record "Run 05: B0 margin of finding R6"); trial B0 run not
        run yet
    * - R7
