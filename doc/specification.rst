@@ -860,8 +860,7 @@ Verification
 
 The specification and a bit-exact SystemVerilog reference model
 (``tsu_ref_pkg``) come before the RTL. The self-checking testbench (top
-``tsu_tb``) is written from this specification by an engineer other than the
-RTL's author. Every run prints its progress, checks every result against the
+``tsu_tb``) is written from this specification, independently of the RTL. Every run prints its progress, checks every result against the
 reference model and every output in every cycle, and ends with ``BENCH PASS``
 or ``BENCH FAIL``. Each run has a watchdog, and the twelve runs take less than
 40 s together. The sign-off command adds ``+period_ns`` last.
@@ -886,8 +885,9 @@ or ``BENCH FAIL``. Each run has a watchdog, and the twelve runs take less than
        15), v = 0 wrapping to tile row 511, a hit whose window holds an
        unneeded missing tile within the latency budget, a hit then a miss, a
        miss right after a conflict, a miss on the first request after a core
-       reset, an isotropic white sample returning 4095 on every channel, and
-       the texel-centre convention (u = 10.0 returns texel 10 exactly)
+       reset, an isotropic white sample returning 4095 on every channel, the
+       texel-centre convention (u = 10.0 returns texel 10 exactly), and
+       bilinear sums on each side of every rounding boundary
    * - ``+test=commit``
      - COMMIT at every cycle offset within streaming 8-probe samples, AXI
        writes held off by a pending COMMIT, an AXI reset during a pending
@@ -907,8 +907,9 @@ or ``BENCH FAIL``. Each run has a watchdog, and the twelve runs take less than
      - an AXI reset alone in mid-traffic at minimum length, an access in the
        first cycle after it
    * - ``+test=reset_both``
-     - both resets together at minimum length from a random state, and a
-       reset in each cycle of each transfer between clk_axi and clk_core
+     - both resets together at minimum length from a random state, a reset
+       in each cycle of each transfer between clk_axi and clk_core, and the
+       reset bypass in scan mode
    * - ``+test=model_cases``
      - one test for each counterexample of the protocol models
    * - ``+test=backpressure``
