@@ -81,5 +81,10 @@ of this session, as placement of the hit flops and of the advance's fan-out
 changed. It is measured on every layout, and a layout that misses it fails
 ``make checks``.
 
+``make signoff`` from a clean clone of commit 69651c0 rebuilt the layout from
+the RTL in about two minutes, gave SIGNOFF PASS with the same figures (the
+record check passed 17 of 17 items against ``runs/signoff.csv``) and passed
+every own check, so the flow repeats exactly at a pinned thread count.
+
 Not run: the trial of the B0 edit on this database, which the specification
 asks for before A0 is signed off. It stands in ``signoff/pending``.
