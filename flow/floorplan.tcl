@@ -38,11 +38,16 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, %d%% asks for a core of %.3f x %.3f um" \
     $cell_area $macro_area $::env(CORE_UTILIZATION) $core_width $core_height]
 
-# Use the frozen outline
-set core_width $::env(CORE_WIDTH)
-set core_height $::env(CORE_HEIGHT)
+# Use the frozen outline, or the one that the utilization asks for where none is frozen yet
+if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+    set outline frozen
+} else {
+    set outline derived
+}
 set margin $::env(CORE_MARGIN)
-puts [format "floorplan: frozen core %.3f x %.3f um at %.1f%% of cells, taps aside, and SRAMs" \
+puts [format "floorplan: %s core %.3f x %.3f um at %.1f%% of cells, taps aside, and SRAMs" $outline \
     $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
