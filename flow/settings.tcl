@@ -16,8 +16,8 @@ set ::env(CONTROL_GAP_MIN) 40.0
 
 # Outline fixed at RTL freeze, from the synthesis of the frozen RTL at 53% (the specification, section
 # Floorplan). The floorplan reports the utilization that the current netlist gives in it.
-set ::env(CORE_WIDTH) 333.18
-set ::env(CORE_HEIGHT) 83.16
+set ::env(CORE_WIDTH) 343.17
+set ::env(CORE_HEIGHT) 85.86
 set ::env(MACRO_ROWS_HALO_X) 0.54
 set ::env(MACRO_ROWS_HALO_Y) 1.08
 set ::env(TAPCELL_DISTANCE) 25

@@ -6,7 +6,7 @@ package tsu_pkg;
 `ifdef TSU_LANES
   localparam int LANES = `TSU_LANES;
 `else
-  localparam int LANES = 2;
+  localparam int LANES = 3;
 `endif
 
   // banks and memories
