@@ -46,10 +46,13 @@ proc earliest_required {pin} {
 
 if {[catch {
     source flow/setup.tcl
+    # Read the database with the functional constraints alone. The layout constraints tighten the conflict
+    # OR to reserve room for B0, and would take that reserve off the margins measured here.
     puts "b0_margin: loading the $stage database"
-    load_design $stage
+    read_db $::env(RESULTS_DIR)/$stage/tsu.odb
     set ::clock_tree_built 1
     read_sdc constraints/tsu_func.sdc
+    source $platform_dir/setRC.tcl
     set_propagated_clock [all_clocks]
     if {$stage in {route final}} {
         set_extraction_rules_file $platform_dir/rcx_patterns.rules
