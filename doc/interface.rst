@@ -713,9 +713,11 @@ The hit latency of a sample is t1 - t0 in clk_core cycles. t0 is the edge at
 which the request is accepted, and t1 is the first edge at which res_valid is
 high for that sample, with res_ready held high. For an isotropic sample
 (N = 1) that hits in every needed tile without a bank conflict, the latency
-must be at most 18 cycles. Each further probe adds 4/L cycles.
+must be at most 18 cycles. Each further probe adds 4/L cycles on average.
 
-With L lanes, an N-probe sample that hits without a conflict takes 4N/L cycles
-in steady state. The measured throughput must reach at least 99% of this rate.
+The block has three lanes (L = 3). With L lanes, an N-probe sample that hits
+without a conflict takes 4N/L cycles in steady state, so at three lanes and
+1.188 GHz an isotropic sample stream runs at 891 million samples a second. The
+measured throughput must reach at least 99% of this rate.
 A two-word conflict in A0 adds one cycle for that probe, and a miss adds the
 fill time of the L1 side and the 12 beats.

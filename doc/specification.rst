@@ -40,12 +40,17 @@ Each lane upsamples chroma and converts one texel per cycle, so a quad of four
 texels takes 4/L cycles. The walker issues one probe every 4/L cycles, and an
 N-probe sample that hits without a conflict takes 4N/L cycles in steady state.
 
-The RTL is correct for L = 2, 3 and 4. The value used for the implementation is
-set from the first synthesis, to the one whose placed cell count comes nearest
-50,000. The planned budgets give about 49,000 placed cells at two lanes and
-about 61,000 at four, so the block is configured with ``LANES = 2`` unless the
-first synthesis says otherwise. The first synthesis record in runs/ holds the
-decision.
+The RTL is correct for L = 2, 3 and 4. The implementation uses ``LANES = 3``,
+the value whose routed layout comes nearest 50,000 placed cells (50,567 at
+three lanes and 52,688 at four, taps and fill not counted). The lane count
+record in runs/ holds the decision and the counts by unit.
+
+At 1.188 GHz and three lanes, one sampler filters 891 million isotropic
+samples a second (three texels a cycle, four texels a sample). A full-screen
+4K120 layer needs 3840 x 2160 x 120 = 995 million samples a second, so one
+sampler at three lanes covers 89.5% of it. Four lanes would give 1.188 billion
+samples a second, which covers the layer. An N-probe sample divides these
+rates by N.
 
 Pipeline and latency
 --------------------
@@ -110,9 +115,10 @@ at which the request is accepted (req_valid and req_ready both high).
 res_valid is therefore sampled high at e16. The hit latency is measured as
 defined in "Kemnay-TSU interface", section Latency and throughput. Its budget is
 18 cycles for an isotropic sample that hits without a conflict. The allocation
-above needs 16 cycles at four lanes. At two lanes the lane feed spreads each
-quad over two cycles and the bilinear stage waits for the whole quad, so 17
-cycles are expected. Each further probe of a sample adds 4/L cycles.
+above needs 16 cycles at four lanes. At two and three lanes the lane feed
+spreads each quad over two cycles and the bilinear stage waits for the whole
+quad, so 17 cycles are expected. Each further probe of a sample adds 4/L
+cycles on average.
 
 You can move work between stages, but the budget must hold at every value of
 ``LANES``.
@@ -518,7 +524,7 @@ macros over the core area) is 53%. The planned outline is derived below.
 
    * - Item
      - Planned
-   * - standard cells at two lanes (about 49,000 placed)
+   * - standard cells (about 49,000 placed)
      - 7,000 um2
    * - SRAMs, 12 x 16.72 um x 42 um
      - 8,427 um2
@@ -537,11 +543,10 @@ the same derivation. The figures above are planned, not measured.
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen. The synthesis of the frozen RTL (``make synth``, LANES = 2)
+The RTL is frozen. The synthesis of the frozen RTL (``make synth``, LANES = 3)
 gives the figures below, with every flop counted at the area of its scan twin.
-The derivation keeps 0.4 points of the 53% for the taps and rounds the height
-to whole rows of 0.27 um. The frozen width is the one that the first synthesis
-of the full RTL gave, and is kept so that the SRAM row and pins do not move.
+The derivation keeps 0.4 points of the 53% for the taps, rounds the height to
+whole rows of 0.27 um and the width up to whole sites of 0.054 um.
 
 .. list-table::
    :header-rows: 1
@@ -550,24 +555,24 @@ of the full RTL gave, and is kept so that the SRAM row and pins do not move.
    * - Item
      - At RTL freeze
    * - standard cells, scan flops included
-     - 6,112 um2
+     - 7,070 um2
    * - SRAMs
      - 8,427 um2
    * - core area asked by 52.6% (53% less taps)
-     - 27,640 um2
-   * - core height (whole rows), width 4 x height
-     - 83.16 um
-   * - core width, frozen
-     - 333.18 um
+     - 29,461 um2
+   * - core height (318 rows), from a width of 4 x height
+     - 85.86 um
+   * - core width
+     - 343.17 um
    * - die, with a margin of 2.16 um on every side
-     - 337.50 x 87.48 um
+     - 347.49 x 90.18 um
+   * - die area
+     - 31,337 um2
    * - utilization of the frozen core at the floorplan, taps included
-     - 52.8%
+     - 53%
 
-The SRAM row takes 331 um of the 333.18 um core width, and the band south of
-the macros is 83.16 - 42 = 41.2 um tall. Standard cells came out smaller than
-planned (6,112 against 7,000 um2), so the strip is a little smaller than the
-planned 341 x 85.3 um.
+The frozen strip is close to the planned 341 x 85.3 um. The macro row below
+gives the SRAMs' share of its width.
 
 Macro row
 ---------
@@ -578,12 +583,13 @@ face a common channel of 15 um. From west to east the row is:
 
     L0 L1, L2 L3, C0 C1, control gap, C2 C3, L4 L5, L6 L7
 
-Ln is luma bank n and Cn is chroma bank 8 + n. The row takes
-12 x 16.72 + 6 x 15 + 40 = 331 um of the 341 um width, with a control gap of
-about 40 um. Luma banks 0 to 3 (y[1] = 0) are on the west side and 4 to 7 on
-the east, so the top and bottom word rows of a quad come from different sides.
-The chroma banks are nearest the middle. The band south of the macros is
-85.3 - 42 = 43 um tall.
+Ln is luma bank n and Cn is chroma bank 8 + n. The three western pairs stand
+flush with the west edge and the three eastern pairs with the east edge. The
+pairs take 12 x 16.72 + 6 x 15 = 290.6 um, so the control gap is the remaining
+52.5 um of the 343.17 um width (at least 40 um). Luma banks 0 to 3 (y[1] = 0)
+are on the west side and 4 to 7 on the east, so the top and bottom word rows of
+a quad come from different sides. The chroma banks are nearest the middle. The
+band south of the macros is 85.86 - 42 = 43.9 um tall.
 
 Regions
 -------
