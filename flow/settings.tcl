@@ -37,8 +37,10 @@ set ::env(KEEP_NETS) {u_front.u_issue.chroma_two_word* u_front.u_issue.chroma_hi
 set ::env(SCAN_CHAINS) 16
 
 # Spare islands
+# The gates are sized at placement, and the clock tree and hold repair then add about 6% of cell area, so 2.2%
+# at placement keeps them above 2% of the routed cell area.
 set ::env(SPARE_PITCH) 20.0
-set ::env(SPARE_AREA_SHARE) 0.02
+set ::env(SPARE_AREA_SHARE) 0.022
 set ::env(SPARE_FLOPS) 16
 
 # Clock tree

@@ -12,7 +12,7 @@ export FLOW_THREADS
 export RESULTS_DIR := $(FLOW_DIR)
 export REPORTS_DIR := $(FLOW_DIR)/reports
 
-.PHONY: synth floorplan place cts route finish layout-image check-floorplan flow-force
+.PHONY: synth floorplan place cts route finish layout-image check-floorplan check-floorplan-final flow-force
 synth: $(FLOW_DIR)/synth/tsu.v
 floorplan: $(FLOW_DIR)/floorplan/tsu.odb
 place: $(FLOW_DIR)/place/tsu.odb
@@ -97,9 +97,13 @@ $(FLOW_DIR)/place/tsu.png: $(FLOW_DIR)/place/tsu.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/place/tsu.def LAYOUT_IMAGE=$@ \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-# Floorplan and scan targets on the placed block
+# Floorplan and scan targets on the placed block, and again on the final one
 check-floorplan: $(FLOW_DIR)/place/tsu.odb
 	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/place/tsu.def \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-final: $(FLOW_DIR)/final/tsu.odb
+	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/final/tsu.def \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-force:

@@ -7,4 +7,4 @@ signoff: finish
 	@echo "signoff: running every check of the sign-off command"
 	signoff run signoff/tsu.toml -j $(SIGNOFF_THREADS)
 	@echo "signoff: running the project's own checks"
-	$(MAKE) checks check-floorplan
+	$(MAKE) checks check-floorplan check-floorplan-final

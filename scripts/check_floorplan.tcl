@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
-# Run as: openroad -no_init -exit scripts/check_floorplan.tcl, with FLOORPLAN_DEF and PLACED_DEF set.
+# Run as: openroad -no_init -exit scripts/check_floorplan.tcl, with FLOORPLAN_DEF and PLACED_DEF set. PLACED_DEF
+# may also be the final, filled layout, whose fill and decaps are left out of the cell area.
 set failures 0
 proc check {condition text} {
     if {[uplevel 1 [list expr $condition]]} {
@@ -47,6 +48,12 @@ set utilization [expr {100 * $used / ($core_width * $core_height)}]
 check {abs($utilization - 53) <= 1} [format "floorplan utilization %.1f%% (53 +- 1)" $utilization]
 check {abs($core_width / $core_height - 4) <= 0.4} [format "core %.1f x %.1f um, aspect %.2f" \
     $core_width $core_height [expr {$core_width / $core_height}]]
+
+# Frozen outline
+set frozen [expr {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]}]
+check {$frozen && abs($core_width - $::env(CORE_WIDTH)) < 0.001 && abs($core_height - $::env(CORE_HEIGHT)) < 0.001} \
+    [format "core %.3f x %.3f um is the frozen outline (%s)" $core_width $core_height \
+    [expr {$frozen ? "$::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um" : "none frozen in the settings"}]]
 
 # SRAM row
 # Banks by the last index of the instance path, chroma banks counted from 8.
@@ -150,7 +157,8 @@ proc clock_port {iterm} {
 }
 
 # Scan chains
-# Follow each chain from scan_in through SI and QN, through buffers that repair put in, to scan_out.
+# Follow each chain from scan_in through SI and QN, through the buffers, hold buffers and inverters that repair
+# put in, to scan_out.
 proc next_flops {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -158,7 +166,7 @@ proc next_flops {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[string match {BUF*} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[next_flops [$out getNet]] }
             }
@@ -170,7 +178,7 @@ proc reaches_port {net port} {
     foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
             }
@@ -236,6 +244,7 @@ set islands {}
 foreach inst [$placed getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {^(DECAP|FILLER)} [$master getName]]} continue
     if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} {
         lassign [$inst getLocation] x y
         dict lappend islands $island [list [um $x] [um $y]]
