@@ -8,6 +8,9 @@ through it step by step and reported only faults that they could show with a
 failing case. The plan was then fixed, and "Kemnay-TSU specification" holds
 the result. Findings R1 to R10 came from that review. R11 to R15 are further
 failing cases that also held for the plan and are fixed in the specification.
+R16 to R22 came from a review of the lanes, pipeline, floorplan and budget
+sections after the lane count changed to three, by a reviewer who had no part
+in that change.
 
 Each finding below names the bench run, script or run record that covers it.
 Coverage that needs revision B0 (the trial B0 run and the B0 testbench runs)
@@ -58,8 +61,9 @@ and the walker pipeline model is described in "Protocol models".
        accumulator at 6,700. LANES is set from the first synthesis to the
        value nearest 50,000 placed cells. The RTL is correct at 2, 3 and 4
        lanes.
-     - first synthesis record in runs/ (cells per unit and the LANES
-       decision)
+     - first synthesis record in runs/ (cells per unit), and run record
+       "Run 10: lane count, again" (routed counts at three and four lanes, and
+       the LANES decision)
    * - R5
      - The front units need about 1,720 um2 (2,850 scan flops and 7,550
        other cells), while a 30 x 42 um control gap offers 1,260 um2 before
@@ -154,3 +158,68 @@ and the walker pipeline model is described in "Protocol models".
        stage subtracts one half texel. This is to be confirmed at chip
        integration.
      - bench run directed
+   * - R16
+     - At three lanes, isotropic hits offered in every cycle arrive faster
+       than the walker issues them (three in four cycles). They queue in the
+       five slots ahead of issue, and two in three return after 19 cycles
+       against a budget of 18. A stream of multi-probe samples queues the
+       same way at any lane count.
+     - medium
+     - The latency budget is defined for a sample that waits behind no
+       earlier sample, and a queued sample's latency grows by its wait, as
+       "Kemnay-TSU interface", section Latency and throughput, now states.
+       No design can bound the latency of a sample queued behind an
+       eight-probe sample, so the RTL is unchanged.
+     - bench run stall_timing (cycle of every result against the stall and
+       queueing rules)
+   * - R17
+     - Three lanes filter 891 million isotropic samples a second, 89.5% of a
+       full-screen 4K120 layer (995 million), which four lanes would cover.
+       Four lanes place 52,688 cells, so the 61,000 of R4 no longer rule them
+       out.
+     - medium
+     - The lane count follows the rule of the placed-cell count nearest
+       50,000 (three lanes, 50,567). The specification, the interface and
+       the README state the three-lane rate and that one sampler does not
+       filter a full-screen 4K120 layer alone.
+     - run record "Run 10: lane count, again"
+   * - R18
+     - The spare gates were sized to 2% of the cell area at placement. The
+       clock tree and hold repair then added 5.8%, so the routed layout held
+       1.95% (147.5 um2 of 7,585.3 um2).
+     - medium
+     - The gates are sized to 2.2% at placement, and the floorplan check
+       script also runs on the final layout (``make check-floorplan-final``).
+     - floorplan check script on the final layout
+   * - R19
+     - The RTL and outline changed after the freeze while the documents still
+       called them the frozen originals. At the two-lane outline the
+       three-lane netlist starts at 56% utilization, and a floorplan that
+       derives its own outline passed the floorplan check.
+     - medium
+     - The specification records the second freeze and its reason. The
+       floorplan check script fails when the settings hold no frozen outline
+       or the floorplan differs from it. The README and the targets name the
+       frozen core and die.
+     - floorplan check script (frozen outline)
+   * - R20
+     - The outline table derived the width as 4 x height (343.44 um), while
+       the floorplan script takes the area over the height (343.17 um).
+     - low
+     - The table gives the script's derivation.
+     - floorplan check script (utilization and aspect)
+   * - R21
+     - The lane-rate rule did not give the order of the token update. Read as
+       "add L up to the cap, then take 4", the counter issues every other
+       cycle at three lanes. The lane feed was said to take 4/L cycles a
+       quad, but every quad spans two lane cycles at L = 3.
+     - low
+     - The specification gives c <= min(3 + L, c - 4a + L) and the lane
+       feed's two-cycle quads.
+     - bench run workload (throughput), bench run stall_timing
+   * - R22
+     - Planned figures no longer matched the three-lane layout: about 1,900
+       spare gates, about 3,500 hold buffers and about 49,000 placed cells.
+     - low
+     - The specification gives the three-lane figures beside the plan.
+     - run record "Run 10: lane count, again"

@@ -715,6 +715,16 @@ high for that sample, with res_ready held high. For an isotropic sample
 (N = 1) that hits in every needed tile without a bank conflict, the latency
 must be at most 18 cycles. Each further probe adds 4/L cycles on average.
 
+This budget holds for a sample that waits behind no earlier sample, so that
+the walker takes its first probe as soon as it reaches the walk stage. A sample
+accepted while earlier samples still occupy the request buffer, setup, walk or
+issue waits for the walker and the lane tokens first, and its latency grows by
+that wait. At three lanes, isotropic hits offered in every cycle arrive faster
+than the walker takes them (three in four cycles), so most of them wait one
+cycle and return after 18 or 19 cycles, and the request buffer holds req_ready
+low while it is full. The testbench checks the cycle of every result of such a
+stream against these rules.
+
 The block has three lanes (L = 3). With L lanes, an N-probe sample that hits
 without a conflict takes 4N/L cycles in steady state, so at three lanes and
 1.188 GHz an isotropic sample stream runs at 891 million samples a second. The

@@ -36,9 +36,10 @@ Lanes and throughput
 --------------------
 
 The block has ``LANES`` conversion lanes (L), set in the package ``tsu_pkg``.
-Each lane upsamples chroma and converts one texel per cycle, so a quad of four
-texels takes 4/L cycles. The walker issues one probe every 4/L cycles, and an
-N-probe sample that hits without a conflict takes 4N/L cycles in steady state.
+Each lane upsamples chroma and converts one texel per cycle, so the lanes
+take a quad of four texels every 4/L cycles on average. The walker issues one
+probe every 4/L cycles on average, and an N-probe sample that hits without a
+conflict takes 4N/L cycles in steady state.
 
 The RTL is correct for L = 2, 3 and 4. The implementation uses ``LANES = 3``,
 the value whose routed layout comes nearest 50,000 placed cells (50,567 at
@@ -346,11 +347,16 @@ Result credits
    sample per cycle while res_ready stays high.
 
 Lane rate
-   A token counter c gains L every cycle up to a cap of 3 + L. A probe may
-   issue its last cycle only if c >= 4, and c then drops by 4. This gives one
-   probe every 4/L cycles on average and never more quads than the lanes
-   take. With L < 4 the lane feed passes the quad's texels in order over 4/L
-   cycles (a small gearbox at L = 3).
+   A token counter c is updated every cycle as
+   c <= min(3 + L, c - 4a + L), where a is 1 in a cycle in which a probe
+   issues its last cycle. A probe may do so only if c >= 4. The counter
+   starts at 3 + L after reset. This gives one probe every 4/L cycles on
+   average and never more quads than the lanes take. At L = 3 the counter
+   runs 6, 5, 4, 3, 6 in a stream, so three probes issue in every four
+   cycles. With L < 4 the lane feed passes the quad's texels in order, at
+   most L a cycle, so every quad spans two lane cycles (3 + 1, 2 + 2 or
+   1 + 3 texels at L = 3) and occupies the lanes for 4/L cycles on
+   average.
 
 Coefficient commit
 ------------------
@@ -524,7 +530,7 @@ macros over the core area) is 53%. The planned outline is derived below.
 
    * - Item
      - Planned
-   * - standard cells (about 49,000 placed)
+   * - standard cells (about 50,000 placed)
      - 7,000 um2
    * - SRAMs, 12 x 16.72 um x 42 um
      - 8,427 um2
@@ -543,10 +549,16 @@ the same derivation. The figures above are planned, not measured.
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen. The synthesis of the frozen RTL (``make synth``, LANES = 3)
-gives the figures below, with every flop counted at the area of its scan twin.
-The derivation keeps 0.4 points of the 53% for the taps, rounds the height to
-whole rows of 0.27 um and the width up to whole sites of 0.054 um.
+The RTL was first frozen at two lanes. When the layouts at three and four
+lanes showed that three lanes come nearest 50,000 placed cells (run record
+"Run 10: lane count, again"), ``LANES`` was set to 3 and the RTL and the
+outline were frozen again, because the two-lane outline would have started
+the three-lane netlist at 56% utilization. The synthesis of the frozen RTL
+(``make synth``, LANES = 3) gives the figures below, with every flop counted at the area of its scan twin.
+The derivation keeps 0.4 points of the 53% for the taps. The height is the
+side of a 4:1 rectangle of that area, rounded to whole rows of 0.27 um, and
+the width is the area over the height, rounded up to whole sites of
+0.054 um.
 
 .. list-table::
    :header-rows: 1
@@ -560,9 +572,9 @@ whole rows of 0.27 um and the width up to whole sites of 0.054 um.
      - 8,427 um2
    * - core area asked by 52.6% (53% less taps)
      - 29,461 um2
-   * - core height (318 rows), from a width of 4 x height
+   * - core height, sqrt(29,461 / 4) = 85.82 um rounded to 318 rows
      - 85.86 um
-   * - core width
+   * - core width, 29,461 / 85.86 = 343.13 um rounded up to 6,355 sites
      - 343.17 um
    * - die, with a margin of 2.16 um on every side
      - 347.49 x 90.18 um
@@ -640,7 +652,9 @@ The clk_core pin is on the west edge. Its trunk runs along the strip to a
 balanced tree at mid-length. The SRAM clock pins are hung on the register
 tree after the tree is built, with an early arrival where hold at the SRAM
 inputs needs it (50 ps of hold in the typical-only SRAM Liberty). About 3,500
-hold buffers are planned at the roughly 900 SRAM inputs.
+hold buffers were planned at the roughly 900 SRAM inputs. With the SRAM clocks
+on the register tree, the three-lane layout needs about 1,100 in all (run
+records in runs/).
 
 clk_axi has a small tree over the register region. Its insertion delay there
 is matched to that of clk_core within 30 ps, because every path between the
@@ -669,9 +683,11 @@ wire runs. One island sits inside the issue cluster and holds NOR2, AND2, OR2
 gates and a spare scan flop for revision B0.
 
 The islands hold mixed gates (NAND2, NOR2, INV, AND2, OR2, AOI22, OAI22,
-XOR2, AO22, BUF) and 16 spare scan flops. The gates are sized to 2% of the
-standard-cell area measured after placement. That is about 1,900 gates
-planned, and they are counted in the cell budget.
+XOR2, AO22, BUF) and 16 spare scan flops. The gates are sized at placement
+to 2.2% of the standard-cell area then measured, because the clock tree and
+hold repair add about 6% of cell area afterwards, and the gates must stay at
+or above 2% of the routed standard-cell area. At three lanes that is about
+1,600 gates, and they are counted in the cell budget.
 
 The islands are placed after global placement and before clock tree
 synthesis. Their inputs are tied on M2 or above, so that B0 can reconnect them
@@ -831,6 +847,9 @@ The locked limits of the sign-off configuration hold the same figures.
    * - starting utilization
      - 53%
      - floorplan check script
+   * - outline, fixed at RTL freeze
+     - core 343.17 x 85.86 um, die 347.49 x 90.18 um (31,337 um2)
+     - floorplan check script, sign-off placement
    * - routing layers
      - signals up to M7, power on M8 and M9
      - sign-off, floorplan check script
@@ -851,7 +870,7 @@ The locked limits of the sign-off configuration hold the same figures.
      - at most 18 cycles (isotropic hit without conflict)
      - bench run workload
    * - cell count
-     - at most 100,000 (planned about 49,000 placed)
+     - at most 100,000 (about 50,000 placed planned)
      - sign-off
    * - B0 margins
      - 120 ps and 150 ps (section Revision B0)
