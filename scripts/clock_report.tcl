@@ -84,16 +84,29 @@ if {[catch {
         }
     }
 
+    # Find every flop and every SRAM clock pin
+    set sram_pins {}
+    foreach cell [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] {
+        lappend sram_pins {*}[get_pins -of_objects $cell -filter "name == clk"]
+    }
+    if {[llength $sram_pins] != 12} { error "found [llength $sram_pins] SRAM clock pins, expected 12" }
+    set all_registers {}
+    foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} { lappend all_registers $pin }
+    }
+
     # Report insertion and skew per clock, late at the slow corner and early at the fast one
     set report [open $report_file w]
-    puts $report "Clock insertion at the registers of the $stage database ($parasitics parasitics), in ps"
+    puts $report "Clock insertion at the registers and SRAMs of the $stage database ($parasitics parasitics), in ps"
     puts $report [format "\n%-10s %-10s %-16s %8s %8s %8s %8s %8s" clock group arrival registers mean min max skew]
     set worst_mismatch 0.0
     foreach {property label} {arrival_max_rise late arrival_min_rise early} {
         set means {}
         foreach clock {clk_core clk_axi} {
-            foreach {group pins} [list port [pins_of_clock $port_registers $clock] \
-                                      transfer [pins_of_clock $transfer_registers $clock]] {
+            set groups [list registers [pins_of_clock $all_registers $clock] \
+                port [pins_of_clock $port_registers $clock] transfer [pins_of_clock $transfer_registers $clock]]
+            if {$clock eq "clk_core"} { lappend groups srams [pins_of_clock $sram_pins $clock] }
+            foreach {group pins} $groups {
                 lassign [arrival_summary $pins $property] mean low high count
                 set line [format "%-10s %-10s %-16s %8d %8.1f %8.1f %8.1f %8.1f" $clock $group $label $count \
                     $mean $low $high [expr {$high - $low}]]
