@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 0.8417
 BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=directed test=commit \
   test=registers test=conflict test=reset_core test=reset_axi test=reset_both test=model_cases \
   test=backpressure
-BENCH_LANE_RUNS := test=workload test=random,seed=1 test=random,seed=2
+BENCH_LANE_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=conflict
 VERILATOR ?= verilator
 BENCH_THREADS ?= 4
 
@@ -65,10 +65,22 @@ bench-verilator: $(BENCH_DIR)/verilator/tsu_tb
 bench-verilator-runs:
 	$(call bench_loop,$(BENCH_DIR)/verilator/tsu_tb,$(BENCH_RUNS),$(BENCH_DIR)/verilator/logs)
 
-# random and workload runs at three and four lanes
+# workload, random and conflict runs at the lane counts other than the default three
 .PHONY: bench-lanes
 bench-lanes: $(BENCH_DIR)/files.f
-	@echo "bench: three lanes"
-	$(call bench_loop,$(SIM) $(SIM_FLAGS) +define+TSU_LANES=3 -f $(BENCH_DIR)/files.f --top tsu_tb,$(BENCH_LANE_RUNS),$(BENCH_DIR)/lanes3)
+	@echo "bench: two lanes"
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) +define+TSU_LANES=2 -f $(BENCH_DIR)/files.f --top tsu_tb,$(BENCH_LANE_RUNS),$(BENCH_DIR)/lanes2)
 	@echo "bench: four lanes"
 	$(call bench_loop,$(SIM) $(SIM_FLAGS) +define+TSU_LANES=4 -f $(BENCH_DIR)/files.f --top tsu_tb,$(BENCH_LANE_RUNS),$(BENCH_DIR)/lanes4)
+
+# every run against the revision B0 RTL, with the testbench switched to B0
+BENCH_B0_DIR := $(BENCH_DIR)/b0
+
+.PHONY: bench-b0
+bench-b0:
+	@$(MAKE) --no-print-directory b0-rtl
+	@mkdir -p $(BENCH_B0_DIR)
+	@cat $(BUILD)/b0/files.f > $(BENCH_B0_DIR)/files.f
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_TB) >> $(BENCH_B0_DIR)/files.f
+	@echo "bench: revision B0"
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) +define+TSU_B0 -f $(BENCH_B0_DIR)/files.f --top tsu_tb,$(BENCH_RUNS),$(BENCH_B0_DIR)/sim)
