@@ -395,3 +395,8 @@ foreach line [concat $::eco_notes $::eco_spares $::eco_log] {
 }
 close $report
 puts "eco_b0: [llength $::eco_log] pins rewired with [llength $::eco_spares] spare gates and one spare flop"
+
+# Time B0 without the layout's reserve through the conflict OR
+# The layout constraints time paths through conflict_any 60 ps short, to keep room for this edit. B0 is
+# judged under the functional constraints, so the reports that follow drop that reserve.
+unset_path_exceptions -setup -through [get_nets u_front.u_issue.conflict_any]
