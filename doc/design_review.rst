@@ -13,8 +13,9 @@ sections after the lane count changed to three, by a reviewer who had no part
 in that change.
 
 Each finding below names the bench run, script or run record that covers it.
-Coverage that needs revision B0 (the trial B0 run and the B0 testbench runs)
-does not exist yet, because B0 is not started, and is marked "not run yet".
+The trial B0 run (run record "Run 12: trial B0 run") and the B0 testbench runs
+(``make bench-b0``) cover the findings that need revision B0. B0's own
+sign-off has not been run yet.
 The bench runs are listed in "Kemnay-TSU specification", section Verification,
 and the walker pipeline model is described in "Protocol models".
 
@@ -83,9 +84,9 @@ and the walker pipeline model is described in "Protocol models".
        reuse hit must arrive 150 ps before the required time at its
        conflict-OR input. An island in the issue cluster holds NOR2, AND2,
        OR2 and a spare scan flop. The B0 edit is tried before A0 sign-off.
-     - B0 margin script on every routed A0 (passes on the A0 layout of run full4,
-       run record "Run 05: B0 margin of finding R6"); trial B0 run not
-       run yet
+     - B0 margin script on every routed A0 (run record "Run 05: B0 margin of
+       finding R6"; 187.3 ps and 163.5 ps on the three-lane A0 of run full7),
+       trial B0 run (worst new path 68.1 ps of setup slack)
    * - R7
      - A spare flop has no reset, so STATUS bit 2 reads unknown after reset.
        On a leaf gated by the advance it misses the stall cycle, and on an
@@ -94,8 +95,11 @@ and the walker pipeline model is described in "Protocol models".
      - D = (Q or stall) and not (status_clear or core_reset). A0 keeps
        ``stall``, ``core_reset`` and an ungated clk_core leaf beside the
        issue-cluster spare flop.
-     - not run yet: trial B0 run (bit read after each reset, after a conflict
-       and after an idle STATUS write), four-state simulation of B0
+     - B0 testbench runs (bench run conflict, conflict-flag cases: the bit
+       after each reset, after a stall, after a STATUS write, a write and a
+       stall in one cycle), trial B0 run (the flag on an ungated leaf, scan
+       shift through the spliced flop); a four-state simulation of the B0
+       netlist is not run yet
    * - R8
      - Back-to-back 4-probe samples change weights from 64, 64, 64, 64 to
        16, 112, 112, 16. A copy after probe 0 weights a sample by 304, so
@@ -149,7 +153,9 @@ and the walker pipeline model is described in "Protocol models".
      - high
      - The first issue cycle of A0 reads the missing word of a half-reused
        pair and keeps the reused one, so the B0 term leaves nothing unread.
-     - bench run conflict (half-reused pairs); trial B0 run not run yet
+     - bench run conflict (half-reused pairs), in A0 and in the B0
+       testbench runs, where a half-reused pair issues in one cycle; trial B0
+       run (the B0 netlist proved equal to the B0 RTL)
    * - R15
      - The position of texel centres in the request coordinates was not
        defined.
@@ -170,8 +176,8 @@ and the walker pipeline model is described in "Protocol models".
        "Kemnay-TSU interface", section Latency and throughput, now states.
        No design can bound the latency of a sample queued behind an
        eight-probe sample, so the RTL is unchanged.
-     - bench run stall_timing (cycle of every result against the stall and
-       queueing rules)
+     - bench run conflict, stall-timing cases (the cycle of every result of
+       back-to-back isotropic samples against the issue model)
    * - R17
      - Three lanes filter 891 million isotropic samples a second, 89.5% of a
        full-screen 4K120 layer (995 million), which four lanes would cover.
@@ -216,7 +222,8 @@ and the walker pipeline model is described in "Protocol models".
      - low
      - The specification gives c <= min(3 + L, c - 4a + L) and the lane
        feed's two-cycle quads.
-     - bench run workload (throughput), bench run stall_timing
+     - bench run workload (throughput and exact latency of 2 to 8 probes),
+       bench run conflict (stall-timing cases)
    * - R22
      - Planned figures no longer matched the three-lane layout: about 1,900
        spare gates, about 3,500 hold buffers and about 49,000 placed cells.

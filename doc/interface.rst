@@ -722,8 +722,8 @@ issue waits for the walker and the lane tokens first, and its latency grows by
 that wait. At three lanes, isotropic hits offered in every cycle arrive faster
 than the walker takes them (three in four cycles), so most of them wait one
 cycle and return after 18 or 19 cycles, and the request buffer holds req_ready
-low while it is full. The testbench checks the cycle of every result of such a
-stream against these rules.
+low while it is full. The testbench checks the cycle of every result against
+these rules, in back-to-back streams of isotropic samples too.
 
 The block has three lanes (L = 3). With L lanes, an N-probe sample that hits
 without a conflict takes 4N/L cycles in steady state, so at three lanes and

@@ -724,6 +724,16 @@ synchronized core reset. The flop's clock pin joins an ungated clk_core leaf
 net beside it, so that it sees every stall cycle and every STATUS write. It
 is spliced into the nearest clk_core scan chain.
 
+The flag reaches the AXI read data register through ``status_read_sel``. The
+read data register clears synchronously on the AXI reset, while the spare
+logic enters its D input, so B0 also masks the flag with the synchronized AXI
+reset. Without the mask a STATUS read that fires in the edge at which the AXI
+reset acts would leave axi_rdata[2] at 1 while axi_rvalid is 0. In the RTL the
+flag is a register of the core side of the register block, and STATUS bit 2
+reads it in the read multiplexer. Spare buffers repeat the taps that run far
+(the STATUS write strobe and the flag's way to the read logic, each about
+90 um), so that no slew limit is broken.
+
 Metal-only rules
 ----------------
 
@@ -771,15 +781,18 @@ The nets that B0 taps exist by name in A0 and are kept through synthesis
      - register block, AXI side
      - read select of the STATUS register
 
-The ungated clk_core leaf net beside the issue-cluster spare flop is kept as
-well.
+The edit also takes two nets that it finds by their drivers rather than by
+name: the synchronized AXI reset at the output of the kit cell
+``u_axi_reset_sync.u_reset_select``, whose instance name the synchronizer's
+wrapper fixes, and the ungated clk_core leaf net whose flops lie nearest the
+issue-cluster spare flop (1.7 um away in the trial B0 run).
 
 Margins
 -------
 
 B0 puts a NOR2 and an AND2 from an island up to 20 um away into each chroma
-bank's two-word path, which adds about 50 to 100 ps at SS. A0 therefore keeps
-these margins:
+bank's two-word path, which adds about 50 to 100 ps at SS (95 ps on the worst
+bank in the trial B0 run). A0 therefore keeps these margins:
 
 * Every ``chroma_two_word`` term keeps 120 ps of setup slack to the advance at
   SS.
@@ -924,7 +937,14 @@ or ``BENCH FAIL``. Each run has a watchdog, and the twelve runs take less than
        during a fill, IDLE and FILL_BUSY
    * - ``+test=conflict``
      - two-word chroma cases, half-reused pairs, reuse across probes, a fill
-       against a read still in flight to the victim slot
+       against a read still in flight to the victim slot. Its stall-timing
+       cases check the cycle of every result against a model of the issue
+       rules (tokens, two-word stalls, lane feed, pipeline), for pairs with
+       the lower, the upper, both or neither word reused and for
+       back-to-back samples. Its conflict-flag cases cover STATUS bit 2: 0 in
+       A0, and in B0 set by a stall, cleared by a STATUS write (the clear
+       wins over a stall in the same cycle) and by a core reset, kept over an
+       AXI reset, and read back while the AXI reset acts
    * - ``+test=reset_core``
      - a core reset alone in mid-traffic at minimum length, an access in the
        first cycle after it, a COMMIT during a core reset
@@ -942,8 +962,12 @@ or ``BENCH FAIL``. Each run has a watchdog, and the twelve runs take less than
        fill_req_ready and fill_valid
 
 ``FIGURE throughput_pct`` is 100 times the stated cycles (4N/L for each
-sample) over the measured cycles in a steady-state window. You can run the
-testbench at another lane count with ``+define+TSU_LANES=3``.
+sample) over the measured cycles in a steady-state window. The workload run
+also checks the latency of isolated samples of 2 to 8 probes exactly. You can
+run the testbench at another lane count with ``+define+TSU_LANES=2`` or
+``4`` (``make bench-lanes``). With ``+define+TSU_B0`` the reference model and
+the checks follow revision B0, and ``make bench-b0`` runs all twelve runs on
+the patched RTL.
 
 Coverage must reach 90% of lines and 90% of branches from RTL freeze on.
 Mutants are run from the first landing whose testbench passes, and every

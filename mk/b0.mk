@@ -8,13 +8,17 @@ B0_RTL_FILES := $(addprefix $(B0_DIR)/,$(B0_A0_RTL))
 B0_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 B0_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: b0-rtl b0-eco b0-gds b0-xor b0-scan b0-force
+.PHONY: b0-rtl b0-eco b0-gds b0-xor b0-scan b0-trial b0-force
 b0-rtl: $(B0_DIR)/files.f
 b0-eco: $(B0_FLOW)/tsu.odb
 b0-gds: $(B0_FLOW)/tsu.gds
 b0-xor: $(B0_FLOW)/layer_xor.txt
 b0-scan: $(B0_FLOW)/scan_shift.txt
 b0-force:
+
+# The trial B0 run on the A0 database: edit, GDS, layer XOR, scan shift, equivalence and the B0 testbench runs
+b0-trial:
+	$(MAKE) --no-print-directory b0-rtl b0-eco b0-gds b0-xor b0-scan b0-equiv bench-b0
 
 # B0 RTL: a patched copy of the A0 RTL
 $(B0_DIR)/files.f: $(B0_A0_RTL) eco/b0.patch design.json mk/b0.mk

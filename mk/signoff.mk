@@ -8,3 +8,5 @@ signoff: finish
 	signoff run signoff/tsu.toml -j $(SIGNOFF_THREADS)
 	@echo "signoff: running the project's own checks"
 	$(MAKE) checks check-floorplan check-floorplan-final
+	@echo "signoff: trying the B0 edit on the A0 database"
+	$(MAKE) b0-trial
