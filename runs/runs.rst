@@ -4,7 +4,8 @@ Runs
 
 Each row is a run of the flow on the full-size design. Setup (WNS, TNS) is at
 SS and hold at FF, with 5% OCV and the specification's uncertainties; before
-the clock tree the clocks are ideal. Overflow is the global router's, DRC the
+the clock tree the clocks are ideal. Overflow is the global router's, in tracks
+left over at the end of the routing stage's global route, DRC the
 router's check (and the sign-off deck where the sign-off command ran). Area is
 standard cells and SRAMs, with the utilization of the core. A run that decided
 something has a record in this folder, named by its title in the last column.
@@ -103,3 +104,57 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 15,158 um2, 55.1%
      - Run 06: first whole sign-off runs
+   * - 10 (l3)
+     - GDS, placement check
+     - +34.3 (router's estimate)
+     - 0
+     - +6.0 (router's estimate)
+     - 24
+     - 0
+     - 16,169 um2, 55.2%
+     - Run 10: lane count, again
+   * - 10 (l4)
+     - GDS, placement check
+     - +21.8 (router's estimate)
+     - 0
+     - +6.1 (router's estimate)
+     - 91
+     - 0
+     - 16,487 um2, 55.3%
+     - Run 10: lane count, again
+   * - 11 (full5)
+     - sign-off, every check
+     - +42.1
+     - 0
+     - +2.9
+     - 24
+     - 0
+     - 16,169 um2, 55.2%
+     - Run 11: three-lane sign-off runs
+   * - 12 (full6)
+     - sign-off, every check
+     - +28.9
+     - 0
+     - +3.1
+     - 59
+     - 0
+     - 16,207 um2, 55.4%
+     - Run 11: three-lane sign-off runs
+   * - 13 (full7)
+     - sign-off, every check, PASS
+     - +28.9
+     - 0
+     - +3.1
+     - 59
+     - 0
+     - 16,207 um2, 55.4%
+     - Run 11: three-lane sign-off runs
+   * - 14 (B0 trial)
+     - metal-only ECO, GDS
+     - +20.3 (router's estimate)
+     - 0
+     - +6.2 (router's estimate)
+     - incremental only
+     - 0 (router)
+     - 16,207 um2, 55.4%
+     - Run 12: trial B0 run
