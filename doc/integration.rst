@@ -173,8 +173,11 @@ and IR drop figures are estimates.
 Hand-off views
 ==============
 
-The Makefile builds the following views from a clean checkout, for A0 and
-for B0:
+The release hands over the following views, for A0 and for B0. Today the
+Makefile builds the GDS, the netlist of each revision and the layer XOR from
+a clean checkout (``make finish`` and ``make checks`` for A0, ``make b0-trial``
+for B0). The LEF, Liberty, SPEF, SDC and spare-cell map targets come with the
+release and are not built yet.
 
 .. list-table::
    :header-rows: 1
