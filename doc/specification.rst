@@ -554,8 +554,9 @@ lanes showed that three lanes come nearest 50,000 placed cells (run record
 "Run 10: lane count, again"), ``LANES`` was set to 3 and the RTL and the
 outline were frozen again, because the two-lane outline would have started
 the three-lane netlist at 56% utilization. The synthesis of the frozen RTL
-(``make synth``, LANES = 3) gives the figures below, with every flop counted at the area of its scan twin.
-The derivation keeps 0.4 points of the 53% for the taps. The height is the
+(``make synth``, LANES = 3) gives the figures below, with every flop counted
+at the area of its scan twin. The derivation keeps 0.4 points of the 53% for
+the taps. The height is the
 side of a 4:1 rectangle of that area, rounded to whole rows of 0.27 um, and
 the width is the area over the height, rounded up to whole sites of
 0.054 um.
