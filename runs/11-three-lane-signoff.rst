@@ -114,6 +114,22 @@ The record check does not apply to a run that records. The figures are those
 of full6 but for the power (92.64 mW against 92.65 mW), whose activity comes
 from the changed workload run.
 
+``make signoff`` from a clean clone of commit 1a6475d then rebuilt the layout
+(the same final DEF, byte for byte), ran the sign-off command, the own checks
+and the trial B0 run, and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   b0_margin PASS two_word=187.3ps,hit=163.5ps
+   LAYER_XOR PASS 12_layers_above_M1_changed
+   b0-equiv: the B0 netlist is equivalent to the B0 RTL
+   bench: 12 passed, 0 failed
+
+The lock check does not apply in a clone outside the project's folder, where
+the locked limits are not at hand; run full7 passed it.
+
 Clock insertion and skew
 ========================
 
