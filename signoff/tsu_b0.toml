@@ -16,4 +16,4 @@ gds = "build/tsu/b0/tsu.gds"
 start = "build/tsu/final/tsu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 except = ["spare_0_flop"]
-reason = "B0 is a metal-only respin of A0. The spare scan flop spare_0_flop becomes the STATUS conflict flag: it stays where it was placed and on the clock leaf that clocked it in A0, but it now holds state and joins scan chain 7, so its place in the clock tree's sinks changes from spare to used"
+reason = "B0 is a metal-only respin of A0. The spare scan flop spare_0_flop becomes the STATUS conflict flag. In A0 its clock pin is tied low like its other inputs; B0 joins it to the ungated clock leaf clknet_leaf_78_clk_core beside it, which adds one sink to the clock tree. No clock cell is added, removed, resized or moved"
