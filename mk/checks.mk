@@ -1,20 +1,35 @@
 # Project checks on the final layout
 
+# The final A0 layout by default; CHECK_STAGE=b0 checks revision B0 in a folder of its own, with the reach of the
+# spares that are left and without the B0 margins.
 CHECK_STAGE ?= final
-CHECKS_DIR := $(BUILD)/tsu/checks
+CHECKS_DIR := $(BUILD)/tsu/checks$(if $(filter-out final,$(CHECK_STAGE)),-$(CHECK_STAGE))
 CHECK_DB := $(BUILD)/tsu/$(CHECK_STAGE)/tsu.odb
 CHECK_NETLIST := $(CHECKS_DIR)/tsu.v
-CHECK_KEYS := scan_shift xcheck vt_mix clock_skew b0_margin
+CHECK_KEYS := scan_shift scan_table xcheck vt_mix clock_skew spare_reach $(if $(filter b0,$(CHECK_STAGE)),,b0_margin)
+CHECK_REVISION := $(if $(filter b0,$(CHECK_STAGE)),b0,a0)
+CHECK_SCAN_TABLE := handoff/scan_chains_$(CHECK_REVISION).txt
 CHECK_SECONDS := 900
 CHECK_LIBERTY := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 CHECK_MODELS := $(CHECKS_DIR)/cells_liberty.v $(CHECKS_DIR)/cells_extra.v tb/models/fakeram_256x64.sv
 
+# A failing check stays a failure unless tests/check_misses.txt lists it for this stage, with its reason. A listed
+# check that passes again is a failure too, so that its row is removed.
+CHECK_MISSES := tests/check_misses.txt
+
 .PHONY: checks $(CHECK_KEYS:%=check-%)
-checks: $(CHECK_KEYS:%=$(CHECKS_DIR)/%.txt)
+checks: $(CHECK_KEYS:%=$(CHECKS_DIR)/%.txt) $(CHECK_MISSES)
 	@echo "checks: results of the $(CHECK_STAGE) stage"
-	@cat $^
-	@! grep -L ' PASS ' $^ | grep -q .
+	@faults=0; for file in $(filter %.txt,$(filter-out $(CHECK_MISSES),$^)); do \
+		read key status figure < $$file; \
+		listed=$$(awk -v stage=$(CHECK_STAGE) -v key=$$key '$$1 == stage && $$2 == key' $(CHECK_MISSES)); \
+		if [ "$$status" = PASS ] && [ -z "$$listed" ]; then echo "$$key PASS $$figure"; \
+		elif [ "$$status" = PASS ]; then echo "$$key PASS $$figure, but listed as a miss: remove its row"; faults=$$((faults + 1)); \
+		elif [ -n "$$listed" ]; then echo "$$key $$status $$figure (listed miss: $$(echo "$$listed" | cut -d' ' -f3-))"; \
+		else echo "$$key $$status $$figure"; faults=$$((faults + 1)); fi; \
+	done; \
+	[ $$faults -eq 0 ] || { echo "checks: $$faults checks failed"; exit 1; }
 
 $(foreach key,$(CHECK_KEYS),$(eval check-$(key): $(CHECKS_DIR)/$(key).txt))
 
@@ -46,11 +61,30 @@ $(CHECKS_DIR)/cells_extra.v: $(CHECK_NETLIST) scripts/scan_shift.py
 # Scan shift through every chain
 $(CHECKS_DIR)/scan_shift.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/scan_shift.py scripts/scan_shift.sv
 	@rm -f $@ $(CHECKS_DIR)/scan_shift.log $(CHECKS_DIR)/scan_chains.svh
-	-python3 scripts/scan_shift.py $< --chains $(CHECKS_DIR)/scan_chains.svh 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+	-python3 scripts/scan_shift.py $< --chains $(CHECKS_DIR)/scan_chains.svh --table $(CHECKS_DIR)/scan_table_built.txt \
+		--order $(CHECKS_DIR)/scan_order.txt --revision $(call uc,$(CHECK_REVISION)) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
 	-test -s $(CHECKS_DIR)/scan_chains.svh && \
 		timeout $(CHECK_SECONDS) $(SIM) $(SIM_FLAGS) -nospecify +incdir+$(CHECKS_DIR) --top tsu_scan_tb \
 		scripts/scan_shift.sv $< $(CHECK_MODELS) 2>&1 | tee -a $(CHECKS_DIR)/scan_shift.log
 	$(call result_from_log,$(CHECKS_DIR)/scan_shift.log,SCAN_SHIFT,scan_shift)
+
+# Chain table against the committed one that the tester is given
+# make scan-tables writes the committed copy again after a layout change.
+uc = $(shell echo $(1) | tr a-z A-Z)
+$(CHECKS_DIR)/scan_table.txt: $(CHECKS_DIR)/scan_shift.txt $(CHECK_SCAN_TABLE)
+	@rm -f $@
+	@if [ ! -s $(CHECKS_DIR)/scan_table_built.txt ]; then echo "scan_table FAIL not_traced" > $@; \
+	elif diff $(CHECK_SCAN_TABLE) $(CHECKS_DIR)/scan_table_built.txt > $(CHECKS_DIR)/scan_table.diff; then \
+		echo "scan_table PASS same_as_$(CHECK_SCAN_TABLE)" > $@; \
+	else head -n 20 $(CHECKS_DIR)/scan_table.diff; echo "scan_table FAIL differs_from_$(CHECK_SCAN_TABLE)" > $@; fi
+	@cat $@
+
+.PHONY: scan-tables
+scan-tables:
+	$(MAKE) --no-print-directory $(BUILD)/tsu/checks/scan_shift.txt
+	$(MAKE) --no-print-directory CHECK_STAGE=b0 $(BUILD)/tsu/checks-b0/scan_shift.txt
+	cp $(BUILD)/tsu/checks/scan_table_built.txt handoff/scan_chains_a0.txt
+	cp $(BUILD)/tsu/checks-b0/scan_table_built.txt handoff/scan_chains_b0.txt
 
 # Control outputs after both resets, from all-X
 $(CHECKS_DIR)/xcheck.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/xcheck.sv
@@ -58,6 +92,19 @@ $(CHECKS_DIR)/xcheck.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/xcheck.sv
 	-timeout $(CHECK_SECONDS) $(SIM) $(SIM_FLAGS) -nospecify --top tsu_xcheck_tb scripts/xcheck.sv $< $(CHECK_MODELS) \
 		2>&1 | tee $(CHECKS_DIR)/xcheck.log
 	$(call result_from_log,$(CHECKS_DIR)/xcheck.log,XCHECK,xcheck)
+
+# Show that the check fails on a netlist whose first sample counter bit loads an unknown
+.PHONY: check-xcheck-bad
+check-xcheck-bad: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/xcheck.sv
+	@mkdir -p $(CHECKS_DIR)/bad
+	awk '/u_regs_core.count_samples\[0\]\$$/ { found = 1 } found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); found = 0 } { print }' \
+		$(CHECK_NETLIST) > $(CHECKS_DIR)/bad/xcheck_count_x.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/bad/xcheck_count_x.v || { echo "check-xcheck-bad: the copy is unchanged"; exit 1; }
+	-timeout $(CHECK_SECONDS) $(SIM) $(SIM_FLAGS) -nospecify --top tsu_xcheck_tb scripts/xcheck.sv \
+		$(CHECKS_DIR)/bad/xcheck_count_x.v $(CHECK_MODELS) > $(CHECKS_DIR)/bad/xcheck.log 2>&1
+	@grep '^xcheck: register\|^XCHECK' $(CHECKS_DIR)/bad/xcheck.log
+	@grep -q '^XCHECK FAIL ' $(CHECKS_DIR)/bad/xcheck.log && echo "check-xcheck-bad: the check failed on the bad netlist, as it must" \
+		|| { echo "check-xcheck-bad: the check missed the unknown counter bit"; exit 1; }
 
 # Threshold voltage mix
 $(CHECKS_DIR)/vt_mix.txt: $(CHECK_NETLIST) scripts/vt_mix.py
@@ -76,6 +123,14 @@ $(CHECKS_DIR)/clock_skew.txt: $(CHECK_DB) scripts/clock_report.tcl constraints/t
 	@mkdir -p $(@D)
 	-timeout $(CHECK_SECONDS) $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
 	@test -s $@ || echo "clock_skew FAIL not_run" > $@
+
+# Reach of the free spares of each type, on the DEF of the checked stage
+$(CHECKS_DIR)/spare_reach.txt: $(CHECK_DB) scripts/spare_reach.tcl
+	@rm -f $@
+	@mkdir -p $(@D)
+	-SPARE_DEF=$(BUILD)/tsu/$(CHECK_STAGE)/tsu.def SPARE_RESULT=$@ SPARE_REACH_LIMIT=20 \
+		openroad -no_init -no_splash -exit scripts/spare_reach.tcl 2>&1 | tee $(CHECKS_DIR)/spare_reach.log
+	@test -s $@ || echo "spare_reach FAIL not_run" > $@
 
 $(CHECKS_DIR)/b0_margin.txt: $(CHECK_DB) scripts/b0_margin.tcl constraints/tsu_func.sdc
 	@rm -f $@

@@ -12,7 +12,7 @@ export FLOW_THREADS
 export RESULTS_DIR := $(FLOW_DIR)
 export REPORTS_DIR := $(FLOW_DIR)/reports
 
-.PHONY: synth floorplan place cts route finish layout-image check-floorplan check-floorplan-final flow-force
+.PHONY: synth floorplan place cts route finish layout-image check-floorplan check-floorplan-final check-floorplan-b0 flow-force
 synth: $(FLOW_DIR)/synth/tsu.v
 floorplan: $(FLOW_DIR)/floorplan/tsu.odb
 place: $(FLOW_DIR)/place/tsu.odb
@@ -98,13 +98,23 @@ $(FLOW_DIR)/place/tsu.png: $(FLOW_DIR)/place/tsu.odb scripts/layout_image.tcl
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 # Floorplan and scan targets on the placed block, and again on the final one
+# Both revisions shift for their longest chain, the clk_axi chain. B0 splices its one used spare flop, the conflict
+# flag, into chain 7, which stays shorter.
+SCAN_SHIFT_CYCLES_A0 := 584
+SCAN_SHIFT_CYCLES_B0 := 584
+SCAN_SPARES_B0 := {spare_0_flop 7}
+
 check-floorplan: $(FLOW_DIR)/place/tsu.odb
-	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/place/tsu.def \
+	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/place/tsu.def SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_A0) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-final: $(FLOW_DIR)/final/tsu.odb
-	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/final/tsu.def \
+	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/final/tsu.def SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_A0) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-b0: $(FLOW_DIR)/b0/tsu.odb
+	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/b0/tsu.def SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_B0) \
+		SCAN_SPARES="$(SCAN_SPARES_B0)" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-force:
 

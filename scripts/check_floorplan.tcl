@@ -187,6 +187,7 @@ proc reaches_port {net port} {
     return 0
 }
 set on_chain {}
+set spares_on_chains {}
 set chain_faults {}
 set hop_total 0.0
 set hops 0
@@ -204,6 +205,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set flop [lindex $next 0]
         if {[dict exists $on_chain [$flop getName]]} { lappend chain_faults " chain $chain loops"; break }
         dict set on_chain [$flop getName] $chain
+        if {[string match spare_* [$flop getName]]} { lappend spares_on_chains [list [$flop getName] $chain] }
         if {[string match -nocase {*reset_sync*} [$flop getName]]} { lappend chain_faults " chain $chain holds a synchronizer" }
         set clock [clock_port [$flop findITerm CLK]]
         if {$clock ne $wanted_clock} { lappend chain_faults " chain $chain has a $clock flop [$flop getName]" }
@@ -231,8 +233,25 @@ foreach inst [$placed getInsts] {
 }
 check {[llength $chain_faults] == 0} "16 chains from scan_in to scan_out, one clock each, no synchronizer[join [lrange $chain_faults 0 3] {, }]"
 check {$off_chain == 0 && $scan_flops > 0} "$scan_flops scan flops, $off_chain off the chains"
+
+# Chain lengths, by revision
+# A0 balances the clk_core chains to within one flop and has no spare flop on a chain. B0 splices exactly the
+# spare flops that SCAN_SPARES names into their chains, so those chains grow by one each and the rest keep their
+# A0 lengths. The tester shifts every chain for the longest one, SCAN_SHIFT_CYCLES clock cycles a pattern.
 set core_lengths [lrange $lengths 0 14]
-check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} "clk_core chain lengths $core_lengths"
+set balanced_lengths $core_lengths
+foreach spare $spares_on_chains {
+    lassign $spare name chain
+    if {$chain < 15} { lset balanced_lengths $chain [expr {[lindex $balanced_lengths $chain] - 1}] }
+}
+set wanted_spares [expr {[info exists ::env(SCAN_SPARES)] ? $::env(SCAN_SPARES) : ""}]
+check {[lsort $spares_on_chains] eq [lsort $wanted_spares]} \
+    "spare flops on chains: [expr {[llength $spares_on_chains] ? $spares_on_chains : "none"}] (wanted [expr {[llength $wanted_spares] ? $wanted_spares : "none"}])"
+check {[tcl::mathfunc::max {*}$balanced_lengths] - [tcl::mathfunc::min {*}$balanced_lengths] <= 1} \
+    "clk_core chain lengths $core_lengths, within one flop without the spares spliced in"
+set shift_cycles [tcl::mathfunc::max {*}$lengths]
+check {[info exists ::env(SCAN_SHIFT_CYCLES)] && $shift_cycles == $::env(SCAN_SHIFT_CYCLES)} \
+    "longest chain $shift_cycles flops, shift of [expr {[info exists ::env(SCAN_SHIFT_CYCLES)] ? $::env(SCAN_SHIFT_CYCLES) : "(unset)"}] cycles a pattern"
 set mean_hop [expr {$hops ? $hop_total / $hops : 0}]
 check {$hops > 0 && $mean_hop <= 20} [format "chains ordered by location, mean hop %.1f um" $mean_hop]
 

@@ -49,7 +49,7 @@ if {[catch {
     set_propagated_clock [all_clocks]
 
     # Extract the routed wires, or estimate them before routing
-    if {$stage in {route final}} {
+    if {$stage in {route final b0}} {
         set_extraction_rules_file $platform_dir/rcx_patterns.rules
         extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
         set parasitics extracted

@@ -14,6 +14,9 @@ module tsu_xcheck_tb;
 
   wire req_ready, fill_req_valid, fill_ready, res_valid;
   wire axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid;
+  wire [31:0] axi_rdata;
+  logic axi_arvalid = 0;
+  logic [11:0] axi_araddr = '0;
 
   // Hold every other input low
   tsu dut (
@@ -26,8 +29,8 @@ module tsu_xcheck_tb;
     .axi_awvalid(1'b0), .axi_awready(axi_awready), .axi_awaddr('0),
     .axi_wvalid(1'b0), .axi_wready(axi_wready), .axi_wdata('0), .axi_wstrb('0),
     .axi_bvalid(axi_bvalid), .axi_bready(1'b0), .axi_bresp(),
-    .axi_arvalid(1'b0), .axi_arready(axi_arready), .axi_araddr('0),
-    .axi_rvalid(axi_rvalid), .axi_rready(1'b0), .axi_rdata(), .axi_rresp()
+    .axi_arvalid(axi_arvalid), .axi_arready(axi_arready), .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid), .axi_rready(1'b1), .axi_rdata(axi_rdata), .axi_rresp()
   );
 
   // Generate clk_axi at half rate with its rising edges on those of clk_core
@@ -54,6 +57,38 @@ module tsu_xcheck_tb;
                        "axi_arready", "axi_bvalid", "axi_rvalid"};
   logic [8:0] unknown_seen = '0;
 
+  // Registers read after reset: STATUS reads IDLE alone, the counters 0
+  int read_offsets [5] = '{'h004, 'h010, 'h014, 'h018, 'h01C};
+  logic [31:0] read_expected [5] = '{32'h1, 32'h0, 32'h0, 32'h0, 32'h0};
+  logic [31:0] read_data;
+  int read_faults = 0;
+
+  // Read one register over AXI4-Lite, with rready held at 1
+  // Handshakes are sampled mid-cycle, on the falling edge of clk_axi.
+  task automatic read_word(input int offset);
+    int wait_cycles = 0;
+    @(negedge clk_axi);
+    axi_araddr = offset[11:0];
+    axi_arvalid = 1;
+    #1;
+    while (axi_arready !== 1'b1 && wait_cycles < 64) begin
+      @(negedge clk_axi) #1;
+      wait_cycles++;
+    end
+    @(negedge clk_axi) axi_arvalid = 0;
+    #1;
+    while (axi_rvalid !== 1'b1 && wait_cycles < 64) begin
+      @(negedge clk_axi) #1;
+      wait_cycles++;
+    end
+    read_data = axi_rdata;
+    if (wait_cycles >= 64) begin
+      $display("xcheck: no read response at 0x%03h", offset);
+      read_data = 'x;
+    end
+    @(negedge clk_axi);
+  endtask
+
   initial begin
     wait (rst_core_n && rst_axi_n);
     $display("xcheck: checking %0d control outputs for %0d clk_core cycles", 9, CHECK_CYCLES);
@@ -68,8 +103,21 @@ module tsu_xcheck_tb;
       end
       @(negedge clk_core);
     end
-    if (unknown_seen == '0) $display("XCHECK PASS 0/9 outputs unknown");
-    else $display("XCHECK FAIL %0d/9 outputs unknown", $countones(unknown_seen));
+
+    // Read STATUS and the four counters, which must be known after reset
+    foreach (read_offsets[index]) begin
+      read_word(read_offsets[index]);
+      if ($isunknown(read_data) || read_data !== read_expected[index]) begin
+        $display("xcheck: register 0x%03h reads %b, expected %h", read_offsets[index], read_data,
+                 read_expected[index]);
+        read_faults++;
+      end else begin
+        $display("xcheck: register 0x%03h reads %h", read_offsets[index], read_data);
+      end
+    end
+    if (unknown_seen == '0 && read_faults == 0) $display("XCHECK PASS 0/9,0/5 outputs and registers unknown or wrong");
+    else $display("XCHECK FAIL %0d/9,%0d/5 outputs and registers unknown or wrong", $countones(unknown_seen),
+                  read_faults);
     $finish;
   end
 
