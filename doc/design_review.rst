@@ -10,12 +10,16 @@ the result. Findings R1 to R10 came from that review. R11 to R15 are further
 failing cases that also held for the plan and are fixed in the specification.
 R16 to R22 came from a review of the lanes, pipeline, floorplan and budget
 sections after the lane count changed to three, by a reviewer who had no part
-in that change.
+in that change. R23 to R25 came from a review of revision B0 (the
+specification's B0 section, the RTL patch, the layout edit and the flag's
+reset and clear behaviour) by a reviewer who had no part in the B0 edit. That
+reviewer ran directed cases on the patched RTL and on the B0 netlist and found
+no fault in the B0 logic.
 
 Each finding below names the bench run, script or run record that covers it.
-The trial B0 run (run record "Run 12: trial B0 run") and the B0 testbench runs
-(``make bench-b0``) cover the findings that need revision B0. B0's own
-sign-off has not been run yet.
+The trial B0 run (run record "Run 12: trial B0 run"), the B0 testbench runs
+(``make bench-b0``) and B0's own sign-off (run record "Run 14: B0 sign-off")
+cover the findings that need revision B0.
 The bench runs are listed in "Kemnay-TSU specification", section Verification,
 and the walker pipeline model is described in "Protocol models".
 
@@ -230,3 +234,34 @@ and the walker pipeline model is described in "Protocol models".
      - low
      - The specification gives the three-lane figures beside the plan.
      - run record "Run 10: lane count, again"
+   * - R23
+     - B0 splices the flag's flop into chain 7, which grows from 560 to 561
+       flops and whose output changes from true to inverted, and every chain-7
+       flop from position 199 on moves one place. No document told the tester,
+       and shifting the B0 netlist with the A0 chain table fails chain 7
+       (15 of 16 chains).
+     - medium
+     - The specification gives the chain lengths of both revisions and the
+       chain rule, the integration notes give both chain tables, and a chain
+       table of each revision (length, polarity, ends and spare flops with
+       their positions) is a committed hand-off file. The own checks compare
+       the table traced from each final netlist with the committed one.
+     - own checks scan_table and scan_shift on A0 and B0, floorplan check
+       script (chain rule) on A0 and B0
+   * - R24
+     - After a STATUS write, a conflict stall in the cycle that the clear acts
+       is counted in COUNT_STALLS but leaves CONFLICT_SEEN at 0, so the two
+       can disagree. The interface said only that the clear wins.
+     - low
+     - The interface gives the exact edges of the STATUS clear and says which
+       events each register keeps. The RTL is unchanged, since a metal-only
+       edit cannot align the two.
+     - bench run conflict with TSU_B0 (``make bench-b0``)
+   * - R25
+     - The specification gave the two repeated B0 taps as about 90 um each.
+       The edit routes about 184 um for the STATUS write strobe and about
+       189 um for the flag's way to the read logic, each repeated by two spare
+       buffers, with no hop longer than 96 um.
+     - low
+     - The specification gives the tap lengths of the edit.
+     - B0 edit log (``make b0-eco``)

@@ -508,18 +508,52 @@ The fields behave as follows:
   accepted COMMIT until the copy. CONFLICT_SEEN reads 0 in A0.
 * Reads of the coefficients, offsets and weights return the shadow values.
   The active set is not readable.
-* The counters are 32 bits and wrap. They are core-domain flops read directly
-  by the AXI side, so a read returns the count at a clk_core edge between the
-  AR transfer and the R transfer. Each counter counts its event one clk_core
-  cycle after it happens.
+* The counters are 32 bits and wrap. An event belongs to the clk_core edge at
+  which it happens: the request transfer, the end of the probe's last issue
+  cycle, the fill request transfer or the end of the stall cycle. A read whose
+  AR transfer is at clk_core edge r returns every event up to edge r - 1.
 * A write is carried out two clk_core edges after the clk_axi edge that takes
   the last of its AW and W transfers. A COMMIT then shows as COMMIT_PENDING
-  from the next clk_core edge, and an INVALIDATE or a STATUS clear acts in the
-  core domain within four clk_core edges of that clk_axi edge. A sample
-  accepted after the write response of a COMMIT uses the new set.
+  from the next clk_core edge, and an INVALIDATE acts in the core domain
+  within four clk_core edges of that clk_axi edge. A sample accepted after the
+  write response of a COMMIT uses the new set. A STATUS clear acts at the
+  edges given below.
 * The port takes one write and one read at a time. A new AW or W is taken
   only after the previous write response has transferred, and a new AR only
   after the previous read data.
+
+STATUS clear
+------------
+
+In the table, a is the clk_axi edge that takes the last of the AW and W
+transfers of a STATUS write, and C is the clk_core edge at the same instant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - clk_axi
+     - clk_core
+     - Effect
+   * - a
+     - C
+     - The write is taken. A read whose AR transfers at a or earlier returns
+       the values before the clear.
+   * - a + 1
+     - C + 2
+     - The write is carried out. A read whose AR transfers at a + 1 still
+       returns the values before the clear.
+   * - a + 2
+     - C + 4
+     - The four counters, and CONFLICT_SEEN in B0, are 0. The B response can
+       transfer here at the earliest. A read whose AR transfers at a + 2 or
+       later returns the cleared values.
+
+After the clear the counters hold exactly the events from edge C + 4 on, so
+events at C + 2 and C + 3 are never seen by a read. A conflict stall sets
+CONFLICT_SEEN only if its cycle ends at C + 5 or later. A stall cycle that
+ends at C + 4 is therefore counted in COUNT_STALLS but leaves CONFLICT_SEEN
+at 0.
 
 Default values
 ==============
@@ -648,9 +682,9 @@ resource.
      - The COMMIT write itself completes with its B response. axi_awready
        and axi_wready then stay 0 until the copy, and the next write is
        taken after it. Reads are served meanwhile.
-   * - A STATUS write and a counter increment in the same clk_core cycle
-     - The clear wins. The counter reads 0 afterwards. In B0 a STATUS write
-       and a conflict stall in the same cycle leave CONFLICT_SEEN at 0.
+   * - A STATUS write and counter events or conflict stalls around it
+     - The edge at which the clear acts decides which events remain, as
+       given in section STATUS clear.
    * - An AXI read and a write of one register, with the AR transfer and
        the last write transfer at the same clk_axi edge
      - The read returns the value before the write.
@@ -721,7 +755,7 @@ accepted while earlier samples still occupy the request buffer, setup, walk or
 issue waits for the walker and the lane tokens first, and its latency grows by
 that wait. At three lanes, isotropic hits offered in every cycle arrive faster
 than the walker takes them (three in four cycles), so most of them wait one
-cycle and return after 18 or 19 cycles, and the request buffer holds req_ready
+or two cycles and return after 18 or 19 cycles, and the request buffer holds req_ready
 low while it is full. The testbench checks the cycle of every result against
 these rules, in back-to-back streams of isotropic samples too.
 
@@ -731,3 +765,168 @@ without a conflict takes 4N/L cycles in steady state, so at three lanes and
 measured throughput must reach at least 99% of this rate.
 A two-word conflict in A0 adds one cycle for that probe, and a miss adds the
 fill time of the L1 side and the 12 beats.
+
+Result cycle
+------------
+
+A sample that waits behind no earlier sample passes the pipeline of
+"Kemnay-TSU specification", section Pipeline and latency, at one register an
+edge. That table is drawn for four lanes. At two and three lanes the last
+texel of every quad enters the lanes one cycle after its first (section Lane
+feed), so every register from the lane exit on is loaded one edge later. The
+table gives the edge that loads each register for an isotropic hit at three
+lanes, counted from e0 = t0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Register
+   * - e0
+     - request register (head of the skid buffer)
+   * - e1
+     - setup
+   * - e2
+     - walk
+   * - e3
+     - issue
+   * - e4
+     - bank address registers (the probe issues in the cycle before)
+   * - e5
+     - SRAM read data
+   * - e6
+     - gather registers
+   * - e7
+     - crossbar registers
+   * - e8
+     - lane upsample of texels 0 to 2
+   * - e9
+     - lane upsample of texel 3
+   * - e10, e11
+     - matrix of texel 3
+   * - e12, e13
+     - bilinear, rows then blend
+   * - e14
+     - accumulate
+   * - e15
+     - normalize
+   * - e16
+     - result output register
+
+res_valid is loaded at e16 and first sampled high at the next edge, so
+t1 = t0 + 17 at two and three lanes and t0 + 16 at four. A sample of N probes
+that waits behind no earlier sample finds the token counter full, so its last
+probe issues floor(4 (N - 1) / L) cycles after the first (section Issue rate)
+and t1 moves by the same amount.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - N
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - t1 - t0 at three lanes
+     - 17
+     - 18
+     - 19
+     - 21
+     - 22
+     - 23
+     - 25
+     - 26
+
+Issue rate
+----------
+
+Here a probe issues in its last issue cycle, in which its quad goes down the
+pipeline. In each cycle the walker takes at most one sample from the request
+buffer and passes at most one probe to the issue stage. The lane tokens
+("Kemnay-TSU specification", section Credits and lane rate) then limit the
+issues as follows, as long as the result FIFO has room:
+
+* At most one probe, and so one quad of four texels, issues in a cycle.
+* In any k consecutive cycles at most floor((L k + 3) / 4) probes issue.
+* A cycle without an issue refills the token counter to 3 + L. This includes
+  the first cycle of a probe that stalls on a two-word conflict.
+
+At three lanes this means that at most three probes issue in consecutive
+cycles, and the cycle after such a run has no issue. After any cycle without
+an issue the next three cycles can issue again, whatever came before. A
+stream of hits therefore issues in runs of three cycles with one idle cycle
+between them. At two lanes a probe issues at most every other cycle, and at
+four lanes in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Cycles k
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Most probes issued at three lanes
+     - 1
+     - 2
+     - 3
+     - 3
+     - 4
+     - 5
+     - 6
+     - 6
+
+Lane feed
+---------
+
+The texels of a quad are numbered 0 to 3 in the order T00, T10, T01 and T11 of
+"Kemnay-TSU specification", section Arithmetic (column x0 before x0 + 1, row y0
+before y0 + 1). The lane feed passes the texels of successive quads as one
+stream in issue order, whatever sample they belong to. In each cycle lanes 0 to
+L - 1 take the oldest waiting texels, one each, so no lane is idle while a
+texel waits. At three lanes, quads A, B and C that issue in consecutive cycles
+are spread as below. In a stream of hits the next quad arrives in cycle 5 and
+the pattern repeats, so every lane is busy in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Cycle
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - 1
+     - A texel 0
+     - A texel 1
+     - A texel 2
+   * - 2
+     - A texel 3
+     - B texel 0
+     - B texel 1
+   * - 3
+     - B texel 2
+     - B texel 3
+     - C texel 0
+   * - 4
+     - C texel 1
+     - C texel 2
+     - C texel 3
+
+Texel 3 of every quad enters a lane in the cycle after the quad reaches the
+lane feed, however many texels wait ahead of it. The lane feed therefore adds
+exactly one cycle to every probe at two and three lanes. At four lanes lane n
+always takes texel n in the cycle in which the quad arrives. The bilinear
+filter takes each quad as its texel 3 leaves the lanes, and no quad overtakes
+another, so the results keep the request order.

@@ -53,6 +53,47 @@ sampler at three lanes covers 89.5% of it. Four lanes would give 1.188 billion
 samples a second, which covers the layer. An N-probe sample divides these
 rates by N.
 
+Register block budget
+---------------------
+
+The register block's budget is 1,227 flops, the count in the A0 layout of
+sign-off run full7 (584 on the AXI side and 643 on the core side). The plan's 950
+left out that the shadow and the active set are both full copies, 505 bits
+each, and it counted neither the AXI side's handshake and read data flops nor
+the counters' event registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Group
+     - Side
+     - Flops
+   * - shadow set (coefficients, offsets, weights)
+     - AXI
+     - 505
+   * - AXI address, write data, read data and handshake
+     - AXI
+     - 79
+   * - active set
+     - core
+     - 505
+   * - four 32-bit counters
+     - core
+     - 128
+   * - counter event registers
+     - core
+     - 4
+   * - command flops
+     - core
+     - 6
+   * - total
+     -
+     - 1,227
+
+In B0 the conflict flag adds one flop to the core side. It is the spare scan
+flop ``spare_0_flop`` of the issue island and keeps its spare name.
+
 Pipeline and latency
 --------------------
 
@@ -501,6 +542,44 @@ placement, from scan_in[i] to scan_out[i]. Each chain holds flops of one clock
 domain only, so no lockup latches are needed. In the RTL scan_in is unread and
 scan_out is tied to 0.
 
+Chains 0 to 14 hold the clk_core flops and chain 15 the clk_axi flops. The
+tester shifts all 16 chains together, for as many cycles as the longest chain
+has flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chain
+     - A0 flops
+     - B0 flops
+   * - 0, 5 and 10
+     - 559
+     - 559
+   * - 7
+     - 560
+     - 561
+   * - 1 to 4, 6, 8, 9 and 11 to 14
+     - 560
+     - 560
+   * - 15 (clk_axi)
+     - 584
+     - 584
+   * - shift cycles a pattern
+     - 584
+     - 584
+
+The chain rule for both revisions is:
+
+* No spare flop is on a chain in A0. In B0 the conflict flag ``spare_0_flop``
+  is on chain 7, and no other spare flop is on a chain.
+* Once those B0 spare flops are taken out, the clk_core chains differ by at
+  most one flop.
+* The longest chain, and so the shift, is 584 flops in both revisions.
+
+The floorplan check applies this rule to the A0 placement, the final A0
+layout and the B0 layout.
+
 Wide register groups that load rarely are clocked through ``tsu_clock_gate``,
 which wraps the integrated clock gate ICGx1_ASAP7_75t_L. These groups are the
 tag store (one gate per set), the reuse registers (one per bank), the result
@@ -723,7 +802,8 @@ The flag is a spare scan flop in the issue cluster with the next state::
 Here ``status_clear`` is the STATUS write strobe and ``core_reset`` the
 synchronized core reset. The flop's clock pin joins an ungated clk_core leaf
 net beside it, so that it sees every stall cycle and every STATUS write. It
-is spliced into the nearest clk_core scan chain.
+is spliced into the nearest clk_core scan chain, which is chain 7 (section
+Scan and clock gating).
 
 The flag reaches the AXI read data register through ``status_read_sel``. The
 read data register clears synchronously on the AXI reset, while the spare
@@ -731,9 +811,10 @@ logic enters its D input, so B0 also masks the flag with the synchronized AXI
 reset. Without the mask a STATUS read that fires in the edge at which the AXI
 reset acts would leave axi_rdata[2] at 1 while axi_rvalid is 0. In the RTL the
 flag is a register of the core side of the register block, and STATUS bit 2
-reads it in the read multiplexer. Spare buffers repeat the taps that run far
-(the STATUS write strobe and the flag's way to the read logic, each about
-90 um), so that no slew limit is broken.
+reads it in the read multiplexer. The STATUS write strobe runs about 184 um to
+the flag and the flag about 189 um to the read logic. Two spare buffers repeat
+each of these taps, so that no hop is longer than 96 um and no slew limit is
+broken.
 
 Metal-only rules
 ----------------
@@ -981,6 +1062,8 @@ The project's own scripts cover what the sign-off command does not measure:
   reset,
 * the floorplan and scan check of every placed database (utilization,
   keep-outs, pin sides, macro orientation, chains and routing layers),
+* the spare reach check (for each spare cell type, the Manhattan distance from
+  every flop to the nearest free spare of that type, at most 20 um),
 * the spare coverage check (Manhattan distance from every flop to the nearest
   island, and the spare area against the placed standard-cell area),
 * the Vt mix count,
