@@ -1,0 +1,28 @@
+# Floorplan pictures for the README
+
+IMAGES_DIR := $(BUILD)/images
+IMAGES_SCRIPT := scripts/floorplan_image.py
+IMAGES_WIDTH := 800
+IMAGES_LEF := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+IMAGES_DOC := doc/images/tsu_a0_floorplan.png doc/images/tsu_b0_eco.png
+
+.PHONY: images
+images: $(IMAGES_DOC)
+
+# A0 by unit, with the cell counts by unit group
+$(IMAGES_DIR)/tsu_a0_floorplan.png: $(FLOW_DIR)/final/tsu.odb $(IMAGES_SCRIPT)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(IMAGES_SCRIPT) floorplan --def $(FLOW_DIR)/final/tsu.def $(IMAGES_LEF) \
+		--counts $(IMAGES_DIR)/tsu_a0_units.txt --image $@.new --width $(IMAGES_WIDTH)
+	mv $@.new $@
+
+# B0 spare cells and rewired nets over the faded floorplan
+$(IMAGES_DIR)/tsu_b0_eco.png: $(B0_FLOW)/tsu.odb $(IMAGES_SCRIPT)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(IMAGES_SCRIPT) eco --def $(B0_FLOW)/tsu.def --eco-log $(B0_FLOW)/eco.log $(IMAGES_LEF) \
+		--image $@.new --width $(IMAGES_WIDTH)
+	mv $@.new $@
+
+$(IMAGES_DOC): doc/images/%.png: $(IMAGES_DIR)/%.png
+	cp $< $@
