@@ -3,11 +3,12 @@
 include tools/equiv.mk
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_B0_CHECKS ?= lock,design,bench
 CI_THREADS := 8
 CI_DIR = $(BUILD)/ci
 CI_BAD_DIR ?= /var/cache/kemnay-tsu/ci/bad
 
-.PHONY: ci ci-function ci-early check-placed check-placed-bad
+.PHONY: ci ci-function ci-function-b0 ci-early check-placed check-placed-bad
 
 # Run one step of the gate, timed, and stop the gate when it fails
 define ci_step
@@ -24,6 +25,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
 	$(call ci_step,function,ci-function)
+	$(call ci_step,function-b0,ci-function-b0)
 	$(call ci_step,place,place FLOW_THREADS=$(CI_THREADS))
 	$(call ci_step,check-placed,check-placed)
 	$(call ci_step,early,ci-early)
@@ -34,10 +36,11 @@ ci:
 
 # Run the sign-off command and accept only a partial or full pass
 # The exit status goes through a file because the output is shown while it runs.
+# Arguments: step name, options, and the configuration (A0's by default)
 define signoff_gate
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/$(1).status
-	@( signoff run signoff/tsu.toml $(2); echo $$? > $(CI_DIR)/$(1).status ) 2>&1 | tee $(CI_DIR)/$(1).log
+	@( signoff run $(or $(3),signoff/tsu.toml) $(2); echo $$? > $(CI_DIR)/$(1).status ) 2>&1 | tee $(CI_DIR)/$(1).log
 	@status=$$(cat $(CI_DIR)/$(1).status 2>/dev/null || echo missing); verdict=$$(tail -n 1 $(CI_DIR)/$(1).log); \
 	case "$$status $$verdict" in \
 	"0 SIGNOFF PASS"* | "0 SIGNOFF PARTIAL"*) echo "ci: $(1) ended with $$verdict" ;; \
@@ -47,6 +50,10 @@ endef
 
 ci-function:
 	$(call signoff_gate,function,--only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function)
+
+# The patched B0 RTL and its testbench runs, from the sources alone
+ci-function-b0: b0-rtl
+	$(call signoff_gate,function-b0,--only $(CI_FUNCTION_B0_CHECKS) --out $(BUILD)/signoff/ci_function_b0,signoff/tsu_b0.toml)
 
 ci-early:
 	$(call signoff_gate,early,--early $(FLOW_DIR)/place/tsu.def --out $(BUILD)/signoff/ci_early)
