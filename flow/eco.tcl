@@ -72,8 +72,7 @@ save_design $stage
 write_verilog $::env(RESULTS_DIR)/$stage/tsu.v
 
 # Extract and time
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/${stage}_setup.rpt
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 > $reports_dir/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout > $reports_dir/${stage}_electrical.rpt

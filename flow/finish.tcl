@@ -15,8 +15,7 @@ check_placement -verbose
 save_design final
 
 # Extract and time
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/final_setup.rpt
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 > $reports_dir/final_hold.rpt
 report_worst_slack -max

@@ -27,9 +27,7 @@ detailed_route -output_drc $reports_dir/route_drc.rpt \
 # Repair on extracted wires
 # Hold repaired on global routes still missed by a few ps at ports and SRAM inputs once extracted, so one more round runs on
 # the routed wires.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-repair_routed_timing -hold_margin 6 -hold_args {-hold_missed_only} \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed $platform_dir/rcx_patterns.rules 6
 
 # Report
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/route_setup.rpt

@@ -1,6 +1,7 @@
 # Layout setup
 
 source flow/settings.tcl
+source tools/router.tcl
 set platform_dir $::env(PLATFORM_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $reports_dir

@@ -33,7 +33,7 @@ $(B0_DIR)/files.f: $(B0_A0_RTL) eco/b0.patch design.json mk/b0.mk
 # ECO on the routed and filled A0 database
 # The A0 database is hashed, not made a prerequisite, so that the edit applies to whatever A0 stands in the
 # build folder and never starts the A0 flow. The stage runs again only when a hash changes.
-$(B0_FLOW)/inputs.sha256: flow/eco.tcl flow/eco_b0.tcl flow/settings.tcl flow/setup.tcl constraints/tsu_layout.sdc \
+$(B0_FLOW)/inputs.sha256: flow/eco.tcl flow/eco_b0.tcl flow/settings.tcl flow/setup.tcl tools/router.tcl constraints/tsu_layout.sdc \
 		constraints/tsu_func.sdc b0-force
 	@test -f $(B0_A0)/tsu.odb || { echo "b0: no A0 database at $(B0_A0)/tsu.odb (make finish)"; exit 1; }
 	@mkdir -p $(@D)

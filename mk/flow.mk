@@ -7,7 +7,7 @@ FLOW_THREADS ?= 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SDC := constraints/tsu_func.sdc
 LAYOUT_SDC := constraints/tsu_layout.sdc constraints/tsu_func.sdc
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(LAYOUT_SDC)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/router.tcl $(LAYOUT_SDC)
 export FLOW_THREADS
 export RESULTS_DIR := $(FLOW_DIR)
 export REPORTS_DIR := $(FLOW_DIR)/reports

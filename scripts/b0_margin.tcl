@@ -55,8 +55,7 @@ if {[catch {
     source $platform_dir/setRC.tcl
     set_propagated_clock [all_clocks]
     if {$stage in {route final}} {
-        set_extraction_rules_file $platform_dir/rcx_patterns.rules
-        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+        extract_routed $platform_dir/rcx_patterns.rules
     } else {
         estimate_parasitics -placement
     }

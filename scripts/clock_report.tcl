@@ -50,8 +50,7 @@ if {[catch {
 
     # Extract the routed wires, or estimate them before routing
     if {$stage in {route final b0}} {
-        set_extraction_rules_file $platform_dir/rcx_patterns.rules
-        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+        extract_routed $platform_dir/rcx_patterns.rules
         set parasitics extracted
     } else {
         estimate_parasitics -placement
