@@ -1,12 +1,47 @@
-# Sign-off of revision A0 from a clean checkout
+# Sign-off of both revisions from a clean checkout
 
 SIGNOFF_THREADS ?= 8
+SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff
-signoff: finish
-	@echo "signoff: running every check of the sign-off command"
-	signoff run signoff/tsu.toml -j $(SIGNOFF_THREADS)
-	@echo "signoff: running the project's own checks"
-	$(MAKE) checks check-floorplan check-floorplan-final
-	@echo "signoff: trying the B0 edit on the A0 database"
-	$(MAKE) b0-trial
+.PHONY: signoff signoff-a0 signoff-b0 b0-synth
+
+# Run the sign-off command with the release bars and accept only SIGNOFF PASS
+# Arguments: configuration and output folder. The exit status goes through a file because the output is shown
+# while it runs.
+define signoff_release
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(2).status
+	@( signoff run $(1) -j $(SIGNOFF_THREADS) --release --out $(2); echo $$? > $(2).status ) 2>&1 | tee $(2).log
+	@status=$$(cat $(2).status 2>/dev/null || echo missing); verdict=$$(tail -n 1 $(2).log); \
+	case "$$status $$verdict" in \
+	"0 SIGNOFF PASS"*) echo "signoff: $(1) ended with $$verdict" ;; \
+	*) echo "signoff: $(1) FAILED (exit status $$status, last line '$$verdict')"; exit 1 ;; \
+	esac
+endef
+
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-a0 && $(MAKE) --no-print-directory signoff-b0 || exit 1; \
+	echo "signoff: both revisions and their hand-off views passed in $$(( $$(date +%s) - start )) s"
+
+# A0: the flow, the sign-off command and the own checks
+signoff-a0: finish
+	@echo "signoff: A0, every check of the sign-off command"
+	$(call signoff_release,signoff/tsu.toml,$(SIGNOFF_DIR)/release_tsu)
+	@echo "signoff: A0, the project's own checks"
+	$(MAKE) --no-print-directory checks check-xcheck-bad check-floorplan check-floorplan-final
+
+# B0: the edit, the sign-off command, the own checks, the hand-off views of both revisions and the reports
+b0-synth: $(B0_DIR)/synth/stages/hints.lec
+
+signoff-b0: finish
+	@echo "signoff: B0, the patched RTL, its synthesis and the edit on the A0 database"
+	$(MAKE) --no-print-directory b0-rtl b0-synth b0-eco b0-gds
+	@echo "signoff: B0, every check of the sign-off command"
+	$(call signoff_release,signoff/tsu_b0.toml,$(SIGNOFF_DIR)/release_tsu_b0)
+	@echo "signoff: B0, the project's own checks"
+	$(MAKE) --no-print-directory checks CHECK_STAGE=b0
+	$(MAKE) --no-print-directory check-floorplan-b0 b0-equiv bench-b0
+	@echo "signoff: hand-off views and reports of both revisions"
+	$(MAKE) --no-print-directory views views-check
+	$(MAKE) --no-print-directory spare-map-check b0-xor-report-check

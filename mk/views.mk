@@ -1,0 +1,187 @@
+# Hand-off views of A0 and B0, and their checks
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_CHECK_DIR := $(BUILD)/views-check
+VIEWS_REVISIONS := a0 b0
+VIEWS_SOURCE_a0 := $(BUILD)/tsu/final
+VIEWS_SOURCE_b0 := $(BUILD)/tsu/b0
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_FILES := tsu.gds tsu.lef tsu.v tsu_sim.v tsu.spef $(VIEWS_MODES:%=tsu_%.sdc) $(VIEWS_CORNERS:%=tsu_%.lib)
+VIEWS_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
+views_libraries = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib* \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: views views-check views-check-bad
+views: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_FILES:%=$(VIEWS_DIR)/$(revision)/%))
+
+# The router runs on four threads here, whatever the flow uses.
+$(VIEWS_DIR)/% $(VIEWS_CHECK_DIR)/%: FLOW_THREADS = 4
+
+# Views of one revision: name, then the folder of its finished layout
+# The layout is hashed, not made a prerequisite, so that the views follow whatever layout stands in the build
+# folder and never start the flow or the ECO. Each stage runs again only when a hash changes.
+define views_revision
+$(VIEWS_DIR)/$(1)/source.sha256: flow/settings.tcl flow-force
+	@test -f $(2)/tsu.odb -a -f $(2)/tsu.gds || { echo "views: no layout in $(2) (make finish, make b0-eco b0-gds)"; exit 1; }
+	$$(call write_stamp,$$(shell sha256sum $(2)/tsu.odb $(2)/tsu.gds))
+
+# GDS, copied so that the hand-off keeps it when the layout is built again
+$(VIEWS_DIR)/$(1)/tsu.gds: $(VIEWS_DIR)/$(1)/source.sha256
+	cp $(2)/tsu.gds $$@.new
+	mv $$@.new $$@
+
+# Netlists and abstract
+$(VIEWS_DIR)/$(1)/abstract.sha256: $(VIEWS_DIR)/$(1)/source.sha256 flow/views.tcl flow/settings.tcl flow-force
+	$$(call write_stamp,$$(PNR_CMD) abstract)
+
+$(VIEWS_DIR)/$(1)/tsu.lef $(VIEWS_DIR)/$(1)/tsu.v $(VIEWS_DIR)/$(1)/tsu_sim.v &: $(VIEWS_DIR)/$(1)/abstract.sha256
+	$$(call run_logged,VIEW_STEP=abstract VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,abstract)
+
+# Parasitics
+$(VIEWS_DIR)/$(1)/parasitics.sha256: $(VIEWS_DIR)/$(1)/source.sha256 flow/views.tcl flow/settings.tcl \
+		$(PLATFORM_DIR)/rcx_patterns.rules flow-force
+	$$(call write_stamp,$$(PNR_CMD) parasitics)
+
+$(VIEWS_DIR)/$(1)/tsu.spef: $(VIEWS_DIR)/$(1)/parasitics.sha256
+	$$(call run_logged,VIEW_STEP=parasitics VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,parasitics)
+
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(1),$(2),$(mode))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(1),$(2),$(corner))))
+endef
+
+# Constraints of one mode as applied to the final layout: revision, layout folder, mode
+define views_mode
+$(VIEWS_DIR)/$(1)/constraints_$(3).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/tsu.spef flow/views.tcl \
+		flow/settings.tcl constraints/tsu_$(3).sdc $(VIEWS_SDC_HELPER) \
+		$(foreach corner,$(VIEWS_CORNERS),$(call views_libraries,$(corner))) flow-force
+	$$(call write_stamp,$$(PNR_CMD) constraints $(3))
+
+$(VIEWS_DIR)/$(1)/tsu_$(3).sdc: $(VIEWS_DIR)/$(1)/constraints_$(3).sha256
+	$$(call run_logged,VIEW_STEP=constraints VIEW_MODE=$(3) VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,constraints_$(3))
+endef
+
+# Timing model of one corner, in a session with that corner alone: revision, layout folder, corner
+define views_corner
+$(VIEWS_DIR)/$(1)/timing_$(3).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/tsu.spef flow/views.tcl \
+		flow/settings.tcl constraints/tsu_views.sdc $(VIEWS_SDC_HELPER) $(call views_libraries,$(3)) flow-force
+	$$(call write_stamp,$$(PNR_CMD) timing $(3))
+
+$(VIEWS_DIR)/$(1)/tsu_$(3).lib: $(VIEWS_DIR)/$(1)/timing_$(3).sha256
+	$$(call run_logged,VIEW_STEP=timing VIEW_CORNER=$(3) VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,timing_$(3))
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_revision,$(revision),$(VIEWS_SOURCE_$(revision)))))
+
+# Checks of each view, by the tool that will read it
+VIEWS_CHECK_SECONDS := 900
+VIEWS_CHECK_KEYS := gds_lef spef timing
+views-check: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_CHECK_KEYS:%=$(VIEWS_CHECK_DIR)/$(revision)/%.txt))
+	@echo "views-check: results"
+	@faults=0; for file in $^; do \
+		revision=$$(basename $$(dirname $$file)); read key status figure < $$file; \
+		listed=$$(awk -v stage=views-$$revision -v key=$$key '$$1 == stage && $$2 == key' $(CHECK_MISSES)); \
+		if [ "$$status" = PASS ] && [ -z "$$listed" ]; then echo "$$revision $$key PASS $$figure"; \
+		elif [ "$$status" = PASS ]; then echo "$$revision $$key PASS $$figure, but listed as a miss: remove its row"; faults=$$((faults + 1)); \
+		elif [ -n "$$listed" ]; then echo "$$revision $$key $$status $$figure (listed miss: $$(echo "$$listed" | cut -d' ' -f3-))"; \
+		else echo "$$revision $$key $$status $$figure"; faults=$$((faults + 1)); fi; \
+	done; \
+	[ $$faults -eq 0 ] || { echo "views-check: $$faults checks failed"; exit 1; }
+
+# Checks of one revision: name
+define views_check_revision
+# GDS outline and pins against the abstract
+$(VIEWS_CHECK_DIR)/$(1)/gds_lef.txt: $(VIEWS_DIR)/$(1)/tsu.gds $(VIEWS_DIR)/$(1)/tsu.lef scripts/check_views_gds.py
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	-timeout $(VIEWS_CHECK_SECONDS) $(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_DIR)/$(1)/tsu.gds $(VIEWS_DIR)/$(1)/tsu.lef \
+		--layer-map $(VIEWS_LAYER_MAP) --result $$@ 2>&1 | tee $$(@D)/gds_lef.log
+	@test -s $$@ || echo "gds_lef FAIL not_run" > $$@
+
+# Parasitics with the netlist in the open timer
+$(VIEWS_CHECK_DIR)/$(1)/spef.txt: $(VIEWS_DIR)/$(1)/tsu.v $(VIEWS_DIR)/$(1)/tsu.spef $(VIEWS_DIR)/$(1)/tsu_func.sdc \
+		scripts/check_views_spef.tcl
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(VIEWS_DIR)/$(1)/tsu.v CHECK_SPEF=$(VIEWS_DIR)/$(1)/tsu.spef \
+		CHECK_SDC=$(VIEWS_DIR)/$(1)/tsu_func.sdc CHECK_RESULT=$$@ \
+		timeout $(VIEWS_CHECK_SECONDS) sta -threads 4 -no_init -exit scripts/check_views_spef.tcl > $$(@D)/spef.log 2>&1
+	@grep '^check_views_spef\|^spef ' $$(@D)/spef.log
+	@test -s $$@ || echo "spef FAIL not_run" > $$@
+
+# Port slack of the views in a top against the block's own
+$(VIEWS_CHECK_DIR)/$(1)/timing.txt: $(VIEWS_CORNERS:%=$(VIEWS_CHECK_DIR)/$(1)/top_%.txt) scripts/check_views_timing.py \
+		constraints/tsu_func.sdc
+	@rm -f $$@
+	-python3 scripts/check_views_timing.py --corners $(VIEWS_CORNERS) --folder $$(@D) --sdc constraints/tsu_func.sdc \
+		--label $(1) --result $$@ 2>&1 | tee $$(@D)/timing.log
+	@test -s $$@ || echo "timing FAIL not_run" > $$@
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_check_corner,$(1),$(VIEWS_SOURCE_$(1)),$(corner))))
+endef
+
+# Port slack of one corner, in the block and in the top: revision, layout folder, corner
+define views_check_corner
+$(VIEWS_CHECK_DIR)/$(1)/block_$(3).txt: $(VIEWS_DIR)/$(1)/source.sha256 scripts/check_views_block.tcl flow/settings.tcl \
+		constraints/tsu_func.sdc constraints/tsu_views.sdc $(VIEWS_SDC_HELPER)
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	-CHECK_LAYOUT=$(2) CHECK_CORNER=$(3) CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) $$(PNR_CMD) \
+		scripts/check_views_block.tcl > $$(@D)/block_$(3).log 2>&1
+	@grep '^check_views_block' $$(@D)/block_$(3).log
+
+$(VIEWS_CHECK_DIR)/$(1)/top_$(3).txt: $(VIEWS_CHECK_DIR)/$(1)/block_$(3).txt $(VIEWS_DIR)/$(1)/tsu.lef \
+		$(VIEWS_DIR)/$(1)/tsu_$(3).lib scripts/check_views_top.tcl constraints/tsu_func.sdc $(VIEWS_SDC_HELPER)
+	@rm -f $$@
+	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_VIEWS=$(VIEWS_DIR)/$(1) CHECK_CORNER=$(3) CHECK_BLOCK=$$< CHECK_WORK=$$(@D) \
+		CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) openroad -threads 4 -no_init -no_splash -exit scripts/check_views_top.tcl \
+		> $$(@D)/top_$(3).log 2>&1
+	@grep '^check_views_top' $$(@D)/top_$(3).log
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_check_revision,$(revision))))
+
+# Show that each check fails on a bad view of A0: a pin left out of the abstract, parasitics cut off after half
+# their nets, and the slow model standing in for the fast one
+VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
+VIEWS_BAD_SOURCE := $(VIEWS_DIR)/a0
+views-check-bad: $(addprefix $(VIEWS_BAD_SOURCE)/,tsu.gds tsu.lef tsu.v tsu.spef tsu_func.sdc tsu_SS.lib) \
+		$(VIEWS_CHECK_DIR)/a0/block_FF.txt scripts/check_views_gds.py scripts/check_views_spef.tcl \
+		scripts/check_views_top.tcl scripts/check_views_timing.py
+	@rm -rf $(VIEWS_BAD_DIR)
+	@mkdir -p $(VIEWS_BAD_DIR)/views
+	awk '$$1 == "PIN" && $$2 == "req_valid" { skip = 1 } !skip { print } skip && $$1 == "END" && $$2 == "req_valid" { skip = 0 }' \
+		$(VIEWS_BAD_SOURCE)/tsu.lef > $(VIEWS_BAD_DIR)/views/tsu.lef
+	awk -v keep=$$(($$(grep -c '^\*D_NET' $(VIEWS_BAD_SOURCE)/tsu.spef) / 2)) \
+		'/^\*D_NET/ { nets++ } nets > keep { exit } { print }' $(VIEWS_BAD_SOURCE)/tsu.spef > $(VIEWS_BAD_DIR)/views/tsu.spef
+	@mkdir -p $(VIEWS_BAD_DIR)/timing
+	cp $(VIEWS_BAD_SOURCE)/tsu.lef $(VIEWS_BAD_DIR)/timing/tsu.lef
+	cp $(VIEWS_BAD_SOURCE)/tsu_SS.lib $(VIEWS_BAD_DIR)/timing/tsu_FF.lib
+	cp $(VIEWS_CHECK_DIR)/a0/block_FF.txt $(VIEWS_BAD_DIR)/block_FF.txt
+	@for file in tsu.lef tsu.spef; do ! cmp -s $(VIEWS_BAD_SOURCE)/$$file $(VIEWS_BAD_DIR)/views/$$file \
+		|| { echo "views-check-bad: the bad $$file is unchanged"; exit 1; }; done
+	@echo "views-check-bad: abstract without req_valid"
+	-$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_BAD_SOURCE)/tsu.gds $(VIEWS_BAD_DIR)/views/tsu.lef \
+		--layer-map $(VIEWS_LAYER_MAP) --result $(VIEWS_BAD_DIR)/gds_lef.txt > $(VIEWS_BAD_DIR)/gds_lef.log 2>&1; \
+		echo "exit $$?" >> $(VIEWS_BAD_DIR)/gds_lef.log
+	@grep '^check_views_gds\|^gds_lef\|^exit' $(VIEWS_BAD_DIR)/gds_lef.log
+	@echo "views-check-bad: parasitics of half the nets"
+	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(VIEWS_BAD_SOURCE)/tsu.v CHECK_SPEF=$(VIEWS_BAD_DIR)/views/tsu.spef \
+		CHECK_SDC=$(VIEWS_BAD_SOURCE)/tsu_func.sdc CHECK_RESULT=$(VIEWS_BAD_DIR)/spef.txt \
+		timeout $(VIEWS_CHECK_SECONDS) sta -threads 4 -no_init -exit scripts/check_views_spef.tcl > $(VIEWS_BAD_DIR)/spef.log 2>&1; \
+		echo "exit $$?" >> $(VIEWS_BAD_DIR)/spef.log
+	@grep -m3 '^check_views_spef: unannotated' $(VIEWS_BAD_DIR)/spef.log
+	@grep '^check_views_spef: [0-9]\|^spef\|^exit' $(VIEWS_BAD_DIR)/spef.log
+	@echo "views-check-bad: the slow model as the fast one"
+	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_VIEWS=$(VIEWS_BAD_DIR)/timing CHECK_CORNER=FF CHECK_BLOCK=$(VIEWS_BAD_DIR)/block_FF.txt \
+		CHECK_WORK=$(VIEWS_BAD_DIR) CHECK_OUTPUT=$(VIEWS_BAD_DIR)/top_FF.txt \
+		timeout $(VIEWS_CHECK_SECONDS) openroad -threads 4 -no_init -no_splash -exit scripts/check_views_top.tcl > $(VIEWS_BAD_DIR)/top_FF.log 2>&1
+	-python3 scripts/check_views_timing.py --corners FF --folder $(VIEWS_BAD_DIR) --sdc constraints/tsu_func.sdc \
+		--label "a0, slow model as the fast one" --result $(VIEWS_BAD_DIR)/timing.txt > $(VIEWS_BAD_DIR)/timing.log 2>&1; \
+		echo "exit $$?" >> $(VIEWS_BAD_DIR)/timing.log
+	@grep -v '^check_views_timing: FF' $(VIEWS_BAD_DIR)/timing.log
+	@status=0; for key in gds_lef spef timing; do \
+		if grep -q "^$$key FAIL " $(VIEWS_BAD_DIR)/$$key.txt && grep -q '^exit [1-9]' $(VIEWS_BAD_DIR)/$$key.log; then \
+			echo "views-check-bad: $$key failed on its bad view, as it must"; \
+		else echo "views-check-bad: $$key missed its bad view"; status=1; fi; done; exit $$status
