@@ -23,6 +23,29 @@ that of clk_core within 30 ps over the register region.
 In scan shift both clocks run at 200 MHz (5 ns). Each scan chain holds flops
 of one clock domain only, so the two shift clocks need not be aligned.
 
+Inside the block the clock tree gives the figures below (final layouts, SS,
+router's extraction, ps). They are the same in A0 and B0 to within 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Mean insertion
+     - Range
+   * - clk_core
+     - flops
+     - 278.8
+     - 263.0 to 306.4
+   * - clk_core
+     - SRAMs
+     - 276.4
+     - 258.9 to 295.8
+   * - clk_axi
+     - flops
+     - 284.7
+     - 282.6 to 286.3
+
 Resets
 ======
 
@@ -151,6 +174,40 @@ counts.
      - 1
      - both 200 MHz
 
+The tester shifts all 16 chains together for 584 cycles a pattern, the length
+of the clk_axi chain, in both revisions. B0 adds the flag's flop to chain 7 at
+position 199 from scan_in[7], which makes chain 7 one flop longer and inverts
+its output, and moves every later chain-7 flop one place. Patterns written for
+A0 therefore do not fit chain 7 of B0. The chain tables of both revisions
+(length, output polarity, first and last flop and the spare flops used) are
+the hand-off files ``handoff/scan_chains_a0.txt`` and
+``handoff/scan_chains_b0.txt``, and ``make checks`` writes the full order of
+every chain (``scan_order.txt`` in the checks folder of each revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - A0 flops
+     - B0 flops
+   * - 0, 5, 10
+     - clk_core
+     - 559, output inverted
+     - 559, output inverted
+   * - 7
+     - clk_core
+     - 560, output true
+     - 561, output inverted
+   * - 1 to 4, 6, 8, 9, 11 to 14
+     - clk_core
+     - 560, output true
+     - 560, output true
+   * - 15
+     - clk_axi
+     - 584, output true
+     - 584, output true
+
 Tie scan_mode and scan_en to 0 in functional use. With scan_mode at 1 the
 reset ports drive the internal resets directly, bypassing the synchronizers,
 so the tester controls them. scan_en is the test enable of every clock gate,
@@ -164,8 +221,10 @@ Connect the chip grid to every strap. Signals use M1 to M7, and M8 and M9
 carry power only.
 
 The block keeps its static IR drop within 3% on each rail. This is the block's
-own share. In the chip the drop of the chip grid adds to it, so the chip's
-budget must leave room for both. The power analysis assumes 3 mW in each of
+own share. The final layouts of A0 and B0 drop 1.37% (9.6 mV) on the worst
+rail, so the block takes 46% of its share. That figure assumes ideal supplies
+at the 17 M9 pin shapes of each rail. In the chip the drop of the chip grid up
+to those straps adds to it, so the chip's budget must leave room for both. The power analysis assumes 3 mW in each of
 the twelve SRAMs and takes its activity from the workload run of the
 testbench. The SRAM Liberty has a typical corner only, so the block's power
 and IR drop figures are estimates.
@@ -173,34 +232,94 @@ and IR drop figures are estimates.
 Hand-off views
 ==============
 
-The release hands over the following views, for A0 and for B0. Today the
-Makefile builds the GDS, the netlist of each revision and the layer XOR from
-a clean checkout (``make finish`` and ``make checks`` for A0, ``make b0-trial``
-for B0). The LEF, Liberty, SPEF, SDC and spare-cell map targets come with the
-release and are not built yet.
+``make views`` builds the views of both revisions into ``build/views/a0/``
+and ``build/views/b0/`` from their final layouts, and ``make views-check``
+reads each one with the tool that uses it. ``make signoff`` builds and checks
+them too. The hand-off reports in ``handoff/`` are committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 12 12 46
 
-   * - View
-     - Content
-   * - GDS
-     - full layout, SRAMs merged
-   * - LEF
-     - abstract with outline, pins and obstructions
-   * - Liberty
-     - timing model of the block
-   * - netlist
-     - stitched gate-level netlist
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints for the functional and the scan shift mode
-   * - spare-cell map
-     - location and type of every spare cell
-   * - layer XOR
-     - B0 against A0, layer by layer
+   * - Path
+     - Revision
+     - Corner
+     - Use
+   * - ``build/views/REV/tsu.gds``
+     - A0, B0
+     - all
+     - full layout with the standard-cell layouts merged. The SRAM cells
+       are empty and take the memory's own layout at the chip merge.
+   * - ``build/views/REV/tsu.lef``
+     - A0, B0
+     - all
+     - abstract for the chip floorplan, pins as drawn, obstructions by layer
+   * - ``build/views/REV/tsu_SS.lib``, ``tsu_TT.lib``, ``tsu_FF.lib``
+     - A0, B0
+     - SS, TT, FF
+     - timing model for the chip's timing, each written with only its corner
+       loaded and without the driving cell of the block's constraints
+   * - ``build/views/REV/tsu.v``
+     - A0, B0
+     - all
+     - final netlist with every cell, for LVS and flat timing
+   * - ``build/views/REV/tsu_sim.v``
+     - A0, B0
+     - all
+     - netlist without fill, decap and taps, for gate-level simulation
+   * - ``build/views/REV/tsu.spef``
+     - A0, B0
+     - all
+     - parasitics of the final layout. One set of RC rules serves every
+       corner of the kit, so one SPEF serves all three.
+   * - ``build/views/REV/tsu_func.sdc``, ``tsu_shift.sdc``
+     - A0, B0
+     - all
+     - the constraints of each mode as applied to the final layout
+   * - ``handoff/spare_map_a0.txt``, ``spare_map_b0.txt``
+     - A0, B0
+     - none
+     - every spare cell with its place, island and state
+   * - ``handoff/layer_xor_b0.txt``
+     - B0
+     - none
+     - shape counts of A0 and B0 and the XOR of every GDS layer
+   * - ``handoff/scan_chains_a0.txt``, ``scan_chains_b0.txt``
+     - A0, B0
+     - none
+     - the scan chain tables for the tester
+
+The checks of the views gave these results (``make views-check``, on the
+layouts of the runs full7 and b0-2):
+
+* The GDS has the LEF's outline (347.49 x 90.18 um), and every one of the 648
+  pin shapes of the 616 LEF pins is covered by a GDS pin shape of that name
+  on its layer, in both revisions.
+* The netlist and SPEF read in OpenSTA annotate 54,197 nets in A0 and 54,218
+  in B0. The nets left out (1,672 and 1,651) have no wires. With the SPEF the
+  block times at +23.2 ps of setup at SS and +4.7 ps of hold at FF.
+* The LEF and Liberty read in OpenROAD as a macro of a small top, with the
+  block's port budgets on the top's ports, give port slacks within 1 ps of
+  the block's own on most inputs and on the AXI4-Lite port. On the request,
+  fill and result outputs the views read up to 8.4 ps more slack at SS than
+  the block, and up to 11.6 ps on the scan ports, against a tolerance of
+  5 ps. Whether the model or the comparison's clock reference causes this is
+  not settled. Until it is, keep 12 ps of extra margin on the block's outputs
+  at the chip level, or time the block flat from its netlist and SPEF.
+
+The SRAMs (``fakeram_256x64``) have a typical Liberty only, which every corner
+of the views takes, so paths into and out of the SRAMs, the power and the IR
+drop are estimates.
+
+Latency
+=======
+
+The 18-cycle hit latency is that of a sample that waits behind no earlier
+sample, as "Kemnay-TSU interface", section Latency and throughput, defines it.
+Isolated hits return after 17 cycles. At three lanes, isotropic hits offered
+in every cycle queue for the walker and most of them return after 18 or 19
+cycles. The address stage should size its tag and credit budget for the
+loaded figure.
 
 Revision B0
 ===========
@@ -210,4 +329,5 @@ sticky STATUS.CONFLICT_SEEN bit by rewiring spare cells that A0 already
 placed. No cell is added or moved, and every layer up to and including M1 is
 identical to A0, which the layer XOR shows. The outline, pins and cell
 placement are the same in both revisions, so B0 can replace A0 without any
-change to the chip floorplan or to the connections at its pins.
+change to the chip floorplan or to the connections at its pins. Only scan
+chain 7 changes (section Scan), so the tester needs the B0 patterns.
