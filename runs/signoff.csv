@@ -14,3 +14,18 @@ tsu,setup_slack_ns,0.028876
 tsu,synth_cells,44480
 tsu,timed_endpoints,38126
 tsu,wire_length_um,381622
+tsu_b0,bench_hit_latency_cycles,17
+tsu_b0,bench_throughput_pct,100
+tsu_b0,cell_area_um2,7780.49
+tsu_b0,core_area_um2,29464.6
+tsu_b0,die_area_um2,31336.6
+tsu_b0,excepted_endpoints,3458
+tsu_b0,exceptions,12
+tsu_b0,hold_slack_ns,0.003073
+tsu_b0,max_delays_ns,6.0251
+tsu_b0,period_ns,0.8417
+tsu_b0,power_mw,92.6444
+tsu_b0,setup_slack_ns,0.028876
+tsu_b0,synth_cells,44312
+tsu_b0,timed_endpoints,38130
+tsu_b0,wire_length_um,382390
