@@ -117,12 +117,3 @@ check-floorplan-b0: $(FLOW_DIR)/b0/tsu.odb
 		SCAN_SPARES="$(SCAN_SPARES_B0)" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-force:
-
-# Picture of the final block, committed for the README
-.PHONY: final-image
-final-image: doc/images/tsu_a0.png
-doc/images/tsu_a0.png: $(FLOW_DIR)/final/tsu.odb scripts/layout_image.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final/tsu.def LAYOUT_IMAGE=$(FLOW_DIR)/final/tsu.png LAYOUT_WIDTH=800 \
-		openroad -no_init -no_splash -exit scripts/layout_image.tcl
-	cp $(FLOW_DIR)/final/tsu.png $@
