@@ -37,6 +37,21 @@ that every excepted name matches a change passed, so the exception is needed.
 The frozen figures are cells_added 0, cells_removed 0, cells_resized 0,
 cells_moved 0 and nets_rerouted 51.
 
+A0 with the die-area goal
+=========================
+
+The locked limits gained a goal on ``die_area_um2`` (at most 31,337 um2, the
+frozen outline). The run ``full8`` (``signoff run signoff/tsu.toml -j 6
+--record``, commit 2655029) judged the unchanged A0 layout against them:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+           die_area_um2: 31337 (at most 31337)
+   SIGNOFF PASS tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the same ``tsu`` figures to ``runs/signoff.csv`` as full7.
+
 A0 against B0
 =============
 

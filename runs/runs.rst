@@ -158,3 +158,21 @@ something has a record in this folder, named by its title in the last column.
      - 0 (router)
      - 16,207 um2, 55.4%
      - Run 12: trial B0 run
+   * - 15 (b0-1, b0-2)
+     - B0 sign-off, every check, PASS (b0-2)
+     - +28.9
+     - 0
+     - +3.1
+     - incremental only
+     - 0
+     - 16,207 um2, 55.4%
+     - Run 14: B0 sign-off
+   * - 16 (full8)
+     - A0 sign-off, every check, PASS, die-area goal
+     - +28.9
+     - 0
+     - +3.1
+     - 59
+     - 0
+     - 16,207 um2, 55.4%
+     - Run 14: B0 sign-off
