@@ -47,10 +47,10 @@ frozen outline). The run ``full8`` (``signoff run signoff/tsu.toml -j 6
 .. code-block:: text
 
    PASS  goals        3 of 3 items passed, 0 s
-           die_area_um2: 31337 (at most 31337)
    SIGNOFF PASS tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-It wrote the same ``tsu`` figures to ``runs/signoff.csv`` as full7.
+The run's report gives the goal item as ``die_area_um2: 31337 (at most
+31337)``, from a die of 31,336.65 um2. It wrote the same ``tsu`` figures to ``runs/signoff.csv`` as full7.
 
 A0 against B0
 =============
