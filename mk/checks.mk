@@ -137,3 +137,18 @@ $(CHECKS_DIR)/b0_margin.txt: $(CHECK_DB) scripts/b0_margin.tcl constraints/tsu_f
 	@mkdir -p $(@D)
 	-timeout $(CHECK_SECONDS) $(PNR_CMD) scripts/b0_margin.tcl 2>&1 | tee $(CHECKS_DIR)/b0_margin.log
 	@test -s $@ || echo "b0_margin FAIL not_run" > $@
+
+# Proof that mutant 23 of the B0 issue stage (advance_on_conflict stuck at 0) changes no output
+# A probe in its second issue cycle never sees conflict_any at 1 in B0, given that the fill raises reuse_clear
+# only while the pipeline is empty. The free_clear task drops that assumption and must fail.
+PROOF_DIR := $(BUILD)/formal/mutant23
+
+.PHONY: proof-mutant23
+proof-mutant23: b0-rtl
+	@rm -rf $(PROOF_DIR)
+	@mkdir -p $(PROOF_DIR)
+	cp tests/formal/mutant23.sby tests/formal/mutant23_env.sv $(PROOF_DIR)/
+	cd $(PROOF_DIR) && sh $(CURDIR)/tests/formal/mutant23_prepare.sh $(abspath $(B0_DIR))/rtl
+	cd $(PROOF_DIR) && timeout 1800 sby -f mutant23.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	@grep -h 'DONE' $(PROOF_DIR)/mutant23_*/logfile.txt
+	@echo "proof-mutant23: the invariant holds at two, three and four lanes, and fails without the fill's rule"

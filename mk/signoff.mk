@@ -41,7 +41,7 @@ signoff-b0: finish
 	$(call signoff_release,signoff/tsu_b0.toml,$(SIGNOFF_DIR)/release_tsu_b0)
 	@echo "signoff: B0, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=b0
-	$(MAKE) --no-print-directory check-floorplan-b0 b0-equiv bench-b0
+	$(MAKE) --no-print-directory check-floorplan-b0 b0-equiv bench-b0 proof-mutant23
 	@echo "signoff: hand-off views and reports of both revisions"
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory spare-map-check b0-xor-report-check

@@ -190,5 +190,18 @@ Not run or not met
 * Mutant 23 (``advance_on_conflict`` stuck at 0 in the issue stage) survives
   on the patched RTL, as does mutant 26 (a luma reuse hit), which also
   survives on A0. Mutant 25, which survives on A0, is caught on B0.
+  Mutant 23 changes no output of B0, so no test can catch it. The term is
+  read only while ``conflict_any`` is 1, and in B0 a probe in its second
+  issue cycle never sees ``conflict_any`` at 1: the stall cycle reads the
+  lower word of every bank in conflict into a reuse register that the
+  probe's other word does not occupy, and the fill raises ``reuse_clear``
+  only while the pipeline is empty. ``make proof-mutant23`` proves this on
+  the B0 issue stage by k-induction (depth 4) at two, three and four lanes,
+  under the assumption that ``reuse_clear`` rises only with ``pipe_empty``,
+  which is how the fill unit drives it. Without that assumption the bounded
+  check fails at step 3, as it must. A direct comparison of the outputs of
+  the issue stage and the mutant timed out after 900 s and is not part of
+  the proof. The B0 testbench runs with a monitor bound in saw no second
+  issue cycle with ``conflict_any`` at 1 in any of the twelve runs.
 * The SRAMs have a typical Liberty only, so paths through them, power and IR
   drop are estimates.
