@@ -176,3 +176,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 16,207 um2, 55.4%
      - Run 14: B0 sign-off
+   * - 17 (release_tsu, release_tsu_b0)
+     - release 1.0, both revisions, PASS
+     - +28.9
+     - 0
+     - +3.1
+     - 59 (A0)
+     - 0
+     - 16,207 um2, 55.4%
+     - Run 15: release 1.0
