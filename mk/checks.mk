@@ -46,7 +46,7 @@ $(CHECK_NETLIST): $(CHECK_DB)
 	@mkdir -p $(@D)
 	@echo "checks: writing the netlist of $<"
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(CHECKS_DIR)/write_netlist.tcl
-	$(PNR_CMD) $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1
+	$(PNR_CHECK_CMD) $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1
 
 # Cell models from the slow Liberty, clock gates and physical cells from the netlist
 # The kit has Verilog models of RVT cells only, and the layout uses LVT and SLVT.
@@ -113,15 +113,15 @@ $(CHECKS_DIR)/vt_mix.txt: $(CHECK_NETLIST) scripts/vt_mix.py
 	@test -s $@ || echo "vt_mix FAIL not_run" > $@
 
 # Clock insertion, and the B0 margins, on the extracted database
-# The router runs on four threads here, whatever the flow uses.
-$(CHECK_NETLIST) $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: FLOW_THREADS = 4
+# The checks use a router command of their own. A target-specific thread count would pass on to the layout
+# stages behind the checked database, whose stamps hold it, and rebuild them.
 $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export CHECK_STAGE := $(CHECK_STAGE)
 $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export CHECKS_DIR := $(CHECKS_DIR)
 
 $(CHECKS_DIR)/clock_skew.txt: $(CHECK_DB) scripts/clock_report.tcl constraints/tsu_func.sdc
 	@rm -f $@
 	@mkdir -p $(@D)
-	-timeout $(CHECK_SECONDS) $(PNR_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
+	-timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
 	@test -s $@ || echo "clock_skew FAIL not_run" > $@
 
 # Reach of the free spares of each type, on the DEF of the checked stage
@@ -135,7 +135,7 @@ $(CHECKS_DIR)/spare_reach.txt: $(CHECK_DB) scripts/spare_reach.tcl
 $(CHECKS_DIR)/b0_margin.txt: $(CHECK_DB) scripts/b0_margin.tcl constraints/tsu_func.sdc
 	@rm -f $@
 	@mkdir -p $(@D)
-	-timeout $(CHECK_SECONDS) $(PNR_CMD) scripts/b0_margin.tcl 2>&1 | tee $(CHECKS_DIR)/b0_margin.log
+	-timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/b0_margin.tcl 2>&1 | tee $(CHECKS_DIR)/b0_margin.log
 	@test -s $@ || echo "b0_margin FAIL not_run" > $@
 
 # Proof that mutant 23 of the B0 issue stage (advance_on_conflict stuck at 0) changes no output
