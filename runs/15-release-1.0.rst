@@ -2,7 +2,8 @@
 Run 15: release 1.0
 =====================
 
-Release 1.0 is commit 63f80c0, tagged ``v1.0``. A clean clone of that commit,
+Release 1.0 is commit 63f80c0; it is named by that commit alone, since the
+repository holds no tag. A clean clone of that commit,
 placed so that the sign-off command could compare it with the locked limits,
 ran ``make signoff``, which built A0 from the RTL,
 ran ``signoff run --release`` on ``tsu`` and ``tsu_b0``, the own checks of

@@ -1,0 +1,21 @@
+========
+Releases
+========
+
+Each release is named by the commit that it was built from. The repository
+holds no tags: a clone finds a release by the commit below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 36 30
+
+   * - Release
+     - Commit
+     - Date
+     - Content
+     - Record
+   * - 1.0
+     - 63f80c0
+     - 2026-12-23
+     - A0 and B0 at three lanes, SIGNOFF PASS on ``tsu`` and ``tsu_b0``
+     - Run 15: release 1.0
