@@ -48,7 +48,13 @@ set_clock_gating -off
 if {$mode eq "units"} { set_keep_hierarchy -all -across }
 
 # Design
-read_rtl -top tsu {*}$rtl_files
+# Defines of a derivative, such as TSU_LANES=4, from the environment
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+if {[llength $defines]} { puts "synth: defines $::env(SYNTH_DEFINES)" }
+read_rtl -top tsu {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
