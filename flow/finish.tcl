@@ -1,7 +1,7 @@
 # Finishing
 
 source flow/setup.tcl
-load_design route
+load_design $::env(FINISH_FROM)
 set ::clock_tree_built 1
 read_sdc constraints/tsu_layout.sdc
 set_propagated_clock [all_clocks]

@@ -38,11 +38,16 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, %d%% asks for a core of %.3f x %.3f um" \
     $cell_area $macro_area $::env(CORE_UTILIZATION) $core_width $core_height]
 
-# Use the frozen outline, or the one that the utilization asks for where none is frozen yet
+# Use the frozen outline, or the one that the utilization asks for where none is frozen yet. Where only the
+# height is fixed, the width is the core area over that height, rounded up to whole sites.
 if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
     set core_width $::env(CORE_WIDTH)
     set core_height $::env(CORE_HEIGHT)
     set outline frozen
+} elseif {[info exists ::env(CORE_HEIGHT)]} {
+    set core_height $::env(CORE_HEIGHT)
+    set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+    set outline "derived at fixed height,"
 } else {
     set outline derived
 }

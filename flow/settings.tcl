@@ -28,10 +28,13 @@ set ::env(IO_PLACER_V) {M5 M7}
 
 # Placement
 set ::env(PLACE_DENSITY) 0.62
+# Placement regions at the control gap: band, region type and instance name patterns (none in A0)
+set ::env(GAP_REGIONS) {}
 
 # Nets that the metal-only revision taps, kept by name through every repair
 set ::env(KEEP_NETS) {u_front.u_issue.chroma_two_word* u_front.u_issue.chroma_hit_lo* u_front.u_issue.chroma_hit_hi*
     u_front.u_issue.conflict_any u_front.u_issue.stall u_regs_core.status_clear u_regs_axi.status_read_sel}
+set ::env(KEEP_NETS_FOUND) 16
 
 # Scan
 set ::env(SCAN_CHAINS) 16
@@ -52,10 +55,18 @@ set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 
+# The stage that the fill starts from: route, or eco where a derivative pads hold after routing
+set ::env(FINISH_FROM) route
+
 # Fill, decaps first, in both thresholds so every implant gap closes
 set ::env(FILL_CELLS) {}
 foreach vt {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend ::env(FILL_CELLS) ${cell}_ASAP7_75t_$vt
     }
+}
+
+# A derivative's settings, which replace the ones above where they differ
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -51,7 +51,9 @@ proc load_design {stage} {
             if {[string match $pattern [$net getName]]} { $net setDoNotTouch 1; incr kept }
         }
     }
-    if {$kept != 16} { error "setup: found $kept of the 16 nets that the metal-only revision taps" }
+    if {$kept != $::env(KEEP_NETS_FOUND)} {
+        error "setup: found $kept of the $::env(KEEP_NETS_FOUND) nets that the metal-only revision taps"
+    }
 }
 
 # Routing layers, once the tracks exist

@@ -83,6 +83,16 @@ puts [format "spares: %d islands, %d gate sets for %.1f um2 of cells" [llength $
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
 set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set flop_step [expr {max(1, [llength $islands] / $::env(SPARE_FLOPS))}]
+# An island inside a placement region joins the region's group, or legalizing would push it out.
+set region_boxes {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+        lappend region_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set region_islands 0
 set flops 0
 set gates 0
 set index 0
@@ -119,7 +129,16 @@ foreach island $islands {
         $cell setLocation {*}$location
         $cell setPlacementStatus PLACED
     }
+    foreach region_box $region_boxes {
+        lassign $region_box group x_min y_min x_max y_max
+        lassign $location x_dbu y_dbu
+        if {$x_dbu >= $x_min && $x_dbu < $x_max && $y_dbu >= $y_min && $y_dbu < $y_max} {
+            foreach cell $cells { $group addInst $cell }
+            incr region_islands
+            break
+        }
+    }
     incr index
 }
 if {$flops != $::env(SPARE_FLOPS)} { error "spares: placed $flops spare flops" }
-puts "spares: $gates gates and $flops flops in [llength $islands] islands"
+puts "spares: $gates gates and $flops flops in [llength $islands] islands, $region_islands of them in placement regions"

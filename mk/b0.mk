@@ -44,7 +44,7 @@ $(B0_FLOW)/inputs.sha256: flow/eco.tcl flow/eco_b0.tcl flow/settings.tcl flow/se
 $(B0_FLOW)/tsu.odb: $(B0_FLOW)/inputs.sha256
 	$(call run_logged,ECO_STAGE=b0 ECO_EDITS=flow/eco_b0.tcl $(PNR_CMD) flow/eco.tcl,eco)
 
-# GDS, merged with the cell layouts as for A0
+# GDS, merged with the cell layouts and its header dates fixed, as for A0
 $(B0_FLOW)/tsu.gds: $(B0_FLOW)/tsu.odb
 	sed -e 's#<lef-files>.*</lef-files>#<lef-files>$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/fakeram_256x64.lef</lef-files>#' \
 		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
@@ -52,6 +52,7 @@ $(B0_FLOW)/tsu.gds: $(B0_FLOW)/tsu.odb
 		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/asap7.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py,gds)
+	python3 scripts/gds_dates.py $@ || { rm -f $@; exit 1; }
 
 # Layer XOR against the A0 GDS: base layers, V0 and M1 must be unchanged
 $(B0_FLOW)/layer_xor.txt: $(B0_FLOW)/tsu.gds scripts/layer_xor.py b0-force
@@ -73,3 +74,7 @@ $(B0_FLOW)/scan_shift.txt: $(B0_FLOW)/tsu.odb $(BUILD)/tsu/checks/cells_liberty.
 	cat $@; grep -q ' PASS ' $@
 
 include tools/equiv_b0.mk
+
+# The patched RTL files come with their list
+$(B0_RTL_FILES): $(B0_DIR)/files.f
+	@test -f $@

@@ -2,12 +2,24 @@
 
 # The final A0 layout by default; CHECK_STAGE=b0 checks revision B0 in a folder of its own, with the reach of the
 # spares that are left and without the B0 margins.
+# CHECK_STAGE=l4 checks the final layout of the derivative tsu_l4 in its own build folder.
 CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),l4)
+CHECK_FLOW_DIR := $(BUILD)/tsu_l4
+CHECK_DB_STAGE := final
+CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
+CHECK_REVISION := tsu_l4
+CHECK_SETTINGS := flow/settings_tsu_l4.tcl
+else
+CHECK_FLOW_DIR := $(BUILD)/tsu
+CHECK_DB_STAGE := $(CHECK_STAGE)
 CHECKS_DIR := $(BUILD)/tsu/checks$(if $(filter-out final,$(CHECK_STAGE)),-$(CHECK_STAGE))
-CHECK_DB := $(BUILD)/tsu/$(CHECK_STAGE)/tsu.odb
-CHECK_NETLIST := $(CHECKS_DIR)/tsu.v
-CHECK_KEYS := scan_shift scan_table xcheck vt_mix clock_skew spare_reach $(if $(filter b0,$(CHECK_STAGE)),,b0_margin)
 CHECK_REVISION := $(if $(filter b0,$(CHECK_STAGE)),b0,a0)
+CHECK_SETTINGS :=
+endif
+CHECK_DB := $(CHECK_FLOW_DIR)/$(CHECK_DB_STAGE)/tsu.odb
+CHECK_NETLIST := $(CHECKS_DIR)/tsu.v
+CHECK_KEYS := scan_shift scan_table xcheck vt_mix clock_skew spare_reach $(if $(filter final,$(CHECK_STAGE)),b0_margin)
 CHECK_SCAN_TABLE := handoff/scan_chains_$(CHECK_REVISION).txt
 CHECK_SECONDS := 900
 CHECK_LIBERTY := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
@@ -62,7 +74,7 @@ $(CHECKS_DIR)/cells_extra.v: $(CHECK_NETLIST) scripts/scan_shift.py
 $(CHECKS_DIR)/scan_shift.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/scan_shift.py scripts/scan_shift.sv
 	@rm -f $@ $(CHECKS_DIR)/scan_shift.log $(CHECKS_DIR)/scan_chains.svh
 	-python3 scripts/scan_shift.py $< --chains $(CHECKS_DIR)/scan_chains.svh --table $(CHECKS_DIR)/scan_table_built.txt \
-		--order $(CHECKS_DIR)/scan_order.txt --revision $(call uc,$(CHECK_REVISION)) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+		--order $(CHECKS_DIR)/scan_order.txt --revision $(if $(filter tsu_l4,$(CHECK_REVISION)),tsu_l4,$(call uc,$(CHECK_REVISION))) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
 	-test -s $(CHECKS_DIR)/scan_chains.svh && \
 		timeout $(CHECK_SECONDS) $(SIM) $(SIM_FLAGS) -nospecify +incdir+$(CHECKS_DIR) --top tsu_scan_tb \
 		scripts/scan_shift.sv $< $(CHECK_MODELS) 2>&1 | tee -a $(CHECKS_DIR)/scan_shift.log
@@ -84,7 +96,9 @@ scan-tables:
 	$(MAKE) --no-print-directory $(BUILD)/tsu/checks/scan_shift.txt
 	$(MAKE) --no-print-directory CHECK_STAGE=b0 $(BUILD)/tsu/checks-b0/scan_shift.txt
 	cp $(BUILD)/tsu/checks/scan_table_built.txt handoff/scan_chains_a0.txt
+	$(MAKE) --no-print-directory CHECK_STAGE=l4 $(BUILD)/tsu_l4/checks/scan_shift.txt
 	cp $(BUILD)/tsu/checks-b0/scan_table_built.txt handoff/scan_chains_b0.txt
+	cp $(BUILD)/tsu_l4/checks/scan_table_built.txt handoff/scan_chains_tsu_l4.txt
 
 # Control outputs after both resets, from all-X
 $(CHECKS_DIR)/xcheck.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/xcheck.sv
@@ -115,27 +129,29 @@ $(CHECKS_DIR)/vt_mix.txt: $(CHECK_NETLIST) scripts/vt_mix.py
 # Clock insertion, and the B0 margins, on the extracted database
 # The checks use a router command of their own. A target-specific thread count would pass on to the layout
 # stages behind the checked database, whose stamps hold it, and rebuild them.
-$(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export CHECK_STAGE := $(CHECK_STAGE)
 $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export CHECKS_DIR := $(CHECKS_DIR)
+$(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export RESULTS_DIR := $(CHECK_FLOW_DIR)
+$(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export REPORTS_DIR := $(CHECK_FLOW_DIR)/reports
+$(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export FLOW_SETTINGS := $(CHECK_SETTINGS)
 
 $(CHECKS_DIR)/clock_skew.txt: $(CHECK_DB) scripts/clock_report.tcl constraints/tsu_func.sdc
 	@rm -f $@
 	@mkdir -p $(@D)
-	-timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
+	-CHECK_STAGE=$(CHECK_DB_STAGE) timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
 	@test -s $@ || echo "clock_skew FAIL not_run" > $@
 
 # Reach of the free spares of each type, on the DEF of the checked stage
 $(CHECKS_DIR)/spare_reach.txt: $(CHECK_DB) scripts/spare_reach.tcl
 	@rm -f $@
 	@mkdir -p $(@D)
-	-SPARE_DEF=$(BUILD)/tsu/$(CHECK_STAGE)/tsu.def SPARE_RESULT=$@ SPARE_REACH_LIMIT=20 \
+	-SPARE_DEF=$(CHECK_FLOW_DIR)/$(CHECK_DB_STAGE)/tsu.def SPARE_RESULT=$@ SPARE_REACH_LIMIT=20 \
 		openroad -no_init -no_splash -exit scripts/spare_reach.tcl 2>&1 | tee $(CHECKS_DIR)/spare_reach.log
 	@test -s $@ || echo "spare_reach FAIL not_run" > $@
 
 $(CHECKS_DIR)/b0_margin.txt: $(CHECK_DB) scripts/b0_margin.tcl constraints/tsu_func.sdc
 	@rm -f $@
 	@mkdir -p $(@D)
-	-timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/b0_margin.tcl 2>&1 | tee $(CHECKS_DIR)/b0_margin.log
+	-CHECK_STAGE=$(CHECK_DB_STAGE) timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/b0_margin.tcl 2>&1 | tee $(CHECKS_DIR)/b0_margin.log
 	@test -s $@ || echo "b0_margin FAIL not_run" > $@
 
 # Proof that mutant 23 of the B0 issue stage (advance_on_conflict stuck at 0) changes no output

@@ -12,13 +12,7 @@ export FLOW_THREADS
 export RESULTS_DIR := $(FLOW_DIR)
 export REPORTS_DIR := $(FLOW_DIR)/reports
 
-.PHONY: synth floorplan place cts route finish layout-image check-floorplan check-floorplan-final check-floorplan-b0 flow-force
-synth: $(FLOW_DIR)/synth/tsu.v
-floorplan: $(FLOW_DIR)/floorplan/tsu.odb
-place: $(FLOW_DIR)/place/tsu.odb
-cts: $(FLOW_DIR)/cts/tsu.odb
-route: $(FLOW_DIR)/route/tsu.odb
-finish: $(FLOW_DIR)/final/tsu.gds
+.PHONY: layout-image check-floorplan check-floorplan-final check-floorplan-b0 flow-force
 layout-image: $(FLOW_DIR)/place/tsu.png
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the hashes of its stage's
@@ -36,61 +30,96 @@ define run_logged
 	bash -o pipefail -c '$(1) 2>&1 | tee $(@D)/$(2).log'
 endef
 
-# Synthesis
-$(FLOW_DIR)/synth/inputs.sha256: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl flow-force
-	$(call write_stamp,$(SYNTH_CMD) $(RTL_FILES))
+# Stages of one revision: target prefix, build folder, RTL files, synthesis environment, settings overlay, stage
+# that the fill starts from (route, or eco where the revision pads hold after routing)
+define flow_revision
+.PHONY: $(1)synth $(1)floorplan $(1)place $(1)cts $(1)route $(1)finish
+$(1)synth: $(2)/synth/tsu.v
+$(1)floorplan: $(2)/floorplan/tsu.odb
+$(1)place: $(2)/place/tsu.odb
+$(1)cts: $(2)/cts/tsu.odb
+$(1)route: $(2)/route/tsu.odb
+$(1)finish: $(2)/final/tsu.gds
 
-$(FLOW_DIR)/synth/tsu.v: $(FLOW_DIR)/synth/inputs.sha256
-	$(call run_logged,$(SYNTH_CMD) units $(@D) $(SYNTH_SDC) $(RTL_FILES),synth_units)
-	$(call run_logged,$(SYNTH_CMD) netlist $(@D) $(SYNTH_SDC) $(RTL_FILES),synth)
+# Synthesis
+$(2)/synth/inputs.sha256: $(3) $(SYNTH_SDC) tools/synth.tcl flow-force
+	$$(call write_stamp,$(4) $$(SYNTH_CMD) $(3))
+
+$(2)/synth/tsu.v: $(2)/synth/inputs.sha256
+	$$(call run_logged,$(4) $$(SYNTH_CMD) units $$(@D) $(SYNTH_SDC) $(3),synth_units)
+	$$(call run_logged,$(4) $$(SYNTH_CMD) netlist $$(@D) $(SYNTH_SDC) $(3),synth)
 
 # Floorplan, scan flops, SRAM row, taps, pins and power grid
-$(FLOW_DIR)/floorplan/inputs.sha256: $(FLOW_DIR)/synth/tsu.v $(FLOW_COMMON) flow/floorplan.tcl \
+$(2)/floorplan/inputs.sha256: $(2)/synth/tsu.v $(FLOW_COMMON) $(5) flow/floorplan.tcl \
 		flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow-force
-	$(call write_stamp,$(PNR_CMD))
+	$$(call write_stamp,$$(PNR_CMD) $(5))
 
-$(FLOW_DIR)/floorplan/tsu.odb: $(FLOW_DIR)/floorplan/inputs.sha256
-	$(call run_logged,$(PNR_CMD) flow/floorplan.tcl,floorplan)
+$(2)/floorplan/tsu.odb: $(2)/floorplan/inputs.sha256
+	$$(call run_logged,$$(call flow_env,$(2),$(5)) $$(PNR_CMD) flow/floorplan.tcl,floorplan)
 
 # Placement, scan chains and spare islands
-$(FLOW_DIR)/place/inputs.sha256: $(FLOW_DIR)/floorplan/tsu.odb $(FLOW_COMMON) flow/place.tcl \
+$(2)/place/inputs.sha256: $(2)/floorplan/tsu.odb $(FLOW_COMMON) $(5) flow/place.tcl \
 		flow/scan_stitch.tcl flow/spares.tcl flow-force
-	$(call write_stamp,$(PNR_CMD))
+	$$(call write_stamp,$$(PNR_CMD) $(5))
 
-$(FLOW_DIR)/place/tsu.odb: $(FLOW_DIR)/place/inputs.sha256
-	$(call run_logged,$(PNR_CMD) flow/place.tcl,place)
+$(2)/place/tsu.odb: $(2)/place/inputs.sha256
+	$$(call run_logged,$$(call flow_env,$(2),$(5)) $$(PNR_CMD) flow/place.tcl,place)
 
 # Clock tree
-$(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/tsu.odb $(FLOW_COMMON) flow/cts.tcl flow-force
-	$(call write_stamp,$(PNR_CMD))
+$(2)/cts/inputs.sha256: $(2)/place/tsu.odb $(FLOW_COMMON) $(5) flow/cts.tcl flow-force
+	$$(call write_stamp,$$(PNR_CMD) $(5))
 
-$(FLOW_DIR)/cts/tsu.odb: $(FLOW_DIR)/cts/inputs.sha256
-	$(call run_logged,$(PNR_CMD) flow/cts.tcl,cts)
+$(2)/cts/tsu.odb: $(2)/cts/inputs.sha256
+	$$(call run_logged,$$(call flow_env,$(2),$(5)) $$(PNR_CMD) flow/cts.tcl,cts)
 
 # Routing
-$(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/cts/tsu.odb $(FLOW_COMMON) flow/route.tcl flow-force
-	$(call write_stamp,$(PNR_CMD))
+$(2)/route/inputs.sha256: $(2)/cts/tsu.odb $(FLOW_COMMON) $(5) flow/route.tcl flow-force
+	$$(call write_stamp,$$(PNR_CMD) $(5))
 
-$(FLOW_DIR)/route/tsu.odb: $(FLOW_DIR)/route/inputs.sha256
-	$(call run_logged,$(PNR_CMD) flow/route.tcl,route)
+$(2)/route/tsu.odb: $(2)/route/inputs.sha256
+	$$(call run_logged,$$(call flow_env,$(2),$(5)) $$(PNR_CMD) flow/route.tcl,route)
+
+# Hold ECO on the routed database
+$(2)/eco/inputs.sha256: $(2)/route/tsu.odb $(FLOW_COMMON) $(5) flow/eco_hold.tcl flow-force
+	$$(call write_stamp,$$(PNR_CMD) $(5))
+
+$(2)/eco/tsu.odb: $(2)/eco/inputs.sha256
+	$$(call run_logged,$$(call flow_env,$(2),$(5)) $$(PNR_CMD) flow/eco_hold.tcl,eco)
 
 # Fill and final database
-$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/tsu.odb $(FLOW_COMMON) flow/finish.tcl flow-force
-	$(call write_stamp,$(PNR_CMD))
+$(2)/final/inputs.sha256: $(2)/$(6)/tsu.odb $(FLOW_COMMON) $(5) flow/finish.tcl flow-force
+	$$(call write_stamp,$$(PNR_CMD) $(5))
 
-$(FLOW_DIR)/final/tsu.odb: $(FLOW_DIR)/final/inputs.sha256
-	$(call run_logged,$(PNR_CMD) flow/finish.tcl,finish)
+$(2)/final/tsu.odb: $(2)/final/inputs.sha256
+	$$(call run_logged,$$(call flow_env,$(2),$(5)) $$(PNR_CMD) flow/finish.tcl,finish)
 
-# GDS, merged with the cell layouts
+# GDS, merged with the cell layouts, with its header dates fixed so that a rebuild gives the same bytes
 # The technology file names its LEF by a path from the DEF's folder, so a copy with full paths goes beside it.
+$(2)/final/tsu.gds: $(2)/final/tsu.odb
+	sed -e 's#<lef-files>.*</lef-files>#<lef-files>$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files><lef-files>$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef</lef-files><lef-files>$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef</lef-files><lef-files>$$(PLATFORM_DIR)/lef/fakeram_256x64.lef</lef-files>#' \
+		$$(PLATFORM_DIR)/KLayout/asap7.lyt > $$(@D)/asap7.lyt
+	$$(call run_logged,GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=tsu -rd in_def=$$(@D)/tsu.def \
+		-rd in_files="$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+		-rd seal_file= -rd out_file=$$@ -rd tech_file=$$(@D)/asap7.lyt -rd layer_map= \
+		-r $$(FLOW_HOME)/util/def2stream.py,gds)
+	python3 scripts/gds_dates.py $$@ || { rm -f $$@; exit 1; }
+endef
+
+# Environment of a layout stage: build folder, settings overlay
+flow_env = RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports FLOW_SETTINGS=$(2)
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-$(FLOW_DIR)/final/tsu.gds: $(FLOW_DIR)/final/tsu.odb
-	sed -e 's#<lef-files>.*</lef-files>#<lef-files>$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/fakeram_256x64.lef</lef-files>#' \
-		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
-	$(call run_logged,GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=tsu -rd in_def=$(@D)/tsu.def \
-		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-		-rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/asap7.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py,gds)
+
+# Revision A0, from which B0 is edited
+$(eval $(call flow_revision,,$(FLOW_DIR),$(RTL_FILES),,,route))
+
+# Derivative tsu_l4: B0 RTL at four lanes
+L4_DESIGN := design_l4.json
+L4_FLOW_DIR := $(BUILD)/tsu_l4
+L4_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_DESIGN)"))["files"]))')
+L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_DESIGN)"))["defines"]))')
+L4_SETTINGS := flow/settings_tsu_l4.tcl
+$(eval $(call flow_revision,l4-,$(L4_FLOW_DIR),$(L4_RTL_FILES),SYNTH_DEFINES="$(L4_DEFINES)",$(L4_SETTINGS),eco))
 
 # Picture of the placed block
 $(FLOW_DIR)/place/tsu.png: $(FLOW_DIR)/place/tsu.odb scripts/layout_image.tcl
@@ -115,5 +144,14 @@ check-floorplan-final: $(FLOW_DIR)/final/tsu.odb
 check-floorplan-b0: $(FLOW_DIR)/b0/tsu.odb
 	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/b0/tsu.def SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_B0) \
 		SCAN_SPARES="$(SCAN_SPARES_B0)" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The derivative shifts for its longest chain, the clk_axi chain, as A0 does
+SCAN_SHIFT_CYCLES_L4 := 584
+
+.PHONY: check-floorplan-l4
+check-floorplan-l4: $(L4_FLOW_DIR)/final/tsu.odb
+	FLOORPLAN_DEF=$(L4_FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(L4_FLOW_DIR)/final/tsu.def \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4) FLOW_SETTINGS=$(L4_SETTINGS) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-force:

@@ -40,8 +40,8 @@ UNIT_RULES = [
 ]
 
 # Cells made by the layout flow, by name. Buffers stay grey but pass a unit on to the logic around them.
-NEUTRAL_RULES = r"clkbuf_|(sram_clock_buffer_|rebuffer|hold|load_slew|port_buffer|scan_out_buffer_)\d"
-ANONYMOUS_RULES = r"(_\d+_|remap\d+)$"
+NEUTRAL_RULES = r"clkbuf_|(sram_clock_buffer_|clk_axi_delay|rebuffer|hold|load_slew|port_buffer|scan_out_buffer_)\d"
+ANONYMOUS_RULES = r"(_\d+_(_\d+)?|remap\d+)$"
 PHYSICAL_RULES = r"(FILLER_|TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)"
 SRAM_RULE = r"u_datapath\.g_(luma|chroma)\[(\d+)\]\.u_bank\.u_sram\.u_ram$"
 
@@ -531,7 +531,7 @@ def draw_legend(canvas, entries, columns, title):
         canvas.text(text, label, x + 8.0, y, TEXT_SIZE)
 
 
-def draw_floorplan(design, srams, path, width, source):
+def draw_floorplan(design, srams, path, width, source, name):
     canvas = Canvas(design, width, 16, TITLE_SPACE + 2.2, 2.2 + 4 * LEGEND_ROW + 2.0)
     unit_color = {unit: color for unit, _, color in UNITS}
 
@@ -549,7 +549,7 @@ def draw_floorplan(design, srams, path, width, source):
     entries = [("fill", color, name) for _, name, color in UNITS + [NEUTRAL]]
     entries += [("block", 0x56687a, "SRAM bank (L luma, C chroma)"), ("outline", 0x000000, "Spare island")]
     die = design["die"]
-    draw_legend(canvas, entries, 3, f"Kemnay-TSU A0 floorplan, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
+    draw_legend(canvas, entries, 3, f"Kemnay-TSU {name} floorplan, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
     canvas.save(path, source)
 
 
@@ -682,6 +682,7 @@ def main():
     parser.add_argument("--counts", help="write the cell counts by unit group to this file")
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--name", default="A0", help="revision named in the floorplan picture's title")
     args = parser.parse_args()
     if args.picture == "eco" and not args.eco_log:
         fail("the eco picture needs --eco-log")
@@ -695,7 +696,7 @@ def main():
     if args.counts:
         write_counts(args.counts, design, args.def_file)
     if args.picture == "floorplan":
-        draw_floorplan(design, srams, args.image, args.width, args.def_file)
+        draw_floorplan(design, srams, args.image, args.width, args.def_file, args.name)
     else:
         kinds = eco_net_kinds(design, macros, used, nets)
         print(f"floorplan_image: {len(used)} spare cells and {len(nets)} nets of the edit")

@@ -4,7 +4,7 @@ set revision $::env(SPARE_REVISION)
 set def_file $::env(SPARE_DEF)
 set map_file $::env(SPARE_MAP)
 set eco_log [expr {[info exists ::env(SPARE_ECO_LOG)] ? $::env(SPARE_ECO_LOG) : ""}]
-if {$revision ni {A0 B0}} { error "spare_map: unknown revision $revision" }
+if {$revision ni {A0 B0 tsu_l4}} { error "spare_map: unknown revision $revision" }
 if {$revision eq "B0" && $eco_log eq ""} { error "spare_map: B0 needs the ECO log in SPARE_ECO_LOG" }
 
 set faults {}
@@ -136,13 +136,13 @@ foreach entry $spares {
         if {[dict exists $purposes $name]} { fault "$name has the purpose '[dict get $purposes $name]' but is tied and open" }
         dict incr left $cell
         lappend free_cells $name
-        lappend rows [list $name $cell $location $island [expr {$revision eq "A0" ? "tied, open" : "free"}] "" ""]
+        lappend rows [list $name $cell $location $island [expr {$revision ne "B0" ? "tied, open" : "free"}] "" ""]
         continue
     }
 
     dict incr used_cells $cell
     lappend used $name
-    if {$revision eq "A0"} {
+    if {$revision ne "B0"} {
         fault "$name is not tied and open: [join [concat $rewired [lmap net $outputs { string cat "drives $net" }]] {, }]"
         lappend rows [list $name $cell $location $island FAIL [join $outputs " "] [join $rewired ", "]]
         continue
