@@ -299,13 +299,47 @@ layouts of the runs full7 and b0-2):
   in B0. The nets left out (1,672 and 1,651) have no wires. With the SPEF the
   block times at +23.2 ps of setup at SS and +4.7 ps of hold at FF.
 * The LEF and Liberty read in OpenROAD as a macro of a small top, with the
-  block's port budgets on the top's ports, give port slacks within 1 ps of
-  the block's own on most inputs and on the AXI4-Lite port. On the request,
-  fill and result outputs the views read up to 8.4 ps more slack at SS than
-  the block, and up to 11.6 ps on the scan ports, against a tolerance of
-  5 ps. Whether the model or the comparison's clock reference causes this is
-  not settled. Until it is, keep 12 ps of extra margin on the block's outputs
-  at the chip level, or time the block flat from its netlist and SPEF.
+  block's port budgets on the top's ports, give port slacks that are never
+  more than 0.9 ps above the block's own for setup, and never above them for
+  hold, at SS, TT and FF in both revisions (tolerance 5 ps). The outputs read
+  up to 3 ps less setup slack than the block, and the scan inputs up to
+  10.7 ps less hold slack (run record "Run 16: Liberty views that time as the
+  block").
+
+What the timing models contain:
+
+* One cell, ``tsu``, in each of ``tsu_SS.lib``, ``tsu_TT.lib`` and
+  ``tsu_FF.lib``, each written from the final layout and its extracted
+  parasitics in a session with only that corner loaded, with the kit's LVT
+  and SLVT NLDM libraries and the SRAM's typical view at every corner.
+* The clock insertion inside the block is in the arcs. Time ``clk_core`` and
+  ``clk_axi`` as propagated clocks up to the block's pins and add no latency
+  for the inside. The min and max clock-tree-path arcs give the nominal
+  insertion to the earliest and the latest register, for balancing the chip's
+  tree.
+* The block's derates are in the model: 0.95 early and 1.05 late on cells
+  and wires, 0.90 and 1.10 on the SRAM, in the setup and hold checks of the
+  inputs and in the clock-to-output arcs. Do not derate the instance again.
+  The model writer leaves the derates out of the clock-to-output arcs, so the
+  views step scales each output's arcs by the ratio of its derated to its
+  nominal arrival, measured on the block. Each clock-to-output arc has two
+  groups; the one with ``sdf_cond "1'b1"`` holds the early times.
+* The model takes no credit for clock path that the block shares with the
+  chip's capture registers, so outputs read up to about 21 ps less slack than
+  the block's own budgets give.
+* Each data input's capacitance range runs from the pins of its cells alone
+  (early) to the total with its internal wire (late); the clock pins keep
+  their total. A driver is therefore timed fast into a long internal wire for
+  hold, and hold at such an input reads pessimistic: by up to 44 ps at SS on
+  ``scan_in[3]`` to ``scan_in[6]``, which in a top show hold misses that the
+  block does not have. Time those ports flat from the netlist and SPEF before
+  padding them.
+* The tables cover input transitions from 0 to 320 ps and the total
+  capacitance on each output, starting at the pin's own capacitance (its
+  internal wire, 55.6 fF on ``scan_out[14]``), so the chip's timer must add
+  the output pin's capacitance to the load, as OpenSTA does. The block was
+  signed off with ``BUFx2_ASAP7_75t_L`` driving its inputs and 4 fF on its
+  outputs; no driving cell is built into the models.
 
 The SRAMs (``fakeram_256x64``) have a typical Liberty only, which every corner
 of the views takes, so paths into and out of the SRAMs, the power and the IR

@@ -4,6 +4,7 @@ source flow/settings.tcl
 set platform_dir $::env(PLATFORM_DIR)
 set source_dir $::env(VIEW_SOURCE)
 set view_dir $::env(VIEW_DIR)
+set view_name $::env(VIEW_NAME)
 set step $::env(VIEW_STEP)
 
 # Layout views
@@ -40,12 +41,13 @@ switch $step {
                 }
             }
         }
-        write_verilog $view_dir/tsu.v
-        write_verilog -remove_cells $physical $view_dir/tsu_sim.v
-        puts "views: [llength $physical] physical-only masters left out of tsu_sim.v"
+        write_verilog $view_dir/$view_name.v
+        write_verilog -remove_cells $physical $view_dir/${view_name}_sim.v
+        puts "views: [llength $physical] physical-only masters left out of ${view_name}_sim.v"
 
         # Mark both netlists as generated, since write_verilog gives them no header
-        foreach {file what} {tsu.v "final netlist" tsu_sim.v "netlist for simulation, without fill, decap and tap cells"} {
+        foreach {file what} [list $view_name.v "final netlist" ${view_name}_sim.v \
+                "netlist for simulation, without fill, decap and tap cells"] {
             set in [open $view_dir/$file]
             set text [read $in]
             close $in
@@ -56,7 +58,7 @@ switch $step {
         }
 
         # Write the abstract, with the pins as drawn and the obstructions merged on each layer
-        write_abstract_lef $view_dir/tsu.lef
+        write_abstract_lef $view_dir/$view_name.lef
     }
     parasitics {
         read_db $source_dir/tsu.odb
@@ -64,21 +66,21 @@ switch $step {
         # Extract with the platform's rules, which hold one model, so one file serves every corner
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $view_dir/tsu.spef
+        write_spef $view_dir/$view_name.spef
     }
     constraints {
         # Load every corner, so that each port budget refers to the register nearest the mean arrival at all three
         define_corners SS TT FF
         foreach corner {SS TT FF} { read_corner $corner $corner }
         read_db $source_dir/tsu.odb
-        read_spef $view_dir/tsu.spef
+        read_spef $view_dir/$view_name.spef
 
         # Apply the mode to the final layout and write it out
         set mode $::env(VIEW_MODE)
         set ::clock_tree_built 1
         read_sdc constraints/tsu_$mode.sdc
         set_propagated_clock [all_clocks]
-        write_sdc -digits 4 $view_dir/tsu_$mode.sdc
+        write_sdc -digits 4 $view_dir/${view_name}_$mode.sdc
         report_worst_slack -max
         report_worst_slack -min
     }
@@ -87,18 +89,152 @@ switch $step {
         set corner $::env(VIEW_CORNER)
         read_corner $corner
         read_db $source_dir/tsu.odb
-        read_spef $view_dir/tsu.spef
+        read_spef $view_dir/$view_name.spef
         set ::clock_tree_built 1
         read_sdc constraints/tsu_views.sdc
         set_propagated_clock [all_clocks]
 
         # Write the model
-        write_timing_model -library_name tsu_$corner -cell_name tsu $view_dir/tsu_$corner.lib
+        set model_file $view_dir/${view_name}_$corner.lib
+        write_timing_model -library_name ${view_name}_$corner -cell_name tsu $model_file.nominal
         report_worst_slack -max
         report_worst_slack -min
         foreach clock {clk_core clk_axi} {
             puts [format "views: %s mean register clock arrival %.1f ps at %s" $clock [mean_clock_arrival $clock] $corner]
         }
+
+        # Find how far the derates move each output's launch
+        # The router's model writer derates the check arcs but writes the clock-to-output arcs at nominal delay, the
+        # clock tree included, and a top that takes no derate on the block would then launch its outputs 5% early.
+        # The ratio of the derated to the nominal arrival at each output, from a clock port at time 0 and no slew,
+        # scales that output's arcs below.
+        set sides {max_rise max_fall min_rise min_fall}
+        set derated {}
+        foreach port [all_outputs] {
+            dict set derated [get_full_name $port] [lmap side $sides { get_property $port arrival_$side }]
+        }
+        unset_timing_derate
+        set scales {}
+        dict for {name times} $derated {
+            set port [get_ports $name]
+            foreach side $sides time $times {
+                set nominal [get_property $port arrival_$side]
+                if {[string is double -strict $time] && [string is double -strict $nominal]
+                        && abs($time) < 1e9 && $nominal > 0 && $nominal < 1e9} {
+                    dict set scales $name $side [expr {$time / $nominal}]
+                }
+            }
+        }
+
+        # Sum the pin capacitance of the cells on each data input's net, without the wire
+        # The writer lumps a long input wire into the pin, and a driver is slower into that total than into the
+        # wire's RC, so hold at the inputs would read optimistic. The pins alone bound the early load from below.
+        # The clock inputs keep the writer's range, since their early end sets the capture edge of every input
+        # setup check and their wires are short.
+        set pin_loads {}
+        foreach port [all_inputs -no_clocks] {
+            set name [get_full_name $port]
+            set net [get_nets -quiet -of_objects $port]
+            set load 0.0
+            if {$net ne ""} {
+                if {[llength [get_ports -of_objects $net]] != 1} {
+                    error "views: $name shares its net with another port"
+                }
+                foreach sink [get_pins -of_objects $net] {
+                    set cell_port [$sink liberty_port]
+                    if {[get_property $sink direction] ne "input" || $cell_port eq "NULL"} {
+                        error "views: [get_full_name $sink] on the net of $name is not an input of a library cell"
+                    }
+                    set load [expr {$load + [$cell_port capacitance [sta::cmd_corner] min] * 1e15}]
+                }
+            }
+            dict set pin_loads $name $load
+        }
+
+        # Stop the step, leaving no part-written model behind
+        proc stop_model {message} {
+            close $::out
+            file delete $::model_file.new $::model_file.nominal
+            error "views: $message"
+        }
+
+        # Scale the delay tables of the clock-to-output arcs, early ones (those with an sdf_cond) by the early ratio
+        # Only rising-edge launches are measured above, so any other delay arc stops the step.
+        # The capacitance ranges of the data inputs start at their cells' pins and end at the total as written.
+        set in [open $model_file.nominal]
+        set out [open $model_file.new w]
+        set pin ""
+        set kind ""
+        set early 0
+        set scale ""
+        set used {}
+        set ranged {}
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            } elseif {[regexp {^(\s*)(rise|fall)_capacitance_range \(([^,]+), ([^)]+)\);$} $line -> indent edge low high]
+                    && [dict exists $pin_loads $pin]} {
+                set low [dict get $pin_loads $pin]
+                if {$low > $high} {
+                    stop_model "$pin has $low fF of cell pins on its net but a total of only $high fF"
+                }
+                set line [format "%s%s_capacitance_range (%.6f, %s);" $indent $edge $low $high]
+                dict set ranged $pin $edge [expr {$high - $low}]
+            } elseif {[regexp {^\s*timing\(\)} $line]} {
+                set kind ""
+                set early 0
+            } elseif {[regexp {^\s*timing_type : (\w+)} $line -> kind]} {
+            } elseif {[regexp {^\s*sdf_cond :} $line]} {
+                set early 1
+            } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+                if {$kind eq "rising_edge"} {
+                    set side [expr {$early ? "min" : "max"}]_$edge
+                    if {![dict exists $scales $pin $side]} {
+                        stop_model "$pin has a clock-to-output arc but no $side arrival to derate it by"
+                    }
+                    set scale [dict get $scales $pin $side]
+                    dict lappend used $side $scale
+                } elseif {![string match *_clock_tree_path $kind]} {
+                    stop_model "$pin has a $kind delay arc, which the derating of the model does not cover"
+                }
+            } elseif {$scale ne "" && [regexp {^(\s*(?:values\()?)"([^"]*)"(.*)$} $line -> head numbers tail]} {
+                set line $head\"[join [lmap value [split $numbers ,] { format %.2f [expr {$value * $scale}] }] ,]\"$tail
+            } elseif {[regexp {^\s*\}} $line]} {
+                set scale ""
+            }
+            puts $out $line
+            if {[regexp {^library \(} $line]} {
+                puts $out "  /* flow/views.tcl scaled the clock-to-output delays by the block's derates, which the writer leaves out. */"
+                puts $out "  /* flow/views.tcl set the low end of each data input's capacitance range to the pin capacitance of the"
+                puts $out "     cells on its net inside the block, without the wire. A driver sees that load first, and timers take the"
+                puts $out "     low end for early (hold) delays. The high end is the total with the wire, which late (setup) delays take."
+                puts $out "     The clock inputs keep the range as written. */"
+            }
+        }
+        close $in
+        close $out
+        file delete $model_file.nominal
+        set wires {}
+        dict for {name low} $pin_loads {
+            if {![dict exists $ranged $name rise] || ![dict exists $ranged $name fall]} {
+                file delete $model_file.new
+                error "views: input $name has no rise and fall capacitance range in the model"
+            }
+            lappend wires [list $name [dict get $ranged $name rise]]
+        }
+        set widest [lindex [lsort -real -decreasing -index 1 $wires] 0]
+        puts [format "views: %d data input ranges start at their cells' pins, %.2f to %.2f fF, %.2f fF below the total at %s" \
+            [dict size $pin_loads] [tcl::mathfunc::min {*}[dict values $pin_loads]] \
+            [tcl::mathfunc::max {*}[dict values $pin_loads]] [lindex $widest 1] [lindex $widest 0]]
+        foreach side $sides {
+            if {![dict exists $used $side]} {
+                file delete $model_file.new
+                error "views: no clock-to-output arc took a $side derate"
+            }
+            set factors [dict get $used $side]
+            puts [format "views: %d %s tables derated by %.4f to %.4f" [llength $factors] $side \
+                [tcl::mathfunc::min {*}$factors] [tcl::mathfunc::max {*}$factors]]
+        }
+        file rename -force $model_file.new $model_file
     }
     default {
         error "views: unknown step $step"

@@ -1,78 +1,100 @@
-# Hand-off views of A0 and B0, and their checks
+# Hand-off views of A0, B0 and the derivative tsu_l4, and their checks
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/views-check
 VIEWS_REVISIONS := a0 b0
-VIEWS_SOURCE_a0 := $(BUILD)/tsu/final
-VIEWS_SOURCE_b0 := $(BUILD)/tsu/b0
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_FILES := tsu.gds tsu.lef tsu.v tsu_sim.v tsu.spef $(VIEWS_MODES:%=tsu_%.sdc) $(VIEWS_CORNERS:%=tsu_%.lib)
+
+# Layout folder, file name and settings overlay of each revision
+# The derivative's files take its own name, so that they cannot be mistaken for those of A0 or B0. The cell is
+# tsu in all three.
+VIEWS_SOURCE_a0 := $(BUILD)/tsu/final
+VIEWS_SOURCE_b0 := $(BUILD)/tsu/b0
+VIEWS_SOURCE_tsu_l4 := $(BUILD)/tsu_l4/final
+VIEWS_NAME_a0 := tsu
+VIEWS_NAME_b0 := tsu
+VIEWS_NAME_tsu_l4 := tsu_l4
+VIEWS_SETTINGS_tsu_l4 := flow/settings_tsu_l4.tcl
+views_files = $(1).gds $(1).lef $(1).v $(1)_sim.v $(1).spef $(VIEWS_MODES:%=$(1)_%.sdc) $(VIEWS_CORNERS:%=$(1)_%.lib)
+
+# Environment of the router on a revision's layout, as its layout stages had it
+views_env = $(call flow_env,$(patsubst %/,%,$(dir $(VIEWS_SOURCE_$(1)))),$(VIEWS_SETTINGS_$(1)))
+
 VIEWS_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
 views_libraries = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib* \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: views views-check views-check-bad
-views: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_FILES:%=$(VIEWS_DIR)/$(revision)/%))
+views: $(foreach revision,$(VIEWS_REVISIONS),$(addprefix $(VIEWS_DIR)/$(revision)/,$(call views_files,$(VIEWS_NAME_$(revision)))))
 
 # The router runs on four threads here, whatever the flow uses.
 $(VIEWS_DIR)/% $(VIEWS_CHECK_DIR)/%: FLOW_THREADS = 4
 
-# Views of one revision: name, then the folder of its finished layout
+# Views of one revision: revision, folder of its finished layout, file name, settings overlay
 # The layout is hashed, not made a prerequisite, so that the views follow whatever layout stands in the build
 # folder and never start the flow or the ECO. Each stage runs again only when a hash changes.
 define views_revision
-$(VIEWS_DIR)/$(1)/source.sha256: flow/settings.tcl flow-force
-	@test -f $(2)/tsu.odb -a -f $(2)/tsu.gds || { echo "views: no layout in $(2) (make finish, make b0-eco b0-gds)"; exit 1; }
+$(VIEWS_DIR)/$(1)/source.sha256: flow/settings.tcl $(4) flow-force
+	@test -f $(2)/tsu.odb -a -f $(2)/tsu.gds || { echo "views: no finished layout in $(2)"; exit 1; }
 	$$(call write_stamp,$$(shell sha256sum $(2)/tsu.odb $(2)/tsu.gds))
 
 # GDS, copied so that the hand-off keeps it when the layout is built again
-$(VIEWS_DIR)/$(1)/tsu.gds: $(VIEWS_DIR)/$(1)/source.sha256
+$(VIEWS_DIR)/$(1)/$(3).gds: $(VIEWS_DIR)/$(1)/source.sha256
 	cp $(2)/tsu.gds $$@.new
 	mv $$@.new $$@
 
 # Netlists and abstract
-$(VIEWS_DIR)/$(1)/abstract.sha256: $(VIEWS_DIR)/$(1)/source.sha256 flow/views.tcl flow/settings.tcl flow-force
-	$$(call write_stamp,$$(PNR_CMD) abstract)
+$(VIEWS_DIR)/$(1)/abstract.sha256: $(VIEWS_DIR)/$(1)/source.sha256 flow/views.tcl flow/settings.tcl $(4) flow-force
+	$$(call write_stamp,$(call views_env,$(1)) $$(PNR_CMD) abstract $(3))
 
-$(VIEWS_DIR)/$(1)/tsu.lef $(VIEWS_DIR)/$(1)/tsu.v $(VIEWS_DIR)/$(1)/tsu_sim.v &: $(VIEWS_DIR)/$(1)/abstract.sha256
-	$$(call run_logged,VIEW_STEP=abstract VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,abstract)
+$(VIEWS_DIR)/$(1)/$(3).lef $(VIEWS_DIR)/$(1)/$(3).v $(VIEWS_DIR)/$(1)/$(3)_sim.v &: $(VIEWS_DIR)/$(1)/abstract.sha256
+	$$(call run_logged,$(call views_env,$(1)) VIEW_STEP=abstract VIEW_NAME=$(3) VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) \
+		$$(PNR_CMD) flow/views.tcl,abstract)
 
 # Parasitics
-$(VIEWS_DIR)/$(1)/parasitics.sha256: $(VIEWS_DIR)/$(1)/source.sha256 flow/views.tcl flow/settings.tcl \
+$(VIEWS_DIR)/$(1)/parasitics.sha256: $(VIEWS_DIR)/$(1)/source.sha256 flow/views.tcl flow/settings.tcl $(4) \
 		$(PLATFORM_DIR)/rcx_patterns.rules flow-force
-	$$(call write_stamp,$$(PNR_CMD) parasitics)
+	$$(call write_stamp,$(call views_env,$(1)) $$(PNR_CMD) parasitics $(3))
 
-$(VIEWS_DIR)/$(1)/tsu.spef: $(VIEWS_DIR)/$(1)/parasitics.sha256
-	$$(call run_logged,VIEW_STEP=parasitics VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,parasitics)
+$(VIEWS_DIR)/$(1)/$(3).spef: $(VIEWS_DIR)/$(1)/parasitics.sha256
+	$$(call run_logged,$(call views_env,$(1)) VIEW_STEP=parasitics VIEW_NAME=$(3) VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) \
+		$$(PNR_CMD) flow/views.tcl,parasitics)
 
-$(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(1),$(2),$(mode))))
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(1),$(2),$(corner))))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(1),$(2),$(3),$(4),$(mode))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(1),$(2),$(3),$(4),$(corner))))
 endef
 
-# Constraints of one mode as applied to the final layout: revision, layout folder, mode
+# Constraints of one mode as applied to the final layout: revision, layout folder, file name, settings overlay, mode
 define views_mode
-$(VIEWS_DIR)/$(1)/constraints_$(3).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/tsu.spef flow/views.tcl \
-		flow/settings.tcl constraints/tsu_$(3).sdc $(VIEWS_SDC_HELPER) \
+$(VIEWS_DIR)/$(1)/constraints_$(5).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/$(3).spef flow/views.tcl \
+		flow/settings.tcl $(4) constraints/tsu_$(5).sdc $(VIEWS_SDC_HELPER) \
 		$(foreach corner,$(VIEWS_CORNERS),$(call views_libraries,$(corner))) flow-force
-	$$(call write_stamp,$$(PNR_CMD) constraints $(3))
+	$$(call write_stamp,$(call views_env,$(1)) $$(PNR_CMD) constraints $(5) $(3))
 
-$(VIEWS_DIR)/$(1)/tsu_$(3).sdc: $(VIEWS_DIR)/$(1)/constraints_$(3).sha256
-	$$(call run_logged,VIEW_STEP=constraints VIEW_MODE=$(3) VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,constraints_$(3))
+$(VIEWS_DIR)/$(1)/$(3)_$(5).sdc: $(VIEWS_DIR)/$(1)/constraints_$(5).sha256
+	$$(call run_logged,$(call views_env,$(1)) VIEW_STEP=constraints VIEW_MODE=$(5) VIEW_NAME=$(3) VIEW_SOURCE=$(2) \
+		VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,constraints_$(5))
 endef
 
-# Timing model of one corner, in a session with that corner alone: revision, layout folder, corner
+# Timing model of one corner, in a session with that corner alone: revision, layout folder, file name, settings
+# overlay, corner
+# The script scales the clock-to-output arcs by the block's derates and starts each data input's capacitance
+# range at the pins of its cells, because the model writer leaves out the one and lumps the wire into the other.
+# Hold at a long input wire then reads pessimistic in a top, by up to 45 ps at SS.
 define views_corner
-$(VIEWS_DIR)/$(1)/timing_$(3).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/tsu.spef flow/views.tcl \
-		flow/settings.tcl constraints/tsu_views.sdc $(VIEWS_SDC_HELPER) $(call views_libraries,$(3)) flow-force
-	$$(call write_stamp,$$(PNR_CMD) timing $(3))
+$(VIEWS_DIR)/$(1)/timing_$(5).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/$(3).spef flow/views.tcl \
+		flow/settings.tcl $(4) constraints/tsu_views.sdc $(VIEWS_SDC_HELPER) $(call views_libraries,$(5)) flow-force
+	$$(call write_stamp,$(call views_env,$(1)) $$(PNR_CMD) timing $(5) $(3))
 
-$(VIEWS_DIR)/$(1)/tsu_$(3).lib: $(VIEWS_DIR)/$(1)/timing_$(3).sha256
-	$$(call run_logged,VIEW_STEP=timing VIEW_CORNER=$(3) VIEW_SOURCE=$(2) VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,timing_$(3))
+$(VIEWS_DIR)/$(1)/$(3)_$(5).lib: $(VIEWS_DIR)/$(1)/timing_$(5).sha256
+	$$(call run_logged,$(call views_env,$(1)) VIEW_STEP=timing VIEW_CORNER=$(5) VIEW_NAME=$(3) VIEW_SOURCE=$(2) \
+		VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,timing_$(5))
 endef
 
-$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_revision,$(revision),$(VIEWS_SOURCE_$(revision)))))
+$(foreach revision,$(VIEWS_REVISIONS),$(eval \
+	$(call views_revision,$(revision),$(VIEWS_SOURCE_$(revision)),$(VIEWS_NAME_$(revision)),$(VIEWS_SETTINGS_$(revision)))))
 
 # Checks of each view, by the tool that will read it
 VIEWS_CHECK_SECONDS := 900
@@ -89,23 +111,23 @@ views-check: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_CHECK_KEYS:%=$(VIEWS_
 	done; \
 	[ $$faults -eq 0 ] || { echo "views-check: $$faults checks failed"; exit 1; }
 
-# Checks of one revision: name
+# Checks of one revision: revision, layout folder, file name, settings overlay
 define views_check_revision
 # GDS outline and pins against the abstract
-$(VIEWS_CHECK_DIR)/$(1)/gds_lef.txt: $(VIEWS_DIR)/$(1)/tsu.gds $(VIEWS_DIR)/$(1)/tsu.lef scripts/check_views_gds.py
+$(VIEWS_CHECK_DIR)/$(1)/gds_lef.txt: $(VIEWS_DIR)/$(1)/$(3).gds $(VIEWS_DIR)/$(1)/$(3).lef scripts/check_views_gds.py
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	-timeout $(VIEWS_CHECK_SECONDS) $(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_DIR)/$(1)/tsu.gds $(VIEWS_DIR)/$(1)/tsu.lef \
-		--layer-map $(VIEWS_LAYER_MAP) --result $$@ 2>&1 | tee $$(@D)/gds_lef.log
+	-timeout $(VIEWS_CHECK_SECONDS) $(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_DIR)/$(1)/$(3).gds \
+		$(VIEWS_DIR)/$(1)/$(3).lef --layer-map $(VIEWS_LAYER_MAP) --result $$@ 2>&1 | tee $$(@D)/gds_lef.log
 	@test -s $$@ || echo "gds_lef FAIL not_run" > $$@
 
 # Parasitics with the netlist in the open timer
-$(VIEWS_CHECK_DIR)/$(1)/spef.txt: $(VIEWS_DIR)/$(1)/tsu.v $(VIEWS_DIR)/$(1)/tsu.spef $(VIEWS_DIR)/$(1)/tsu_func.sdc \
+$(VIEWS_CHECK_DIR)/$(1)/spef.txt: $(VIEWS_DIR)/$(1)/$(3).v $(VIEWS_DIR)/$(1)/$(3).spef $(VIEWS_DIR)/$(1)/$(3)_func.sdc \
 		scripts/check_views_spef.tcl
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(VIEWS_DIR)/$(1)/tsu.v CHECK_SPEF=$(VIEWS_DIR)/$(1)/tsu.spef \
-		CHECK_SDC=$(VIEWS_DIR)/$(1)/tsu_func.sdc CHECK_RESULT=$$@ \
+	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(VIEWS_DIR)/$(1)/$(3).v CHECK_SPEF=$(VIEWS_DIR)/$(1)/$(3).spef \
+		CHECK_SDC=$(VIEWS_DIR)/$(1)/$(3)_func.sdc CHECK_RESULT=$$@ \
 		timeout $(VIEWS_CHECK_SECONDS) sta -threads 4 -no_init -exit scripts/check_views_spef.tcl > $$(@D)/spef.log 2>&1
 	@grep '^check_views_spef\|^spef ' $$(@D)/spef.log
 	@test -s $$@ || echo "spef FAIL not_run" > $$@
@@ -118,29 +140,30 @@ $(VIEWS_CHECK_DIR)/$(1)/timing.txt: $(VIEWS_CORNERS:%=$(VIEWS_CHECK_DIR)/$(1)/to
 		--label $(1) --result $$@ 2>&1 | tee $$(@D)/timing.log
 	@test -s $$@ || echo "timing FAIL not_run" > $$@
 
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_check_corner,$(1),$(VIEWS_SOURCE_$(1)),$(corner))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_check_corner,$(1),$(2),$(3),$(4),$(corner))))
 endef
 
-# Port slack of one corner, in the block and in the top: revision, layout folder, corner
+# Port slack of one corner, in the block and in the top: revision, layout folder, file name, settings overlay, corner
 define views_check_corner
-$(VIEWS_CHECK_DIR)/$(1)/block_$(3).txt: $(VIEWS_DIR)/$(1)/source.sha256 scripts/check_views_block.tcl flow/settings.tcl \
+$(VIEWS_CHECK_DIR)/$(1)/block_$(5).txt: $(VIEWS_DIR)/$(1)/source.sha256 scripts/check_views_block.tcl flow/settings.tcl $(4) \
 		constraints/tsu_func.sdc constraints/tsu_views.sdc $(VIEWS_SDC_HELPER)
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	-CHECK_LAYOUT=$(2) CHECK_CORNER=$(3) CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) $$(PNR_CMD) \
-		scripts/check_views_block.tcl > $$(@D)/block_$(3).log 2>&1
-	@grep '^check_views_block' $$(@D)/block_$(3).log
+	-$(call views_env,$(1)) CHECK_LAYOUT=$(2) CHECK_CORNER=$(5) CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) \
+		$$(PNR_CMD) scripts/check_views_block.tcl > $$(@D)/block_$(5).log 2>&1
+	@grep '^check_views_block' $$(@D)/block_$(5).log
 
-$(VIEWS_CHECK_DIR)/$(1)/top_$(3).txt: $(VIEWS_CHECK_DIR)/$(1)/block_$(3).txt $(VIEWS_DIR)/$(1)/tsu.lef \
-		$(VIEWS_DIR)/$(1)/tsu_$(3).lib scripts/check_views_top.tcl constraints/tsu_func.sdc $(VIEWS_SDC_HELPER)
+$(VIEWS_CHECK_DIR)/$(1)/top_$(5).txt: $(VIEWS_CHECK_DIR)/$(1)/block_$(5).txt $(VIEWS_DIR)/$(1)/$(3).lef \
+		$(VIEWS_DIR)/$(1)/$(3)_$(5).lib scripts/check_views_top.tcl constraints/tsu_func.sdc $(VIEWS_SDC_HELPER)
 	@rm -f $$@
-	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_VIEWS=$(VIEWS_DIR)/$(1) CHECK_CORNER=$(3) CHECK_BLOCK=$$< CHECK_WORK=$$(@D) \
-		CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) openroad -threads 4 -no_init -no_splash -exit scripts/check_views_top.tcl \
-		> $$(@D)/top_$(3).log 2>&1
-	@grep '^check_views_top' $$(@D)/top_$(3).log
+	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_VIEWS=$(VIEWS_DIR)/$(1) CHECK_NAME=$(3) CHECK_CORNER=$(5) CHECK_BLOCK=$$< \
+		CHECK_WORK=$$(@D) CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) openroad -threads 4 -no_init -no_splash -exit \
+		scripts/check_views_top.tcl > $$(@D)/top_$(5).log 2>&1
+	@grep '^check_views_top' $$(@D)/top_$(5).log
 endef
 
-$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_check_revision,$(revision))))
+$(foreach revision,$(VIEWS_REVISIONS),$(eval \
+	$(call views_check_revision,$(revision),$(VIEWS_SOURCE_$(revision)),$(VIEWS_NAME_$(revision)),$(VIEWS_SETTINGS_$(revision)))))
 
 # Show that each check fails on a bad view of A0: a pin left out of the abstract, parasitics cut off after half
 # their nets, and the slow model standing in for the fast one
@@ -174,7 +197,8 @@ views-check-bad: $(addprefix $(VIEWS_BAD_SOURCE)/,tsu.gds tsu.lef tsu.v tsu.spef
 	@grep -m3 '^check_views_spef: unannotated' $(VIEWS_BAD_DIR)/spef.log
 	@grep '^check_views_spef: [0-9]\|^spef\|^exit' $(VIEWS_BAD_DIR)/spef.log
 	@echo "views-check-bad: the slow model as the fast one"
-	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_VIEWS=$(VIEWS_BAD_DIR)/timing CHECK_CORNER=FF CHECK_BLOCK=$(VIEWS_BAD_DIR)/block_FF.txt \
+	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_VIEWS=$(VIEWS_BAD_DIR)/timing CHECK_NAME=tsu CHECK_CORNER=FF \
+		CHECK_BLOCK=$(VIEWS_BAD_DIR)/block_FF.txt \
 		CHECK_WORK=$(VIEWS_BAD_DIR) CHECK_OUTPUT=$(VIEWS_BAD_DIR)/top_FF.txt \
 		timeout $(VIEWS_CHECK_SECONDS) openroad -threads 4 -no_init -no_splash -exit scripts/check_views_top.tcl > $(VIEWS_BAD_DIR)/top_FF.log 2>&1
 	-python3 scripts/check_views_timing.py --corners FF --folder $(VIEWS_BAD_DIR) --sdc constraints/tsu_func.sdc \
