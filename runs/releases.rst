@@ -19,3 +19,10 @@ holds no tags: a clone finds a release by the commit below.
      - 2026-12-23
      - A0 and B0 at three lanes, SIGNOFF PASS on ``tsu`` and ``tsu_b0``
      - Run 15: release 1.0
+   * - 1.0.1
+     - b28ce13
+     - 2026-12-23
+     - A0 and B0 as in 1.0; Liberty views that time as the block, the checks'
+       own thread count, fixed GDS dates; SIGNOFF PASS on ``tsu`` and
+       ``tsu_b0``
+     - Run 18: release 1.0.1

@@ -185,3 +185,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 16,207 um2, 55.4%
      - Run 15: release 1.0
+   * - 18 (release 1.0.1)
+     - release 1.0.1, both revisions, PASS
+     - +28.9
+     - 0
+     - +3.1
+     - 59 (A0)
+     - 0
+     - 16,207 um2, 55.4%
+     - Run 18: release 1.0.1
