@@ -29,3 +29,18 @@ tsu_b0,setup_slack_ns,0.028876
 tsu_b0,synth_cells,44312
 tsu_b0,timed_endpoints,38130
 tsu_b0,wire_length_um,382390
+tsu_l4,bench_hit_latency_cycles,16
+tsu_l4,bench_throughput_pct,100
+tsu_l4,cell_area_um2,8054.79
+tsu_l4,core_area_um2,30067.3
+tsu_l4,die_area_um2,31969.7
+tsu_l4,excepted_endpoints,3446
+tsu_l4,exceptions,12
+tsu_l4,hold_slack_ns,0.005265
+tsu_l4,max_delays_ns,6.0251
+tsu_l4,period_ns,0.8417
+tsu_l4,power_mw,92.8416
+tsu_l4,setup_slack_ns,0.019252
+tsu_l4,synth_cells,46273
+tsu_l4,timed_endpoints,38794
+tsu_l4,wire_length_um,456985

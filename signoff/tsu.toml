@@ -1,6 +1,6 @@
 # Kemnay-TSU revision A0, flat block
 
-include = "signoff/tsu.common.toml"
+include = ["signoff/tsu.limits.toml", "signoff/tsu.body.toml"]
 design = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # The B0 RTL is the A0 RTL with eco/b0.patch applied (make b0-rtl). The layout is the A0 database rewired
 # through placed spare cells on metal 2 and above (make b0-eco).
 
-include = "signoff/tsu.common.toml"
+include = ["signoff/tsu.limits.toml", "signoff/tsu.body.toml"]
 name = "tsu_b0"
 design = "design_b0.json"
 

@@ -1,6 +1,6 @@
-# Kemnay-TSU, the parts of the sign-off configuration that both revisions share
+# Kemnay-TSU, the parts of the sign-off configuration that A0, B0 and the derivative tsu_l4 share. Each
+# configuration includes its own limits beside this file.
 
-include = "signoff/tsu.limits.toml"
 related_clocks = [["clk_core", "clk_axi"]]
 
 [[macro]]
