@@ -15,6 +15,10 @@ specification's B0 section, the RTL patch, the layout edit and the flag's
 reset and clear behaviour) by a reviewer who had no part in the B0 edit. That
 reviewer ran directed cases on the patched RTL and on the B0 netlist and found
 no fault in the B0 logic.
+R26 to R29 came from a review of the plan of the four-lane derivative
+``tsu_l4`` by a reviewer new to the plan, who read the requirements and the
+plan's derivative section together with the run records of the released
+design.
 
 Each finding below names the bench run, script or run record that covers it.
 The trial B0 run (run record "Run 12: trial B0 run"), the B0 testbench runs
@@ -265,3 +269,59 @@ and the walker pipeline model is described in "Protocol models".
      - low
      - The specification gives the tap lengths of the edit.
      - B0 edit log (``make b0-eco``)
+   * - R26
+     - The plan claimed that four lanes cover a full-screen 4K120 layer, but
+       it counted cache hits only. One fill is outstanding at a time and
+       stalls the walker about 18 cycles even when the L1 side answers at
+       once. A 4K120 layer leaves 1,188 - 995 = 193 million spare cycles a
+       second. A 4K frame needs at least 32,400 tile fills, and in tile-row
+       order with 16 lines per tile row each tile is fetched three times,
+       which makes 11.7 million fills and 210 million stall cycles a second.
+       One sampler then filters at most 981 million samples a second with no
+       L1 latency, and 850 million with 16 cycles of L1 latency.
+     - high
+     - 1,188 million samples a second is stated as the hit rate. A
+       performance run outside the testbench streams a full 4K frame with a
+       modelled L1 latency of 0, 16 and 32 cycles at three and four lanes,
+       and its result is stated whether the layer is met or not. Prefetch or
+       a second outstanding fill would change the function and is outside
+       the derivative.
+     - performance run (``make perf``), run record "Run 17: a full 4K frame
+       through the RTL": 980 million at four lanes with no L1 latency, not
+       met
+   * - R27
+     - The plan claimed that the latency budget holds under load at four
+       lanes. An 8-probe sample accepted at e0 holds its setup until e8, so a
+       1-probe sample accepted at e1 loads its setup at e9 and returns after
+       16 + 7 = 23 cycles, against 18.
+     - medium
+     - The budget is read as in A0, for a sample with nothing ahead of it.
+       "Kemnay-TSU interface", section Latency and throughput, states the
+       latency at four lanes and the wait behind earlier samples.
+     - bench runs workload and directed with TSU_B0 and TSU_LANES=4
+       (isolated hits 16 cycles), directed latency cases
+       (``make latency-l4``, 23 cycles behind an 8-probe sample), and the
+       interface's statement of the wait
+   * - R28
+     - The outline rule contradicted the fixed strip height. A0's rule gives
+       321 rows (86.67 um) and a die 91.0 um tall at four lanes. The added
+       length was also placed wrongly. With the SRAM pairs flush to both
+       ends it widens the control gap, and the south band at
+       349.38 x 85.86 um has 136 um2 less room than in the four-lane trial
+       that routed.
+     - medium
+     - The height is fixed at A0's 318 rows, and the width is the area at
+       53% over 85.86 um, rounded up to whole sites. A placement and global
+       route at that outline is run before the outline is frozen.
+     - trial placements and global routes at the derivative's outline (run
+       record "Run 19: the derivative's outline"), floorplan check script
+       (``make check-floorplan-l4``)
+   * - R29
+     - The spare gates were sized at 2% of the placed area. At four lanes 2%
+       of a placed 7,618 um2 is 152.4 um2, which is 1.89% of the routed
+       8,059.9 um2.
+     - medium
+     - The gates are sized at 2.2% of the placed area, and the 2% is
+       measured on the routed layout.
+     - spare map (``handoff/spare_map_tsu_l4.txt``) and floorplan check
+       script on the routed derivative: 2.13% routed

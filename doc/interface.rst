@@ -930,3 +930,88 @@ exactly one cycle to every probe at two and three lanes. At four lanes lane n
 always takes texel n in the cycle in which the quad arrives. The bilinear
 filter takes each quad as its texel 3 leaves the lanes, and no quad overtakes
 another, so the results keep the request order.
+
+Four lanes (tsu_l4)
+-------------------
+
+The derivative ``tsu_l4`` has the ports, formats and registers of revision B0
+and four lanes ("Kemnay-TSU specification", section Derivative tsu_l4).
+
+A sample that waits behind no earlier sample passes the pipeline at one
+register an edge, as drawn in "Kemnay-TSU specification", section Pipeline
+and latency. res_valid is loaded at e15, so t1 = t0 + 16 for an isotropic
+hit, and each further probe adds exactly one cycle. The budget of 18 cycles,
+plus one for each further probe, applies to such a sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - N
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - t1 - t0 at four lanes
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+   * - budget
+     - 18
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+     - 24
+     - 25
+
+The walker takes one probe a cycle, so isotropic hits offered in every cycle
+do not queue at four lanes, and each returns after 16 cycles. A sample behind
+a multi-probe sample still waits. It waits one cycle for each probe of the
+earlier samples that the walker has still to take when the sample would
+otherwise reach the walk stage, and its latency grows by that wait. An 8-probe
+sample accepted at t0 holds the setup register until e8, so an isotropic hit
+accepted at t0 + 1 loads setup at e9 and returns 16 + 7 = 23 cycles after its
+own acceptance, over the budget of 18. A conflict stall or a miss of an
+earlier sample, and a result FIFO that res_ready has left full, add their own
+wait in the same way.
+
+The cycles below were measured on the B0 RTL with ``make latency-l4``. The
+target runs directed cases in the simulator at four lanes and, for
+comparison, at three. Each case samples one cached tile without a bank
+conflict after a single fill, with res_ready held high, and counts from the
+acceptance edge to the first edge at which res_valid is high. The same target
+runs the testbench's workload and directed runs with ``+define+TSU_B0`` and
+``+define+TSU_LANES=4``. Both passed, with ``FIGURE throughput_pct 100.00``
+and ``FIGURE hit_latency_cycles 16``, and the workload run measured 17 to 23
+cycles for isolated samples of 2 to 8 probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Case
+     - Four lanes
+     - Three lanes
+   * - isotropic hit, nothing ahead
+     - 16
+     - 17
+   * - 8-probe hit, nothing ahead
+     - 23
+     - 26
+   * - isotropic hit accepted one cycle after an 8-probe hit
+     - 23
+     - 26
+   * - eight isotropic hits offered in consecutive cycles
+     - 16 each
+     - 17, 17, 17, 18, 18, 18, 19, 19

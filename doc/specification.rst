@@ -49,9 +49,9 @@ record in runs/ holds the decision and the counts by unit.
 At 1.188 GHz and three lanes, one sampler filters 891 million isotropic
 samples a second (three texels a cycle, four texels a sample). A full-screen
 4K120 layer needs 3840 x 2160 x 120 = 995 million samples a second, so one
-sampler at three lanes covers 89.5% of it. Four lanes would give 1.188 billion
-samples a second, which covers the layer. An N-probe sample divides these
-rates by N.
+sampler at three lanes covers 89.5% of it. Four lanes would give a hit rate of
+1.188 billion samples a second. Whether that covers the layer depends on the
+fills (section Derivative tsu_l4). An N-probe sample divides these rates by N.
 
 Register block budget
 ---------------------
@@ -892,6 +892,269 @@ testbench run.
 
 The B0 edit is tried on the A0 database (the trial B0 run) before A0 is
 signed off.
+
+Derivative tsu_l4
+=================
+
+The derivative ``tsu_l4`` is a full-layer block with the function of revision
+B0 and four conversion lanes. It takes a new, longer strip of the same height
+as A0 between the same neighbours, and it is laid out with the project's own
+flow from synthesis on, not edited from the A0 database. It is signed off
+under its own configuration, ``tsu_l4``, with limits of its own. Whatever this
+section does not change is as in A0 and B0.
+
+Function
+--------
+
+The RTL is the B0 RTL (the A0 RTL with the B0 patch, which ``make b0-rtl``
+writes) with ``LANES = 4`` (``TSU_LANES=4``). The two B0 changes of section
+Revision B0 are synthesized as ordinary logic. The conflict flag is an
+ordinary flop of the register block's core side
+(``u_regs_core.conflict_seen``), set from the issue stage's stall, and it
+takes its own position on a clk_core chain like any other flop. No spare cell
+is rewired, so the nets of section Kept nets need not survive by name, and the
+derivative's flow keeps no net by name. Nothing else in the function changes.
+
+The testbench is the released one, unchanged, run with ``+define+TSU_B0`` and
+``+define+TSU_LANES=4``. It checks the throughput against 4N/L cycles, and its
+reference model takes the lane count.
+
+Outline
+-------
+
+The derivative is estimated at 53,000 placed cells (the four-lane layout of
+run record "Run 10: lane count, again" placed 52,688), and its limits set the
+cell ceiling at twice the estimate, 106,000.
+
+The core height is fixed at A0's 318 rows (85.86 um), because the neighbours
+to the north and south set the strip height. A0's rule, which takes the height
+from the area, would give 321 rows and a die 91.0 um tall here. The width is
+the core area at the starting utilization of 53% (0.4 points kept for the
+taps, as in A0) over 85.86 um, rounded up to whole sites of 0.054 um. The area
+comes from the derivative's own synthesis, with every flop counted at the
+area of its scan twin.
+
+The figures below are measured on the current RTL by the derivative's
+synthesis (``make l4-synth``, 46,285 cells of which 9,157 are registers) and
+its floorplan (``make l4-floorplan``). The outline is frozen at the
+derivative's RTL freeze, with the same derivation, and the die area then
+becomes a goal of its limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - tsu_l4
+     - A0
+   * - standard cells, scan flops included
+     - 7,386.4 um2
+     - 7,070 um2
+   * - SRAMs
+     - 8,426.9 um2
+     - 8,427 um2
+   * - core area asked by 52.6% (53% less taps)
+     - 30,063 um2
+     - 29,461 um2
+   * - core height, 318 rows
+     - 85.86 um
+     - 85.86 um
+   * - core width, 30,063 / 85.86 = 350.14 um rounded up to 6,485 sites
+     - 350.19 um
+     - 343.17 um
+   * - die, with a margin of 2.16 um on every side
+     - 354.51 x 90.18 um
+     - 347.49 x 90.18 um
+   * - die area
+     - 31,969.7 um2
+     - 31,337 um2
+
+Pins
+----
+
+The pins keep A0's edges, order and layers (section Pins and layers), placed
+by the same rule over the longer edges. The
+request and fill links are on the north edge, the result link on the south
+edge, and the AXI4-Lite port, the clocks, the resets and the test ports on the
+west edge.
+
+Floorplan and regions
+---------------------
+
+The SRAM row keeps A0's order and pairing, with the pairs flush to both ends::
+
+    L0 L1, L2 L3, C0 C1, control gap, C2 C3, L4 L5, L6 L7
+
+The added length therefore widens the control gap to 350.19 - 290.6 = 59.6 um
+(52.5 um in A0). The south band is 85.86 - 42 = 43.9 um tall, as in A0.
+
+The A0 layout placed the tag store about 65 um east of the control gap and
+left an empty band under L5 to L7, while the lanes and the filter crowded at
+mid-length. In the derivative one placement region holds the front end below
+the control gap: the registers of the tag store (``u_front.u_tags``) and of
+the fill staging (``u_front.u_fill``), with those of the request, walker and
+issue stages that feed the tag compare and the fill, and every cell whose
+loads or whose drivers all lie in the region already. The region is found by
+a query of the placed SRAMs as the widest space between two of them in the
+row (x 147.48 to 207.03 um of the die), from the core's south edge to the
+row's halo, and other cells may share it; spare islands that stand in it join
+it. The lanes then take the control gap itself and the south band west of the
+region, and the filter, accumulator and FIFO the band to the east. The plan's
+other placement, with the request, walker and issue stages in the gap itself
+and only the tag store and fill staging below it, was tried and routed worse
+(run record "Run 19: the derivative's outline").
+
+A placement and global route at the derivative's outline was run before the
+outline was frozen. With the region above, the routing stage's global route
+ends with 90 tracks of overflow on the gcell edges along the gap's walls,
+against 59 in A0 and against the aim of none, and the detailed router
+leaves no violation (run record "Run 19: the derivative's outline"). The
+outline was frozen at 350.19 x 85.86 um of core, 354.51 x 90.18 um of die,
+31,969.7 um2.
+
+Clock and power
+---------------
+
+The clock plan is A0's (section Clock tree). The clk_core tree serves the
+registers, and the SRAM clock pins are hung on the register tree with an early
+arrival where hold at the SRAM inputs needs it. Where the layout shows that
+the early arrival is not needed, the plan is amended with the measured reason.
+The insertion delay of clk_axi is matched to that of clk_core within 30 ps.
+Insertion delay and skew are tabled for each clock and group from the routed
+layout.
+
+Measured on the final layout with extracted wires (own check clock_skew,
+``make checks CHECK_STAGE=l4``), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - clock
+     - group
+     - late mean
+     - late skew
+     - early mean
+     - early skew
+   * - clk_core
+     - registers
+     - 322.1
+     - 45.0
+     - 163.3
+     - 24.2
+   * - clk_core
+     - port registers
+     - 320.6
+     - 33.2
+     - 163.4
+     - 15.8
+   * - clk_core
+     - transfer registers
+     - 321.9
+     - 19.3
+     - 160.9
+     - 10.8
+   * - clk_core
+     - SRAMs
+     - 305.5
+     - 25.4
+     - 156.6
+     - 12.9
+   * - clk_axi
+     - registers
+     - 325.7
+     - 12.3
+     - 169.8
+     - 5.8
+
+clk_axi meets clk_core at the transfer registers within 3.9 ps late and
+9.0 ps early (limit 30 ps). The SRAM clocks aim 40 ps ahead of the
+registers' mean and arrive 16.6 ps ahead (late) and 6.7 ps ahead (early),
+the nearest that the tree's leaves beside the SRAM pins gave. The plan
+is amended by that measurement: hold at the SRAM inputs is met with 12.9 ps
+to spare at the fast corner (``u_datapath.g_luma[4]`` bank, address pin 2),
+so the larger lead is not needed.
+
+The power grid is A0's (section Power grid). Static IR drop must stay within
+3% on each rail, with 3 mW in each SRAM.
+
+Spare cells
+-----------
+
+The spare islands follow A0's rules (section Spare cells): mixed spare gates,
+16 spare scan flops, and every flop within 20 um of an island as a wire runs.
+The clock tree and hold repair add about 6% of cell area after placement, so
+the gates are sized at 2.2% of the placed standard-cell area, and the 2% is
+measured on the routed layout.
+
+The derivative's placement sized 131 gate sets (1,703 gates) in 82 islands
+for 7,626.0 um2 of placed cells, and added 16 spare scan flops; 13 islands
+stand in the front-end region. On the routed layout the spare gates take
+168.1 um2, 2.13% of 7,877.3 um2 of standard cells, and every flop lies
+within 17.0 um of a free spare gate of every type (floorplan check and own
+check spare_reach on the final layout; spare map ``handoff/spare_map_tsu_l4.txt``).
+
+Scan chains
+-----------
+
+The chain rule is A0's (section Scan and clock gating). The flops are stitched
+into 16 chains. Chains 0 to 14 hold the clk_core flops and differ by at most
+one flop, and chain 15 holds the clk_axi flops. No spare flop is on a chain,
+as in A0. The conflict flag is an ordinary clk_core flop on its chain. The
+chain lengths and the shift cycles come from the routed layout.
+
+On the routed derivative chains 0 to 14 hold 571 or 572 flops and chain 15
+holds the 584 clk_axi flops, so a pattern shifts for 584 cycles, as in A0;
+9,153 scan flops in all (chain table ``handoff/scan_chains_tsu_l4.txt``).
+
+Timing and latency
+------------------
+
+The clocks, modes, uncertainties, on-chip variation, corners and port budgets
+are A0's (section Targets). SLVT cells must stay at or below 35% of all cells.
+
+At four lanes the walker issues a probe in every cycle, and the lane feed
+passes each quad straight through, lane n taking texel n. The walker's advance,
+with its conflict and reuse check, stays within one cycle. In B0 the chroma
+reuse hits feed that advance, and in the derivative this path is timed as
+ordinary logic, so the B0 margins of section Margins do not apply. The
+20-entry result FIFO covers the credit loop at one sample a cycle.
+
+The latency budget is 18 cycles for an isotropic hit without a conflict, and
+one more cycle for each further probe. As in A0 it applies to a sample with
+nothing ahead of it (section Pipeline and latency, where the table is drawn
+for four lanes and gives 16 cycles). A sample queued behind a longer one still
+waits for the walker at any lane count. For example, an 8-probe sample
+accepted at e0 holds the setup register until e8, so a 1-probe sample accepted
+at e1 loads setup at e9 and returns after 16 + 7 = 23 cycles.
+"Kemnay-TSU interface", section Latency and throughput, gives the latency at
+four lanes and the measured cycles.
+
+Performance
+-----------
+
+At three lanes one sampler filters 891 million isotropic hits a second, 89.5%
+of a full-screen 4K120 layer (995 million). Four lanes give a hit rate of one
+isotropic sample a cycle, 1,188 million a second. Whether one sampler sustains
+the layer depends on the fills. One fill is outstanding at a time and stalls
+the walker about 18 cycles even when the L1 side answers at once, and a 4K
+frame needs at least 32,400 tile fills. The sustained rate is therefore stated
+from a performance run (``make perf``), which streams a full 4K frame through
+the RTL with a modelled L1 latency of 0, 16 and 32 cycles at three and four
+lanes.
+
+The run (run record "Run 17: a full 4K frame through the RTL") does not meet
+the layer in the headline order, 16 x 16 pixel tiles in rows. At four lanes
+one sampler reaches 980 million samples a second with an L1 that answers at
+once (98.5% of 995 million), 866 million (87.0%) with 16 cycles of L1
+latency and 761 million (76.5%) with 32. Three lanes reach 772, 699 and 629
+million. The order takes about three fills a texture tile, and each fill
+costs the walker about 16 cycles plus the L1 latency. Larger screen tiles
+meet the layer at four lanes: 32 x 32 tiles at an L1 latency of 0 (1,039
+million), 64 x 64 tiles up to 16 (1,000 million). A second outstanding fill
+(about 1,000 million at N = 0) or a prefetch (980 to 1,017 million at any N)
+would be needed in the headline order; both change the function and are not
+part of the derivative.
 
 Targets
 =======
