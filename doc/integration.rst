@@ -365,3 +365,47 @@ identical to A0, which the layer XOR shows. The outline, pins and cell
 placement are the same in both revisions, so B0 can replace A0 without any
 change to the chip floorplan or to the connections at its pins. Only scan
 chain 7 changes (section Scan), so the tester needs the B0 patterns.
+
+Derivative tsu_l4
+=================
+
+``tsu_l4`` is the function of revision B0 at four lanes in a longer strip of
+the same height: die 354.51 x 90.18 um (core 350.19 x 85.86 um), against
+347.49 x 90.18 um for A0 and B0. Its pins keep A0's edges, sides and layers,
+placed by the same rule over the longer edges, so the chip floorplan takes a
+new slot for it; it is not a drop-in replacement for A0 or B0. Its clocks, resets,
+modes, port budgets and registers are those of B0, and its scan chains
+follow the same rule: chains 0 to 14 hold 571 or 572 clk_core flops, chain 15
+the 584 clk_axi flops, so a pattern shifts for 584 cycles. Its own chain
+table is ``handoff/scan_chains_tsu_l4.txt`` and its spare map
+``handoff/spare_map_tsu_l4.txt``.
+
+``make views`` writes its views into ``build/views/tsu_l4/`` under its own
+name, so that they cannot be taken for those of A0 or B0: ``tsu_l4.gds``,
+``tsu_l4.lef``, ``tsu_l4_SS.lib``, ``tsu_l4_TT.lib``, ``tsu_l4_FF.lib``,
+``tsu_l4.v``, ``tsu_l4_sim.v``, ``tsu_l4.spef``, ``tsu_l4_func.sdc`` and
+``tsu_l4_shift.sdc``. The cell inside is ``tsu`` in every revision, so a chip
+that holds more than one revision renames it. The models contain what those of
+A0 and B0 contain (section Hand-off views). ``make views-check`` passed on
+them at SS, TT and FF: setup within +1.1 ps of the block's port slack, hold
+never above it, and hold at the scan inputs up to 12.1 ps pessimistic at SS.
+
+Clock insertion at the registers is about 322 ps (late, SS) and 163 ps
+(early, FF) on clk_core and 326 and 170 ps on clk_axi, with the SRAMs
+clocked 16.6 ps ahead of the registers (specification, section Derivative
+tsu_l4).
+
+Latency at four lanes: an isotropic hit with nothing ahead returns after
+16 cycles, and isotropic hits offered in every cycle do not queue. A sample
+behind a multi-probe sample waits one cycle for each probe that the walker
+still has to take; an isotropic hit behind an 8-probe sample returns after
+23 cycles ("Kemnay-TSU interface", section Latency and throughput).
+
+Throughput: four lanes filter one isotropic hit a cycle, 1,188 million
+samples a second, but one sampler does not sustain a full-screen 4K120 layer
+(995 million) in 16 x 16 pixel tiles: 980 million with an L1 that answers at
+once, 866 million with 16 cycles of L1 latency and 761 million with 32 (run
+record "Run 17: a full 4K frame through the RTL"). Larger screen tiles help:
+32 x 32 tiles meet the layer with the fastest L1 and 64 x 64 tiles up to 16
+cycles of L1 latency. The chip should plan for that rate or for a traversal
+in larger tiles.

@@ -1,11 +1,12 @@
-# Hand-off reports: spare-cell maps of A0 and B0, and the layer XOR of B0 against A0
+# Hand-off reports: spare-cell maps of A0, B0 and the derivative tsu_l4, and the layer XOR of B0 against A0
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_COPY ?= handoff
 HANDOFF_A0 := $(BUILD)/tsu/final
 HANDOFF_B0 := $(BUILD)/tsu/b0
 HANDOFF_THREADS := 4
-HANDOFF_MAPS := spare_map_a0.txt spare_map_b0.txt
+HANDOFF_L4 := $(BUILD)/tsu_l4/final
+HANDOFF_MAPS := spare_map_a0.txt spare_map_b0.txt spare_map_tsu_l4.txt
 HANDOFF_XOR := layer_xor_b0.txt
 SPARE_MAP_CMD = openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/spare_map.tcl
 LAYER_XOR_CMD = $(PYTHON_EXE) scripts/layer_xor.py --layer-map $(B0_LAYER_MAP) --tech-lef $(B0_TECH_LEF) \
@@ -56,6 +57,13 @@ $(HANDOFF_DIR)/spare_map_b0.txt: scripts/spare_map.tcl handoff-force
 	@rm -f $@
 	SPARE_REVISION=B0 SPARE_DEF=$(HANDOFF_B0)/tsu.def SPARE_ECO_LOG=$(HANDOFF_B0)/eco.log SPARE_MAP=$@.new \
 		$(SPARE_MAP_CMD)
+	mv $@.new $@
+
+$(HANDOFF_DIR)/spare_map_tsu_l4.txt: scripts/spare_map.tcl handoff-force
+	$(call need_file,$(HANDOFF_L4)/tsu.def,make l4-finish)
+	@mkdir -p $(@D)
+	@rm -f $@
+	SPARE_REVISION=tsu_l4 SPARE_DEF=$(HANDOFF_L4)/tsu.def SPARE_MAP=$@.new $(SPARE_MAP_CMD)
 	mv $@.new $@
 
 spare-map-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MAPS))

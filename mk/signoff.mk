@@ -1,9 +1,9 @@
-# Sign-off of both revisions from a clean checkout
+# Sign-off of A0, B0 and the derivative tsu_l4 from a clean checkout
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff signoff-a0 signoff-b0 b0-synth
+.PHONY: signoff signoff-ab signoff-a0 signoff-b0 signoff-l4 signoff-handoff b0-synth
 
 # Run the sign-off command with the release bars and accept only SIGNOFF PASS
 # Arguments: configuration and output folder. The exit status goes through a file because the output is shown
@@ -19,10 +19,17 @@ define signoff_release
 	esac
 endef
 
+# A0 and then B0, which is edited from A0's database, run beside the derivative, each sign-off run on seven
+# threads. The hand-off views and reports of all three follow.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-a0 && $(MAKE) --no-print-directory signoff-b0 || exit 1; \
-	echo "signoff: both revisions and their hand-off views passed in $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-ab signoff-l4 SIGNOFF_THREADS=7 || exit 1; \
+	$(MAKE) --no-print-directory signoff-handoff || exit 1; \
+	echo "signoff: A0, B0, tsu_l4 and their hand-off views passed in $$(( $$(date +%s) - start )) s"
+
+signoff-ab:
+	$(MAKE) --no-print-directory signoff-a0
+	$(MAKE) --no-print-directory signoff-b0
 
 # A0: the flow, the sign-off command and the own checks
 signoff-a0: finish
@@ -42,6 +49,20 @@ signoff-b0: finish
 	@echo "signoff: B0, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=b0
 	$(MAKE) --no-print-directory check-floorplan-b0 b0-equiv bench-b0 proof-mutant23
-	@echo "signoff: hand-off views and reports of both revisions"
+
+# The derivative: its flow, the sign-off command, the own checks, the equivalence and the latency runs
+signoff-l4:
+	@echo "signoff: tsu_l4, the B0 RTL at four lanes and its layout"
+	$(MAKE) --no-print-directory b0-rtl
+	$(MAKE) --no-print-directory l4-finish
+	@echo "signoff: tsu_l4, every check of the sign-off command"
+	$(call signoff_release,signoff/tsu_l4.toml,$(SIGNOFF_DIR)/release_tsu_l4)
+	@echo "signoff: tsu_l4, the project's own checks"
+	$(MAKE) --no-print-directory checks CHECK_STAGE=l4
+	$(MAKE) --no-print-directory check-floorplan-l4 l4-equiv latency-l4
+
+# Hand-off views and reports of all three
+signoff-handoff:
+	@echo "signoff: hand-off views and reports of A0, B0 and tsu_l4"
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory spare-map-check b0-xor-report-check

@@ -2,7 +2,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/views-check
-VIEWS_REVISIONS := a0 b0
+VIEWS_REVISIONS := a0 b0 tsu_l4
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 

@@ -194,3 +194,30 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 16,207 um2, 55.4%
      - Run 18: release 1.0.1
+   * - 19 (tsu_l4 E0 to E16)
+     - placement and global route, trials of the derivative's outline
+     - -3.5 (E16, global-route estimate)
+     - -5 (E16)
+     - not timed
+     - 37 (E16), 65 (no region)
+     - not run
+     - 350.19 x 85.86 um core
+     - Run 19: the derivative's outline
+   * - 20 (l4-1)
+     - tsu_l4 sign-off, FAIL (hold, record)
+     - +21.3
+     - 0
+     - -0.6
+     - 393
+     - 0
+     - 8,184.7 um2
+     - Run 20: tsu_l4 sign-off
+   * - 21 (l4-2)
+     - tsu_l4 sign-off, every check, PASS
+     - +19.3
+     - 0
+     - +5.3
+     - 90
+     - 0
+     - 8,054.8 um2, 55.2%
+     - Run 20: tsu_l4 sign-off

@@ -118,6 +118,15 @@ if {[catch {
         puts $report [format "clk_axi against clk_core at the transfer registers, %s: %.1f ps" $label $mismatch]
         if {$mismatch > $worst_mismatch} { set worst_mismatch $mismatch }
     }
+    # Hold at the SRAM inputs, which the SRAMs' early clock serves, at the fast corner
+    set sram_inputs {}
+    foreach cell [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] {
+        lappend sram_inputs {*}[get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    }
+    set path [lindex [find_timing_paths -to $sram_inputs -path_delay min -corner fast] 0]
+    if {$path eq ""} { error "no hold path into the SRAM inputs" }
+    puts $report [format "\nworst hold slack at the SRAM inputs, fast corner: %.1f ps at %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
     puts $report [format "\nworst insertion mismatch %.1f ps, limit %.1f ps" $worst_mismatch $match_limit]
     close $report
 

@@ -40,7 +40,7 @@ UNIT_RULES = [
 ]
 
 # Cells made by the layout flow, by name. Buffers stay grey but pass a unit on to the logic around them.
-NEUTRAL_RULES = r"clkbuf_|(sram_clock_buffer_|clk_axi_delay|rebuffer|hold|load_slew|port_buffer|scan_out_buffer_)\d"
+NEUTRAL_RULES = r"clkbuf_|(sram_clock_buffer_|clk_axi_delay|eco_hold|rebuffer|hold|load_slew|port_buffer|scan_out_buffer_)\d"
 ANONYMOUS_RULES = r"(_\d+_(_\d+)?|remap\d+)$"
 PHYSICAL_RULES = r"(FILLER_|TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)"
 SRAM_RULE = r"u_datapath\.g_(luma|chroma)\[(\d+)\]\.u_bank\.u_sram\.u_ram$"
