@@ -26,3 +26,9 @@ holds no tags: a clone finds a release by the commit below.
        own thread count, fixed GDS dates; SIGNOFF PASS on ``tsu`` and
        ``tsu_b0``
      - Run 18: release 1.0.1
+   * - 1.1
+     - 9281f05
+     - 2026-12-23
+     - A0 and B0 as in 1.0.1, and the four-lane derivative ``tsu_l4``;
+       SIGNOFF PASS on ``tsu``, ``tsu_b0`` and ``tsu_l4``
+     - Run 21: release 1.1

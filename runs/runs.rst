@@ -210,7 +210,7 @@ something has a record in this folder, named by its title in the last column.
      - -0.6
      - 393
      - 0
-     - 8,184.7 um2
+     - 16,611.6 um2
      - Run 20: tsu_l4 sign-off
    * - 21 (l4-2)
      - tsu_l4 sign-off, every check, PASS
@@ -219,5 +219,14 @@ something has a record in this folder, named by its title in the last column.
      - +5.3
      - 90
      - 0
-     - 8,054.8 um2, 55.2%
+     - 16,481.7 um2, 55.2%
      - Run 20: tsu_l4 sign-off
+   * - 22 (release 1.1)
+     - release 1.1, A0, B0 and tsu_l4, PASS
+     - +28.9 (A0, B0), +19.3 (tsu_l4)
+     - 0
+     - +3.1, +5.3
+     - 59 (A0), 90 (tsu_l4)
+     - 0
+     - 16,207 um2 (A0), 16,481.7 um2 (tsu_l4)
+     - Run 21: release 1.1
