@@ -11,7 +11,3 @@ synth = "build/tsu_l4/synth/tsu.v"
 def = "build/tsu_l4/final/tsu.def"
 gds = "build/tsu_l4/final/tsu.gds"
 
-# outline frozen at the derivative's RTL freeze: core 350.19 x 85.86 um, die 354.51 x 90.18 um
-[[goal]]
-figure = "die_area_um2"
-max = 31970
