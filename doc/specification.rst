@@ -1156,6 +1156,284 @@ million), 64 x 64 tiles up to 16 (1,000 million). A second outstanding fill
 would be needed in the headline order; both change the function and are not
 part of the derivative.
 
+Derivative tsu_l4p
+==================
+
+The derivative ``tsu_l4p`` is ``tsu_l4`` with a front end that looks tiles up
+ahead of the walker. It keeps a queue of probes that have passed lookup,
+requests the fills of later probes while earlier probes still issue, and
+writes the fill beats into the banks without draining the pipeline. It is a
+full-layer block in an outline of its own, signed off under its own
+configuration, ``tsu_l4p``. Whatever this section does not change is as in
+``tsu_l4`` (section Derivative tsu_l4).
+
+Function
+--------
+
+The RTL is the B0 RTL at ``LANES = 4`` (``TSU_LANES=4``) in which the front
+end is replaced. The files of the new front end stand in ``rtl/l4p/``, one
+module per file. ``tsu_front`` keeps its ports, so the top level and every
+other unit are the B0 files unchanged. The front end holds these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Work
+   * - ``tsu_request``, ``tsu_walker``
+     - B0's, unchanged (request buffer, setup and walk)
+   * - ``tsu_lookup``
+     - tag store with pending bits, tag compare of the walk register, victim
+       choice and line allocation
+   * - ``tsu_references``
+     - reference count of each slot
+   * - ``tsu_miss_queue``
+     - lines allocated at lookup and not yet requested, in lookup order
+   * - ``tsu_probe_queue``
+     - probes that have passed lookup, in order, in two SRAMs behind the SRAM
+       wrapper
+   * - ``tsu_issue``
+     - B0's issue stage, fed by the head of the probe queue, with the wait
+       for filled slots and the bank arbitration against fill beats
+   * - ``tsu_fill``
+     - fill requests from the miss queue and beat writes without a drain
+
+For a stream whose texture contents do not change in the L1 while it runs,
+the results, their values and their order, are those of B0, and the
+reference model of the released testbench applies unchanged. The registers
+are B0's. The fill link keeps its contract: one fill outstanding, and 12 beats
+in order after each request. What differs at the ports is listed in
+"Kemnay-TSU interface", section Fills ahead (tsu_l4p).
+
+Pipeline and latency
+--------------------
+
+The table gives the pipeline of ``tsu_l4p`` for a sample with nothing ahead of
+it, in the notation of section Pipeline and latency. Every stage from e5 on is
+the stage of ``tsu_l4`` two edges later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Register
+     - Work before it
+   * - e0
+     - request register
+     - capture
+   * - e1
+     - setup
+     - first probe position, N, weight row, tag
+   * - e2
+     - walk
+     - probe position, tile window, needed mask, weight, flags
+   * - e3
+     - lookup register
+     - lookup: tag compare, slots, line allocation, references taken
+   * - e4
+     - queue head
+     - probe queue, bypassed while it is empty
+   * - e5
+     - issue
+     - wait for filled slots, reuse terms of the next probe
+   * - e6 to e17
+     - bank address to result output register
+     - as e4 to e15 of ``tsu_l4``
+
+res_valid is therefore sampled high at e18, and the hit latency of an
+isotropic sample without a conflict is 18 cycles, the budget. Each further
+probe adds one cycle.
+
+Lookup
+------
+
+The tag store holds the 64 lines of section Lines and tags. Each way has a
+22-bit key, a valid bit and a pending bit. A way is valid from its allocation
+until it is chosen as a victim or an INVALIDATE clears it, and pending from
+its allocation until the last beat of its fill is written.
+
+The walk register's probe compares the four tiles of its window against the
+valid keys, as in A0. A needed tile that matches a valid way hits, pending or
+not. If every needed tile hits, the probe moves to the lookup register with
+its four slots, and a reference is taken on the slot of each needed tile.
+
+If a needed tile misses, the first missing tile in window order takes a
+victim way of its set in that cycle, and the probe stays in the walk register.
+The victim is chosen round-robin among the ways of the set whose reference
+count is 0 and which are not pending. The set's 2-bit pointer starts at way 0
+after reset and moves to the way after the chosen one. The way's key is
+written, valid and pending are set, and the line joins the miss queue. The
+probe compares again in the next cycle, so a probe with k missing tiles
+spends k cycles in allocation. Lookup waits, with the probe in the walk
+register, while the set of its first missing tile has no free way or the miss
+queue is full.
+
+A probe never needs two ways of one set, because its four tiles lie in four
+different sets. A set whose four ways are all referenced frees a way once
+the queued probes ahead reach the gather stage, and a queued probe issues
+once its fills complete in lookup order, so lookup cannot wait forever.
+
+References
+----------
+
+A slot is referenced from the lookup of a probe that needs it until that
+probe's last words have been loaded into the gather and reuse registers (the
+gather edge, e8 for a probe with nothing ahead). Only then can the slot be
+chosen as a victim. Its fill can start at the earliest one edge after the
+allocation, and the reuse registers of the victim slot are cleared at that
+start. No read of the victim is therefore queued or in flight, and no reuse
+register can still take a word of it, when its beats are written.
+
+Each slot has a 10-bit reference count. The count is raised by one at the
+lookup edge of each probe that needs the slot and lowered by one at that
+probe's gather edge, and both can happen in one cycle. At most 512 probes
+wait in the queue and at most seven more stand in the lookup register, the
+queue's buffers, issue, bank address, SRAM and gather stages, so a count never
+exceeds 519, below 1,023.
+
+Miss queue
+----------
+
+The miss queue holds up to eight lines in lookup order, each as its fill
+request line (texture, level, tile y and x) and the victim way. A full queue
+makes lookup wait.
+
+Probe queue
+-----------
+
+A probe that has passed lookup waits in the probe queue until it issues. A
+queued probe takes 63 bits, so two probes share one 128-bit word of two
+256 x 64 SRAMs, which gives 512 probes in the SRAMs. The word of a probe is
+given below. The sets of the window's other three tiles follow from the
+first tile's set, because the window's columns and rows are consecutive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Bits
+     - Width
+     - Field
+   * - [15:0]
+     - 16
+     - sample tag
+   * - [16], [17]
+     - 2
+     - first and last probe of the sample
+   * - [26:18]
+     - 9
+     - probe weight
+   * - [34:27], [42:35]
+     - 16
+     - fx, fy
+   * - [46:43], [50:47]
+     - 8
+     - x0 and y0 within the tile
+   * - [54:51]
+     - 4
+     - set of window tile (0, 0)
+   * - [62:55]
+     - 8
+     - way of each window tile, tile (c, r) at [56+2(c+2r):55+2(c+2r)]
+
+The plan held the sample tag back in the result FIFO's entry. That would
+reserve an entry at lookup and limit the queue to 20 samples, too few to
+cover one fill at 32 cycles of L1 latency, so the tag stays in the probe word
+and the result credit is taken at issue, as in ``tsu_l4``.
+
+The SRAMs' single port alternates between a write cycle and a read cycle.
+Probes arriving from the lookup register are paired in a tail buffer and
+written a word at a time. Words are read ahead into a head buffer, which
+holds the probes that issue sees. One probe can enter and one leave in each
+cycle. While the SRAMs hold no word, a probe passes from the lookup register
+straight to the head buffer, so the queue adds one edge (e4) to the latency of
+a lone sample. A probe never overtakes an older one.
+
+Issue
+-----
+
+The head probe issues as in ``tsu_l4`` once every slot that it needs is
+filled (not pending). Bank addresses, conflicts, the reuse registers, the two
+B0 changes, the result credits and the lane-rate counter are those of
+``tsu_l4``. The probe's slots go down the pipeline with it, and its references
+end at the gather edge.
+
+Fill
+----
+
+The fill unit takes the oldest line of the miss queue, raises its request and
+holds it until the transfer. One fill is outstanding at a time. At the start
+of a fill the reuse registers that hold a word of the victim slot are cleared
+and no other. Nothing is drained. Each accepted beat is registered and
+written to its four banks in the next cycle, as in ``tsu_l4``, and the way
+turns from pending to filled with the write of the last beat.
+
+The banks have one port, so a beat may not be written in a cycle in which
+issue reads any of its four banks. fill_ready is raised for a cycle only in a
+fill's beat phase, and in a cycle in which fill_ready is high, issue reads none
+of the banks that the next beat writes. A probe that needs one of them waits
+that cycle. The fill unit keeps fill_ready low while issue reads those banks,
+for at most 4 cycles a beat: fill_valid is never high with fill_ready low for
+more than 4 consecutive cycles. After the last beat the next line of the
+miss queue is requested.
+
+Coefficient commit and STATUS
+-----------------------------
+
+The copy of a pending COMMIT waits, besides the conditions of section
+Coefficient commit, until the walk register, the lookup register, the probe
+queue and issue are all empty. Every probe of a sample therefore uses one
+coefficient set, also when a probe of the sample waits in the queue for a
+fill. STATUS.IDLE is 1 when, besides the conditions of the interface, the
+lookup register, the probe queue, the miss queue and the fill unit are empty.
+STATUS.FILL_BUSY is 1 while a fill is in progress or a line waits in the miss
+queue.
+
+INVALIDATE clears every valid bit. Lookups from the next cycle on miss and
+allocate again. Pending bits, reference counts, the miss queue and the probe
+queue are kept, so a probe that has passed lookup completes with the line that
+it reserved there, and a pending fill completes its writes with its way left
+invalid.
+
+Core reset clears the valid and pending bits, the victim pointers, the
+reference counts, the miss queue and the probe queue, and drops a fill in
+progress, as in ``tsu_l4``.
+
+Size
+----
+
+The front end adds two SRAMs, fourteen in all, and about 7,000 cells. The
+derivative's estimate is 60,000 placed cells, and its limits set the cell
+ceiling at 120,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Estimate (cells)
+     - First synthesis
+   * - reference counts, 64 x 10 bits with their update
+     - 3,500
+     - to be measured
+   * - lookup: pending bits, victim choice, allocation
+     - 1,000
+     - to be measured
+   * - miss queue, 8 lines
+     - 600
+     - to be measured
+   * - probe queue control, tail and head buffers, bypass
+     - 1,500
+     - to be measured
+   * - issue and fill changes
+     - 400
+     - to be measured
+   * - added in all
+     - 7,000
+     - to be measured
+
 Targets
 =======
 
