@@ -1015,3 +1015,105 @@ cycles for isolated samples of 2 to 8 probes.
    * - eight isotropic hits offered in consecutive cycles
      - 16 each
      - 17, 17, 17, 18, 18, 18, 19, 19
+
+Fills ahead (tsu_l4p)
+=====================
+
+The derivative ``tsu_l4p`` has the ports, formats, registers and handshakes
+of ``tsu_l4``. Its front end looks tiles up ahead of the walker and keeps up
+to 512 looked-up probes in a queue ("Kemnay-TSU specification", section
+Derivative tsu_l4p). For a stream whose texture contents do not change in the
+L1 while it runs, the results, their values and their order are those of B0.
+This section gives what differs at the ports.
+
+Fill requests
+-------------
+
+A line is requested when a probe's lookup finds it missing, which can be
+long before the walker reaches the sample that needs it. The fill unit
+requests the lines in lookup order, one outstanding at a time, and raises the
+next request only after the last beat of the current one has transferred.
+Up to eight looked-up lines can wait for their request. The sequence of fill
+requests, and so COUNT_MISSES, can differ from B0's for the same stream. A
+line that a looked-up probe still needs is never evicted, so every line that
+a looked-up probe reserved is requested once and filled once. A line can be
+requested again later when a probe that reaches lookup after its eviction
+needs it.
+
+COUNT_MISSES counts fill request transfers, as in B0.
+
+Fill beats
+----------
+
+The banks take a beat only in a cycle in which issue reads none of its four
+banks. fill_ready can therefore stay low, or drop, while fill_valid is high.
+fill_valid is never high with fill_ready low for more than 4 consecutive
+clk_core cycles during a fill's beats, so a beat waits at most 4 cycles.
+fill_ready is high only while beats of the requested line are owed, as in
+B0. The beat layout is unchanged.
+
+Registers
+---------
+
+STATUS.IDLE is 1 when every accepted request has left on the result port,
+no looked-up probe waits and no fill is in progress or waiting to be
+requested. STATUS.FILL_BUSY is 1 while a fill is in progress or a looked-up
+line waits for its request. A pending COMMIT is carried out once the walk
+register, the lookup register, the probe queue, issue and the data path are
+empty, so a COMMIT written while a probe waits in the queue for its fill takes
+effect after that probe's sample.
+
+Requests that meet
+------------------
+
+These rows replace those of section Requests that meet for ``tsu_l4p``. The
+other rows hold unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A fill and reads of one slot
+     - A victim is a way that no looked-up probe needs and whose fill is
+       complete, and its reuse registers are cleared when its fill starts.
+       Probes that need the new line wait in the queue until its last beat
+       is written. No read returns a mixture of old and new line contents.
+   * - A fill and reads of other slots in the same banks
+     - A beat is written only in a cycle in which issue reads none of its
+       banks. Issue waits one cycle for a beat that has waited 4 cycles.
+   * - A fill that evicts a line needed by a later probe
+     - Only a probe that reaches lookup after the eviction can need it, and
+       it fetches the line again.
+   * - INVALIDATE during a fill, or with looked-up probes
+     - Every valid bit is cleared. A probe that passed lookup before the
+       INVALIDATE acted completes with the line that it reserved there,
+       pending or filled. A pending line is written with the beats of its own
+       request and its way stays invalid. Such a probe can therefore return
+       texels from before the INVALIDATE where B0 would fetch the tile again
+       (COUNT_MISSES lower by one in that case). Probes that reach lookup
+       later miss and fetch again. Write INVALIDATE while STATUS.IDLE is 1 if
+       every later sample must see new texture contents, or wait until
+       STATUS.IDLE reads 1 after it.
+   * - COMMIT against samples in flight
+     - Every sample uses one set, whole, also when one of its probes waits in
+       the queue for a fill. Samples use the sets in request order, and a
+       sample accepted after the COMMIT's B response uses the new set.
+
+Resets
+------
+
+A core reset clears the tags, the references and both queues, and drops a
+fill in progress, as in ``tsu_l4``. Every accepted request whose result has
+not left is lost. The AXI reset has the effect of section Resets at the
+ports.
+
+Latency
+-------
+
+A probe passes lookup one edge after the walk register and the probe queue
+one edge after that, so every figure of section Four lanes (tsu_l4) is two
+cycles longer. An isotropic hit with nothing ahead returns 18 cycles after
+its acceptance, and each further probe adds one cycle. A sample can also
+wait for the fills of the probes ahead of it in the queue.
