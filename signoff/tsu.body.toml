@@ -1,4 +1,4 @@
-# Kemnay-TSU, the parts of the sign-off configuration that A0, B0 and the derivative tsu_l4 share. Each
+# Kemnay-TSU, the parts of the sign-off configuration that A0, B0 and the derivatives share. Each
 # configuration includes its own limits beside this file.
 
 related_clocks = [["clk_core", "clk_axi"]]
