@@ -241,14 +241,42 @@ proc leaf_order {flops dbu} {
 }
 set core_flops {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS) - 1} {incr chain} { lappend core_flops {*}[dict get $chain_members $chain] }
-set core_order [leaf_order $core_flops $dbu]
 set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
+set axi_flops [dict get $chain_members $core_chains]
+
+# Keep each chain's ends beside its ports, where the settings ask for it
+set heads {}
+set tails {}
+if {$::env(SCAN_PORT_REACH) ne ""} {
+    source flow/scan_ends.tcl
+    set pools {}
+    foreach {domain flops} [list clk_core $core_flops clk_axi $axi_flops] {
+        dict set pools $domain [lmap flop $flops {
+            lassign [$flop getLocation] x y
+            list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $flop
+        }]
+    }
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        set domain [expr {$chain < $core_chains ? "clk_core" : "clk_axi"}]
+        lassign [scan_port_ends $block $chain [dict get $pools $domain]] head tail rest
+        dict set pools $domain $rest
+        lappend heads [lindex $head 2]
+        lappend tails [lindex $tail 2]
+    }
+    set core_flops [lmap flop [dict get $pools clk_core] { lindex $flop 2 }]
+    set axi_flops [lmap flop [dict get $pools clk_axi] { lindex $flop 2 }]
+}
+
+set core_order [leaf_order $core_flops $dbu]
 set new_chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend new_chains [lrange $core_order [expr {$chain * [llength $core_order] / $core_chains}] \
         [expr {($chain + 1) * [llength $core_order] / $core_chains - 1}]]
 }
-lappend new_chains [leaf_order [dict get $chain_members $core_chains] $dbu]
+lappend new_chains [leaf_order $axi_flops $dbu]
+if {[llength $heads]} {
+    set new_chains [lmap chain $new_chains head $heads tail $tails { list $head {*}$chain $tail }]
+}
 
 # Join the chains again
 set chain 0

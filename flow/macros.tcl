@@ -5,9 +5,14 @@
 # own group, which puts it at 8 to 11.
 set block [ord::get_db_block]
 set banks {}
+set queue_srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
     set name [$inst getName]
+    if {[llength $::env(QUEUE_SRAMS)] && [string match [lindex $::env(QUEUE_SRAMS) 0] $name]} {
+        lappend queue_srams $inst
+        continue
+    }
     if {![regexp {^u_datapath[./]} $name] || ![regexp {.*?(\d+)\D*$} $name -> number]} {
         error "macros: cannot tell the bank of $name"
     }
@@ -48,3 +53,25 @@ foreach {pair left} $pair_left {
 }
 foreach inst [dict values $banks] { $inst setPlacementStatus FIRM }
 
+# Place the probe queue's pair
+# The queue SRAMs stand as a mirrored pair in the control gap, back to back with the named pair on the given side,
+# so the rest of the gap stays one channel for the request and fill wires down to the front end.
+if {[llength $::env(QUEUE_SRAMS)]} {
+    lassign $::env(QUEUE_SRAMS) pattern side
+    if {[llength $queue_srams] != 2} { error "macros: found [llength $queue_srams] SRAMs matching $pattern, expected 2" }
+    set queue_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_srams]
+    set gap_left [expr {$core_left + 3 * $pair_width}]
+    set gap_right [expr {$core_right - 3 * $pair_width}]
+    switch $side {
+        west { set left $gap_left }
+        east { set left [expr {$gap_right - $pair_width}] }
+        middle { set left [expr {round(($gap_left + $gap_right - $pair_width) / 2.0 / 0.054) * 0.054}] }
+        default { error "macros: the queue pair's side must be west, east or middle, not '$side'" }
+    }
+    place_macro -macro_name [[lindex $queue_srams 0] getName] -location [list $left $row_bottom] -orientation MY
+    place_macro -macro_name [[lindex $queue_srams 1] getName] \
+        -location [list [expr {$left + $sram_width + $::env(SRAM_CHANNEL)}] $row_bottom] -orientation R0
+    foreach inst $queue_srams { $inst setPlacementStatus FIRM }
+    puts [format "macros: probe queue pair at x %.3f, %.1f um of the gap left for the channel" $left \
+        [expr {$gap_right - $gap_left - $pair_width}]]
+}

@@ -3,16 +3,16 @@
 source flow/setup.tcl
 load_design floorplan
 
-# Regions at the control gap, the widest space between SRAMs in the row. Each entry of GAP_REGIONS names the
-# band (south: below the gap, row: the gap itself), the region type and the instance name patterns that it
-# holds.
+# Regions at the control gap, the widest space between the SRAMs of GAP_MACROS in the row. Each entry of
+# GAP_REGIONS names the band (south: below the gap, row: the gap itself), the region type and the instance name
+# patterns that it holds.
 set block [ord::get_db_block]
 if {[llength $::env(GAP_REGIONS)]} {
     set dbu [$block getDefUnits]
     set edges {}
     set row_bottom ""
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+        if {![[$inst getMaster] isBlock] || ![string match $::env(GAP_MACROS) [$inst getName]]} continue
         set box [$inst getBBox]
         lappend edges [list [$box xMin] [$box xMax]]
         if {$row_bottom eq "" || [$box yMin] < $row_bottom} { set row_bottom [$box yMin] }

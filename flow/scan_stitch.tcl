@@ -50,6 +50,20 @@ proc snake {flops} {
     return $order
 }
 
+# Take each chain's end flops beside its ports, where the settings ask for it
+set heads {}
+set tails {}
+if {$::env(SCAN_PORT_REACH) ne ""} {
+    source flow/scan_ends.tcl
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        set domain [expr {$chain < $core_chains ? "clk_core" : "clk_axi"}]
+        lassign [scan_port_ends $block $chain [dict get $domain_flops $domain]] head tail rest
+        dict set domain_flops $domain $rest
+        lappend heads [list $head]
+        lappend tails [list $tail]
+    }
+}
+
 # Cut the clk_core flops into stripes of equal count from west to east
 set chains {}
 set core_flops [lsort -real -index 0 [dict get $domain_flops clk_core]]
@@ -60,6 +74,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend chains [snake [lrange $core_flops $first $last]]
 }
 lappend chains [snake [dict get $domain_flops clk_axi]]
+if {[llength $heads]} {
+    set chains [lmap chain $chains head $heads tail $tails { concat $head $chain $tail }]
+}
 
 # Join each chain from its scan_in port through the flops to its scan_out port
 # The scan_out ports leave their tie cells, which go once nothing else reads them.

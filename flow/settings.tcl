@@ -13,6 +13,9 @@ set ::env(CORE_ASPECT_RATIO) 0.25
 set ::env(CORE_MARGIN) 2.16
 set ::env(SRAM_CHANNEL) 15.0
 set ::env(CONTROL_GAP_MIN) 40.0
+# SRAMs outside the datapath's row of twelve, as an instance pattern and the side of the control gap they take
+# (none in A0)
+set ::env(QUEUE_SRAMS) {}
 
 # Outline fixed at RTL freeze, from the synthesis of the frozen RTL at 53% (the specification, section
 # Floorplan). The floorplan reports the utilization that the current netlist gives in it.
@@ -28,8 +31,10 @@ set ::env(IO_PLACER_V) {M5 M7}
 
 # Placement
 set ::env(PLACE_DENSITY) 0.62
-# Placement regions at the control gap: band, region type and instance name patterns (none in A0)
+# Placement regions at the control gap: band, region type and instance name patterns (none in A0). The gap is the
+# widest space between the SRAMs that match GAP_MACROS.
 set ::env(GAP_REGIONS) {}
+set ::env(GAP_MACROS) *
 
 # Nets that the metal-only revision taps, kept by name through every repair
 set ::env(KEEP_NETS) {u_front.u_issue.chroma_two_word* u_front.u_issue.chroma_hit_lo* u_front.u_issue.chroma_hit_hi*
@@ -37,7 +42,10 @@ set ::env(KEEP_NETS) {u_front.u_issue.chroma_two_word* u_front.u_issue.chroma_hi
 set ::env(KEEP_NETS_FOUND) 16
 
 # Scan
+# Where SCAN_PORT_REACH is set (um), each chain starts and ends at the free flops of its domain nearest to its
+# scan ports, within that distance, so that no scan port drives or is driven by a long wire inside the block.
 set ::env(SCAN_CHAINS) 16
+set ::env(SCAN_PORT_REACH) {}
 
 # Spare islands
 # The gates are sized at placement, and the clock tree and hold repair then add about 6% of cell area, so 2.2%

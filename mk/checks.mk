@@ -4,12 +4,21 @@
 # spares that are left and without the B0 margins.
 # CHECK_STAGE=l4 checks the final layout of the derivative tsu_l4 in its own build folder.
 CHECK_STAGE ?= final
+# CHECK_STAGE=l4p checks the final layout of the derivative tsu_l4p, with its fourteen SRAMs.
+CHECK_SRAMS := 12
 ifeq ($(CHECK_STAGE),l4)
 CHECK_FLOW_DIR := $(BUILD)/tsu_l4
 CHECK_DB_STAGE := final
 CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
 CHECK_REVISION := tsu_l4
 CHECK_SETTINGS := flow/settings_tsu_l4.tcl
+else ifeq ($(CHECK_STAGE),l4p)
+CHECK_FLOW_DIR := $(BUILD)/tsu_l4p
+CHECK_DB_STAGE := final
+CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
+CHECK_REVISION := tsu_l4p
+CHECK_SETTINGS := flow/settings_tsu_l4p.tcl
+CHECK_SRAMS := 14
 else
 CHECK_FLOW_DIR := $(BUILD)/tsu
 CHECK_DB_STAGE := $(CHECK_STAGE)
@@ -137,7 +146,7 @@ $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export FLOW_SETTINGS :
 $(CHECKS_DIR)/clock_skew.txt: $(CHECK_DB) scripts/clock_report.tcl constraints/tsu_func.sdc
 	@rm -f $@
 	@mkdir -p $(@D)
-	-CHECK_STAGE=$(CHECK_DB_STAGE) timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
+	-CHECK_STAGE=$(CHECK_DB_STAGE) SRAM_COUNT=$(CHECK_SRAMS) timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
 	@test -s $@ || echo "clock_skew FAIL not_run" > $@
 
 # Reach of the free spares of each type, on the DEF of the checked stage

@@ -59,14 +59,14 @@ $(2)/floorplan/tsu.odb: $(2)/floorplan/inputs.sha256
 
 # Placement, scan chains and spare islands
 $(2)/place/inputs.sha256: $(2)/floorplan/tsu.odb $(FLOW_COMMON) $(5) flow/place.tcl \
-		flow/scan_stitch.tcl flow/spares.tcl flow-force
+		flow/scan_stitch.tcl flow/scan_ends.tcl flow/spares.tcl flow-force
 	$$(call write_stamp,$$(PNR_CMD) $(5))
 
 $(2)/place/tsu.odb: $(2)/place/inputs.sha256
 	$$(call run_logged,$$(call flow_env,$(2),$(5)) $$(PNR_CMD) flow/place.tcl,place)
 
 # Clock tree
-$(2)/cts/inputs.sha256: $(2)/place/tsu.odb $(FLOW_COMMON) $(5) flow/cts.tcl flow-force
+$(2)/cts/inputs.sha256: $(2)/place/tsu.odb $(FLOW_COMMON) $(5) flow/cts.tcl flow/scan_ends.tcl flow-force
 	$$(call write_stamp,$$(PNR_CMD) $(5))
 
 $(2)/cts/tsu.odb: $(2)/cts/inputs.sha256
@@ -121,6 +121,14 @@ L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 L4_SETTINGS := flow/settings_tsu_l4.tcl
 $(eval $(call flow_revision,l4-,$(L4_FLOW_DIR),$(L4_RTL_FILES),SYNTH_DEFINES="$(L4_DEFINES)",$(L4_SETTINGS),eco))
 
+# Derivative tsu_l4p: B0 RTL at four lanes with the front end that fills ahead of the walker
+L4P_DESIGN := design_l4p.json
+L4P_FLOW_DIR := $(BUILD)/tsu_l4p
+L4P_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_DESIGN)"))["files"]))')
+L4P_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_DESIGN)"))["defines"]))')
+L4P_SETTINGS := flow/settings_tsu_l4p.tcl
+$(eval $(call flow_revision,l4p-,$(L4P_FLOW_DIR),$(L4P_RTL_FILES),SYNTH_DEFINES="$(L4P_DEFINES)",$(L4P_SETTINGS),eco))
+
 # Picture of the placed block
 $(FLOW_DIR)/place/tsu.png: $(FLOW_DIR)/place/tsu.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/place/tsu.def LAYOUT_IMAGE=$@ \
@@ -152,6 +160,20 @@ SCAN_SHIFT_CYCLES_L4 := 584
 check-floorplan-l4: $(L4_FLOW_DIR)/final/tsu.odb
 	FLOORPLAN_DEF=$(L4_FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(L4_FLOW_DIR)/final/tsu.def \
 		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4) FLOW_SETTINGS=$(L4_SETTINGS) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The derivative tsu_l4p shifts for its longest chain, which the routed layout gives
+SCAN_SHIFT_CYCLES_L4P := 584
+
+.PHONY: check-floorplan-l4p check-floorplan-l4p-placed
+check-floorplan-l4p: $(L4P_FLOW_DIR)/final/tsu.odb
+	FLOORPLAN_DEF=$(L4P_FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(L4P_FLOW_DIR)/final/tsu.def \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P) FLOW_SETTINGS=$(L4P_SETTINGS) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-l4p-placed: $(L4P_FLOW_DIR)/place/tsu.odb
+	FLOORPLAN_DEF=$(L4P_FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(L4P_FLOW_DIR)/place/tsu.def \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P) FLOW_SETTINGS=$(L4P_SETTINGS) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-force:

@@ -59,8 +59,13 @@ check {$frozen && abs($core_width - $::env(CORE_WIDTH)) < 0.001 && abs($core_hei
 # Banks by the last index of the instance path, chroma banks counted from 8.
 set core [$placed getCoreArea]
 set banks {}
+set queue_srams {}
 foreach inst [$placed getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {[llength $::env(QUEUE_SRAMS)] && [string match [lindex $::env(QUEUE_SRAMS) 0] [$inst getName]]} {
+        lappend queue_srams $inst
+        continue
+    }
     regexp {.*?(\d+)\D*$} [$inst getName] -> number
     dict set banks [expr {[regexp -nocase {chroma} [$inst getName]] && $number < 4 ? $number + 8 : $number}] $inst
 }
@@ -96,8 +101,29 @@ check $channels_ok "15 um channels inside pairs, pairs back to back, west to eas
 check {[info exists control_gap] && $control_gap >= 40} \
     [format "control gap %.1f um" [expr {[info exists control_gap] ? $control_gap : 0}]]
 
+# Probe queue pair
+# The derivative tsu_l4p adds two SRAMs as a mirrored pair in the control gap, in the row, with a channel of its
+# own and at least 15 um of the gap left open.
+if {[llength $::env(QUEUE_SRAMS)]} {
+    set queue_srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $queue_srams]
+    set queue_ok [expr {[llength $queue_srams] == 2}]
+    if {$queue_ok} {
+        lassign [lmap inst $queue_srams { $inst getBBox }] west east
+        set gap_left [[[dict get $banks 9] getBBox] xMax]
+        set gap_right [[[dict get $banks 10] getBBox] xMin]
+        set queue_ok [expr {abs([um [$west yMax]] - [um [$core yMax]]) <= 0.1 && abs([um [$east yMax]] - [um [$core yMax]]) <= 0.1
+            && [[lindex $queue_srams 0] getOrient] eq "MY" && [[lindex $queue_srams 1] getOrient] eq "R0"
+            && abs([um [expr {[$east xMin] - [$west xMax]}]] - 15) <= 0.1
+            && [$west xMin] >= $gap_left && [$east xMax] <= $gap_right}]
+        set open_gap [um [expr {$gap_right - $gap_left - ([$east xMax] - [$west xMin])}]]
+    }
+    check $queue_ok "probe queue SRAMs a mirrored pair in the row, inside the control gap, 15 um channel"
+    check {$queue_ok && $open_gap >= 15} [format "%.1f um of the control gap left open beside the queue pair" \
+        [expr {$queue_ok ? $open_gap : 0}]]
+}
+
 # SRAM keep-outs
-set srams [lmap inst [dict values $banks] { $inst getBBox }]
+set srams [lmap inst [concat [dict values $banks] $queue_srams] { $inst getBBox }]
 set intruders 0
 foreach inst [$placed getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -187,6 +213,7 @@ proc reaches_port {net port} {
     return 0
 }
 set on_chain {}
+set chain_ends {}
 set spares_on_chains {}
 set chain_faults {}
 set hop_total 0.0
@@ -198,6 +225,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set length 0
     set last ""
+    set first ""
     while {$net ne "NULL"} {
         set next [next_flops $net]
         if {[llength $next] == 0} break
@@ -216,6 +244,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             incr hops
         }
         set last $flop
+        if {$first eq ""} { set first $flop }
         incr length
         set net [[$flop findITerm QN] getNet]
     }
@@ -223,6 +252,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         lappend chain_faults " chain $chain does not reach scan_out"
     }
     lappend lengths $length
+    dict set chain_ends $chain [dict create first $first last $last]
 }
 set scan_flops 0
 set off_chain 0
@@ -252,6 +282,21 @@ check {[tcl::mathfunc::max {*}$balanced_lengths] - [tcl::mathfunc::min {*}$balan
 set shift_cycles [tcl::mathfunc::max {*}$lengths]
 check {[info exists ::env(SCAN_SHIFT_CYCLES)] && $shift_cycles == $::env(SCAN_SHIFT_CYCLES)} \
     "longest chain $shift_cycles flops, shift of [expr {[info exists ::env(SCAN_SHIFT_CYCLES)] ? $::env(SCAN_SHIFT_CYCLES) : "(unset)"}] cycles a pattern"
+# Chain ends beside the ports, where the settings ask for it
+if {$::env(SCAN_PORT_REACH) ne ""} {
+    set far_ends {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] end {first last} {
+            set flop [dict get $chain_ends $chain $end]
+            if {$flop eq ""} { lappend far_ends " $port (no flop)"; continue }
+            set box [[lindex [[$placed findBTerm $port] getBPins] 0] getBBox]
+            lassign [$flop getLocation] x y
+            set distance [um [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
+            if {$distance > $::env(SCAN_PORT_REACH)} { lappend far_ends [format " %s %.1f um" $port $distance] }
+        }
+    }
+    check {[llength $far_ends] == 0} "each chain starts and ends within $::env(SCAN_PORT_REACH) um of its scan ports[join [lrange $far_ends 0 4] {,}]"
+}
 set mean_hop [expr {$hops ? $hop_total / $hops : 0}]
 check {$hops > 0 && $mean_hop <= 20} [format "chains ordered by location, mean hop %.1f um" $mean_hop]
 

@@ -88,7 +88,9 @@ if {[catch {
     foreach cell [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] {
         lappend sram_pins {*}[get_pins -of_objects $cell -filter "name == clk"]
     }
-    if {[llength $sram_pins] != 12} { error "found [llength $sram_pins] SRAM clock pins, expected 12" }
+    if {[llength $sram_pins] != $::env(SRAM_COUNT)} {
+        error "found [llength $sram_pins] SRAM clock pins, expected $::env(SRAM_COUNT)"
+    }
     set all_registers {}
     foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} { lappend all_registers $pin }
