@@ -83,7 +83,7 @@ $(CHECKS_DIR)/cells_extra.v: $(CHECK_NETLIST) scripts/scan_shift.py
 $(CHECKS_DIR)/scan_shift.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/scan_shift.py scripts/scan_shift.sv
 	@rm -f $@ $(CHECKS_DIR)/scan_shift.log $(CHECKS_DIR)/scan_chains.svh
 	-python3 scripts/scan_shift.py $< --chains $(CHECKS_DIR)/scan_chains.svh --table $(CHECKS_DIR)/scan_table_built.txt \
-		--order $(CHECKS_DIR)/scan_order.txt --revision $(if $(filter tsu_l4,$(CHECK_REVISION)),tsu_l4,$(call uc,$(CHECK_REVISION))) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+		--order $(CHECKS_DIR)/scan_order.txt --revision $(if $(filter tsu_l4%,$(CHECK_REVISION)),$(CHECK_REVISION),$(call uc,$(CHECK_REVISION))) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
 	-test -s $(CHECKS_DIR)/scan_chains.svh && \
 		timeout $(CHECK_SECONDS) $(SIM) $(SIM_FLAGS) -nospecify +incdir+$(CHECKS_DIR) --top tsu_scan_tb \
 		scripts/scan_shift.sv $< $(CHECK_MODELS) 2>&1 | tee -a $(CHECKS_DIR)/scan_shift.log
@@ -108,6 +108,8 @@ scan-tables:
 	$(MAKE) --no-print-directory CHECK_STAGE=l4 $(BUILD)/tsu_l4/checks/scan_shift.txt
 	cp $(BUILD)/tsu/checks-b0/scan_table_built.txt handoff/scan_chains_b0.txt
 	cp $(BUILD)/tsu_l4/checks/scan_table_built.txt handoff/scan_chains_tsu_l4.txt
+	$(MAKE) --no-print-directory CHECK_STAGE=l4p $(BUILD)/tsu_l4p/checks/scan_shift.txt
+	cp $(BUILD)/tsu_l4p/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p.txt
 
 # Control outputs after both resets, from all-X
 $(CHECKS_DIR)/xcheck.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/xcheck.sv

@@ -1,21 +1,24 @@
-# Hand-off views of A0, B0 and the derivative tsu_l4, and their checks
+# Hand-off views of A0, B0 and the derivatives tsu_l4 and tsu_l4p, and their checks
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/views-check
-VIEWS_REVISIONS := a0 b0 tsu_l4
+VIEWS_REVISIONS := a0 b0 tsu_l4 tsu_l4p
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
 # Layout folder, file name and settings overlay of each revision
 # The derivative's files take its own name, so that they cannot be mistaken for those of A0 or B0. The cell is
-# tsu in all three.
+# tsu in all of them.
 VIEWS_SOURCE_a0 := $(BUILD)/tsu/final
 VIEWS_SOURCE_b0 := $(BUILD)/tsu/b0
 VIEWS_SOURCE_tsu_l4 := $(BUILD)/tsu_l4/final
+VIEWS_SOURCE_tsu_l4p := $(BUILD)/tsu_l4p/final
 VIEWS_NAME_a0 := tsu
 VIEWS_NAME_b0 := tsu
 VIEWS_NAME_tsu_l4 := tsu_l4
+VIEWS_NAME_tsu_l4p := tsu_l4p
 VIEWS_SETTINGS_tsu_l4 := flow/settings_tsu_l4.tcl
+VIEWS_SETTINGS_tsu_l4p := flow/settings_tsu_l4p.tcl
 views_files = $(1).gds $(1).lef $(1).v $(1)_sim.v $(1).spef $(VIEWS_MODES:%=$(1)_%.sdc) $(VIEWS_CORNERS:%=$(1)_%.lib)
 
 # Environment of the router on a revision's layout, as its layout stages had it

@@ -19,6 +19,7 @@ import klayout.lay as lay
 UNITS = [
     ("front", "Request, walker and issue", 0x1f77b4),
     ("tags", "Tags and fill", 0x17becf),
+    ("queue", "Lookup, references and probe queue", 0xbcbd22),
     ("gather", "Gather", 0x2ca02c),
     ("crossbar", "Crossbar", 0x8c564b),
     ("lanes", "Lanes", 0xff7f0e),
@@ -31,6 +32,7 @@ NEUTRAL = ("other", "Clock tree and repair buffers", 0x9a9a9a)
 UNIT_RULES = [
     (r"u_front\.u_(request|walker|issue)\.", "front"),
     (r"u_front\.u_(tags|fill)\.", "tags"),
+    (r"u_front\.u_(lookup|references|miss_queue|probe_queue)\.", "queue"),
     (r"u_datapath\.g_(luma|chroma)\[\d+\]\.u_bank\.", "gather"),
     (r"u_datapath\.((read|gather)_|luma_side|chroma_pair|u_(read|gather)_gate\.)", "gather"),
     (r"u_datapath\.(u_crossbar\.|quad_|u_quad_gate\.)", "crossbar"),
@@ -44,6 +46,7 @@ NEUTRAL_RULES = r"clkbuf_|(sram_clock_buffer_|clk_axi_delay|eco_hold|rebuffer|ho
 ANONYMOUS_RULES = r"(_\d+_(_\d+)?|remap\d+)$"
 PHYSICAL_RULES = r"(FILLER_|TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)"
 SRAM_RULE = r"u_datapath\.g_(luma|chroma)\[(\d+)\]\.u_bank\.u_sram\.u_ram$"
+QUEUE_SRAM_RULE = r"u_front\.u_probe_queue\.u_sram_(low|high)\.u_ram$"
 
 # Pins that carry no data between units
 QUIET_PINS = {"CLK", "SE", "SI"}
@@ -215,10 +218,14 @@ def classify(design, macros):
         component["size"] = macro["size"]
         component["unit"] = None
         sram = re.match(SRAM_RULE, name)
+        queue_sram = re.match(QUEUE_SRAM_RULE, name)
         if macro["class"].startswith("BLOCK"):
-            if not sram:
-                fail(f"macro {name} is not a bank SRAM")
-            label = ("L" if sram.group(1) == "luma" else "C") + sram.group(2)
+            if queue_sram:
+                label = "Q0" if queue_sram.group(1) == "low" else "Q1"
+            elif sram:
+                label = ("L" if sram.group(1) == "luma" else "C") + sram.group(2)
+            else:
+                fail(f"macro {name} is neither a bank nor a queue SRAM")
             srams[label] = name
             component["kind"] = "sram"
         elif macro["class"] in ("CORE SPACER", "CORE WELLTAP", "ENDCAP") or re.match(PHYSICAL_RULES, name):
@@ -240,8 +247,8 @@ def classify(design, macros):
     if unmapped:
         fail(f"{len(unmapped)} instances fit no unit, such as {unmapped[:3]}")
     expected = {f"L{bank}" for bank in range(8)} | {f"C{bank}" for bank in range(4)}
-    if set(srams) != expected:
-        fail(f"bank SRAMs found: {sorted(srams)}, expected L0 to L7 and C0 to C3")
+    if set(srams) - {"Q0", "Q1"} != expected or len(set(srams) & {"Q0", "Q1"}) == 1:
+        fail(f"SRAMs found: {sorted(srams)}, expected L0 to L7 and C0 to C3, and Q0 with Q1 or neither")
     return srams
 
 
@@ -546,8 +553,12 @@ def draw_floorplan(design, srams, path, width, source, name):
     islands = canvas.layer(frame=0x000000, width=1)
     for box in spare_islands(design).values():
         islands.insert(db.DPolygon(island_box(box)))
-    entries = [("fill", color, name) for _, name, color in UNITS + [NEUTRAL]]
-    entries += [("block", 0x56687a, "SRAM bank (L luma, C chroma)"), ("outline", 0x000000, "Spare island")]
+    # Name only the units that the revision has.
+    present = {component["unit"] for component in design["components"].values()}
+    entries = [("fill", color, name) for unit, name, color in UNITS if unit in present]
+    entries += [("fill", NEUTRAL[2], NEUTRAL[1])]
+    sram_legend = "SRAM (L luma, C chroma, Q probe queue)" if "Q0" in srams else "SRAM bank (L luma, C chroma)"
+    entries += [("block", 0x56687a, sram_legend), ("outline", 0x000000, "Spare island")]
     die = design["die"]
     draw_legend(canvas, entries, 3, f"Kemnay-TSU {name} floorplan, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
     canvas.save(path, source)
