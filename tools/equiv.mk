@@ -3,7 +3,7 @@
 EQUIV_STAGE ?= place
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 600
-# A0 by default; the derivative passes its own build folder, RTL, defines and name (l4-equiv)
+# A0 by default; a derivative passes its own build folder, RTL, defines and name (l4-equiv, l4p-equiv)
 EQUIV_FLOW_DIR ?= $(FLOW_DIR)
 EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_DEFINES ?=
@@ -51,3 +51,8 @@ equiv:
 l4-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final EQUIV_NAME=tsu_l4 EQUIV_FLOW_DIR=$(L4_FLOW_DIR) \
 		EQUIV_RTL="$(L4_RTL_FILES)" EQUIV_DEFINES="$(L4_DEFINES)"
+
+.PHONY: l4p-equiv
+l4p-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final EQUIV_NAME=tsu_l4p EQUIV_FLOW_DIR=$(L4P_FLOW_DIR) \
+		EQUIV_RTL="$(L4P_RTL_FILES)" EQUIV_DEFINES="$(L4P_DEFINES)"
