@@ -1,0 +1,239 @@
+// Tile lookup
+
+module tsu_lookup (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 walk_valid,
+  input  logic                 walk_move,
+  input  logic                 walk_first,
+  input  logic                 walk_last,
+  input  logic [15:0]          walk_tag,
+  input  logic [8:0]           walk_weight,
+  input  logic [7:0]           walk_frac_x,
+  input  logic [7:0]           walk_frac_y,
+  input  logic [3:0]           walk_x0,
+  input  logic [3:0]           walk_y0,
+  input  logic [3:0]           walk_texture,
+  input  logic [3:0]           walk_level,
+  input  logic [8:0]           walk_tile_x0,
+  input  logic [8:0]           walk_tile_x1,
+  input  logic [8:0]           walk_tile_y0,
+  input  logic [8:0]           walk_tile_y1,
+  input  logic [3:0]           walk_needed,
+  output logic                 walk_miss,
+  output logic                 lookup_free,
+  output logic [3:0][5:0]      tile_slot,
+  input  logic                 invalidate,
+  input  logic [63:0]          referenced,
+  input  logic                 miss_full,
+  output logic                 miss_push,
+  output logic [25:0]          miss_line,
+  output logic [1:0]           miss_way,
+  input  logic                 fill_done,
+  input  logic [5:0]           fill_done_slot,
+  output logic [63:0]          pending,
+  output logic                 lookup_valid,
+  output logic [62:0]          lookup_probe,
+  output logic [3:0]           lookup_waiting,
+  input  logic                 queue_ready
+);
+
+  logic [63:0]      tag_valid;
+  logic [15:0][1:0] pointer;
+  logic [3:0]       set_match [16];
+  logic [3:0]       set_pending [16];
+  logic [15:0]      set_clock;
+  logic [15:0]      set_write;
+
+  // allocation
+  logic        allocate;
+  logic [3:0]  allocate_set;
+  logic [1:0]  allocate_way;
+  logic [21:0] allocate_key;
+
+  for (genvar set = 0; set < 16; set++) begin : g_set
+    logic [3:0][21:0] tag_key;
+    logic [21:0]      lookup;
+
+    // write the set's keys through its own clock gate
+    assign set_write[set] = allocate & (allocate_set == 4'(set));
+
+    tsu_clock_gate u_gate (
+      .clk(clk),
+      .enable(set_write[set]),
+      .test_enable(scan_en),
+      .gated_clk(set_clock[set])
+    );
+
+    for (genvar way = 0; way < 4; way++) begin : g_way
+      always_ff @(posedge set_clock[set]) begin
+        if (allocate_way == 2'(way)) begin
+          tag_key[way] <= allocate_key;
+        end
+      end
+    end
+
+    // the window tile that falls in this set
+    assign lookup[21:18] = walk_texture;
+    assign lookup[17:14] = walk_level;
+    assign lookup[13:7] = (walk_tile_y0[1:0] == 2'(set >> 2)) ? walk_tile_y0[8:2] : walk_tile_y1[8:2];
+    assign lookup[6:0] = (walk_tile_x0[1:0] == 2'(set & 3)) ? walk_tile_x0[8:2] : walk_tile_x1[8:2];
+
+    for (genvar way = 0; way < 4; way++) begin : g_match
+      assign set_match[set][way] = tag_valid[4 * set + way] & (tag_key[way] == lookup);
+      assign set_pending[set][way] = pending[4 * set + way];
+    end
+  end
+
+  // Choose each set's victim from flops only: round-robin from the pointer
+  // among the ways that no probe references and no fill owns.
+  logic [15:0]      victim_found;
+  logic [15:0][1:0] victim_way;
+
+  always_comb begin
+    for (int set = 0; set < 16; set++) begin
+      logic [3:0] free;
+
+      free = ~referenced[4 * set +: 4] & ~pending[4 * set +: 4];
+      victim_found[set] = |free;
+      victim_way[set] = pointer[set];
+      for (int step = 3; step >= 0; step--) begin
+        if (free[2'(pointer[set] + 2'(step))]) begin
+          victim_way[set] = 2'(pointer[set] + 2'(step));
+        end
+      end
+    end
+  end
+
+  // compare the window's four tiles, tile (c, r) at index c + 2r
+  logic [3:0][3:0] window_set;
+  logic [3:0][8:0] window_x;
+  logic [3:0][8:0] window_y;
+  logic [3:0][3:0] window_match;
+  logic [3:0]      tile_hit;
+  logic [3:0]      tile_pending;
+  logic [3:0]      tile_found;
+  logic [3:0][1:0] tile_victim;
+
+  always_comb begin
+    window_x[0] = walk_tile_x0;
+    window_x[1] = walk_tile_x1;
+    window_x[2] = walk_tile_x0;
+    window_x[3] = walk_tile_x1;
+    window_y[0] = walk_tile_y0;
+    window_y[1] = walk_tile_y0;
+    window_y[2] = walk_tile_y1;
+    window_y[3] = walk_tile_y1;
+    for (int tile = 0; tile < 4; tile++) begin
+      window_set[tile] = {window_y[tile][1:0], window_x[tile][1:0]};
+      window_match[tile] = set_match[window_set[tile]];
+      tile_hit[tile] = |window_match[tile];
+      tile_pending[tile] = |(window_match[tile] & set_pending[window_set[tile]]);
+      tile_slot[tile][5:2] = window_set[tile];
+      tile_slot[tile][1] = window_match[tile][2] | window_match[tile][3];
+      tile_slot[tile][0] = window_match[tile][1] | window_match[tile][3];
+      tile_found[tile] = victim_found[window_set[tile]];
+      tile_victim[tile] = victim_way[window_set[tile]];
+    end
+  end
+
+  // first missing needed tile in window order
+  logic [3:0] missing;
+  logic [1:0] first_missing;
+
+  assign missing = walk_needed & ~tile_hit;
+
+  always_comb begin
+    first_missing = 2'd3;
+    for (int tile = 2; tile >= 0; tile--) begin
+      if (missing[tile]) begin
+        first_missing = 2'(tile);
+      end
+    end
+  end
+
+  assign walk_miss = walk_valid & |missing;
+  assign allocate = walk_miss & tile_found[first_missing] & ~miss_full;
+  assign allocate_set = window_set[first_missing];
+  assign allocate_way = tile_victim[first_missing];
+  assign allocate_key = {walk_texture, walk_level, window_y[first_missing][8:2], window_x[first_missing][8:2]};
+
+  assign miss_push = allocate;
+  assign miss_line = {walk_texture, walk_level, window_y[first_missing], window_x[first_missing]};
+  assign miss_way = allocate_way;
+
+  // valid and pending bits, victim pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_valid <= '0;
+      pending <= '0;
+      pointer <= '0;
+    end else begin
+      for (int slot = 0; slot < 64; slot++) begin
+        if (invalidate) begin
+          tag_valid[slot] <= 1'b0;
+        end else if (allocate & ({allocate_set, allocate_way} == 6'(slot))) begin
+          tag_valid[slot] <= 1'b1;
+        end
+        if (allocate & ({allocate_set, allocate_way} == 6'(slot))) begin
+          pending[slot] <= 1'b1;
+        end else if (fill_done & (fill_done_slot == 6'(slot))) begin
+          pending[slot] <= 1'b0;
+        end
+      end
+      for (int set = 0; set < 16; set++) begin
+        if (set_write[set]) begin
+          pointer[set] <= allocate_way + 2'd1;
+        end
+      end
+    end
+  end
+
+  // lookup register
+  logic       lookup_move;
+  logic [3:0] arrive_waiting;
+  logic [3:0] lookup_done;
+
+  assign lookup_move = lookup_valid & queue_ready;
+  assign lookup_free = ~lookup_valid | queue_ready;
+
+  // a fill that completes at this edge no longer makes the probe wait
+  always_comb begin
+    for (int tile = 0; tile < 4; tile++) begin
+      arrive_waiting[tile] = walk_needed[tile] & tile_pending[tile] & ~(fill_done & (tile_slot[tile] == fill_done_slot));
+      lookup_done[tile] = fill_done
+          & ({lookup_probe[54:53] + 2'(tile >> 1), lookup_probe[52:51] + 2'(tile & 1), lookup_probe[56 + 2 * tile -: 2]}
+             == fill_done_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+      lookup_waiting <= '0;
+    end else if (walk_move) begin
+      lookup_valid <= 1'b1;
+      lookup_waiting <= arrive_waiting;
+    end else begin
+      if (lookup_move) begin
+        lookup_valid <= 1'b0;
+      end
+      lookup_waiting <= lookup_waiting & ~lookup_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_move) begin
+      lookup_probe <= {tile_slot[3][1:0], tile_slot[2][1:0], tile_slot[1][1:0], tile_slot[0][1:0], window_set[0],
+                       walk_y0, walk_x0, walk_frac_y, walk_frac_x, walk_weight, walk_last, walk_first, walk_tag};
+    end
+  end
+
+  a_victim_free: assert property (@(posedge clk) disable iff (reset)
+    allocate |-> !referenced[{allocate_set, allocate_way}] && !pending[{allocate_set, allocate_way}]);
+
+  a_move_hits: assert property (@(posedge clk) disable iff (reset)
+    walk_move |-> walk_valid && (walk_needed & ~tile_hit) == 4'd0);
+
+endmodule

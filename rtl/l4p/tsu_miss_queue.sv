@@ -1,0 +1,50 @@
+// Miss queue
+
+module tsu_miss_queue (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        push,
+  input  logic [25:0] push_line,
+  input  logic [1:0]  push_way,
+  output logic        full,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [25:0] head_line,
+  output logic [1:0]  head_way
+);
+
+  logic [7:0][27:0] entry;
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
+  logic [3:0]       count;
+
+  assign full = count[3];
+  assign head_valid = count != 4'd0;
+  assign {head_line, head_way} = entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= {push_line, push_way};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (reset) push |-> !full);
+  a_no_underflow: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
+
+endmodule
