@@ -50,13 +50,13 @@ module tsu_lookup (
   logic        allocate;
   logic [3:0]  allocate_set;
   logic [1:0]  allocate_way;
-  logic [21:0] allocate_key;
 
   for (genvar set = 0; set < 16; set++) begin : g_set
     logic [3:0][21:0] tag_key;
     logic [21:0]      lookup;
 
-    // write the set's keys through its own clock gate
+    // Write the set's keys through its own clock gate. The key is the set's
+    // own window tile, so it needs no choice by the missing tile.
     assign set_write[set] = allocate & (allocate_set == 4'(set));
 
     tsu_clock_gate u_gate (
@@ -69,7 +69,7 @@ module tsu_lookup (
     for (genvar way = 0; way < 4; way++) begin : g_way
       always_ff @(posedge set_clock[set]) begin
         if (allocate_way == 2'(way)) begin
-          tag_key[way] <= allocate_key;
+          tag_key[way] <= lookup;
         end
       end
     end
@@ -157,7 +157,6 @@ module tsu_lookup (
   assign allocate = walk_miss & tile_found[first_missing] & ~miss_full;
   assign allocate_set = window_set[first_missing];
   assign allocate_way = tile_victim[first_missing];
-  assign allocate_key = {walk_texture, walk_level, window_y[first_missing][8:2], window_x[first_missing][8:2]};
 
   assign miss_push = allocate;
   assign miss_line = {walk_texture, walk_level, window_y[first_missing], window_x[first_missing]};
