@@ -6,18 +6,22 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <memory>
 #include <string>
 #include <vector>
 
 #include "Vtsu_perf_top.h"
+#include "Vtsu_perf_top__Dpi.h"
+#include "svdpi.h"
 #include "verilated.h"
 
 namespace {
 
 constexpr int FILL_BEATS = 12;
 constexpr double CLOCK_HZ = 1.188e9;
-constexpr double LAYER_SAMPLES_PER_SECOND = 995.0e6;
+constexpr double LAYER_SAMPLES_PER_SECOND = 3840.0 * 2160.0 * 120.0;
+constexpr int LOOKAHEAD_BEAT_WAIT = 4;
 
 struct Options {
   std::string order = "tiled";
@@ -25,6 +29,10 @@ struct Options {
   int width = 3840;
   int height = 2160;
   int latency = 0;
+  int band_x = 0;
+  int band_y = 0;
+  int band_width = 0;
+  int band_height = 0;
   long idle_limit = 20000;
   std::string result;
 };
@@ -43,7 +51,10 @@ struct Counts {
   uint64_t first_beat_wait = 0;
   uint64_t back_to_back_fills = 0;
   uint64_t checksum = 0;
+  uint64_t value_errors = 0;
   uint64_t errors = 0;
+  int beat_wait = 0;
+  int max_beat_wait = 0;
 };
 
 const char *plusarg(const char *name) {
@@ -59,21 +70,29 @@ Options parse_options() {
   if (const char *value = plusarg("width=")) options.width = std::atoi(value);
   if (const char *value = plusarg("height=")) options.height = std::atoi(value);
   if (const char *value = plusarg("latency=")) options.latency = std::atoi(value);
+  if (const char *value = plusarg("band_x=")) options.band_x = std::atoi(value);
+  if (const char *value = plusarg("band_y=")) options.band_y = std::atoi(value);
+  if (const char *value = plusarg("band_width=")) options.band_width = std::atoi(value);
+  if (const char *value = plusarg("band_height=")) options.band_height = std::atoi(value);
   if (const char *value = plusarg("idle_limit=")) options.idle_limit = std::atol(value);
   if (const char *value = plusarg("result=")) options.result = value;
+  if (options.band_width == 0) options.band_width = options.width - options.band_x;
+  if (options.band_height == 0) options.band_height = options.height - options.band_y;
   return options;
 }
 
-// Pixels in traversal order: scan lines, or square tiles in rows with scan
-// lines inside each tile. Tiles at the right and bottom edges are clipped.
+// Pixels of the band in traversal order: scan lines, or square tiles in rows
+// with scan lines inside each tile. The tiles start at the band's top left
+// corner, and tiles at its right and bottom edges are clipped.
 class Traversal {
  public:
   explicit Traversal(const Options &options)
-      : scan_(options.order == "scan"), tile_(options.tile), width_(options.width), height_(options.height) {}
+      : scan_(options.order == "scan"), tile_(options.tile), x0_(options.band_x), y0_(options.band_y),
+        width_(options.band_width), height_(options.band_height) {}
 
   void next(int &x, int &y) {
-    x = tile_x_ + inner_x_;
-    y = tile_y_ + inner_y_;
+    x = x0_ + tile_x_ + inner_x_;
+    y = y0_ + tile_y_ + inner_y_;
     if (scan_) {
       if (++tile_x_ == width_) {
         tile_x_ = 0;
@@ -96,6 +115,8 @@ class Traversal {
  private:
   bool scan_;
   int tile_;
+  int x0_;
+  int y0_;
   int width_;
   int height_;
   int tile_x_ = 0;
@@ -122,17 +143,19 @@ void request_word(VlWide<4> &word, int x, int y, uint64_t index) {
   set_bits(word, 81, 16, index & 0xFFFF);
 }
 
-uint32_t mix(uint32_t value) {
-  value ^= value >> 16;
-  value *= 0x7FEB352Du;
-  value ^= value >> 15;
-  value *= 0x846CA68Bu;
-  value ^= value >> 16;
-  return value;
+// Texture 0 as the reference model holds it
+void beat_data(VlWide<8> &data, uint32_t line, int beat) {
+  svBitVecVal line_bits[1] = {line};
+  svBitVecVal bits[8];
+  perf_fill_beat(line_bits, beat, bits);
+  for (int part = 0; part < 8; part++) data[part] = bits[part];
 }
 
-void beat_data(VlWide<8> &data, uint32_t line, int beat) {
-  for (int part = 0; part < 8; part++) data[part] = mix(line * 97u + beat * 8u + part);
+uint64_t expected_rgb(const VlWide<4> &word) {
+  svBitVecVal word_bits[4] = {word[0], word[1], word[2], word[3]};
+  svBitVecVal rgb[2];
+  perf_expected_rgb(word_bits, rgb);
+  return rgb[0] | (static_cast<uint64_t>(rgb[1] & 0xF) << 32);
 }
 
 class Bench {
@@ -151,11 +174,14 @@ class Bench {
   void drive_fill();
   bool stream();
   bool report(uint64_t samples, int lanes, const uint32_t *registers, bool pass);
+  std::string derivative() const;
 
   VerilatedContext *context_;
   Options options_;
   std::unique_ptr<Vtsu_perf_top> top_;
   Counts counts_;
+  bool lookahead_ = false;
+  std::deque<uint32_t> in_flight_;
 
   // fill side state
   bool fill_pending_ = false;
@@ -165,6 +191,7 @@ class Bench {
   uint64_t fill_request_edge_ = 0;
   bool fill_first_beat_ = false;
   uint64_t accepted_at_last_beat_ = UINT64_MAX;
+  int fill_data_beat_ = -1;
 };
 
 // Settle the inputs with the clock low, then take one rising edge. clk_axi
@@ -236,15 +263,16 @@ void Bench::drive_fill() {
     return;
   }
   top_->fill_valid = fill_pending_;
-  if (fill_pending_) {
+  if (fill_pending_ && fill_data_beat_ != fill_beat_) {
     VlWide<8> data;
     beat_data(data, fill_line_, fill_beat_);
     top_->fill_data = data;
+    fill_data_beat_ = fill_beat_;
   }
 }
 
 bool Bench::stream() {
-  const uint64_t samples = static_cast<uint64_t>(options_.width) * options_.height;
+  const uint64_t samples = static_cast<uint64_t>(options_.band_width) * options_.band_height;
   const uint64_t progress_step = samples / 16;
   uint64_t next_progress = progress_step;
   VlWide<4> word;
@@ -258,11 +286,14 @@ bool Bench::stream() {
       int y = 0;
       traversal.next(x, y);
       if (x < 0 || y < 0 || x >= options_.width || y >= options_.height ||
-          visited[static_cast<uint64_t>(y) * options_.width + x]++) {
-        std::printf("perf: ERROR traversal gives pixel (%d, %d) twice or outside the frame\n", x, y);
+          x < options_.band_x || y < options_.band_y || x >= options_.band_x + options_.band_width ||
+          y >= options_.band_y + options_.band_height ||
+          visited[static_cast<uint64_t>(y - options_.band_y) * options_.band_width + (x - options_.band_x)]++) {
+        std::printf("perf: ERROR traversal gives pixel (%d, %d) twice or outside the band\n", x, y);
         return false;
       }
       request_word(word, x, y, counts_.accepted);
+      in_flight_.push_back(static_cast<uint32_t>(y) << 16 | static_cast<uint32_t>(x));
       top_->req_data = word;
       counts_.offered++;
     }
@@ -278,8 +309,19 @@ bool Bench::stream() {
     const uint32_t result_tag = top_->res_tag;
     const uint64_t result_rgb = top_->res_rgb;
     const uint32_t fill_request_line = top_->fill_req_line;
+    const bool beat_waits = top_->fill_valid && !top_->fill_ready;
 
     edge();
+
+    counts_.beat_wait = beat_waits ? counts_.beat_wait + 1 : 0;
+    if (counts_.beat_wait > counts_.max_beat_wait) {
+      counts_.max_beat_wait = counts_.beat_wait;
+      if (lookahead_ && counts_.beat_wait > LOOKAHEAD_BEAT_WAIT) {
+        counts_.errors++;
+        std::printf("perf: ERROR fill_valid high with fill_ready low for %d cycles at edge %" PRIu64 "\n",
+                    counts_.beat_wait, counts_.edge);
+      }
+    }
 
     if (fill_pending_) counts_.fill_busy_edges++;
     if (request_transfer) {
@@ -294,6 +336,24 @@ bool Bench::stream() {
         if (counts_.errors <= 10) {
           std::printf("perf: ERROR result %" PRIu64 " has tag %u, expected %u\n", counts_.results, result_tag,
                       expected);
+        }
+      }
+      if (in_flight_.empty()) {
+        counts_.errors++;
+        std::printf("perf: ERROR result %" PRIu64 " with no request in flight\n", counts_.results);
+      } else {
+        const uint32_t pixel = in_flight_.front();
+        in_flight_.pop_front();
+        VlWide<4> sent;
+        request_word(sent, pixel & 0xFFFF, pixel >> 16, counts_.results);
+        const uint64_t expected = expected_rgb(sent);
+        if (result_rgb != expected) {
+          counts_.value_errors++;
+          counts_.errors++;
+          if (counts_.value_errors <= 10) {
+            std::printf("perf: ERROR result %" PRIu64 " at pixel (%u, %u) is %09" PRIx64 ", the reference model "
+                        "gives %09" PRIx64 "\n", counts_.results, pixel & 0xFFFF, pixel >> 16, result_rgb, expected);
+          }
         }
       }
       counts_.checksum = (counts_.checksum * 0x100000001B3ull) ^ result_rgb;
@@ -325,6 +385,7 @@ bool Bench::stream() {
       fill_pending_ = true;
       fill_wait_ = options_.latency;
       fill_beat_ = 0;
+      fill_data_beat_ = -1;
       fill_line_ = fill_request_line;
       fill_request_edge_ = counts_.edge;
       fill_first_beat_ = true;
@@ -366,6 +427,11 @@ bool Bench::stream() {
   return true;
 }
 
+std::string Bench::derivative() const {
+  if (lookahead_) return "tsu_l4p";
+  return top_->lanes == 4 ? "tsu_l4" : "b0";
+}
+
 // One line of key=value pairs, printed and written to the result file
 bool Bench::report(uint64_t samples, int lanes, const uint32_t *registers, bool pass) {
   const uint64_t cycles = counts_.last_result_edge - counts_.first_request_edge;
@@ -377,17 +443,21 @@ bool Bench::report(uint64_t samples, int lanes, const uint32_t *registers, bool 
   const double first_beat = fills > 0 ? counts_.first_beat_wait / fills : 0.0;
   const std::string order = options_.order == "scan" ? "scan" : "tiled" + std::to_string(options_.tile);
 
-  char line[1024];
+  char line[1536];
   std::snprintf(line, sizeof line,
-                "PERF order=%s lanes=%d latency=%d width=%d height=%d samples=%" PRIu64 " accepted=%" PRIu64
+                "PERF derivative=%s order=%s lanes=%d latency=%d width=%d height=%d band_x=%d band_y=%d"
+                " band_width=%d band_height=%d samples=%" PRIu64 " accepted=%" PRIu64
                 " results=%" PRIu64 " fills=%" PRIu64 " back_to_back_fills=%" PRIu64 " beats=%" PRIu64
                 " cycles=%" PRIu64 " hit_cycles=%.0f loss_per_fill=%.3f fill_busy_per_fill=%.3f"
                 " first_beat_per_fill=%.3f count_samples=%u count_probes=%u count_misses=%u count_stalls=%u"
-                " status=0x%x rate=%.0f ratio=%.5f checksum=%016" PRIx64 " verdict=%s",
-                order.c_str(), lanes, options_.latency, options_.width, options_.height, samples, counts_.accepted,
+                " status=0x%x max_beat_wait=%d value_errors=%" PRIu64 " rate=%.0f layer_pct=%.3f checksum=%016" PRIx64
+                " verdict=%s",
+                derivative().c_str(), order.c_str(), lanes, options_.latency, options_.width, options_.height,
+                options_.band_x, options_.band_y, options_.band_width, options_.band_height, samples, counts_.accepted,
                 counts_.results, counts_.fills, counts_.back_to_back_fills, counts_.beats, cycles, hit_cycles,
                 loss_per_fill, busy_per_fill, first_beat, registers[0], registers[1], registers[2], registers[3],
-                registers[4], rate, rate / LAYER_SAMPLES_PER_SECOND, counts_.checksum, pass ? "PASS" : "FAIL");
+                registers[4], counts_.max_beat_wait, counts_.value_errors, rate,
+                100.0 * rate / LAYER_SAMPLES_PER_SECOND, counts_.checksum, pass ? "PASS" : "FAIL");
   std::printf("%s\n", line);
   if (options_.result.empty()) return true;
   FILE *file = std::fopen(options_.result.c_str(), "w");
@@ -399,7 +469,7 @@ bool Bench::report(uint64_t samples, int lanes, const uint32_t *registers, bool 
 }
 
 int Bench::run() {
-  const uint64_t samples = static_cast<uint64_t>(options_.width) * options_.height;
+  const uint64_t samples = static_cast<uint64_t>(options_.band_width) * options_.band_height;
   const std::string order = options_.order;
   if (order != "scan" && order != "tiled") {
     std::printf("perf: ERROR unknown order %s\n", order.c_str());
@@ -412,20 +482,26 @@ int Bench::run() {
     return 1;
   }
   if (options_.width <= 0 || options_.height <= 0 || options_.width > 8192 || options_.height > 8192 ||
-      options_.latency < 0) {
-    std::printf("perf: ERROR bad frame or latency\n");
+      options_.latency < 0 || options_.band_x < 0 || options_.band_y < 0 || options_.band_width <= 0 ||
+      options_.band_height <= 0 || options_.band_x + options_.band_width > options_.width ||
+      options_.band_y + options_.band_height > options_.height) {
+    std::printf("perf: ERROR bad frame, band or latency\n");
     std::printf("PERF FAIL\n");
     return 1;
   }
+  svSetScope(svGetScopeFromName("TOP.tsu_perf_top"));
   reset();
   const int lanes = top_->lanes;
+  lookahead_ = top_->lookahead;
   if (lanes < 2 || lanes > 4) {
     std::printf("perf: ERROR the model reports %d lanes\n", lanes);
     std::printf("PERF FAIL\n");
     return 1;
   }
-  std::printf("perf: %s order, %d x %d samples, %d lanes, L1 latency %d cycles\n",
-              order == "scan" ? "scan-line" : ("tiled " + std::to_string(options_.tile)).c_str(), options_.width,
+  std::printf("perf: %s, %s order, band of %d x %d samples at (%d, %d) in the %d x %d frame, %d lanes, "
+              "L1 latency %d cycles\n",
+              derivative().c_str(), order == "scan" ? "scan-line" : ("tiled " + std::to_string(options_.tile)).c_str(),
+              options_.band_width, options_.band_height, options_.band_x, options_.band_y, options_.width,
               options_.height, lanes, options_.latency);
   std::fflush(stdout);
   bool pass = stream();

@@ -45,12 +45,33 @@ module tsu_perf_top (
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out,
 
-  output logic [3:0]   lanes
+  output logic [3:0]   lanes,
+  output logic         lookahead
 );
 
   // The harness reads the lane count of the build from here.
   assign lanes = 4'(tsu_pkg::LANES);
 
+  // The file list of the lookahead front end defines TSU_PERF_LOOKAHEAD.
+`ifdef TSU_PERF_LOOKAHEAD
+  assign lookahead = 1'b1;
+`else
+  assign lookahead = 1'b0;
+`endif
+
   tsu u_tsu (.*);
+
+  // Reference model calls for the harness
+  export "DPI-C" function perf_fill_beat;
+  export "DPI-C" function perf_expected_rgb;
+
+  function automatic void perf_fill_beat(input bit [25:0] line, input int beat, output bit [255:0] data);
+    data = tsu_ref_pkg::fill_beat(tsu_ref_pkg::line_t'(line), beat);
+  endfunction
+
+  // Results use the reset coefficients, since the harness writes no register.
+  function automatic void perf_expected_rgb(input bit [127:0] word, output bit [35:0] rgb);
+    rgb = tsu_ref_pkg::sample_rgb(tsu_ref_pkg::default_config(), tsu_ref_pkg::request_t'(word[96:0]));
+  endfunction
 
 endmodule
