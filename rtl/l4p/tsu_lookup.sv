@@ -46,10 +46,12 @@ module tsu_lookup (
   logic [15:0]      set_clock;
   logic [15:0]      set_write;
 
-  // allocation
-  logic        allocate;
-  logic [3:0]  allocate_set;
-  logic [1:0]  allocate_way;
+  // victims and allocation
+  logic [15:0]      victim_found;
+  logic [15:0][1:0] victim_way;
+  logic             allocate;
+  logic [3:0]       allocate_set;
+  logic [1:0]       allocate_way;
 
   for (genvar set = 0; set < 16; set++) begin : g_set
     logic [3:0][21:0] tag_key;
@@ -68,7 +70,7 @@ module tsu_lookup (
 
     for (genvar way = 0; way < 4; way++) begin : g_way
       always_ff @(posedge set_clock[set]) begin
-        if (allocate_way == 2'(way)) begin
+        if (victim_way[set] == 2'(way)) begin
           tag_key[way] <= lookup;
         end
       end
@@ -87,9 +89,8 @@ module tsu_lookup (
   end
 
   // Choose each set's victim from flops only: round-robin from the pointer
-  // among the ways that no probe references and no fill owns.
-  logic [15:0]      victim_found;
-  logic [15:0][1:0] victim_way;
+  // among the ways that no probe references and no fill owns. An allocation
+  // in a set always takes that set's victim.
 
   always_comb begin
     for (int set = 0; set < 16; set++) begin
@@ -172,10 +173,10 @@ module tsu_lookup (
       for (int slot = 0; slot < 64; slot++) begin
         if (invalidate) begin
           tag_valid[slot] <= 1'b0;
-        end else if (allocate & ({allocate_set, allocate_way} == 6'(slot))) begin
+        end else if (set_write[slot / 4] & (victim_way[slot / 4] == 2'(slot % 4))) begin
           tag_valid[slot] <= 1'b1;
         end
-        if (allocate & ({allocate_set, allocate_way} == 6'(slot))) begin
+        if (set_write[slot / 4] & (victim_way[slot / 4] == 2'(slot % 4))) begin
           pending[slot] <= 1'b1;
         end else if (fill_done & (fill_done_slot == 6'(slot))) begin
           pending[slot] <= 1'b0;
@@ -183,7 +184,7 @@ module tsu_lookup (
       end
       for (int set = 0; set < 16; set++) begin
         if (set_write[set]) begin
-          pointer[set] <= allocate_way + 2'd1;
+          pointer[set] <= victim_way[set] + 2'd1;
         end
       end
     end
