@@ -1055,6 +1055,11 @@ B0. The beat layout is unchanged.
 Registers
 ---------
 
+A fill clears only the reuse registers that hold a word of its victim slot,
+so words of other lines stay usable across a fill. A two-word chroma pair
+that B0 would read in two cycles after a fill can therefore take one, and
+COUNT_STALLS and CONFLICT_SEEN can be lower than B0's for the same stream.
+
 STATUS.IDLE is 1 when every accepted request has left on the result port,
 no looked-up probe waits and no fill is in progress or waiting to be
 requested. STATUS.FILL_BUSY is 1 while a fill is in progress or a looked-up

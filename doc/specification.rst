@@ -1259,16 +1259,18 @@ valid keys, as in A0. A needed tile that matches a valid way hits, pending or
 not. If every needed tile hits, the probe moves to the lookup register with
 its four slots, and a reference is taken on the slot of each needed tile.
 
-If a needed tile misses, the first missing tile in window order takes a
-victim way of its set in that cycle, and the probe stays in the walk register.
-The victim is chosen round-robin among the ways of the set whose reference
-count is 0 and which are not pending. The set's 2-bit pointer starts at way 0
-after reset and moves to the way after the chosen one. The way's key is
-written, valid and pending are set, and the line joins the miss queue. The
-probe compares again in the next cycle, so a probe with k missing tiles
-spends k cycles in allocation. Lookup waits, with the probe in the walk
-register, while the set of its first missing tile has no free way or the miss
-queue is full.
+If a needed tile misses, the probe stays in the walk register, and the
+compare's result is registered. In the next cycle the first missing tile in
+window order takes a victim way of its set. Allocation thus starts from
+flops, not from the compare. The victim is chosen round-robin among the ways
+of the set that are not referenced and not pending. The set's 2-bit pointer
+starts at way 0 after reset and moves to the way after the chosen one. The
+way's key is written, valid and pending are set, and the line joins the miss
+queue one edge later. The probe compares again in the cycle after the
+allocation, so a probe with k missing tiles spends 2k cycles in allocation.
+Lookup waits, with the probe in the walk register, while the set of its first
+missing tile has no free way or the miss queue is full, counting the line
+that is on its way in.
 
 A probe never needs two ways of one set, because its four tiles lie in four
 different sets. A set whose four ways are all referenced frees a way once
@@ -1286,12 +1288,14 @@ allocation, and the reuse registers of the victim slot are cleared at that
 start. No read of the victim is therefore queued or in flight, and no reuse
 register can still take a word of it, when its beats are written.
 
-Each slot has a 10-bit reference count. The count is raised by one at the
-lookup edge of each probe that needs the slot and lowered by one at that
-probe's gather edge, and both can happen in one cycle. At most 512 probes
-wait in the queue and at most seven more stand in the lookup register, the
-queue's buffers, issue, bank address, SRAM and gather stages, so a count never
-exceeds 519, below 1,023.
+Each slot has a 10-bit reference count. The count of each slot that a probe
+needs is raised by one once, at the edge after the probe enters the lookup
+register, and lowered by one at that probe's gather edge, and both can happen
+in one cycle. Until its count is raised, the victim choice treats the slots
+of the probe in the lookup register as referenced, so the count itself never
+sits behind the compare. At most 512 probes wait in the queue's SRAMs and 7
+in its buffers, and the lookup register, issue, bank address, SRAM and gather
+stages hold one each, so a count never exceeds 524, below 1,023.
 
 Miss queue
 ----------
