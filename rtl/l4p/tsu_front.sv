@@ -74,12 +74,14 @@ module tsu_front (
   // lookup
   logic            walk_miss;
   logic            lookup_free;
-  logic [3:0][5:0] tile_slot;
   logic [63:0]     referenced;
   logic [63:0]     pending;
   logic            lookup_valid;
   logic [62:0]     lookup_probe;
   logic [3:0]      lookup_waiting;
+  logic            lookup_take;
+  logic [3:0][5:0] lookup_slot;
+  logic [3:0]      lookup_needed;
 
   // miss queue
   logic        miss_full;
@@ -112,6 +114,7 @@ module tsu_front (
   logic [5:0] reuse_clear_slot;
   logic       fill_done;
   logic [5:0] fill_done_slot;
+  logic       fill_unit_busy;
 
   tsu_request u_request (
     .clk(clk),
@@ -185,7 +188,6 @@ module tsu_front (
     .walk_needed(walk_needed),
     .walk_miss(walk_miss),
     .lookup_free(lookup_free),
-    .tile_slot(tile_slot),
     .invalidate(invalidate),
     .referenced(referenced),
     .miss_full(miss_full),
@@ -198,15 +200,18 @@ module tsu_front (
     .lookup_valid(lookup_valid),
     .lookup_probe(lookup_probe),
     .lookup_waiting(lookup_waiting),
+    .lookup_take(lookup_take),
+    .lookup_slot(lookup_slot),
+    .lookup_needed(lookup_needed),
     .queue_ready(queue_ready)
   );
 
   tsu_references u_references (
     .clk(clk),
     .reset(reset),
-    .take(walk_move),
-    .take_slot(tile_slot),
-    .take_needed(walk_needed),
+    .take(lookup_take),
+    .take_slot(lookup_slot),
+    .take_needed(lookup_needed),
     .release_valid(release_valid),
     .release_slot(release_slot),
     .release_needed(release_needed),
@@ -299,9 +304,12 @@ module tsu_front (
     .reuse_clear_slot(reuse_clear_slot),
     .fill_done(fill_done),
     .fill_done_slot(fill_done_slot),
-    .fill_busy(fill_busy),
+    .fill_busy(fill_unit_busy),
     .count_miss(count_miss)
   );
+
+  // a line on its way into the miss queue counts as waiting there
+  assign fill_busy = fill_unit_busy | miss_push;
 
   assign front_idle = ~head_valid & ~spare_valid & ~setup_valid & ~walk_valid & walker_issue_empty & ~fill_busy;
 

@@ -23,7 +23,6 @@ module tsu_lookup (
   input  logic [3:0]           walk_needed,
   output logic                 walk_miss,
   output logic                 lookup_free,
-  output logic [3:0][5:0]      tile_slot,
   input  logic                 invalidate,
   input  logic [63:0]          referenced,
   input  logic                 miss_full,
@@ -36,21 +35,30 @@ module tsu_lookup (
   output logic                 lookup_valid,
   output logic [62:0]          lookup_probe,
   output logic [3:0]           lookup_waiting,
+  output logic                 lookup_take,
+  output logic [3:0][5:0]      lookup_slot,
+  output logic [3:0]           lookup_needed,
   input  logic                 queue_ready
 );
 
   logic [63:0]      tag_valid;
+  logic [3:0][5:0]  tile_slot;
   logic [15:0][1:0] pointer;
   logic [3:0]       set_match [16];
   logic [3:0]       set_pending [16];
   logic [15:0]      set_clock;
   logic [15:0]      set_write;
+  logic [15:0]      set_needed;
+  logic [15:0]      set_missing;
 
   // victims and allocation
+  logic [63:0]      reserved;
   logic [15:0]      victim_found;
   logic [15:0][1:0] victim_way;
+  logic             held;
+  logic [1:0]       held_tile;
+  logic [3:0]       held_set;
   logic             allocate;
-  logic [3:0]       allocate_set;
   logic [1:0]       allocate_way;
 
   for (genvar set = 0; set < 16; set++) begin : g_set
@@ -58,8 +66,9 @@ module tsu_lookup (
     logic [21:0]      lookup;
 
     // Write the set's keys through its own clock gate. The key is the set's
-    // own window tile, so it needs no choice by the missing tile.
-    assign set_write[set] = allocate & (allocate_set == 4'(set));
+    // own window tile, and the walk register holds its probe while the miss
+    // is held, so the key needs no choice by the missing tile.
+    assign set_write[set] = held & (held_set == 4'(set)) & victim_found[set] & ~miss_full;
 
     tsu_clock_gate u_gate (
       .clk(clk),
@@ -77,14 +86,49 @@ module tsu_lookup (
     end
 
     // the window tile that falls in this set
+    logic first_row;
+    logic first_column;
+    logic second_row;
+    logic second_column;
+
+    assign first_row = walk_tile_y0[1:0] == 2'(set >> 2);
+    assign first_column = walk_tile_x0[1:0] == 2'(set & 3);
+    assign second_row = walk_tile_y1[1:0] == 2'(set >> 2);
+    assign second_column = walk_tile_x1[1:0] == 2'(set & 3);
     assign lookup[21:18] = walk_texture;
     assign lookup[17:14] = walk_level;
-    assign lookup[13:7] = (walk_tile_y0[1:0] == 2'(set >> 2)) ? walk_tile_y0[8:2] : walk_tile_y1[8:2];
-    assign lookup[6:0] = (walk_tile_x0[1:0] == 2'(set & 3)) ? walk_tile_x0[8:2] : walk_tile_x1[8:2];
+    assign lookup[13:7] = first_row ? walk_tile_y0[8:2] : walk_tile_y1[8:2];
+    assign lookup[6:0] = first_column ? walk_tile_x0[8:2] : walk_tile_x1[8:2];
+    assign set_needed[set] = (first_row & first_column & walk_needed[0]) | (first_row & second_column & walk_needed[1])
+                             | (second_row & first_column & walk_needed[2]) | (second_row & second_column & walk_needed[3]);
 
+    // Compare each key with both rows and both columns of the window and pick
+    // the set's own afterwards, so the choice runs beside the compare.
     for (genvar way = 0; way < 4; way++) begin : g_match
-      assign set_match[set][way] = tag_valid[4 * set + way] & (tag_key[way] == lookup);
+      logic key_texture;
+      logic key_row;
+      logic key_column;
+
+      assign key_texture = tag_key[way][21:14] == {walk_texture, walk_level};
+      assign key_row = first_row ? (tag_key[way][13:7] == walk_tile_y0[8:2])
+                                 : (tag_key[way][13:7] == walk_tile_y1[8:2]);
+      assign key_column = first_column ? (tag_key[way][6:0] == walk_tile_x0[8:2])
+                                       : (tag_key[way][6:0] == walk_tile_x1[8:2]);
+      assign set_match[set][way] = tag_valid[4 * set + way] & key_texture & key_row & key_column;
       assign set_pending[set][way] = pending[4 * set + way];
+    end
+
+    assign set_missing[set] = set_needed[set] & ~|set_match[set];
+  end
+
+  // The probe in the lookup register has no references until the edge
+  // after its entry, so its needed slots count as referenced until then.
+  always_comb begin
+    reserved = '0;
+    for (int tile = 0; tile < 4; tile++) begin
+      if (lookup_take & lookup_needed[tile]) begin
+        reserved[lookup_slot[tile]] = 1'b1;
+      end
     end
   end
 
@@ -96,7 +140,7 @@ module tsu_lookup (
     for (int set = 0; set < 16; set++) begin
       logic [3:0] free;
 
-      free = ~referenced[4 * set +: 4] & ~pending[4 * set +: 4];
+      free = ~referenced[4 * set +: 4] & ~reserved[4 * set +: 4] & ~pending[4 * set +: 4];
       victim_found[set] = |free;
       victim_way[set] = pointer[set];
       for (int step = 3; step >= 0; step--) begin
@@ -114,8 +158,6 @@ module tsu_lookup (
   logic [3:0][3:0] window_match;
   logic [3:0]      tile_hit;
   logic [3:0]      tile_pending;
-  logic [3:0]      tile_found;
-  logic [3:0][1:0] tile_victim;
 
   always_comb begin
     window_x[0] = walk_tile_x0;
@@ -134,8 +176,6 @@ module tsu_lookup (
       tile_slot[tile][5:2] = window_set[tile];
       tile_slot[tile][1] = window_match[tile][2] | window_match[tile][3];
       tile_slot[tile][0] = window_match[tile][1] | window_match[tile][3];
-      tile_found[tile] = victim_found[window_set[tile]];
-      tile_victim[tile] = victim_way[window_set[tile]];
     end
   end
 
@@ -154,14 +194,48 @@ module tsu_lookup (
     end
   end
 
-  assign walk_miss = walk_valid & |missing;
-  assign allocate = walk_miss & tile_found[first_missing] & ~miss_full;
-  assign allocate_set = window_set[first_missing];
-  assign allocate_way = tile_victim[first_missing];
+  // The window's tiles lie in four different sets, so a miss is the OR of
+  // the sets' own misses, with no choice of set behind the compare.
+  assign walk_miss = walk_valid & |set_missing;
 
-  assign miss_push = allocate;
-  assign miss_line = {walk_texture, walk_level, window_y[first_missing], window_x[first_missing]};
-  assign miss_way = allocate_way;
+  // Hold the first missing tile of the compare and allocate its way in the
+  // next cycle. The walk register keeps the probe meanwhile, and the probe
+  // compares again in the cycle after the allocation.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= 1'b0;
+    end else if (held) begin
+      held <= ~allocate;
+    end else begin
+      held <= walk_miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~held) begin
+      held_tile <= first_missing;
+      held_set <= window_set[first_missing];
+    end
+  end
+
+  assign allocate = |set_write;
+  assign allocate_way = victim_way[held_set];
+
+  // push the allocated line into the miss queue one edge later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      miss_push <= 1'b0;
+    end else begin
+      miss_push <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      miss_line <= {walk_texture, walk_level, window_y[held_tile], window_x[held_tile]};
+      miss_way <= allocate_way;
+    end
+  end
 
   // valid and pending bits, victim pointers
   always_ff @(posedge clk) begin
@@ -191,49 +265,78 @@ module tsu_lookup (
   end
 
   // lookup register
-  logic       lookup_move;
   logic [3:0] arrive_waiting;
   logic [3:0] lookup_done;
 
-  assign lookup_move = lookup_valid & queue_ready;
   assign lookup_free = ~lookup_valid | queue_ready;
 
   // a fill that completes at this edge no longer makes the probe wait
   always_comb begin
     for (int tile = 0; tile < 4; tile++) begin
       arrive_waiting[tile] = walk_needed[tile] & tile_pending[tile] & ~(fill_done & (tile_slot[tile] == fill_done_slot));
-      lookup_done[tile] = fill_done
-          & ({lookup_probe[54:53] + 2'(tile >> 1), lookup_probe[52:51] + 2'(tile & 1), lookup_probe[56 + 2 * tile -: 2]}
-             == fill_done_slot);
+      lookup_done[tile] = fill_done & (lookup_slot[tile] == fill_done_slot);
+    end
+  end
+
+  // Load the lookup register whenever it is free and the walk register
+  // holds a probe, so that only the valid bits wait for the compare. An
+  // entry loaded without a move stays invalid.
+  logic lookup_load;
+
+  assign lookup_load = walk_valid & lookup_free;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+      lookup_take <= 1'b0;
+    end else begin
+      lookup_valid <= walk_move | (lookup_valid & ~queue_ready);
+      lookup_take <= walk_move;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lookup_valid <= 1'b0;
       lookup_waiting <= '0;
-    end else if (walk_move) begin
-      lookup_valid <= 1'b1;
+    end else if (lookup_load) begin
       lookup_waiting <= arrive_waiting;
     end else begin
-      if (lookup_move) begin
-        lookup_valid <= 1'b0;
-      end
       lookup_waiting <= lookup_waiting & ~lookup_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_move) begin
+    if (lookup_load) begin
       lookup_probe <= {tile_slot[3][1:0], tile_slot[2][1:0], tile_slot[1][1:0], tile_slot[0][1:0], window_set[0],
                        walk_y0, walk_x0, walk_frac_y, walk_frac_x, walk_weight, walk_last, walk_first, walk_tag};
+      lookup_needed <= walk_needed;
+    end
+  end
+
+  // slots of the probe in the lookup register, references are taken on them
+  always_comb begin
+    for (int tile = 0; tile < 4; tile++) begin
+      lookup_slot[tile] = {lookup_probe[54:53] + 2'(tile >> 1), lookup_probe[52:51] + 2'(tile & 1),
+                           lookup_probe[56 + 2 * tile -: 2]};
     end
   end
 
   a_victim_free: assert property (@(posedge clk) disable iff (reset)
-    allocate |-> !referenced[{allocate_set, allocate_way}] && !pending[{allocate_set, allocate_way}]);
+    allocate |-> !referenced[{held_set, allocate_way}] && !reserved[{held_set, allocate_way}]
+                 && !pending[{held_set, allocate_way}]);
+
+  // Only the held allocation makes the held tile hit, so the probe cannot
+  // move on and a line is never allocated twice.
+  a_held_misses: assert property (@(posedge clk) disable iff (reset)
+    held |-> walk_valid && missing[held_tile] && held_set == window_set[held_tile]);
+
+  for (genvar tile = 0; tile < 4; tile++) begin : g_check
+    a_one_way: assert property (@(posedge clk) disable iff (reset) walk_valid |-> $onehot0(window_match[tile]));
+  end
 
   a_move_hits: assert property (@(posedge clk) disable iff (reset)
     walk_move |-> walk_valid && (walk_needed & ~tile_hit) == 4'd0);
+
+  a_set_misses: assert property (@(posedge clk) disable iff (reset) walk_valid |-> |set_missing == |missing);
 
 endmodule

@@ -18,7 +18,8 @@ module tsu_miss_queue (
   logic [2:0]       read_pointer;
   logic [3:0]       count;
 
-  assign full = count[3];
+  // Push comes from a register, so full counts the line on its way in.
+  assign full = count[3] | ((count == 4'd7) & push);
   assign head_valid = count != 4'd0;
   assign {head_line, head_way} = entry[read_pointer];
 
@@ -44,7 +45,7 @@ module tsu_miss_queue (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (reset) push |-> !full);
+  a_no_overflow: assert property (@(posedge clk) disable iff (reset) push |-> !count[3]);
   a_no_underflow: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
 
 endmodule

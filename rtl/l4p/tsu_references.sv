@@ -29,8 +29,8 @@ module tsu_references (
     end
   end
 
-  // Both neighbours of each count and the flag come from flops, so the late
-  // take only selects. The flag is the count's nonzero test, registered.
+  // Take and release both come from registers. The flag is the count's
+  // nonzero test, registered.
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
