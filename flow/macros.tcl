@@ -59,7 +59,8 @@ foreach inst [dict values $banks] { $inst setPlacementStatus FIRM }
 if {[llength $::env(QUEUE_SRAMS)]} {
     lassign $::env(QUEUE_SRAMS) pattern side
     if {[llength $queue_srams] != 2} { error "macros: found [llength $queue_srams] SRAMs matching $pattern, expected 2" }
-    set queue_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_srams]
+    # The low SRAM, which takes the older probe of a word, stands west.
+    set queue_srams [lsort -decreasing -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_srams]
     set gap_left [expr {$core_left + 3 * $pair_width}]
     set gap_right [expr {$core_right - 3 * $pair_width}]
     switch $side {

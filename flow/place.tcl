@@ -4,8 +4,8 @@ source flow/setup.tcl
 load_design floorplan
 
 # Regions at the control gap, the widest space between the SRAMs of GAP_MACROS in the row. Each entry of
-# GAP_REGIONS names the band (south: below the gap, row: the gap itself), the region type and the instance name
-# patterns that it holds.
+# GAP_REGIONS names the band (south: below the gap, row: the gap itself, west:WIDTH: the south band's west end,
+# that many um wide), the region type and the instance name patterns that it holds.
 set block [ord::get_db_block]
 if {[llength $::env(GAP_REGIONS)]} {
     set dbu [$block getDefUnits]
@@ -29,14 +29,19 @@ if {[llength $::env(GAP_REGIONS)]} {
     set index 0
     foreach entry $::env(GAP_REGIONS) {
         lassign $entry band type patterns
+        set x_range $gap
+        if {[regexp {^west:([0-9.]+)$} $band -> width]} {
+            set band west
+            set x_range [list [$core xMin] [expr {[$core xMin] + round($width * $dbu)}]]
+        }
         switch $band {
-            south { set y_range [list [$core yMin] [expr {$row_bottom - $halo}]] }
+            south - west { set y_range [list [$core yMin] [expr {$row_bottom - $halo}]] }
             row { set y_range [list $row_bottom [$core yMax]] }
-            default { error "place: region band must be south or row, not '$band'" }
+            default { error "place: region band must be south, row or west:WIDTH, not '$band'" }
         }
         set region [odb::dbRegion_create $block gap_region_$index]
         $region setRegionType $type
-        odb::dbBox_create $region [lindex $gap 0] [lindex $y_range 0] [lindex $gap 1] [lindex $y_range 1]
+        odb::dbBox_create $region [lindex $x_range 0] [lindex $y_range 0] [lindex $x_range 1] [lindex $y_range 1]
         set group [odb::dbGroup_create $region gap_region_$index]
         set members 0
         foreach inst [$block getInsts] {
@@ -82,8 +87,8 @@ if {[llength $::env(GAP_REGIONS)]} {
                 }
             }
         }
-        puts [format "place: %d cells in a %s region, %s of the control gap, x %.3f to %.3f um, y %.3f to %.3f um" \
-            $members $type $band [expr {double([lindex $gap 0]) / $dbu}] [expr {double([lindex $gap 1]) / $dbu}] \
+        puts [format "place: %d cells in a %s region, band %s, x %.3f to %.3f um, y %.3f to %.3f um" \
+            $members $type $band [expr {double([lindex $x_range 0]) / $dbu}] [expr {double([lindex $x_range 1]) / $dbu}] \
             [expr {double([lindex $y_range 0]) / $dbu}] [expr {double([lindex $y_range 1]) / $dbu}]]
         incr index
     }
