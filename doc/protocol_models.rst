@@ -105,6 +105,82 @@ Only the stalls and bypasses of the specification are modelled:
      - From every state all four probes can still be delivered, given L1
        answers, lane tokens and returned credits.
 
+Lookahead pipeline model
+------------------------
+
+``models/lookahead_pipeline.m`` steps the front end of ``tsu_l4p`` from the
+walk register to the gather stage: lookup, the lookup register, the probe
+queue, issue, the read (bank address) and SRAM stages and the gather edge. It
+holds the tag store with valid and pending bits, the reference count of each
+slot, the round-robin victim pointers, the miss queue, the fill unit and an L1
+that takes a request and returns the beats with any delay. As in the walker
+model, one luma bank with one reuse register and one chroma bank with two
+reuse registers stand for the twelve banks, and memory words hold the number
+of the tile they were filled from.
+
+The cache has two sets of two ways and the tiles of the walker model (tiles 0,
+1 and 2 in set 0, tile 3 alone in set 1). A tile has one word in each bank,
+and its line arrives in two beats, the luma word first. Four probes are
+injected per run, each of one of four kinds: all words in tile 0, 1 or 2, or
+the luma word of tile 0 with a two-word chroma pair across tiles 0 and 3. The
+probe queue holds two probes and the miss queue two lines. The lane token and
+the result credit are one free input of issue. INVALIDATE and core reset come
+at most once per run each, and the core reset drops the L1's fill with the
+block's.
+
+Only the stalls and bypasses of the specification are modelled:
+
+* Lookup allocates at most one way a cycle, for the first missing tile of the
+  walk register, among the ways with no reference that are not pending. It
+  waits on a set without such a way and on a full miss queue.
+* References are taken at the edge that moves the probe into the lookup
+  register and end at its gather edge.
+* The queue head moves into issue once none of its slots is pending. Issue
+  then works as in the walker model, with the conflict term of B0.
+* fill_ready is a flop. It is low in the next cycle when issue wants a bank of
+  the next beat, unless the beat has reached the hold-off. While fill_ready is
+  high, issue waits rather than read a bank of the next beat.
+* A fill starts one edge after its allocation at the earliest and clears the
+  reuse shadows of its slot at that edge. Each beat is written in the cycle
+  after its transfer, and the slot turns from pending to filled with the last
+  write.
+* INVALIDATE clears the valid bits only.
+
+The model uses a hold-off of 2 cycles rather than 4. At four probes a beat
+that is never forced waits at most 4 cycles, so only a shorter hold-off reaches
+the cycles in which issue waits for a forced beat. The beat check holds the
+model to its own hold-off, which is stricter than the specification's bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Property
+   * - victim
+     - No way is chosen as a victim while it is pending, or while a probe that
+       has passed lookup and not yet its gather edge needs it. The check reads
+       the probes in the pipeline, not the reference counts.
+   * - bank port
+     - No bank sees a fill write and a read at the same edge.
+   * - data
+     - Every word a delivered probe uses, from the read data or a reuse
+       register, holds the tile that the probe reserved at lookup.
+   * - whole line
+     - A way that is valid or referenced, and not pending, holds its tile in
+       both banks.
+   * - one way
+     - No tile is valid in two ways.
+   * - order
+     - Probes are delivered in order, each exactly once. A core reset drops the
+       probes in flight.
+   * - beat wait
+     - fill_valid is never high with fill_ready low for more consecutive
+       cycles than the hold-off.
+   * - liveness
+     - From every state all four probes can still be delivered, given L1
+       answers and lane tokens.
+
 Results
 -------
 
@@ -127,11 +203,18 @@ Results
      - 610,170
      - 3,059,235
      - 171 s
+   * - lookahead_pipeline
+     - 295
+     - 1,252,559
+     - 5,758,098
+     - 141 s
 
 Both models report no error. With four probes and one result credit the
 pipeline model took 96 s, and with three probes and two credits 23 s. Two
 credits were kept because one credit never lets two probes issue in
 consecutive cycles, which would hide a reuse hit on a word still in flight.
+The lookahead model reports no error either. Its safety checks take about
+30 s of the run, and the liveness proof takes the rest.
 
 Every check was seen to fail once on a broken copy of its model. The broken
 copies are not kept. Their traces became the directed cases in
@@ -178,6 +261,32 @@ copies are not kept. Their traces became the directed cases in
      - liveness (pipeline)
    * - the fill always fetches the tile of the lower chroma column
      - one way
+   * - the victim is chosen whatever its references (lookahead model)
+     - victim
+   * - the victim is chosen whatever its pending bit
+     - victim
+   * - references end when the probe's read enters the SRAM stage
+     - victim (the data check passes, see Findings)
+   * - references end when the probe enters issue, victim check taken out
+     - data
+   * - issue reads a bank of the next beat while fill_ready is high
+     - bank port
+   * - the fill does not clear the reuse shadows of its slot
+     - data
+   * - the way turns from pending to filled with the first beat
+     - whole line
+   * - lookup hits only in ways that are not pending
+     - one way
+   * - a probe whose slots are filled passes a queue head that waits for a
+       fill
+     - order
+   * - fill_ready rises only with issue, read and SRAM stages empty, as in
+       ``tsu_l4``
+     - beat wait
+   * - fill_ready is never forced
+     - beat wait
+   * - a fill starts only while the probe queue is empty
+     - liveness (lookahead)
 
 Findings
 --------
@@ -205,6 +314,18 @@ A half-reused pair in one cycle
    model with that conflict term passed every check (568,820 states, 145 s),
    so A0's issue logic serves the case in one cycle.
 
+The gather edge is margin for the data
+   A copy of the lookahead model whose references end when the probe's read
+   enters the SRAM stage fails only the victim check. With that check taken
+   out it passes every other check (1,269,855 states), and so does a copy whose
+   references end when the probe leaves issue (1,339,425 states). A fill writes
+   its first beat at least four edges after its allocation, and by then the
+   last read of the freed way has been latched and loaded into the gather and
+   reuse registers. References that end when the probe enters issue do break
+   the data: a probe that waits in issue for a credit reads the new line. The
+   RTL keeps the gather edge of the specification, so that a faster fill start
+   cannot reopen the case.
+
 Decisions
 ---------
 
@@ -222,6 +343,21 @@ models. The RTL follows them.
   drops at the edge that takes the last beat.
 * A new fill can start in the cycle after the tag write, when the waiting
   probe has compared against the new tag.
+* In ``tsu_l4p`` fill_ready comes from a flop, as every ready output does. The
+  fill unit sets it low for the next cycle when issue wants a bank of the next
+  beat in the current cycle, unless the beat has been held off for the
+  hold-off. In a cycle with fill_ready high, issue waits rather than read a
+  bank of the next beat, also when no beat arrives. fill_ready is then low in
+  the following cycle, so issue waits one cycle at most for a beat that is not
+  forced.
+* The hold-off counts consecutive cycles with fill_valid high and fill_ready
+  low, and restarts with each beat.
+* A way allocated in the cycle in which INVALIDATE acts stays valid, because
+  its request leaves after the INVALIDATE.
+* A probe takes one reference on each slot that it needs, also when its luma
+  and chroma words lie in the same slot.
+* The next fill of ``tsu_l4p`` starts at the edge after the last beat is
+  written.
 
 What the models leave out
 -------------------------
@@ -238,5 +374,12 @@ What the models leave out
   and the result FIFO, which is a count with a free pop.
 * Core reset in the pipeline model, and more than one INVALIDATE or reset per
   run.
+* In the lookahead model, the probe queue's SRAMs. The queue is a two-entry
+  FIFO whose first entry is the head buffer, so the tail buffer, the pairing
+  of probes and the alternation of SRAM writes and reads are left out. Two
+  entries stand for the 512 probes and two lines for the eight of the miss
+  queue, and the reference counts go up to four.
+* Beats that alternate between luma bank groups. The lookahead model's line
+  has one luma beat and one chroma beat.
 * New texture contents. INVALIDATE is checked for its effect on tags, not on
   data, because the L1 contents are constant in the models.

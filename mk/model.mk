@@ -2,7 +2,7 @@
 
 MODEL_SOURCE ?= models
 MODEL_DIR := $(BUILD)/model
-MODEL_NAMES := fill_link walker_pipeline
+MODEL_NAMES := fill_link walker_pipeline lookahead_pipeline
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
