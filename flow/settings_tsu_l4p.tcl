@@ -14,11 +14,14 @@ set ::env(QUEUE_SRAMS) {u_front.u_probe_queue.* west}
 set ::env(KEEP_NETS) {}
 set ::env(KEEP_NETS_FOUND) 0
 
-# The whole front end below the control gap between the C1 and C2 banks, with the logic that only it drives or
-# only it feeds
-set ::env(GAP_MACROS) u_datapath*
-set ::env(GAP_REGIONS) {{south INCLUSIVE {u_front.u_lookup.* u_front.u_references.* u_front.u_miss_queue.*
-    u_front.u_probe_queue.* u_front.u_fill.* u_front.u_walker.* u_front.u_issue.* u_front.u_request.*}}}
+# The register block at the west end of the south band, beside the AXI, clock, reset and scan pins, so that every
+# scan chain can start and end beside its ports. A region for the front end below the control gap, as in
+# tsu_l4, held 22,700 cells in 4,400 um2 and packed the rest of the block into the middle 60% of the length.
+set ::env(GAP_REGIONS) {{west:35 INCLUSIVE {u_regs_axi.* u_regs_core.* u_axi_reset_sync.* u_core_reset_sync.*}}}
+
+# Spread the cells over the whole length. At A0's 0.62 the placer left the south band empty for 80 um at each
+# end.
+set ::env(PLACE_DENSITY) 0.55
 
 # Scan chains start and end within 20 um of their ports
 set ::env(SCAN_PORT_REACH) 20.0

@@ -162,8 +162,8 @@ check-floorplan-l4: $(L4_FLOW_DIR)/final/tsu.odb
 		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4) FLOW_SETTINGS=$(L4_SETTINGS) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The derivative tsu_l4p shifts for its longest chain, which the routed layout gives
-SCAN_SHIFT_CYCLES_L4P := 584
+# The derivative tsu_l4p shifts for its longest chain, a clk_core chain of 682 flops
+SCAN_SHIFT_CYCLES_L4P := 682
 
 .PHONY: check-floorplan-l4p check-floorplan-l4p-placed
 check-floorplan-l4p: $(L4P_FLOW_DIR)/final/tsu.odb
