@@ -14,9 +14,10 @@ PERF_A0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 PERF_L4P_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design_l4p.json"))["files"] if not f.startswith("build/")))')
 
 # Models: l4 is tsu_l4 (the B0 RTL at four lanes), l4p is tsu_l4p, l3 is the B0 RTL at three lanes.
-# Every order runs on both derivatives, the headline order also at three lanes.
-PERF_CASES := $(foreach model,l4 l4p,$(foreach order,$(PERF_ORDERS),$(foreach latency,$(PERF_LATENCIES),$(model)-$(order)-n$(latency)))) \
-  $(foreach latency,$(PERF_LATENCIES),l3-tiled16-n$(latency))
+# Every order runs on both derivatives, the headline order also at three lanes. The longest runs start first.
+PERF_FIRST := $(foreach latency,64 32 16 0,l4p-scan-n$(latency))
+PERF_CASES := $(PERF_FIRST) $(filter-out $(PERF_FIRST),$(foreach model,l4p l4,$(foreach order,$(PERF_ORDERS), \
+  $(foreach latency,$(PERF_LATENCIES),$(model)-$(order)-n$(latency))))) $(foreach latency,$(PERF_LATENCIES),l3-tiled16-n$(latency))
 PERF_RESULTS := $(foreach case,$(PERF_CASES),$(PERF_DIR)/$(case)/result.txt)
 
 # The band of the derivative's bench: pixel rows and columns of the frame, 16 x 16 pixel tiles, N = 32
@@ -34,7 +35,7 @@ perf:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(PERF_JOBS) perf-runs || exit 1; \
 	echo "perf: runs took $$(( $$(date +%s) - start )) s"
-	python3 tests/perf/perf_table.py --rtl-files $(PERF_DIR)/b0/files.f $(PERF_DIR)/l4p/files.f \
+	python3 tests/perf/perf_table.py --rtl-files $(foreach model,l4 l4p l3,$(PERF_DIR)/model-$(model)/files.f) \
 	  --output $(PERF_DIR)/perf_4k.txt $(PERF_RESULTS)
 
 perf-runs: $(PERF_RESULTS)
@@ -65,6 +66,7 @@ $(PERF_DIR)/model-l3/tsu_perf $(PERF_DIR)/model-l4/tsu_perf: $(PERF_DIR)/model-l
 	@printf '%s\n' $(abspath $(PERF_MODELS) $(PERF_HARNESS)) >> $(@D)/files.f
 	@echo "perf: building the $* lane B0 model"
 	$(call PERF_BUILD,$(@D),$*,$(@D)/files.f) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+	python3 tests/perf/perf_table.py --digest $(@D)/files.f > $(@D)/rtl_digest.txt
 
 $(PERF_DIR)/model-l4p/tsu_perf: $(PERF_DIR)/l4p/files.f $(PERF_HARNESS) $(PERF_MODELS) tools/perf.mk
 	@rm -rf $(@D); mkdir -p $(@D)
@@ -72,6 +74,7 @@ $(PERF_DIR)/model-l4p/tsu_perf: $(PERF_DIR)/l4p/files.f $(PERF_HARNESS) $(PERF_M
 	@printf '%s\n' $(abspath $(PERF_MODELS) $(PERF_HARNESS)) >> $(@D)/files.f
 	@echo "perf: building the tsu_l4p model"
 	$(call PERF_BUILD,$(@D),4,$(@D)/files.f) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+	python3 tests/perf/perf_table.py --digest $(@D)/files.f > $(@D)/rtl_digest.txt
 
 # Run one case, named MODEL-ORDER-nLATENCY or MODEL-band-xX-yY-wWIDTH-hHEIGHT. The result only stands when the
 # run passes.
@@ -83,13 +86,13 @@ perf_plusargs = $(if $(filter band,$(call perf_word,1,$(1))), \
   +band_height=$(patsubst h%,%,$(call perf_word,5,$(1))), \
   $(call perf_order,$(call perf_word,1,$(1))) +latency=$(patsubst n%,%,$(call perf_word,2,$(1))))
 define perf_case
-	@rm -f $@; mkdir -p $(@D)
+	@rm -f $@ $(@D)/rtl_digest.txt; mkdir -p $(@D)
 	@echo "perf: $(notdir $(@D)) started"
 	@start=$$(date +%s); \
 	timeout $(PERF_TIMEOUT) $(call PERF_RUN,$<,$(strip $(call perf_plusargs,$*)) +result=$@.new) > $(@D)/run.log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(@D)/run.log)" = "PERF PASS" ] && grep -q ' verdict=PASS$$' $@.new; then \
-	  echo $$seconds > $(@D)/seconds.txt; mv $@.new $@; echo "perf: $(notdir $(@D)) PASS in $$seconds s"; \
+	  echo $$seconds > $(@D)/seconds.txt; cp $(<D)/rtl_digest.txt $(@D)/; mv $@.new $@; echo "perf: $(notdir $(@D)) PASS in $$seconds s"; \
 	else \
 	  echo "perf: $(notdir $(@D)) FAIL (exit $$status) in $$seconds s, see $(@D)/run.log"; tail -n 5 $(@D)/run.log; exit 1; \
 	fi
@@ -105,9 +108,10 @@ $(PERF_DIR)/l4p-%/result.txt: $(PERF_DIR)/model-l4p/tsu_perf
 	$(perf_case)
 
 # The band against the full frame at 16 x 16 pixel tiles and N = 32
-perf-band: $(PERF_BAND_RESULTS)
-	python3 tests/perf/perf_band.py --frame $(PERF_DIR)/l4-tiled16-n32/result.txt $(PERF_DIR)/l4p-tiled16-n32/result.txt \
-	  --band $(PERF_BAND_RESULTS) --output $(PERF_DIR)/perf_band.txt
+PERF_BAND_FRAMES := $(foreach model,l4 l4p,$(PERF_DIR)/$(model)-tiled16-n32/result.txt)
+
+perf-band: $(PERF_BAND_FRAMES) $(PERF_BAND_RESULTS)
+	python3 tests/perf/perf_band.py --frame $(PERF_BAND_FRAMES) --band $(PERF_BAND_RESULTS) --output $(PERF_DIR)/perf_band.txt
 
 # Mutants of the RTL that the harness must fail, and bad result files that the table must refuse
 PERF_SELF := $(PERF_DIR)/selftest
@@ -119,25 +123,39 @@ PERF_SELF_BAND := +band_x=16 +band_y=16 +band_width=40 +band_height=32
 
 perf-selftest: $(addprefix perf-selftest-,$(PERF_SELF_MODELS))
 	@rm -rf $(PERF_SELF)/table; mkdir -p $(PERF_SELF)/table
-	@for model in $(PERF_SELF_MODELS); do cp $(PERF_SELF)/$$model/control/result.txt $(PERF_SELF)/table/$$model.txt; done
-	@sed 's/verdict=PASS/verdict=FAIL/' $(PERF_SELF)/table/l4.txt > $(PERF_SELF)/table/failed.txt
-	@sed 's/ value_errors=0 / value_errors=1 /' $(PERF_SELF)/table/l4.txt > $(PERF_SELF)/table/values.txt
-	@sed 's/ latency=4 / latency=5 /; s/checksum=[0-9a-f]*/checksum=0000000000000000/' \
-	  $(PERF_SELF)/table/l4.txt > $(PERF_SELF)/table/other.txt
-	@sed 's/ derivative=tsu_l4 / derivative=tsu_l4p /; s/ max_beat_wait=[0-9]* / max_beat_wait=5 /' \
-	  $(PERF_SELF)/table/l4.txt > $(PERF_SELF)/table/wait.txt
-	@for inputs in failed.txt values.txt missing.txt "l4.txt other.txt" wait.txt; do \
+	@for model in $(PERF_SELF_MODELS); do \
+	  mkdir -p $(PERF_SELF)/table/$$model; cp $(PERF_SELF)/$$model/control/result.txt $(PERF_SELF)/table/$$model/; \
+	  cp $(PERF_DIR)/model-$$model/rtl_digest.txt $(PERF_SELF)/table/$$model/; \
+	done
+	@for case in failed values other wait stale; do cp -r $(PERF_SELF)/table/l4 $(PERF_SELF)/table/$$case; done
+	@sed -i 's/verdict=PASS/verdict=FAIL/' $(PERF_SELF)/table/failed/result.txt
+	@sed -i 's/ value_errors=0 / value_errors=1 /' $(PERF_SELF)/table/values/result.txt
+	@sed -i 's/ latency=4 / latency=5 /; s/checksum=[0-9a-f]*/checksum=0000000000000000/' $(PERF_SELF)/table/other/result.txt
+	@sed -i 's/ derivative=tsu_l4 / derivative=tsu_l4p /; s/ max_beat_wait=[0-9]* / max_beat_wait=5 /' \
+	  $(PERF_SELF)/table/wait/result.txt
+	@echo 0000000000000000 > $(PERF_SELF)/table/stale/rtl_digest.txt
+	@for inputs in failed values missing "l4 other" wait stale; do \
 	  log=$(PERF_SELF)/table/$$(echo $$inputs | tr ' ' '_').log; \
-	  if python3 tests/perf/perf_table.py --rtl-files $(PERF_DIR)/b0/files.f --output $(PERF_SELF)/table/table.txt \
-	       $$(for input in $$inputs; do echo $(PERF_SELF)/table/$$input; done) > $$log 2>&1; then \
+	  if python3 tests/perf/perf_table.py --rtl-files $(foreach model,$(PERF_SELF_MODELS),$(PERF_DIR)/model-$(model)/files.f) \
+	       --output $(PERF_SELF)/table/table.txt \
+	       $$(for input in $$inputs; do echo $(PERF_SELF)/table/$$input/result.txt; done) > $$log 2>&1; then \
 	    echo "perf selftest: FAIL the table takes $$inputs"; exit 1; \
 	  fi; \
 	  echo "perf selftest: the table refuses $$inputs: $$(tail -n 1 $$log)"; \
 	done
-	@python3 tests/perf/perf_table.py --rtl-files $(PERF_DIR)/b0/files.f --output $(PERF_SELF)/table/table.txt \
-	  $(foreach model,$(PERF_SELF_MODELS),$(PERF_SELF)/table/$(model).txt) > $(PERF_SELF)/table/good.log 2>&1 \
+	@python3 tests/perf/perf_table.py --rtl-files $(foreach model,$(PERF_SELF_MODELS),$(PERF_DIR)/model-$(model)/files.f) \
+	  --output $(PERF_SELF)/table/table.txt $(foreach model,$(PERF_SELF_MODELS),$(PERF_SELF)/table/$(model)/result.txt) \
+	  > $(PERF_SELF)/table/good.log 2>&1 \
 	  || { echo "perf selftest: FAIL the table refuses the good runs"; tail -n 1 $(PERF_SELF)/table/good.log; exit 1; }
 	@echo "perf selftest: the table takes the good runs of $(PERF_SELF_MODELS)"
+	@for inputs in "control band" "band band" "control control"; do \
+	  set -- $$inputs; log=$(PERF_SELF)/table/band_$$1_$$2.log; \
+	  if python3 tests/perf/perf_band.py --derivative tsu_l4 --frame $(PERF_SELF)/l4/$$1/result.txt \
+	       --band $(PERF_SELF)/l4/$$2/result.txt --output $(PERF_SELF)/table/band.txt > $$log 2>&1; then \
+	    echo "perf selftest: FAIL the band check takes $$1 against $$2"; exit 1; \
+	  fi; \
+	  echo "perf selftest: the band check refuses $$1 against $$2: $$(tail -n 1 $$log)"; \
+	done
 	@echo "perf selftest: PASS"
 
 $(addprefix perf-selftest-,l4 l4p): perf-selftest-%: $(PERF_DIR)/model-%/tsu_perf
@@ -145,7 +163,8 @@ $(addprefix perf-selftest-,l4 l4p): perf-selftest-%: $(PERF_DIR)/model-%/tsu_per
 	@$(call PERF_RUN,$<,$(PERF_SELF_FRAME) +result=$(PERF_SELF)/$*/control/result.txt) \
 	  > $(PERF_SELF)/$*/control/run.log 2>&1 || { echo "perf selftest: FAIL $* the unchanged RTL fails"; exit 1; }
 	@echo "perf selftest: $* the unchanged RTL passes"
-	@$(call PERF_RUN,$<,$(PERF_SELF_FRAME) $(PERF_SELF_BAND)) > $(PERF_SELF)/$*/band/run.log 2>&1 \
+	@$(call PERF_RUN,$<,$(PERF_SELF_FRAME) $(PERF_SELF_BAND) +result=$(PERF_SELF)/$*/band/result.txt) \
+	  > $(PERF_SELF)/$*/band/run.log 2>&1 \
 	  && grep -q ' band_x=16 band_y=16 band_width=40 band_height=32 samples=1280 .* verdict=PASS$$' $(PERF_SELF)/$*/band/run.log \
 	  || { echo "perf selftest: FAIL $* the band run fails"; exit 1; }
 	@echo "perf selftest: $* a band of 40 x 32 pixels passes"

@@ -9,7 +9,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import perf_table  # noqa: E402
 
 LIMIT_POINTS = 1.0
-BAND_DERIVATIVE = "tsu_l4p"
 
 
 def read(path, band):
@@ -30,6 +29,7 @@ def main():
     parser.add_argument("--frame", nargs="+", required=True)
     parser.add_argument("--band", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--derivative", default="tsu_l4p", help="the design whose band must agree")
     arguments = parser.parse_args()
 
     frames = {}
@@ -58,11 +58,12 @@ def main():
     print(text, end="")
     with open(arguments.output, "w") as handle:
         handle.write(text)
-    if BAND_DERIVATIVE not in agreed:
-        perf_table.fail(f"no band run of {BAND_DERIVATIVE}")
-    if not agreed[BAND_DERIVATIVE]:
-        perf_table.fail(f"the band of {BAND_DERIVATIVE} is more than {LIMIT_POINTS} point off the full frame")
-    print(f"perf band: PASS {BAND_DERIVATIVE} within {LIMIT_POINTS} point of the full frame")
+    derivative = arguments.derivative
+    if derivative not in agreed:
+        perf_table.fail(f"no band run of {derivative}")
+    if not agreed[derivative]:
+        perf_table.fail(f"the band of {derivative} is more than {LIMIT_POINTS} point off the full frame")
+    print(f"perf band: PASS {derivative} within {LIMIT_POINTS} point of the full frame")
 
 
 if __name__ == "__main__":

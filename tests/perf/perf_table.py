@@ -72,6 +72,11 @@ def read_run(path):
             run["seconds"] = int(handle.read().strip())
     except (OSError, ValueError):
         run["seconds"] = None
+    try:
+        with open(os.path.join(os.path.dirname(path), "rtl_digest.txt")) as handle:
+            run["digest"] = handle.read().strip()
+    except OSError:
+        run["digest"] = None
     return run
 
 
@@ -218,16 +223,25 @@ def wrap(line):
 
 
 def main():
+    # digest of a model's files, recorded when it is built
+    if len(sys.argv) == 3 and sys.argv[1] == "--digest":
+        print(rtl_digest(sys.argv[2])[0])
+        return
+
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl-files", required=True, nargs="+")
     parser.add_argument("--output", required=True)
     parser.add_argument("results", nargs="+")
     arguments = parser.parse_args()
+    digests = {rtl_digest(file_list)[0] for file_list in arguments.rtl_files}
 
     runs = []
     for path in arguments.results:
         run = read_run(path)
         check_run(path, run)
+        # A model built from files that have changed since does not stand for them.
+        if run["digest"] not in digests:
+            fail(f"{path}: its model was built from other files than {', '.join(arguments.rtl_files)} hold now")
         derive(run)
         runs.append(run)
     frames = {(run["width"], run["height"]) for run in runs}
@@ -268,9 +282,9 @@ def main():
     ]
     for file_list in arguments.rtl_files:
         digest, count = rtl_digest(file_list)
-        lines.append(f"RTL file list {file_list}: {count} files, sha256 {digest}...")
+        lines.append(f"Model file list {file_list}: {count} files, sha256 {digest}...")
     lines += [
-        "Each design is built as the simulator's compiled two-state model, one thread a run.",
+        "Each design is built with the harness as the simulator's compiled two-state model, one thread a run.",
         "",
         "Designs:",
     ]
