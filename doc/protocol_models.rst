@@ -146,6 +146,14 @@ Only the stalls and bypasses of the specification are modelled:
   write.
 * INVALIDATE clears the valid bits only.
 
+The model allocates in the cycle of the compare and raises the references at
+the edge that moves the probe into the lookup register. The RTL allocates one
+cycle later, from the registered compare, pushes the miss queue one edge after
+that and raises the references one edge later, treating the lookup register's
+slots as referenced until then (run record "Run 22: tsu_l4p, first synthesis
+and outline"). These delays only lengthen the time from a miss to its fill
+and from a lookup to its count, and the model was not run again with them.
+
 The model uses a hold-off of 2 cycles rather than 4. At four probes a beat
 that is never forced waits at most 4 cycles, so only a shorter hold-off reaches
 the cycles in which issue waits for a forced beat. The beat check holds the

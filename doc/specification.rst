@@ -1408,35 +1408,94 @@ progress, as in ``tsu_l4``.
 Size
 ----
 
-The front end adds two SRAMs, fourteen in all, and about 7,000 cells. The
-derivative's estimate is 60,000 placed cells, and its limits set the cell
-ceiling at 120,000.
+The front end adds two SRAMs, fourteen in all. The plan estimated about
+7,000 added cells and 60,000 placed cells, and the limits set the cell ceiling
+at 120,000. The derivative's synthesis (``make l4p-synth``, run record "Run 22:
+tsu_l4p, first synthesis and outline") gives 57,623 cells, 11,338 more than
+``tsu_l4``'s 46,285.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Unit
      - Estimate (cells)
-     - First synthesis
-   * - reference counts, 64 x 10 bits with their update
+     - tsu_l4p
+     - tsu_l4
+   * - reference counts (``u_references``), 64 x 10 bits with their update
      - 3,500
-     - to be measured
-   * - lookup: pending bits, victim choice, allocation
-     - 1,000
-     - to be measured
-   * - miss queue, 8 lines
+     - 4,409
+     - none
+   * - lookup (``u_lookup``), against the tag store
+     - 1,000 more
+     - 4,729
+     - 3,624
+   * - miss queue (``u_miss_queue``), 8 lines
      - 600
-     - to be measured
+     - 510
+     - none
    * - probe queue control, tail and head buffers, bypass
+       (``u_probe_queue``, SRAMs aside)
      - 1,500
-     - to be measured
-   * - issue and fill changes
-     - 400
-     - to be measured
+     - 3,436
+     - none
+   * - issue and fill
+     - 400 more
+     - 3,084
+     - 2,904
+   * - logic of the front end outside its units
+     - none
+     - 5,411
+     - 3,488
    * - added in all
      - 7,000
-     - to be measured
+     - 11,338
+     -
+
+The probe queue's buffers hold seven probes of 63 bits with their waiting
+masks, and the head buffer's read-out takes most of its logic. The front end's
+glue grew with the waiting masks and the reserved-slot decode that keep the
+head-filled check and the victim choice on flops.
+
+Outline
+-------
+
+The outline follows the rule of section Outline at RTL freeze: a 4:1 strip at
+the starting utilization of 53% (0.4 points kept for the taps), from the
+derivative's own synthesis with all fourteen SRAMs and every flop at the area
+of its scan twin, with the height in whole rows and the width in whole sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - tsu_l4p
+     - tsu_l4
+   * - standard cells, scan flops included
+     - 9,025.9 um2
+     - 7,386.4 um2
+   * - SRAMs
+     - 9,831.4 um2 (14)
+     - 8,426.9 um2 (12)
+   * - core area asked by 52.6%
+     - 35,850 um2
+     - 30,063 um2
+   * - core height, sqrt(area / 4) in whole rows
+     - 94.77 um (351 rows)
+     - 85.86 um (fixed)
+   * - core width, area over height in whole sites
+     - 378.324 um (7,006 sites)
+     - 350.19 um
+   * - die, with a margin of 2.16 um on every side
+     - 382.644 x 99.090 um
+     - 354.51 x 90.18 um
+   * - die area
+     - 37,916.2 um2
+     - 31,969.7 um2
+
+The outline is frozen at these figures, and the die area (at most 37,917 um2)
+is a goal of the derivative's sign-off configuration.
 
 Targets
 =======

@@ -2,9 +2,9 @@
 
 # Outline
 # A 4:1 strip at 53%, from the derivative's own synthesis with all fourteen SRAMs, height in whole rows and width
-# in whole sites (the specification, section Derivative tsu_l4p). No outline is frozen yet.
-unset ::env(CORE_WIDTH)
-unset ::env(CORE_HEIGHT)
+# in whole sites (the specification, section Derivative tsu_l4p), frozen at the derivative's RTL freeze.
+set ::env(CORE_WIDTH) 378.324
+set ::env(CORE_HEIGHT) 94.77
 
 # The probe queue's two SRAMs stand in the control gap, back to back with the C0 C1 pair, and the rest of the gap
 # stays open for the request and fill wires.
