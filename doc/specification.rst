@@ -1497,6 +1497,50 @@ of its scan twin, with the height in whole rows and the width in whole sites.
 The outline is frozen at these figures, and the die area (at most 37,917 um2)
 is a goal of the derivative's sign-off configuration.
 
+Performance
+-----------
+
+``make perf`` streams a full 4K frame of isotropic level-0 samples through
+``tsu_l4`` and ``tsu_l4p`` side by side, with the L1 answering each fill
+request after N cycles, and checks every result against the reference model
+(run record "Run 23: a full 4K frame with fills ahead (tsu_l4p)"). A
+full-screen 4K120 layer needs 995.3 million samples a second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Order, 16 x 16 pixel tiles
+     - N = 0
+     - N = 16
+     - N = 32
+     - N = 64
+   * - ``tsu_l4``, million a second
+     - 980.4 (98.5%)
+     - 865.5 (87.0%)
+     - 761.1 (76.5%)
+     - 613.2 (61.6%)
+   * - ``tsu_l4p``, million a second
+     - 1,070.5 (107.5%)
+     - 1,070.4 (107.5%)
+     - 1,070.5 (107.5%)
+     - 965.6 (97.0%)
+
+``tsu_l4p`` meets the layer in 16 x 16 and 8 x 8 pixel tiles up to 32 cycles
+of L1 latency and in 32 x 32 and 64 x 64 tiles up to 64. It misses it in
+scan-line order at any latency and in 16 x 16 tiles at 64 cycles.
+
+The derivative's testbench measures the same figure over a band of the frame
+in its workload run (``FIGURE layer_pct``). The band is one row of 16 x 16
+pixel tiles, pixels x 0 to 3839 and y 1072 to 1087 (61,440 samples), taken in
+the headline order from reset, one request a pixel with u = 256 x, v = 256 y,
+no step, level 0 and texture 0, offered in every cycle with res_ready high.
+The L1 holds fill_valid low for 32 cycles after each request transfer and
+then offers the 12 beats back to back. The cycles run from the first request
+transfer to the last result transfer. Every row of tiles takes the same
+number of cycles, and the band reads 107.25% against 107.55% for the whole
+frame, within one point.
+
 Targets
 =======
 
