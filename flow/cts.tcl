@@ -72,7 +72,8 @@ puts "cts: [llength $core_transfer] clk_core and [llength $axi_transfer] clk_axi
 
 # Delay clk_axi to clk_core's insertion at those registers
 # Buffers go between the clk_axi pin and its tree, one at a time, until clk_axi arrives within 9 ps of clk_core
-# at the slow corner. Each buffer adds about 25 ps there.
+# at the slow corner, less CLK_AXI_EARLY ps where routing is known to slow the chain more than the estimate. Each
+# buffer adds about 25 ps there.
 set axi_port_net [[$block findBTerm clk_axi] getNet]
 set pin_box [[lindex [[$block findBTerm clk_axi] getBPins] 0] getBBox]
 set pin_location [list [expr {double([$pin_box xMax]) / $dbu + 1.0}] [expr {double([$pin_box yMin]) / $dbu}]]
@@ -83,7 +84,7 @@ for {set added 0} {$added < 16} {incr added} {
     set axi_early [mean_arrival $axi_transfer arrival_min_rise]
     puts [format "cts: clk_axi delay %d buffers, late %.1f against %.1f ps, early %.1f against %.1f ps" \
         $added $axi_late $core_late $axi_early $core_early]
-    if {$core_late - $axi_late < 9.0} break
+    if {$core_late - $axi_late < 9.0 + $::env(CLK_AXI_EARLY)} break
     insert_buffer -net [$axi_port_net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $pin_location \
         -buffer_name clk_axi_delay -net_name clk_axi_delay
     estimate_parasitics -placement

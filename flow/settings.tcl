@@ -57,6 +57,8 @@ set ::env(SPARE_FLOPS) 16
 # Clock tree
 # The SRAMs need 50 ps of hold on their inputs, so their clock edge aims this far (ps) ahead of the registers'.
 set ::env(SRAM_CLOCK_LEAD) 40.0
+# clk_axi is matched to clk_core at the transfer registers; this many ps of the match are left early (none in A0)
+set ::env(CLK_AXI_EARLY) 0.0
 
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2

@@ -4,11 +4,12 @@ include tools/equiv.mk
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_B0_CHECKS ?= lock,design,bench
+CI_FUNCTION_L4P_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS := 8
 CI_DIR = $(BUILD)/ci
 CI_BAD_DIR ?= /var/cache/kemnay-tsu/ci/bad
 
-.PHONY: ci ci-function ci-function-b0 ci-early check-placed check-placed-bad
+.PHONY: ci ci-function ci-function-b0 ci-function-l4p ci-early check-placed check-placed-bad
 
 # Run one step of the gate, timed, and stop the gate when it fails
 define ci_step
@@ -26,6 +27,7 @@ ci:
 	@rm -f $(CI_DIR)/times.txt
 	$(call ci_step,function,ci-function)
 	$(call ci_step,function-b0,ci-function-b0)
+	$(call ci_step,function-l4p,ci-function-l4p)
 	$(call ci_step,place,place FLOW_THREADS=$(CI_THREADS))
 	$(call ci_step,check-placed,check-placed)
 	$(call ci_step,early,ci-early)
@@ -54,6 +56,10 @@ ci-function:
 # The patched B0 RTL and its testbench runs, from the sources alone
 ci-function-b0: b0-rtl
 	$(call signoff_gate,function-b0,--only $(CI_FUNCTION_B0_CHECKS) --out $(BUILD)/signoff/ci_function_b0,signoff/tsu_b0.toml)
+
+# The derivative tsu_l4p: its RTL on the B0 files, its own bench, coverage and mutants
+ci-function-l4p: b0-rtl
+	$(call signoff_gate,function-l4p,--only $(CI_FUNCTION_L4P_CHECKS) --out $(BUILD)/signoff/ci_function_l4p,signoff/tsu_l4p.toml)
 
 ci-early:
 	$(call signoff_gate,early,--early $(FLOW_DIR)/place/tsu.def --out $(BUILD)/signoff/ci_early)

@@ -1,9 +1,9 @@
-# Sign-off of A0, B0 and the derivative tsu_l4 from a clean checkout
+# Sign-off of A0, B0 and the derivatives tsu_l4 and tsu_l4p from a clean checkout
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff signoff-ab signoff-a0 signoff-b0 signoff-l4 signoff-handoff b0-synth
+.PHONY: signoff signoff-ab signoff-a0 signoff-b0 signoff-l4 signoff-l4p signoff-handoff b0-synth
 
 # Run the sign-off command with the release bars and accept only SIGNOFF PASS
 # Arguments: configuration and output folder. The exit status goes through a file because the output is shown
@@ -19,13 +19,13 @@ define signoff_release
 	esac
 endef
 
-# A0 and then B0, which is edited from A0's database, run beside the derivative, each sign-off run on seven
-# threads. The hand-off views and reports of all three follow.
+# A0 and then B0, which is edited from A0's database, run beside the two derivatives, each sign-off run on five
+# threads. The hand-off views and reports of all four follow.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-ab signoff-l4 SIGNOFF_THREADS=7 || exit 1; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-ab signoff-l4 signoff-l4p SIGNOFF_THREADS=5 || exit 1; \
 	$(MAKE) --no-print-directory signoff-handoff || exit 1; \
-	echo "signoff: A0, B0, tsu_l4 and their hand-off views passed in $$(( $$(date +%s) - start )) s"
+	echo "signoff: A0, B0, tsu_l4, tsu_l4p and their hand-off views passed in $$(( $$(date +%s) - start )) s"
 
 signoff-ab:
 	$(MAKE) --no-print-directory signoff-a0
@@ -61,8 +61,19 @@ signoff-l4:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4
 	$(MAKE) --no-print-directory check-floorplan-l4 l4-equiv latency-l4
 
-# Hand-off views and reports of all three
+# The derivative tsu_l4p: its flow, the sign-off command, the own checks and the equivalence
+signoff-l4p:
+	@echo "signoff: tsu_l4p, the B0 RTL at four lanes with its own front end, and its layout"
+	$(MAKE) --no-print-directory b0-rtl
+	$(MAKE) --no-print-directory l4p-finish
+	@echo "signoff: tsu_l4p, every check of the sign-off command"
+	$(call signoff_release,signoff/tsu_l4p.toml,$(SIGNOFF_DIR)/release_tsu_l4p)
+	@echo "signoff: tsu_l4p, the project's own checks"
+	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p
+	$(MAKE) --no-print-directory check-floorplan-l4p l4p-equiv
+
+# Hand-off views and reports of all four
 signoff-handoff:
-	@echo "signoff: hand-off views and reports of A0, B0 and tsu_l4"
+	@echo "signoff: hand-off views and reports of A0, B0, tsu_l4 and tsu_l4p"
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory spare-map-check b0-xor-report-check
