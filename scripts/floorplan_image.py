@@ -19,7 +19,7 @@ import klayout.lay as lay
 UNITS = [
     ("front", "Request, walker and issue", 0x1f77b4),
     ("tags", "Tags and fill", 0x17becf),
-    ("queue", "Lookup, references and probe queue", 0xbcbd22),
+    ("queue", "Lookup, references, queue", 0xbcbd22),
     ("gather", "Gather", 0x2ca02c),
     ("crossbar", "Crossbar", 0x8c564b),
     ("lanes", "Lanes", 0xff7f0e),
@@ -557,7 +557,7 @@ def draw_floorplan(design, srams, path, width, source, name):
     present = {component["unit"] for component in design["components"].values()}
     entries = [("fill", color, name) for unit, name, color in UNITS if unit in present]
     entries += [("fill", NEUTRAL[2], NEUTRAL[1])]
-    sram_legend = "SRAM (L luma, C chroma, Q queue)" if "Q0" in srams else "SRAM bank (L luma, C chroma)"
+    sram_legend = "SRAM (Q probe queue)" if "Q0" in srams else "SRAM bank (L luma, C chroma)"
     entries += [("block", 0x56687a, sram_legend), ("outline", 0x000000, "Spare island")]
     die = design["die"]
     draw_legend(canvas, entries, 3, f"Kemnay-TSU {name} floorplan, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
