@@ -19,6 +19,9 @@ R26 to R29 came from a review of the plan of the four-lane derivative
 ``tsu_l4`` by a reviewer new to the plan, who read the requirements and the
 plan's derivative section together with the run records of the released
 design.
+R30 to R35 came from a review of the plan of the derivative ``tsu_l4p``,
+whose front end fills ahead of the walker, by reviewers who had no part in
+it.
 
 Each finding below names the bench run, script or run record that covers it.
 The trial B0 run (run record "Run 12: trial B0 run"), the B0 testbench runs
@@ -325,3 +328,80 @@ and the walker pipeline model is described in "Protocol models".
        measured on the routed layout.
      - spare map (``handoff/spare_map_tsu_l4.txt``) and floorplan check
        script on the routed derivative: 2.13% routed
+   * - R30
+     - A COMMIT could split a sample across two coefficient sets. At 32
+       cycles of L1 latency, sample A's probe 0 hits and its probe 1 waits in
+       the probe queue for a fill, while a COMMIT is pending and sample B
+       waits in setup. The released copy condition holds at about e18, so
+       probe 1 reaches the lanes at about e50 with the new matrix and the
+       weight of the old set.
+     - high
+     - The copy, and STATUS.IDLE, also wait until the lookup register and
+       the probe queue are empty ("Kemnay-TSU specification", section
+       Derivative tsu_l4p, Coefficient commit and STATUS).
+     - derivative's bench, run commit: a COMMIT while a queued probe waits for
+       its fill, the waiting sample checked against the old set and later
+       ones against the new
+   * - R31
+     - INVALIDATE during a fill changed a released outcome without saying
+       so. A probe P misses tile T, whose fill is requested at t0 with 32
+       cycles of L1 latency, and INVALIDATE is written at t0 + 10 after T
+       was updated in the L1. B0 fetches T again and filters the new texels
+       (COUNT_MISSES + 2). The derivative's P has passed lookup and uses the
+       pending line (COUNT_MISSES + 1).
+     - medium
+     - B0's results are claimed only for streams whose L1 contents do not
+       change while they run. The interface lists the port differences and
+       rewrites the row for INVALIDATE ("Kemnay-TSU interface", section
+       Fills ahead (tsu_l4p)).
+     - derivative's bench, runs directed and random: INVALIDATE with looked-up
+       probes, with a pending line whose beats have started and on a filled
+       line queued behind a pending fill, with the L1's texels changed at the
+       INVALIDATE and each sample checked against its own line's request
+   * - R32
+     - The fixed height broke the 4:1 strip. At 85.86 um of core height,
+       sixteen SRAMs (11,236 um2) and about 8,200 um2 of cells at 53% need
+       about 427 um of length, 4.97:1, and 4:1 at that height would need
+       66% utilization.
+     - medium
+     - The queue takes two SRAMs (two 64-bit probes a word, 512 deep), and
+       the outline follows the 4:1 rule at 53% from the derivative's own
+       synthesis.
+     - run record "Run 22: tsu_l4p, first synthesis and outline", floorplan
+       check script (``make check-floorplan-l4p``), die-area goal of
+       ``tsu_l4p``
+   * - R33
+     - Four queue SRAMs did not fit beside the front end. At 427 um the
+       length below the control gap is about 136 um, the front end needs
+       about 88 um and four mirrored SRAMs with their channel 97 um, so
+       about 49 um of SRAM would stand under C1 or C2, where 1.82 um between
+       the rows is less than two 1.08 um halos.
+     - medium
+     - The two queue SRAMs stand as a mirrored pair in the north row inside
+       the control gap, above the front end, with the rest of the gap kept
+       for the request and fill wires.
+     - trial global routes of the three positions of the pair in the gap (run
+       record "Run 22: tsu_l4p, first synthesis and outline"), floorplan check
+       script
+   * - R34
+     - A reference that ended when the probe's read left the read stage
+       (e5) let the victim's fill clear the reuse registers at e6, the edge
+       at which the gather stage loads a word of the victim slot into them.
+       The next probe then reuses a word of the evicted line.
+     - medium
+     - A reference ends when the probe's last words have been loaded at the
+       gather stage, and the fill clears the victim's reuse registers one
+       cycle or more after that.
+     - derivative's bench, run model_cases, case MC17: a fill whose victim the
+       probe just ahead read, at 16 gaps over all eight luma banks; lookahead
+       pipeline model ("Protocol models"), checks victim and data
+   * - R35
+     - The cell estimate left out the references. 64 slots of 9-bit counts
+       with their increment and decrement logic come to about 576 flops and
+       3,000 gates, against 5,000 cells for the whole change.
+     - medium
+     - About 7,000 added cells, an estimate of 60,000 placed cells and a
+       limit of 120,000.
+     - first synthesis by unit (run record "Run 22: tsu_l4p, first synthesis
+       and outline", and "Kemnay-TSU specification", section Derivative
+       tsu_l4p, Size)

@@ -1357,7 +1357,7 @@ a lone sample. A probe never overtakes an older one.
 
 The tail buffer holds two probes and the head buffer five, so the queue holds
 519 probes. While the head probe waits for a fill, the block therefore takes
-at most 524 isotropic samples in all, the waiting one included: 519 in the
+524 isotropic samples in all, the waiting one included, and no more: 519 in the
 queue, one each in the lookup, walk and setup registers, and two in the
 request buffer. req_ready then stays low until the fill completes.
 
