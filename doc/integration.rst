@@ -409,3 +409,45 @@ record "Run 17: a full 4K frame through the RTL"). Larger screen tiles help:
 32 x 32 tiles meet the layer with the fastest L1 and 64 x 64 tiles up to 16
 cycles of L1 latency. The chip should plan for that rate or for a traversal
 in larger tiles.
+
+Derivative tsu_l4p
+==================
+
+``tsu_l4p`` is ``tsu_l4`` with a front end that looks tiles up ahead of the
+walker. Its outline is a 4:1 strip of its own: die 382.644 x 99.090 um (core
+378.324 x 94.770 um), taller than A0, B0 and ``tsu_l4``, so the chip
+floorplan takes a new slot for it. Its pins keep A0's edges, sides and
+layers over the new edge lengths. Its clocks, resets, modes, port budgets
+and registers are those of B0. What differs at the ports (early fill
+requests, the fill request sequence and COUNT_MISSES, fill_ready held low for
+at most 4 cycles with fill_valid high, the INVALIDATE outcome, lower conflict
+counts and the latency) is given in "Kemnay-TSU interface", section Fills
+ahead (tsu_l4p). The L1 side sees the same link contract: one fill
+outstanding, 12 beats in order.
+
+Its scan chains follow the same rule, with every chain starting and ending
+at a flop within 20 um of its scan ports: chains 0 to 14 hold 681 or 682
+clk_core flops and chain 15 the 584 clk_axi flops, so a pattern shifts for
+682 cycles. Its chain table is ``handoff/scan_chains_tsu_l4p.txt`` and its
+spare map ``handoff/spare_map_tsu_l4p.txt``.
+
+``make views`` writes its views into ``build/views/tsu_l4p/`` under its own
+name: ``tsu_l4p.gds``, ``tsu_l4p.lef``, ``tsu_l4p_SS.lib``,
+``tsu_l4p_TT.lib``, ``tsu_l4p_FF.lib``, ``tsu_l4p.v``, ``tsu_l4p_sim.v``,
+``tsu_l4p.spef``, ``tsu_l4p_func.sdc`` and ``tsu_l4p_shift.sdc``, each with
+the cell ``tsu``. ``make views-check`` passed on them at SS, TT and FF:
+setup within +2.1 ps of the block's port slack and hold never above it.
+Because the chains end beside their ports, hold at the scan inputs reads at
+most 0.6 ps pessimistic at SS. Hold at the AXI4-Lite inputs reads up to
+19.2 ps pessimistic.
+
+Clock insertion at the registers is about 302 ps (late, SS) and 157 ps
+(early, FF) on clk_core and 326 and 163 ps on clk_axi, which meets clk_core
+at the transfer registers within 20.2 ps late and 1.7 ps early, with the
+SRAMs clocked about 11 ps ahead of the registers.
+
+Throughput: in a full 4K frame of 16 x 16 pixel tiles one sampler filters
+1,070 million samples a second, 107.5% of a full-screen 4K120 layer, with an
+L1 latency of up to 32 cycles, and 966 million (97.0%) at 64 (run record
+"Run 23: a full 4K frame with fills ahead (tsu_l4p)"). An isotropic hit with
+nothing ahead returns after 18 cycles.
