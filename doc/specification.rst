@@ -1503,6 +1503,97 @@ of its scan twin, with the height in whole rows and the width in whole sites.
 The outline is frozen at these figures, and the die area (at most 37,917 um2)
 is a goal of the derivative's sign-off configuration.
 
+Floorplan
+---------
+
+The SRAM row keeps ``tsu_l4``'s order and pairing, with the queue's two
+SRAMs as a mirrored pair in the control gap, back to back with C0 C1 and the
+low SRAM, which takes the older probe of a word, to the west::
+
+    L0 L1, L2 L3, C0 C1, Q0 Q1, open gap, C2 C3, L4 L5, L6 L7
+
+That leaves 39.2 um of the gap open for the request and fill wires. The
+register block and the reset synchronizers take a region 35 um wide at the
+west end of the south band, beside the AXI4-Lite, clock, reset and scan pins,
+and the placement density is 0.55 so that the cells spread over the whole
+length. No region holds the front end: the front end is 40% of the block,
+and ``tsu_l4``'s region below the gap packed the rest into the middle of the
+strip. Each scan chain starts and ends at the flop of its domain nearest to
+its scan ports, within 20 um, after the clock tree as before it.
+
+A placement and global route at the outline were run before it was frozen,
+for three positions of the queue pair (run record "Run 22: tsu_l4p, first
+synthesis and outline"). The plan's position left the least overflow, 29
+tracks at the pair's own pin channel, against 46 at the east of the gap and
+51 in its middle. On the final layout the routing stage's global route ends
+with 27 tracks, and 10 after its repair, against the aim of none; the
+detailed router leaves no violation.
+
+Clock, power and spares
+-----------------------
+
+The clock plan is ``tsu_l4``'s. Routing slowed the clk_axi delay chain at
+the west pins by 29 ps more than its estimate, so the chain aims one buffer
+(25 ps) early at the clock tree. Measured on the final layout with extracted
+wires (own check clock_skew, ``make checks CHECK_STAGE=l4p``), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - clock
+     - group
+     - late mean
+     - late skew
+     - early mean
+     - early skew
+   * - clk_core
+     - registers
+     - 301.9
+     - 48.3
+     - 156.7
+     - 26.4
+   * - clk_core
+     - port registers
+     - 313.2
+     - 34.2
+     - 159.7
+     - 25.9
+   * - clk_core
+     - transfer registers
+     - 306.2
+     - 39.9
+     - 161.8
+     - 25.4
+   * - clk_core
+     - SRAMs
+     - 291.3
+     - 58.0
+     - 152.9
+     - 22.6
+   * - clk_axi
+     - registers
+     - 325.5
+     - 26.5
+     - 163.1
+     - 14.1
+
+clk_axi meets clk_core at the transfer registers within 20.2 ps late and
+1.7 ps early (limit 30 ps). The SRAMs are clocked 10.6 ps ahead of the
+registers' mean (late), and hold at their inputs is met with 6.5 ps to spare
+at the fast corner, so the larger lead of the plan is not needed, as in
+``tsu_l4``. Static IR drop reads 1.11% on VDD and 1.29% on VSS with 3 mW in
+each of the fourteen SRAMs (limit 3%).
+
+The spare gates are sized at 2.2% of the placed cell area, as in
+``tsu_l4``: 2,181 spare cells in 85 islands, whose gates take 2.11% of the
+routed cell area, with 16 spare scan flops, and every flop lies within
+19.0 um of a free gate of every type (spare map
+``handoff/spare_map_tsu_l4p.txt``). SLVT cells are 17.6% of all cells.
+Chains 0 to 14 hold 681 or 682 clk_core flops and chain 15 the 584 clk_axi
+flops, so a pattern shifts for 682 cycles (chain table
+``handoff/scan_chains_tsu_l4p.txt``).
+
 Performance
 -----------
 

@@ -230,3 +230,21 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 16,207 um2 (A0), 16,481.7 um2 (tsu_l4)
      - Run 21: release 1.1
+   * - 23 (l4p-1)
+     - tsu_l4p final layout, layout and timing checks of the sign-off command
+     - +22.9
+     - 0
+     - +4.0
+     - 29, 35 after repair
+     - 0
+     - 18,857 um2 of cells and SRAMs at the floorplan, 53.0%
+     - Run 22: tsu_l4p, first synthesis and outline
+   * - 24 (l4p-2, l4p-3)
+     - tsu_l4p sign-off, PASS in l4p-3
+     - +30.1
+     - 0
+     - +0.4
+     - 27, 10 after repair
+     - 0
+     - 19,756.7 um2, 55.1%
+     - Run 24: tsu_l4p sign-off

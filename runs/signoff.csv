@@ -44,3 +44,19 @@ tsu_l4,setup_slack_ns,0.019252
 tsu_l4,synth_cells,46273
 tsu_l4,timed_endpoints,38794
 tsu_l4,wire_length_um,456985
+tsu_l4p,bench_hit_latency_cycles,18
+tsu_l4p,bench_layer_pct,107.25
+tsu_l4p,bench_throughput_pct,100
+tsu_l4p,cell_area_um2,9925.32
+tsu_l4p,core_area_um2,35853.8
+tsu_l4p,die_area_um2,37916.2
+tsu_l4p,excepted_endpoints,5144
+tsu_l4p,exceptions,12
+tsu_l4p,hold_slack_ns,0.000416
+tsu_l4p,max_delays_ns,6.0251
+tsu_l4p,period_ns,0.8417
+tsu_l4p,power_mw,115.005
+tsu_l4p,setup_slack_ns,0.030085
+tsu_l4p,synth_cells,57609
+tsu_l4p,timed_endpoints,45682
+tsu_l4p,wire_length_um,512748
