@@ -1816,6 +1816,29 @@ The project's own scripts cover what the sign-off command does not measure:
 
 Each script must be seen to fail once on a bad input.
 
+Testbench of tsu_l4p
+--------------------
+
+The released testbench predicts the blocking fill order and serves A0, B0
+and ``tsu_l4``. ``tsu_l4p`` has a testbench of its own,
+``tb_l4p/tsu_l4p_tb.sv`` (top ``tsu_l4p_tb``), written from section
+Derivative tsu_l4p and "Kemnay-TSU interface", section Fills ahead
+(tsu_l4p), with the same reference model. It keeps the twelve runs of the
+table above and each of their checks that still applies. The blocking fill
+order gives way to a lookup-order model that predicts every fill request
+while each victim is known, and to checks that always hold: every requested
+line is needed by a sample in flight, one fill is outstanding with 12 beats,
+COUNT_MISSES equals the request transfers, and fill_valid is never high with
+fill_ready low for more than 4 cycles. The new hazards are folded into the
+runs: INVALIDATE with looked-up probes and pending or started fills (random,
+directed), a COMMIT while a queued probe waits for its fill (commit), core
+reset with a full probe queue and a full miss queue (reset_core), a victim
+that the probe just ahead read, fills for later samples, a set with every
+way needed and a full miss queue (model_cases), and the 524 samples taken
+behind a held fill and beats against reads in every cycle (backpressure).
+The workload run also prints ``FIGURE layer_pct`` over the band of section
+Derivative tsu_l4p, Performance.
+
 Protocol models
 ===============
 
