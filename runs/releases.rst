@@ -32,3 +32,10 @@ holds no tags: a clone finds a release by the commit below.
      - A0 and B0 as in 1.0.1, and the four-lane derivative ``tsu_l4``;
        SIGNOFF PASS on ``tsu``, ``tsu_b0`` and ``tsu_l4``
      - Run 21: release 1.1
+   * - 1.2
+     - 6a533a8
+     - 2026-12-24
+     - A0, B0 and ``tsu_l4`` as in 1.1, and the derivative ``tsu_l4p``,
+       whose front end fills ahead of the walker; SIGNOFF PASS on ``tsu``,
+       ``tsu_b0``, ``tsu_l4`` and ``tsu_l4p``
+     - Run 25: release 1.2
