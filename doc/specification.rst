@@ -1501,7 +1501,7 @@ of its scan twin, with the height in whole rows and the width in whole sites.
      - 31,969.7 um2
 
 The outline is frozen at these figures, and the die area (at most 37,917 um2)
-is a goal of the derivative's sign-off configuration.
+is a goal of the derivative's limits.
 
 Floorplan
 ---------

@@ -10,8 +10,3 @@ design = "design_l4p.json"
 synth = "build/tsu_l4p/synth/tsu.v"
 def = "build/tsu_l4p/final/tsu.def"
 gds = "build/tsu_l4p/final/tsu.gds"
-
-# outline frozen at the derivative's RTL freeze: core 378.324 x 94.770 um, die 382.644 x 99.090 um
-[[goal]]
-figure = "die_area_um2"
-max = 37917
