@@ -224,9 +224,20 @@ The block keeps its static IR drop within 3% on each rail. This is the block's
 own share. The final layouts of A0 and B0 drop 1.37% (9.6 mV) on the worst
 rail, so the block takes 46% of its share. That figure assumes ideal supplies
 at the 17 M9 pin shapes of each rail. In the chip the drop of the chip grid up
-to those straps adds to it, so the chip's budget must leave room for both. The power analysis assumes 3 mW in each of
-the twelve SRAMs and takes its activity from the workload run of the
-testbench. The SRAM Liberty has a typical corner only, so the block's power
+to those straps adds to it, so the chip's budget must leave room for both.
+
+The power analysis takes its activity from the workload run of the testbench.
+Each SRAM counts with what its Liberty charges, 1.345 pJ at every clock edge
+whether or not the SRAM is enabled (about 3.2 mW at 1.188 GHz) and 0.13 mW of
+leakage, and with 3 mW more that the sign-off limits add to every SRAM on top
+of that. The IR-drop figure rests on the same power. In the release 1.2
+sign-off runs (run record "Run 25: release 1.2") the SRAMs take 76.0 mW of
+A0's 92.6 mW, 36.0 mW of it the limits' addition, and the standard cells
+16.6 mW. Of tsu_l4p's 115.0 mW the SRAMs take 88.7 mW, 42.0 mW of it added,
+and the standard cells 26.3 mW. Note that the addition is a margin set by the
+sign-off limits, not a figure of the SRAM model. "Kemnay-TSU power figures"
+gives the power of every revision by part, and that of tsu_l4p by unit and by
+cell class. The SRAM Liberty has a typical corner only, so the block's power
 and IR drop figures are estimates.
 
 Hand-off views

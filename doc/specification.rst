@@ -747,9 +747,14 @@ The grid has M1 and M2 rails along the cell rows, M5 and M6 straps that cross
 each SRAM's M4 rails, and an M8 and M9 mesh. The M9 straps are the block's
 supply pins. No signal uses M8 or M9.
 
-Static IR drop must stay within 3% on each rail, with 3 mW in each SRAM
-(36 mW for the twelve). The SRAM Liberty has a typical corner only, so every
-IR drop and power figure that rests on it is an estimate. Timing through the
+Static IR drop must stay within 3% on each rail at the power of the workload
+run. That power counts each SRAM at its Liberty power and at 3 mW more, which
+the sign-off limits add to every SRAM (36 mW for the twelve). The Liberty
+charges 1.345 pJ at every clock edge whether or not the SRAM is enabled, about
+3.2 mW at 1.188 GHz, and 0.13 mW of leakage, so each SRAM counts about 6.3 mW.
+The document "Kemnay-TSU power figures" gives the parts of the power figure
+for every revision. The SRAM Liberty has a typical corner only, so every IR
+drop and power figure that rests on it is an estimate. Timing through the
 SRAMs is derated by 10% at sign-off for the same reason.
 
 Spare cells
@@ -1076,7 +1081,7 @@ to spare at the fast corner (``u_datapath.g_luma[4]`` bank, address pin 2),
 so the larger lead is not needed.
 
 The power grid is A0's (section Power grid). Static IR drop must stay within
-3% on each rail, with 3 mW in each SRAM.
+3% on each rail, with the SRAMs counted as in that section.
 
 Spare cells
 -----------
@@ -1582,8 +1587,11 @@ clk_axi meets clk_core at the transfer registers within 20.2 ps late and
 1.7 ps early (limit 30 ps). The SRAMs are clocked 10.6 ps ahead of the
 registers' mean (late), and hold at their inputs is met with 6.5 ps to spare
 at the fast corner, so the larger lead of the plan is not needed, as in
-``tsu_l4``. Static IR drop reads 1.11% on VDD and 1.29% on VSS with 3 mW in
-each of the fourteen SRAMs (limit 3%).
+``tsu_l4``. Static IR drop reads 1.11% on VDD and 1.29% on VSS (limit 3%) at
+the workload run's power of 115.0 mW, with the fourteen SRAMs counted as in
+section Power grid. The SRAMs take 88.7 mW of it, 42.0 mW of that the limits'
+addition, and the standard cells 26.3 mW (release 1.2 sign-off run, run record
+"Run 25: release 1.2").
 
 The spare gates are sized at 2.2% of the placed cell area, as in
 ``tsu_l4``: 2,181 spare cells in 85 islands, whose gates take 2.11% of the
@@ -1694,7 +1702,7 @@ The locked limits of the sign-off configuration hold the same figures.
      - signals up to M7, power on M8 and M9
      - sign-off, floorplan check script
    * - static IR drop
-     - 3% per rail, with 3 mW per SRAM
+     - 3% per rail, with 3 mW added to each SRAM's Liberty power
      - sign-off power grid check
    * - Vt mix
      - SLVT at most 35% of cells, LVT free

@@ -77,3 +77,4 @@ signoff-handoff:
 	@echo "signoff: hand-off views and reports of A0, B0, tsu_l4 and tsu_l4p"
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory spare-map-check b0-xor-report-check
+	$(MAKE) --no-print-directory power-report

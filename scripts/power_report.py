@@ -1,0 +1,889 @@
+#!/usr/bin/env python3
+"""Power figures of the sign-off runs"""
+
+import argparse
+import collections
+import gzip
+import json
+import math
+import os
+import re
+import sys
+import textwrap
+import tomllib
+
+REVISIONS = (("tsu", "A0"), ("tsu_b0", "B0"), ("tsu_l4", "tsu_l4"), ("tsu_l4p", "tsu_l4p"))
+DETAIL = "tsu_l4p"
+TOLERANCE_MW = 0.001
+FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+           "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "ir_drop_pct",
+           "ir_drop_mv", "workload_ns", "workload_energy_nj", "period_clk_core_ns")
+COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
+
+# The SRAM Liberty marks no pin as an enable, so the pins are named here
+CHIP_ENABLE = "ce_in"
+WRITE_ENABLE = "we_in"
+
+# Units in the order that breaks ties
+UNITS = (
+    ("request", "``u_front.u_request``", ("u_front.u_request.",)),
+    ("walker", "``u_front.u_walker``", ("u_front.u_walker.",)),
+    ("lookup", "``u_front.u_lookup``", ("u_front.u_lookup.",)),
+    ("references", "``u_front.u_references``", ("u_front.u_references.",)),
+    ("miss queue", "``u_front.u_miss_queue``", ("u_front.u_miss_queue.",)),
+    ("probe queue, with its two SRAMs", "``u_front.u_probe_queue``", ("u_front.u_probe_queue.",)),
+    ("issue", "``u_front.u_issue``", ("u_front.u_issue.",)),
+    ("fill", "``u_front.u_fill``", ("u_front.u_fill.",)),
+    ("front end outside its units", "``u_front``", ("u_front.",)),
+    ("luma banks, with their eight SRAMs", "``u_datapath.g_luma[*]``", ("u_datapath.g_luma[",)),
+    ("chroma banks, with their four SRAMs", "``u_datapath.g_chroma[*]``", ("u_datapath.g_chroma[",)),
+    ("crossbar", "``u_datapath.u_crossbar``", ("u_datapath.u_crossbar.",)),
+    ("lanes", "``u_datapath.g_lane[*]``", ("u_datapath.g_lane[",)),
+    ("bilinear", "``u_datapath.u_bilinear``", ("u_datapath.u_bilinear.",)),
+    ("accumulate", "``u_datapath.u_accumulate``", ("u_datapath.u_accumulate.",)),
+    ("result FIFO", "``u_datapath.u_result_fifo``", ("u_datapath.u_result_fifo.",)),
+    ("data path stages outside its units", "``u_datapath``", ("u_datapath.",)),
+    ("register block, core side", "``u_regs_core``", ("u_regs_core.",)),
+    ("register block, AXI side", "``u_regs_axi``", ("u_regs_axi.",)),
+    ("reset synchronizers", "``u_core_reset_sync``, ``u_axi_reset_sync``",
+     ("u_core_reset_sync.", "u_axi_reset_sync.")),
+    ("clock tree", "clock buffers and inverters", ()),
+    ("spare cells", "``spare_*``", ("spare_",)),
+)
+CLOCK_TREE = "clock tree"
+UNIT_ORDER = {unit[0]: index for index, unit in enumerate(UNITS)}
+VT_NAMES = (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"))
+
+
+class Failure(Exception):
+    pass
+
+
+def fail(message):
+    raise Failure(message)
+
+
+def need_file(path):
+    if not os.path.isfile(path):
+        fail(f"missing file {path}")
+    return path
+
+
+def number(value, where):
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        fail(f"{where} is not a number: {value!r}")
+    return float(value)
+
+
+def close(first, second):
+    return abs(first - second) <= TOLERANCE_MW
+
+
+# Report of one run
+
+def read_report(run):
+    path = need_file(os.path.join(run, "report.json"))
+    print(f"power_report: reading {path}")
+    try:
+        report = json.load(open(path))
+    except json.JSONDecodeError as error:
+        fail(f"{path} is not JSON: {error}")
+    name = report.get("name")
+    if name not in dict(REVISIONS):
+        fail(f"{path} names the design {name!r}, not one of {', '.join(dict(REVISIONS))}")
+    figures = report.get("figures")
+    if not isinstance(figures, dict):
+        fail(f"{path} has no figures")
+    values = {}
+    for key in FIGURES:
+        if key not in figures:
+            fail(f"{path} has no figure {key}")
+        values[key] = number(figures[key], f"{path}: {key}")
+
+    # Checks that the figures rest on
+    checks = report.get("checks", {})
+    for check in ("power", "ir"):
+        status = checks.get(check, {}).get("status")
+        if status != "pass":
+            fail(f"{path}: the check {check} did not pass (status {status!r})")
+    items = {item.get("name"): item.get("text", "") for item in checks["power"].get("items", [])}
+    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", items.get("total", ""))
+    if not match:
+        fail(f"{path}: cannot read the workload, mode and corner from the power item 'total': {items.get('total')!r}")
+    workload = match.groups()
+    rails = []
+    for item in checks["ir"].get("items", []):
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        match = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)", item.get("text", ""))
+        if not match:
+            fail(f"{path}: cannot read the IR-drop item {item.get('name')}: {item.get('text')!r}")
+        rails.append((item["name"][5:], float(match.group(1)), float(match.group(2)), float(match.group(3)),
+                      match.group(4)))
+    if not rails:
+        fail(f"{path}: the ir check has no drop items")
+    if not close(max(rail[1] for rail in rails), values["ir_drop_pct"]):
+        fail(f"{path}: ir_drop_pct {values['ir_drop_pct']} is not the worst rail's drop")
+    return {"name": name, "path": run, "verdict": report.get("verdict"), "figures": values,
+            "workload": workload, "rails": sorted(rails)}
+
+
+# Sign-off limits: the power added to each instance of a macro
+
+def read_macro_limits(project, name):
+    path = need_file(os.path.join(project, "signoff", f"{name}.toml"))
+    pending = [path]
+    added = {}
+    seen = set()
+    while pending:
+        path = pending.pop(0)
+        if path in seen:
+            continue
+        seen.add(path)
+        try:
+            config = tomllib.load(open(need_file(path), "rb"))
+        except tomllib.TOMLDecodeError as error:
+            fail(f"{path} is not TOML: {error}")
+        include = config.get("include", [])
+        for item in [include] if isinstance(include, str) else include:
+            pending.append(os.path.join(project, item))
+        for macro, value in config.get("power", {}).get("macro_mw", {}).items():
+            added[macro] = number(value, f"{path}: power.macro_mw.{macro}")
+    return added
+
+
+# Liberty: pin directions, clock pins, and the kind of each cell
+
+TOKEN = re.compile(r'\b(cell|pin|bus|pg_pin|ff|latch|memory|clock_gating_integrated_cell|direction|function|clock)'
+                   r'\s*(?:\(\s*"?([^")]*?)"?\s*\)|:\s*"?([^";]*?)"?\s*;)')
+liberty_cache = {}
+
+
+def read_liberty(path):
+    if path in liberty_cache:
+        return liberty_cache[path]
+    print(f"power_report: reading {need_file(path)}")
+    text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+    cells = {}
+    cell = pin = None
+    for match in TOKEN.finditer(text):
+        key, group, value = match.group(1), match.group(2), match.group(3)
+        if key == "cell" and group is not None:
+            cell = cells.setdefault(group, {"inputs": set(), "outputs": set(), "clocks": set(),
+                                            "functions": {}, "kind": "logic"})
+            pin = None
+        elif cell is None:
+            continue
+        elif key in ("pin", "bus") and group is not None:
+            pin = group
+        elif key == "pg_pin" and group is not None:
+            pin = None
+        elif key in ("ff", "latch") and group is not None:
+            cell["kind"] = "flop" if key == "ff" else "latch"
+        elif key == "memory" and group is not None:
+            cell["kind"] = "sram"
+        elif key == "clock_gating_integrated_cell" and value is not None:
+            cell["kind"] = "gate"
+        elif pin is not None and value is not None:
+            if key == "direction" and value == "input":
+                cell["inputs"].add(pin)
+            elif key == "direction" and value == "output":
+                cell["outputs"].add(pin)
+            elif key == "clock" and value == "true":
+                cell["clocks"].add(pin)
+            elif key == "function":
+                cell["functions"][pin] = value.replace(" ", "")
+
+    # Buffers and inverters have one input and one output that follows it
+    for cell in cells.values():
+        if cell["kind"] == "logic" and len(cell["inputs"]) == 1 and len(cell["outputs"]) == 1:
+            source = next(iter(cell["inputs"]))
+            function = cell["functions"].get(next(iter(cell["outputs"])), "").strip("()")
+            if function in (source, "!" + source, source + "'", f"!({source})"):
+                cell["kind"] = "buffer"
+    if not cells:
+        fail(f"{path} holds no Liberty cell")
+    liberty_cache[path] = (cells, text)
+    return cells, text
+
+
+def read_libraries(run):
+    path = need_file(os.path.join(run, "power", "power.tcl"))
+    match = re.search(r"set ::so::libs \[list ((?:\"[^\"]+\"\s*)+)\]", open(path).read())
+    if not match:
+        fail(f"{path} has no list of Liberty files (set ::so::libs)")
+    cells = {}
+    macro_texts = {}
+    for library in re.findall(r"\"([^\"]+)\"", match.group(1)):
+        found, text = read_liberty(library)
+        for name, cell in found.items():
+            cells.setdefault(name, cell)
+            if cell["kind"] == "sram":
+                macro_texts[name] = text
+    return cells, macro_texts
+
+
+def clock_pin_energy(name, text):
+    # Energy in pJ of one rise and one fall at the clock pin, which must not vary with slew
+    if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text, re.I) or \
+            not re.search(r'voltage_unit\s*:\s*"1V"', text):
+        fail(f"the Liberty of {name} is not in pF and V, so its energy is not in pJ")
+    match = re.search(r"cell\s*\(\s*" + re.escape(name) + r"\s*\)\s*\{", text)
+    if not match:
+        fail(f"the Liberty of {name} has no cell group")
+    body = text[match.end():]
+    pin = re.search(r"pin\s*\(\s*(\w+)\s*\)\s*\{(?:(?!pin\s*\(|bus\s*\().)*?clock\s*:\s*true", body, re.S)
+    if not pin:
+        fail(f"the Liberty of {name} has no clock pin")
+    depth, end = 1, pin.end()
+    while depth and end < len(body):
+        depth += {"{": 1, "}": -1}.get(body[end], 0)
+        end += 1
+    block = body[pin.start():end]
+    energy = {}
+    for edge in ("rise_power", "fall_power"):
+        values = re.search(edge + r"\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*\"([^\"]+)\"", block)
+        if not values:
+            fail(f"the Liberty of {name} gives no {edge} at its clock pin {pin.group(1)}")
+        numbers = {float(value) for value in values.group(1).split(",")}
+        if len(numbers) != 1:
+            fail(f"the {edge} of {name} at {pin.group(1)} varies with slew, which this report does not model")
+        energy[edge] = numbers.pop()
+    return pin.group(1), energy["rise_power"], energy["fall_power"]
+
+
+# Instance power table
+
+def read_instances(run):
+    path = need_file(os.path.join(run, "power", "instances.tsv"))
+    print(f"power_report: reading {path}")
+    rows = []
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        missing = [column for column in COLUMNS if column not in header]
+        if missing:
+            fail(f"{path} lacks the columns {', '.join(missing)}")
+        where = [header.index(column) for column in COLUMNS]
+        for number_line, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header) or not line.endswith("\n"):
+                fail(f"{path} line {number_line}: {len(fields)} fields, or no line end, where the header has "
+                     f"{len(header)}")
+            name, cell, internal, switching, leakage, total = (fields[index] for index in where)
+            try:
+                internal, switching, leakage, total = (float(value) * 1e3 for value in
+                                                       (internal, switching, leakage, total))
+            except ValueError:
+                fail(f"{path} line {number_line}: a power that is not a number")
+            if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+                fail(f"{path} line {number_line}: a power that is not finite")
+            if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * abs(total):
+                fail(f"{path} line {number_line}: the total is not the sum of its parts")
+            rows.append((name, cell, internal, switching, leakage, total))
+    if not rows:
+        fail(f"{path} lists no instance")
+    return rows
+
+
+# Activity of every pin: toggles a second and the share of time high
+
+def read_activity(run):
+    path = need_file(os.path.join(run, "activity", "activity.tcl"))
+    print(f"power_report: reading {path}")
+    pattern = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    activity = {}
+    lines = open(path).read().split("\n")
+    if lines and lines[-1] == "":
+        lines.pop()
+
+    # The table ends with the loop that applies it, six lines long
+    for start, line in enumerate(lines):
+        if line.startswith("foreach {objects setter}"):
+            if len(lines) - start != 6 or lines[-1] != "}" or "::so::activity($name)" not in "".join(lines[start:]):
+                fail(f"{path} line {start + 1}: the loop that applies the activity is not the expected six lines")
+            lines = lines[:start]
+            break
+    for number_line, line in enumerate(lines, 1):
+        match = pattern.match(line)
+        if not match:
+            fail(f"{path} line {number_line} cannot be read: {line.strip()[:100]!r}")
+        try:
+            rate, duty = float(match.group(2)), float(match.group(3))
+        except ValueError:
+            fail(f"{path} line {number_line}: an activity that is not a number")
+        activity[match.group(1).replace("\\[", "[").replace("\\]", "]")] = (rate, duty)
+    if not activity:
+        fail(f"{path} holds no activity")
+    return activity
+
+
+# Flat netlist: the nets on every pin of every instance
+
+def read_netlist(run, cells):
+    path = need_file(os.path.join(run, "layout", "final.v"))
+    print(f"power_report: reading {path}")
+    text = open(path).read()
+    parent = {}
+
+    def find(net):
+        root = net
+        while parent.get(root, root) != root:
+            root = parent[root]
+        while parent.get(net, net) != root:
+            parent[net], net = root, parent[net]
+        return root
+
+    instances = {}
+    ports = {"input": set(), "output": set()}
+    token = re.compile(r"\\\S+|\.\w+|[(){},]|[^\s(){},\\]+")
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if statement.startswith("endmodule"):
+            statement = statement[len("endmodule"):].strip()
+        if not statement or statement.startswith(("module", "wire")):
+            continue
+        if statement.startswith(("input", "output")):
+            match = re.match(r"(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\S+)$", statement)
+            if not match:
+                fail(f"{path}: cannot read the port declaration {statement[:80]!r}")
+            kind, high, low, name = match.groups()
+            if high is None:
+                ports[kind].add(name)
+            else:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[kind].add(f"{name}[{bit}]")
+            continue
+        if statement.startswith("assign"):
+            match = re.match(r"assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$", statement)
+            if not match:
+                fail(f"{path}: cannot read {statement[:80]!r}")
+            left, right = (net.lstrip("\\") for net in match.groups())
+            if "'" not in right:
+                parent[find(left)] = find(right)
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+        if not match:
+            fail(f"{path}: cannot read {statement[:80]!r}")
+        master, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        if master not in cells:
+            fail(f"{path}: {name} is a {master}, which no Liberty file of the run defines")
+        pins = []
+        parts = token.findall(body)
+        index = 0
+        while index < len(parts):
+            if not parts[index].startswith(".") or index + 1 >= len(parts) or parts[index + 1] != "(":
+                fail(f"{path}: cannot read the pins of {name} near {' '.join(parts[index:index + 4])!r}")
+            pin, index = parts[index][1:], index + 2
+            nets = []
+            while index < len(parts) and parts[index] != ")":
+                if parts[index] not in ("{", "}", ","):
+                    net = parts[index].lstrip("\\")
+                    if ":" in net and "[" in net:
+                        fail(f"{path}: {name}.{pin} is connected to a bus slice {net}, which is not read")
+                    if "'" not in net:
+                        nets.append(net)
+                index += 1
+            index += 1
+            if index < len(parts) and parts[index] == ",":
+                index += 1
+            cell = cells[master]
+            if pin in cell["outputs"]:
+                pins.append((pin, "output", nets))
+            elif pin in cell["inputs"]:
+                pins.append((pin, "input", nets))
+            else:
+                fail(f"{path}: {name} connects the pin {pin}, which the Liberty of {master} lacks")
+        instances[name] = (master, pins)
+    if not instances:
+        fail(f"{path} holds no instance")
+
+    # Drivers and loads of each net, with assigns merged
+    drivers = collections.defaultdict(list)
+    loads = collections.defaultdict(list)
+    outputs = collections.defaultdict(list)
+    inputs = collections.defaultdict(list)
+    clock_pins = []
+    for name, (master, pins) in instances.items():
+        for pin, direction, nets in pins:
+            for net in nets:
+                net = find(net)
+                if direction == "output":
+                    drivers[net].append(name)
+                    outputs[name].append(net)
+                else:
+                    loads[net].append(name)
+                    inputs[name].append(net)
+                    if pin in cells[master]["clocks"]:
+                        clock_pins.append(net)
+    return {"instances": instances, "drivers": drivers, "loads": loads, "outputs": outputs, "inputs": inputs,
+            "clock_pins": clock_pins}
+
+
+def clock_tree(netlist, cells):
+    # Buffers and inverters met walking back from every clock pin; a clock gate or a port ends the walk
+    tree = set()
+    pending = list(netlist["clock_pins"])
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for driver in netlist["drivers"].get(net, []):
+            if cells[netlist["instances"][driver][0]]["kind"] == "buffer" and driver not in tree:
+                tree.add(driver)
+                pending.extend(netlist["inputs"][driver])
+    return tree
+
+
+def named_unit(name):
+    for unit, _, prefixes in UNITS:
+        if name.startswith(prefixes):
+            return unit
+    if name.startswith("u_"):
+        fail(f"the instance {name} lies in no unit of the report's table")
+    return None
+
+
+def vote(counts):
+    return min(counts, key=lambda unit: (-counts[unit], UNIT_ORDER[unit]))
+
+
+def spread(netlist, named, unnamed, forward):
+    # Breadth-first from the named cells, one cell stage a level, through unnamed cells only
+    near, far = ("loads", "drivers") if forward else ("drivers", "loads")
+    ahead, behind = ("outputs", "inputs") if forward else ("inputs", "outputs")
+    label = {}
+    level = []
+    for cell in sorted(unnamed):
+        counts = collections.Counter(named[other] for net in netlist[ahead][cell]
+                                     for other in netlist[near].get(net, []) if other in named)
+        if counts:
+            label[cell] = vote(counts)
+            level.append(cell)
+    while level:
+        previous = set(level)
+        candidates = sorted({other for cell in level for net in netlist[behind][cell]
+                             for other in netlist[far].get(net, []) if other in unnamed and other not in label})
+        level = []
+        for cell in candidates:
+            counts = collections.Counter(label[other] for net in netlist[ahead][cell]
+                                         for other in netlist[near].get(net, []) if other in previous)
+            label[cell] = vote(counts)
+            level.append(cell)
+    return label
+
+
+# One run: its classes and, for the detailed run, its units
+
+def analyse(run, report, project):
+    name = report["name"]
+    figures = report["figures"]
+    cells, macro_texts = read_libraries(run)
+    rows = read_instances(run)
+    activity = read_activity(run)
+    netlist = read_netlist(run, cells)
+    tree = clock_tree(netlist, cells)
+    limits = read_macro_limits(project, name)
+
+    # Class of every instance
+    known = netlist["instances"]
+    classes = {}
+    for instance, master, *_ in rows:
+        if instance not in known:
+            classes[instance] = "physical"
+            continue
+        if known[instance][0] != master:
+            fail(f"{run}: {instance} is a {master} in the power table and a {known[instance][0]} in the netlist")
+        kind = cells[master]["kind"]
+        if kind == "buffer":
+            kind = "clock buffer" if instance in tree else "logic"
+        classes[instance] = kind
+    physical = [row for row in rows if classes[row[0]] == "physical"]
+    if any(row[5] != 0.0 for row in physical):
+        fail(f"{run}: {sum(row[5] != 0 for row in physical)} instances carry power but are not in the netlist")
+    missing = set(known) - {row[0] for row in rows}
+    if missing:
+        fail(f"{run}: {len(missing)} netlist instances have no power row, {sorted(missing)[0]} first")
+
+    # SRAMs: their Liberty power, the limits' addition and the clock-pin energy
+    srams = [row for row in rows if classes[row[0]] == "sram"]
+    if not srams:
+        fail(f"{run}: no SRAM in the power table")
+    added = {}
+    energy = {}
+    for row in srams:
+        if row[1] not in limits:
+            fail(f"the limits of {name} give no power.macro_mw for {row[1]}")
+        added[row[0]] = limits[row[1]]
+        if row[1] not in energy:
+            energy[row[1]] = clock_pin_energy(row[1], macro_texts[row[1]])
+    clock_pin_mw = {}
+    for row in srams:
+        pin, rise, fall = energy[row[1]]
+        key = f"{row[0]}.{pin}"
+        if key not in activity:
+            fail(f"{run}: no activity for the SRAM clock pin {key}")
+        clock_pin_mw[row[0]] = activity[key][0] / 2 * (rise + fall) * 1e-12 * 1e3
+        if clock_pin_mw[row[0]] > row[2] + TOLERANCE_MW:
+            fail(f"{run}: the clock pin of {row[0]} alone takes more than its internal power")
+
+    # Sums by class, checked against the command's figures
+    sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for instance, master, *power in rows:
+        entry = sums[classes[instance]]
+        entry[0] += 1
+        for index, value in enumerate(power):
+            entry[index + 1] += value
+    total = [sum(row[index] for row in rows) for index in (2, 3, 4, 5)]
+    added_mw = sum(added.values())
+    checks = (
+        ("internal_power_mw", total[0]),
+        ("switching_power_mw", total[1]),
+        ("leakage_power_mw", total[2]),
+        ("power_mw", total[3] + added_mw),
+        ("macro_power_mw", sums["sram"][4] + added_mw),
+        ("clock_power_mw", sums["clock buffer"][4] + sums["gate"][4]),
+        ("sequential_power_mw", sums["flop"][4] + sums["latch"][4]),
+        ("combinational_power_mw", sums["logic"][4]),
+        ("pad_power_mw", 0.0),
+    )
+    for figure, value in checks:
+        if not close(value, figures[figure]):
+            fail(f"{run}: the parts sum to {value:.4f} mW, and the command's {figure} is {figures[figure]:.4f} mW")
+    print(f"power_report: {name}: {len(rows)} instances, {len(srams)} SRAMs, every class sum equals the "
+          f"command's figure within {TOLERANCE_MW} mW")
+    result = {"rows": rows, "classes": classes, "sums": sums, "srams": srams, "added": added,
+              "clock_pin_mw": clock_pin_mw, "clock_energy": energy}
+    if name != DETAIL:
+        return result
+
+    # Units: by name, the clock tree, then the rule for the cells that carry no unit name
+    named = {}
+    for instance in known:
+        unit = named_unit(instance)
+        if unit is None and instance in tree:
+            unit = CLOCK_TREE
+        if unit is not None:
+            named[instance] = unit
+    unnamed = set(known) - set(named)
+    print(f"power_report: {name}: {len(named)} instances named by unit, {len(unnamed)} attributed by the rule")
+    ahead = spread(netlist, named, unnamed, True)
+    behind = spread(netlist, named, unnamed, False)
+    units = {}
+    how = {}
+    for instance in known:
+        if instance in named:
+            units[instance], how[instance] = named[instance], "named"
+        elif instance in ahead:
+            units[instance], how[instance] = ahead[instance], "forward"
+        elif instance in behind:
+            units[instance], how[instance] = behind[instance], "backward"
+        else:
+            units[instance], how[instance] = None, "none"
+
+    # Enable duty of every SRAM
+    duty = {}
+    for row in srams:
+        pins = {}
+        for pin in (CHIP_ENABLE, WRITE_ENABLE):
+            if pin not in cells[row[1]]["inputs"]:
+                fail(f"the Liberty of {row[1]} has no input {pin}")
+            key = f"{row[0]}.{pin}"
+            if key not in activity:
+                fail(f"{run}: no activity for {key}")
+            pins[pin] = activity[key]
+        duty[row[0]] = pins
+    result.update(units=units, how=how, duty=duty)
+    return result
+
+
+# Document
+
+def paragraph(*sentences, indent=""):
+    text = " ".join(sentences)
+    return textwrap.wrap(text, 100, initial_indent=indent, subsequent_indent=" " * len(indent),
+                         break_on_hyphens=False, break_long_words=False) + [""]
+
+
+def heading(title):
+    return [title, "=" * len(title), ""]
+
+
+def table(header, rows, widths):
+    lines = [".. list-table::", "   :header-rows: 1", "   :widths: " + " ".join(str(width) for width in widths), ""]
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            marker = "   * -" if index == 0 else "     -"
+            lines.append(f"{marker} {cell}" if str(cell) else marker)
+    return lines + [""]
+
+
+def mw(value):
+    return f"{value:.3f}"
+
+
+def percent(value, whole):
+    return f"{100.0 * value / whole:.1f}%"
+
+
+def write_document(path, reports, results):
+    detail = reports[DETAIL]
+    found = results[DETAIL]
+    figures = detail["figures"]
+    first = found["srams"][0]
+    sram = first[1]
+    pin, rise, fall = found["clock_energy"][sram]
+    limit_each = found["added"][first[0]]
+    labels = [label for _, label in REVISIONS]
+    run_names = [os.path.basename(os.path.normpath(reports[name]["path"])) for name, _ in REVISIONS]
+    folders = sorted({os.path.dirname(os.path.normpath(reports[name]["path"])) or "." for name, _ in REVISIONS})
+    workload, mode, corner = detail["workload"]
+    period = figures["period_clk_core_ns"]
+
+    lines = [".. Generated by scripts/power_report.py (make power-report) from the sign-off runs",
+             f"   {', '.join(run_names)} in {', '.join(folders)}.",
+             "   Do not edit by hand: make power-report writes it again.", "",
+             "========================", "Kemnay-TSU power figures", "========================", ""]
+
+    # What the command computes
+    lines += heading("Design")
+    lines += paragraph(
+        f"The sign-off power check analyzes the final netlist of each revision with its extracted parasitics,",
+        f"at corner {corner} in mode {mode}, with the activity of every pin from the testbench's workload run",
+        f"({workload}) at the signed-off clk_core period ({period:g} ns). Glitches are not counted. The",
+        f"figures here come from the sign-off runs {', '.join(run_names[:-1])} and {run_names[-1]}.")
+    lines += paragraph(
+        f"The figure power_mw holds more than the Liberty power of the netlist. To each {sram} instance the",
+        f"command adds the power that the sign-off limits give for it ({limit_each:.1f} mW,",
+        f"``power.macro_mw.{sram}``). The addition comes on top of what the SRAM's Liberty charges:",
+        f"{rise:g} pJ at every rising and {fall:g} pJ at every falling edge of its clock pin ``{pin}``, whether",
+        f"or not the SRAM is enabled, a little energy at its other pins, the switching of its outputs and",
+        f"{first[4] * 1e3:.1f} uW of leakage. Each SRAM therefore counts about {first[5] + limit_each:.1f} mW",
+        f"in power_mw, of which {limit_each:.1f} mW is the limits' figure. The internal, switching and",
+        f"leakage figures hold the Liberty power alone, so they add up to power_mw less the addition.")
+    lines += paragraph(
+        "The static IR-drop check takes the current of every instance from the same power, the addition",
+        "included, so the IR-drop figure rests on it too. The SRAM Liberty has a typical corner only, so every",
+        "power and IR-drop figure here is an estimate.")
+
+    # Parts of power_mw, every revision
+    lines += heading("What power_mw holds")
+    lines += paragraph(
+        "The SRAMs' clock-pin power is their Liberty clock-pin energy times the clock-pin activity of the",
+        "workload run. The rest of their internal power is that of their other pins. Figures in mW:")
+    rows = []
+    for name, label in REVISIONS:
+        result = results[name]
+        srams = result["srams"]
+        clock = sum(result["clock_pin_mw"].values())
+        cells = sum(row[5] for row in result["rows"]) - sum(row[5] for row in srams)
+        rows.append([label, len(srams), mw(clock), mw(sum(row[2] for row in srams) - clock),
+                     mw(sum(row[3] for row in srams)), mw(sum(row[4] for row in srams)),
+                     mw(sum(result["added"].values())), mw(cells), mw(reports[name]["figures"]["power_mw"])])
+    lines += table(["Revision", "SRAMs", "SRAM clock pins", "SRAM other pins", "SRAM switching", "SRAM leakage",
+                    "Added by the limits", "Standard cells", "power_mw"], rows, [12, 8, 11, 11, 11, 11, 12, 12, 12])
+    lines += paragraph(
+        "The command's own figures follow, in mW. The macro figure holds the SRAMs' Liberty power and the",
+        "limits' addition, and the clock figure holds the clock buffers and the clock gates. The sequential,",
+        "combinational, clock and macro figures add up to power_mw, and so do the internal, switching and",
+        "leakage figures with the addition.")
+    rows = []
+    for name, label in REVISIONS:
+        values = reports[name]["figures"]
+        rails = ", ".join(f"{rail} {drop:.2f}%" for rail, drop, *_ in reports[name]["rails"])
+        rows.append([label, mw(values["power_mw"]), mw(values["macro_power_mw"]), mw(values["clock_power_mw"]),
+                     mw(values["sequential_power_mw"]), mw(values["combinational_power_mw"]),
+                     mw(values["internal_power_mw"]), mw(values["switching_power_mw"]),
+                     mw(values["leakage_power_mw"]),
+                     f"{values['ir_drop_pct']:.2f}% ({values['ir_drop_mv']:.1f} mV), {rails}"])
+    lines += table(["Revision", "Power", "Macro", "Clock", "Sequential", "Combinational", "Internal", "Switching",
+                    "Leakage", "Static IR drop: worst rail, each rail"], rows, [10, 9, 9, 8, 9, 9, 9, 9, 8, 20])
+    lines += paragraph(
+        f"The IR-drop limit is {detail['rails'][0][2]:g}% a rail. The workload run lasts",
+        ", ".join(f"{reports[name]['figures']['workload_ns']:,.0f} ns in {label}" for name, label in REVISIONS[:-1]),
+        f"and {figures['workload_ns']:,.0f} ns in {labels[-1]}.")
+
+    # Cell classes of the detailed run
+    sums = found["sums"]
+    added_mw = sum(found["added"].values())
+    standard = sum(row[5] for row in found["rows"]) - sums["sram"][4]
+    lines += heading(f"{DETAIL} by cell class")
+    lines += paragraph(
+        "Each class is taken from the netlist and the Liberty of the run. Clock buffers are the buffers and",
+        "inverters between a clock port and a clock pin. Flops include the scan flops, the spare flops and the",
+        "reset synchronizers. Logic includes the hold and repair buffers and the tie cells. Figures in mW:")
+
+    def class_row(label, entry, figure=""):
+        return [label, f"{entry[0]:,}", mw(entry[1]), mw(entry[2]), mw(entry[3]), mw(entry[4]),
+                percent(entry[4], figures["power_mw"]), figure]
+
+    sequential = [sums["flop"][index] + sums["latch"][index] for index in range(5)]
+    rows = [class_row("SRAMs, Liberty", sums["sram"]),
+            ["SRAMs, added by the limits", len(found["srams"]), "", "", "", mw(added_mw),
+             percent(added_mw, figures["power_mw"]), f"macro {mw(figures['macro_power_mw'])}"],
+            class_row("clock buffers", sums["clock buffer"]),
+            class_row("clock gates", sums["gate"], f"clock {mw(figures['clock_power_mw'])}"),
+            class_row("flops and latches", sequential, f"sequential {mw(figures['sequential_power_mw'])}"),
+            class_row("logic", sums["logic"], f"combinational {mw(figures['combinational_power_mw'])}"),
+            ["all", f"{sum(entry[0] for key, entry in sums.items() if key != 'physical'):,}",
+             mw(figures["internal_power_mw"]), mw(figures["switching_power_mw"]), mw(figures["leakage_power_mw"]),
+             mw(figures["power_mw"]), "100.0%", f"power {mw(figures['power_mw'])}"]]
+    lines += table(["Class", "Cells", "Internal", "Switching", "Leakage", "Total", "Share", "Command's figure"],
+                   rows, [20, 9, 10, 10, 10, 10, 8, 23])
+    lines += paragraph(
+        f"The {sums['physical'][0]:,} tap, fill and decap cells carry no power in the analysis.",
+        "The design has no latch." if sums["latch"][0] == 0 else
+        f"{sums['latch'][0]:,} of the sequential cells are latches.")
+
+    # Leakage by threshold voltage
+    vt = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    for instance, master, internal, switching, leakage, total in found["rows"]:
+        if found["classes"][instance] in ("physical", "sram"):
+            continue
+        match = re.search(r"_(R|L|SL)$", master)
+        if not match:
+            fail(f"{master} has no threshold-voltage suffix (_R, _L or _SL)")
+        entry = vt[match.group(1)]
+        entry[0] += 1
+        entry[1] += leakage
+        entry[2] += total
+    leakage_cells = sum(entry[1] for entry in vt.values())
+    rows = [[label, f"{vt[suffix][0]:,}", mw(vt[suffix][1]), percent(vt[suffix][1], leakage_cells),
+             mw(vt[suffix][2])] for suffix, label in VT_NAMES]
+    rows.append(["SRAMs", len(found["srams"]), mw(sums["sram"][3]), "", mw(sums["sram"][4])])
+    rows.append(["all", "", mw(figures["leakage_power_mw"]), "", ""])
+    lines += paragraph(
+        "Leakage by threshold voltage follows, with the standard cells taken by the suffix of their cell name",
+        "(_R, _L, _SL). Figures in mW:")
+    lines += table(["Threshold voltage", "Cells", "Leakage", "Share of standard-cell leakage", "Total power"],
+                   rows, [22, 12, 14, 26, 14])
+
+    # Units of the detailed run
+    units = found["units"]
+    how = found["how"]
+    by_unit = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+    rule = collections.Counter()
+    rule_mw = collections.defaultdict(float)
+    for instance, master, internal, switching, leakage, total in found["rows"]:
+        kind = found["classes"][instance]
+        if kind == "physical":
+            continue
+        entry = by_unit[units[instance]]
+        if kind == "sram":
+            entry[0] += total
+            entry[1] += found["added"][instance]
+        elif how[instance] == "named":
+            entry[2] += total
+        else:
+            entry[3] += total
+            rule[how[instance]] += 1
+            rule_mw[how[instance]] += total
+    grand = sum(sum(entry) for entry in by_unit.values())
+    if not close(grand, figures["power_mw"]):
+        fail(f"{DETAIL}: the units sum to {grand:.4f} mW, and the command's power_mw is {figures['power_mw']:.4f}")
+    rows = []
+    for unit, instance, _ in UNITS:
+        entry = by_unit.get(unit, [0.0] * 4)
+        rows.append([unit, instance, mw(entry[0]), mw(entry[1]), mw(entry[2]), mw(entry[3]), mw(sum(entry)),
+                     percent(sum(entry), figures["power_mw"])])
+    if None in by_unit:
+        entry = by_unit[None]
+        rows.append(["no unit", "reaches no named cell", "", "", "", mw(entry[3]), mw(sum(entry)),
+                     percent(sum(entry), figures["power_mw"])])
+    rows.append(["all", "", mw(sums["sram"][4]), mw(added_mw), mw(sum(entry[2] for entry in by_unit.values())),
+                 mw(sum(entry[3] for entry in by_unit.values())), mw(grand), "100.0%"])
+    ruled = rule_mw["forward"] + rule_mw["backward"] + rule_mw["none"]
+    lines += heading(f"{DETAIL} by unit")
+    lines += paragraph(
+        f"The units are the modules of the specification, section Derivative {DETAIL}, and the units of the",
+        "data path, the register block and the reset synchronizers beside them. A cell whose hierarchical",
+        "name lies in a unit (every register, clock gate and SRAM, and a few tie and logic cells) belongs to",
+        "that unit. The clock tree holds the clock buffers, and the clock gates stay in their units.")
+    lines += paragraph(
+        "Synthesis and the repair steps of the layout leave most logic cells without a hierarchical name",
+        "(``_123_``, ``rebuffer*``, ``hold*``, ``eco_hold*``, ``port_buffer*``). Each of them takes a unit by",
+        "the following rule, from the netlist connectivity alone.")
+    lines += paragraph(
+        "The cell takes the unit of the nearest named cells (registers, clock gates, SRAMs, clock buffers or",
+        "spare cells) that its output reaches through cells without a unit name, counted in cell stages.",
+        indent="#. ")[:-1]
+    lines += paragraph(
+        "Where several named cells lie at that distance, every input pin reached at that distance votes: a",
+        "pin of a named cell for the cell's unit, and a pin of an unnamed cell for the unit that this rule",
+        "gave that cell. The unit with the most votes wins.", indent="#. ")[:-1]
+    lines += paragraph("A tie goes to the unit listed first in the table below.", indent="#. ")[:-1]
+    lines += paragraph(
+        "A cell whose output reaches no named cell, such as the last buffer before an output port, takes the",
+        "unit of the nearest named cells that drive its inputs, by the same votes.", indent="#. ")
+    lines += paragraph(
+        f"The rule attributes {sum(rule.values()):,} cells, {mw(ruled)} mW in all, which is",
+        f"{percent(ruled, standard)} of the {mw(standard)} mW of the standard cells and",
+        f"{percent(ruled, figures['power_mw'])} of power_mw. Of these, {rule['forward']:,} cells",
+        f"({mw(rule_mw['forward'])} mW) take the unit of their fan-out and {rule['backward']:,}",
+        f"({mw(rule_mw['backward'])} mW) that of their fan-in." +
+        (f" The other {rule['none']:,} ({mw(rule_mw['none'])} mW) reach no named cell either way and are"
+         " listed as no unit." if rule["none"] else ""),
+        "The front end's logic outside its units, a row of the specification's size table, goes by this rule",
+        "to the units that it feeds, so that row holds no power here. Figures in mW:")
+    lines += table(["Unit", "Instance", "SRAMs, Liberty", "SRAMs, added", "Named cells", "Logic by the rule",
+                    "Total", "Share"], rows, [24, 22, 9, 9, 9, 9, 9, 8])
+
+    # Enable duty of the SRAMs
+    lines += heading(f"{DETAIL} SRAMs")
+    lines += paragraph(
+        "The duty of a pin is the share of the workload run in which it is high, from the activity that the",
+        f"power analysis read. An SRAM is enabled while ``{CHIP_ENABLE}`` is high and writes while",
+        f"``{WRITE_ENABLE}`` is high as well. Because the Liberty charges its clock-pin energy at every edge,",
+        "an SRAM's power hardly follows its enable duty. Figures in mW:")
+    rows = []
+    for instance, master, internal, switching, leakage, total in sorted(found["srams"]):
+        duty = found["duty"][instance]
+        clock = found["clock_pin_mw"][instance]
+        rows.append([f"``{instance}``", units[instance].split(",")[0], f"{100 * duty[CHIP_ENABLE][1]:.1f}%",
+                     f"{100 * duty[WRITE_ENABLE][1]:.1f}%", mw(clock), mw(internal - clock), mw(switching),
+                     mw(leakage), mw(found["added"][instance]), mw(total + found["added"][instance])])
+    lines += table(["SRAM instance", "Unit", f"{CHIP_ENABLE} duty", f"{WRITE_ENABLE} duty", "Clock pin",
+                    "Other pins", "Switching", "Leakage", "Added", "Total"], rows, [30, 10, 7, 7, 7, 7, 7, 7, 6, 7])
+
+    text = "\n".join(lines).rstrip("\n") + "\n"
+    with open(path + ".new", "w") as out:
+        out.write(text)
+    os.replace(path + ".new", path)
+    print(f"power_report: wrote {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power figures of the four sign-off runs")
+    parser.add_argument("--runs", nargs="+", required=True, help="the sign-off run folders of A0, B0, tsu_l4 "
+                        "and tsu_l4p, or one folder that holds release_tsu, release_tsu_b0, and so on")
+    parser.add_argument("--project", default=".", help="the project's root, for its sign-off configurations")
+    parser.add_argument("--out", required=True, help="the document to write")
+    arguments = parser.parse_args()
+
+    try:
+        runs = arguments.runs
+        if len(runs) == 1 and not os.path.isfile(os.path.join(runs[0], "report.json")):
+            runs = [os.path.join(runs[0], f"release_{name}") for name, _ in REVISIONS]
+        reports = {}
+        for run in runs:
+            report = read_report(run)
+            if report["name"] in reports:
+                fail(f"two runs of {report['name']}: {reports[report['name']]['path']} and {run}")
+            reports[report["name"]] = report
+        absent = [name for name, _ in REVISIONS if name not in reports]
+        if absent:
+            fail(f"no run of {', '.join(absent)}")
+        results = {name: analyse(reports[name]["path"], reports[name], arguments.project) for name, _ in REVISIONS}
+        write_document(arguments.out, reports, results)
+    except Failure as error:
+        print(f"power_report: FAIL: {error}", file=sys.stderr)
+        sys.exit(1)
+    except (OSError, EOFError, ValueError) as error:
+        print(f"power_report: FAIL: {type(error).__name__}: {error}", file=sys.stderr)
+        sys.exit(1)
+    print("power_report: PASS")
+
+
+if __name__ == "__main__":
+    main()
