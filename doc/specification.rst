@@ -1847,6 +1847,36 @@ behind a held fill and beats against reads in every cycle (backpressure).
 The workload run also prints ``FIGURE layer_pct`` over the band of section
 Derivative tsu_l4p, Performance.
 
+Every STATUS read is also checked against the samples in flight. A sample
+that was accepted before the read's AR transfer and has not left on the
+result port by its R transfer was in the block while the value was taken, so
+IDLE must read 0. The table gives the mutant that this check answers, as the
+sign-off run l4p-mut drew it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Mutant
+     - Case
+     - Where it parts
+     - Caught by
+   * - 23, ``~slot_valid`` stuck at 1 in ``issue_empty`` (``tsu_issue``)
+     - a lone isotropic sample at the point of the one before, so that it
+       reads no bank, with a STATUS read whose AR transfer lands 1 to 16
+       edges after the acceptance
+     - IDLE (axi_rdata[0]) reads 1 for the read taken at e7, when the probe
+       has left issue with no bank read behind it (AR transfer at e5)
+     - registers run, the STATUS check above
+
+Mutant 27 (``issue_valid & issue_second & final_ok`` stuck at 0 in
+``advance_on_conflict``) survives. Its term is read only when a probe in its
+second issue cycle still misses a word of a two-word pair. The first cycle
+reads the missing words into reuse registers, and a fill clears only the
+registers of its victim slot, which no probe in issue references, so no run
+can reach that state. This is not proved, and the sign-off command's own
+proof does not decide it.
+
 Protocol models
 ===============
 
