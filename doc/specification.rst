@@ -1870,12 +1870,33 @@ sign-off run l4p-mut drew it.
      - registers run, the STATUS check above
 
 Mutant 27 (``issue_valid & issue_second & final_ok`` stuck at 0 in
-``advance_on_conflict``) survives. Its term is read only when a probe in its
-second issue cycle still misses a word of a two-word pair. The first cycle
-reads the missing words into reuse registers, and a fill clears only the
-registers of its victim slot, which no probe in issue references, so no run
-can reach that state. This is not proved, and the sign-off command's own
-proof does not decide it.
+``advance_on_conflict``) survives every run, and a proof shows that it changes
+no output under one premise. Its term is read only when a probe in its second
+issue cycle still misses a word of a two-word pair. The target
+``proof-l4p-mutant27``, part of the sign-off of ``tsu_l4p``, runs
+``tests/formal/l4p_mutant27.sby`` on the issue stage as written and on a copy
+with the mutant. Both start from the same state, and every input is free from
+a reset on. The proof task shows by k-induction that no probe in its second
+issue cycle has a conflict and that every output of the two copies agrees in
+every cycle. Its premise is that no reuse clear names a needed slot of the
+probe in issue (the slot of a tile marked in ``issue_needed``) while that
+probe stalls on a chroma pair or stays in its second issue cycle. The
+free_clear task drops the premise and must find a trace. In it a fill clears
+the slot of the probe's low chroma words while the fill claims the chroma
+banks, and the mutant then drops a probe that the design sends on. The reach
+task shows that clears can still fall in those cycles under the premise.
+
+The premise itself is not proved. It follows from lookup, which chooses a
+victim only among the ways with no reference that are not pending, while a
+probe holds its references from lookup to its gather edge. The victim check
+of the document "Protocol models", section Lookahead pipeline model, states
+the same at the protocol level. In simulation, the target ``bench-l4p-premise``
+runs the twelve runs with ``tb_l4p/reuse_clear_premise.sv`` bound into the issue
+stage. The bound check raises an error when a reuse clear names a needed slot
+of the probe in issue in any cycle, which is more than the premise asks, and
+the target fails when no clear falls in a stall or a held second cycle. The
+bind is kept out of the bench's file list, because the sign-off command also
+runs the bench on netlists, where the bound signals do not exist.
 
 Protocol models
 ===============

@@ -84,3 +84,28 @@ bench-b0:
 	@printf '%s\n' $(BENCH_MODELS) $(BENCH_TB) >> $(BENCH_B0_DIR)/files.f
 	@echo "bench: revision B0"
 	$(call bench_loop,$(SIM) $(SIM_FLAGS) +define+TSU_B0 -f $(BENCH_B0_DIR)/files.f --top tsu_tb,$(BENCH_RUNS),$(BENCH_B0_DIR)/sim)
+
+# tsu_l4p: every run in the simulator with a check bound into the issue stage that no reuse clear names a needed
+# slot of the probe in issue. That is the premise of the proof of mutant 27. The bind stays out of the design's
+# bench files, because the sign-off command also runs the bench on netlists, where the bound signals are gone.
+PREMISE_DIR := $(BUILD)/l4p_premise
+PREMISE_BIND ?= tb_l4p/reuse_clear_premise.sv
+PREMISE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_l4p.json"))["files"]))')
+PREMISE_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_l4p.json"))["bench"]["files"]))')
+PREMISE_DEFINES := $(shell python3 -c 'import json; design = json.load(open("design_l4p.json")); \
+  print(" ".join(sorted(set(design["defines"] + design["bench"]["defines"]))))')
+
+.PHONY: $(PREMISE_DIR)/files.f
+$(PREMISE_DIR)/files.f:
+	@mkdir -p $(@D)
+	@printf '%s\n' $(PREMISE_RTL) $(BENCH_MODELS) $(PREMISE_TB) $(PREMISE_BIND) > $@
+
+.PHONY: bench-l4p-premise
+bench-l4p-premise: b0-rtl $(PREMISE_DIR)/files.f
+	@rm -rf $(PREMISE_DIR)/sim
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) $(addprefix +define+,$(PREMISE_DEFINES)) -f $(PREMISE_DIR)/files.f --top tsu_l4p_tb,$(BENCH_RUNS),$(PREMISE_DIR)/sim)
+	@cat $(PREMISE_DIR)/sim/*.log | awk '/^- reuse clear premise:/ { runs++; checked += $$5; holding += $$8 } \
+	  END { printf "bench-l4p-premise: %d runs counted, %d clears checked, %d while the probe stalls or holds\n", \
+	        runs, checked, holding; exit !(runs == $(words $(BENCH_RUNS)) && checked > 0 && holding > 0) }' || \
+	  { echo "bench-l4p-premise: FAIL, a run printed no count, or no clear was checked while a probe stalls or holds"; \
+	    exit 1; }

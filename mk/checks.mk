@@ -179,3 +179,23 @@ proof-mutant23: b0-rtl
 	cd $(PROOF_DIR) && timeout 1800 sby -f mutant23.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
 	@grep -h 'DONE' $(PROOF_DIR)/mutant23_*/logfile.txt
 	@echo "proof-mutant23: the invariant holds at two, three and four lanes, and fails without the fill's rule"
+
+# Proof that mutant 27 of the tsu_l4p issue stage (advance_on_conflict stuck at 0) changes no output
+# The premise, that no reuse clear names a needed slot of a probe that stalls or holds in its second issue cycle,
+# rests on the references outside the stage and is checked in simulation by bench-l4p-premise. The free_clear
+# task drops it and must find a trace, and the reach task shows that the premise leaves those cycles reachable.
+L4P_PROOF_DIR := $(BUILD)/formal/l4p_mutant27
+
+.PHONY: proof-l4p-mutant27
+proof-l4p-mutant27: b0-rtl
+	@rm -rf $(L4P_PROOF_DIR)
+	@mkdir -p $(L4P_PROOF_DIR)
+	cp tests/formal/l4p_mutant27.sby tests/formal/l4p_mutant27_env.sv $(L4P_PROOF_DIR)/
+	cd $(L4P_PROOF_DIR) && sh $(CURDIR)/tests/formal/l4p_mutant27_prepare.sh $(CURDIR)/rtl/l4p/tsu_issue.sv \
+	  $(abspath $(B0_DIR))/rtl/tsu_pkg.sv
+	cd $(L4P_PROOF_DIR) && timeout 1200 sby -j 1 l4p_mutant27.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	@grep -q 'DONE (PASS, rc=0)' $(L4P_PROOF_DIR)/l4p_mutant27_proof/logfile.txt
+	@grep -q 'DONE (FAIL, rc=0)' $(L4P_PROOF_DIR)/l4p_mutant27_free_clear/logfile.txt
+	@grep -q 'DONE (PASS, rc=0)' $(L4P_PROOF_DIR)/l4p_mutant27_reach/logfile.txt
+	@grep -h 'DONE\|Elapsed clock\|failed assertion' $(L4P_PROOF_DIR)/l4p_mutant27_*/logfile.txt
+	@echo "proof-l4p-mutant27: the outputs match under the premise, and the mutant parts from the design without it"

@@ -70,7 +70,7 @@ signoff-l4p:
 	$(call signoff_release,signoff/tsu_l4p.toml,$(SIGNOFF_DIR)/release_tsu_l4p)
 	@echo "signoff: tsu_l4p, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p
-	$(MAKE) --no-print-directory check-floorplan-l4p l4p-equiv
+	$(MAKE) --no-print-directory check-floorplan-l4p l4p-equiv proof-l4p-mutant27 bench-l4p-premise
 
 # Hand-off views and reports of all four
 signoff-handoff:
