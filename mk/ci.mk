@@ -28,6 +28,7 @@ ci:
 	$(call ci_step,function,ci-function)
 	$(call ci_step,function-b0,ci-function-b0)
 	$(call ci_step,function-l4p,ci-function-l4p)
+	$(call ci_step,premise-l4p,bench-l4p-premise)
 	$(call ci_step,place,place FLOW_THREADS=$(CI_THREADS))
 	$(call ci_step,check-placed,check-placed)
 	$(call ci_step,early,ci-early)
