@@ -167,7 +167,8 @@ $(CHECKS_DIR)/b0_margin.txt: $(CHECK_DB) scripts/b0_margin.tcl constraints/tsu_f
 
 # Proof that mutant 23 of the B0 issue stage (advance_on_conflict stuck at 0) changes no output
 # A probe in its second issue cycle never sees conflict_any at 1 in B0, given that the fill raises reuse_clear
-# only while the pipeline is empty. The free_clear task drops that assumption and must fail.
+# only while the pipeline is empty. The proof tasks compare every output of the design and the mutant, and the
+# free_clear task drops that assumption and must fail.
 PROOF_DIR := $(BUILD)/formal/mutant23
 
 .PHONY: proof-mutant23
@@ -176,9 +177,16 @@ proof-mutant23: b0-rtl
 	@mkdir -p $(PROOF_DIR)
 	cp tests/formal/mutant23.sby tests/formal/mutant23_env.sv $(PROOF_DIR)/
 	cd $(PROOF_DIR) && sh $(CURDIR)/tests/formal/mutant23_prepare.sh $(abspath $(B0_DIR))/rtl
-	cd $(PROOF_DIR) && timeout 1800 sby -f mutant23.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
-	@grep -h 'DONE' $(PROOF_DIR)/mutant23_*/logfile.txt
-	@echo "proof-mutant23: the invariant holds at two, three and four lanes, and fails without the fill's rule"
+	cd $(PROOF_DIR) && timeout 1800 sby -j 3 -f mutant23.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	@for task in invariant invariant_lanes2 invariant_lanes4; do \
+	  grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/mutant23_$$task/logfile.txt || exit 1; \
+	  grep -q 'id="a_outputs"' $(PROOF_DIR)/mutant23_$$task/mutant23_$$task.xml \
+	    || { echo "proof-mutant23: $$task has no output miter"; exit 1; }; \
+	  echo "proof-mutant23: $$task proved `grep -o 'id="a_[a-z_]*"' $(PROOF_DIR)/mutant23_$$task/mutant23_$$task.xml | cut -d'"' -f2 | paste -sd' ' -`"; \
+	done
+	@grep -q 'DONE (FAIL, rc=0)' $(PROOF_DIR)/mutant23_free_clear/logfile.txt
+	@grep -h 'DONE\|Elapsed clock\|failed assertion' $(PROOF_DIR)/mutant23_*/logfile.txt
+	@echo "proof-mutant23: the outputs match at two, three and four lanes, and the invariant fails without the fill's rule"
 
 # Proof that mutant 27 of the tsu_l4p issue stage (advance_on_conflict stuck at 0) changes no output
 # The premise, that no reuse clear names a needed slot of a probe that stalls or holds in its second issue cycle,

@@ -1,5 +1,16 @@
 // Environment of the B0 issue stage, and the output miter against mutant 23
 
+// every register of one copy
+`define ISSUE_STATE(unit) { \
+  unit.credits, unit.tokens, unit.pop, unit.luma_shadow_valid, unit.luma_shadow_address, \
+  unit.chroma_shadow_valid, unit.chroma_shadow_address, unit.chroma_older, unit.low_hit, unit.high_hit, \
+  unit.chroma_hit_lo, unit.chroma_hit_hi, unit.chroma_two_word, unit.issue_valid, unit.issue_second, \
+  unit.issue_first, unit.issue_last, unit.issue_tag, unit.issue_weight, unit.issue_frac_x, unit.issue_frac_y, \
+  unit.issue_x0, unit.issue_y0, unit.issue_slot, unit.bank_read, unit.bank_addr, unit.slot_valid, \
+  unit.slot_first, unit.slot_last, unit.slot_tag, unit.slot_weight, unit.slot_frac_x, unit.slot_frac_y, \
+  unit.slot_x0, unit.slot_y0, unit.chroma_src_lo, unit.chroma_src_hi, unit.chroma_load, unit.count_probe, \
+  unit.count_stall, unit.sram_busy, unit.gather_busy}
+
 module issue_env (
   input  logic            clk,
   input  logic            reset,
@@ -65,8 +76,19 @@ module issue_env (
 `endif
 
 `ifdef MITER
+  // start both copies from the same state
   always_comb begin
-    if (started && !reset) a_outputs: assert (out_design == out_mutant);
+    if (!started) assume (`ISSUE_STATE(u_design) == `ISSUE_STATE(u_mutant));
+  end
+
+  // the outputs of both copies agree in every cycle
+  always_comb begin
+    a_outputs: assert (out_design == out_mutant);
+  end
+
+  // Both copies hold the same state. With the design's invariants this makes the miter inductive.
+  always_comb begin
+    if (started) a_same_state: assert (`ISSUE_STATE(u_design) == `ISSUE_STATE(u_mutant));
   end
 `endif
 
