@@ -1288,8 +1288,8 @@ References
 A slot is referenced from the lookup of a probe that needs it until that
 probe's last words have been loaded into the gather and reuse registers (the
 gather edge, e8 for a probe with nothing ahead). Only then can the slot be
-chosen as a victim. Its fill can start at the earliest one edge after the
-allocation, and the reuse registers of the victim slot are cleared at that
+chosen as a victim. Its fill can start at the earliest two edges after the
+allocation, since the line joins the miss queue one edge after it, and the reuse registers of the victim slot are cleared at that
 start. No read of the victim is therefore queued or in flight, and no reuse
 register can still take a word of it, when its beats are written.
 
