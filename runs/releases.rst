@@ -39,3 +39,11 @@ holds no tags: a clone finds a release by the commit below.
        whose front end fills ahead of the walker; SIGNOFF PASS on ``tsu``,
        ``tsu_b0``, ``tsu_l4`` and ``tsu_l4p``
      - Run 25: release 1.2
+   * - 1.2.1
+     - e150a81
+     - 2026-12-24
+     - A0, B0, ``tsu_l4`` and ``tsu_l4p`` as in 1.2; the bench of
+       ``tsu_l4p`` catches its mutant 23 and a proof answers its mutant 27,
+       the lookahead model takes the RTL's timing, and the power figures say
+       what they hold; SIGNOFF PASS on all four
+     - Run 26: release 1.2.1

@@ -257,3 +257,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 16,207 um2 (A0), 16,481.7 um2 (tsu_l4), 19,756.7 um2 (tsu_l4p)
      - Run 25: release 1.2
+   * - 26 (release 1.2.1)
+     - release 1.2.1, A0, B0, tsu_l4 and tsu_l4p, PASS (layouts of 1.2)
+     - +28.9 (A0, B0), +19.3 (tsu_l4), +30.1 (tsu_l4p)
+     - 0
+     - +3.1, +5.3, +0.4
+     - 59 (A0), 90 (tsu_l4), 10 (tsu_l4p)
+     - 0
+     - 16,207 um2 (A0), 16,481.7 um2 (tsu_l4), 19,756.7 um2 (tsu_l4p)
+     - Run 26: release 1.2.1
