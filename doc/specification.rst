@@ -1883,7 +1883,9 @@ probe in issue (the slot of a tile marked in ``issue_needed``) while that
 probe stalls on a chroma pair or stays in its second issue cycle. The
 free_clear task drops the premise and must find a trace. In it a fill clears
 the slot of the probe's low chroma words while the fill claims the chroma
-banks, and the mutant then drops a probe that the design sends on. The reach
+banks, and the mutant then drops a probe that the design sends on: the
+outputs slot_valid and count_probe part two edges later, at step 5 of the
+trace. No run of the bench parts, since no run reaches such a clear. The reach
 task shows that clears can still fall in those cycles under the premise.
 
 The premise itself is not proved. It follows from lookup, which chooses a
