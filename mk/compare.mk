@@ -1,0 +1,103 @@
+# Port comparison of tsu_l4p and tsu_l4p_lp
+
+# Both revisions run every bench run with a trace of the outputs of tsu bound in, and the traces must agree at every
+# clk_core edge. The bind stays out of the design's bench files, because the trace stops any run that names no
+# trace file.
+COMPARE_DIR := $(BUILD)/l4p_lp_compare
+COMPARE_JOBS ?= 4
+COMPARE_TRACE := tb_l4p_lp/port_trace.sv
+COMPARE_TOP_RTL = $(filter %/tsu.sv,$(call compare_design,design_l4p_lp.json,rtl))
+COMPARE_LP_MODELS := $(sort $(wildcard tb_l4p_lp/models/*.sv))
+COMPARE_NAMES = $(foreach run,$(BENCH_RUNS),$(subst =,_,$(subst $(comma),_,$(run))))
+comma := ,
+
+# files and defines of a design description
+compare_design = $(shell python3 -c 'import json; design = json.load(open("$(1)")); \
+  print(" ".join(design["files"] if "$(2)" == "rtl" else design["bench"]["files"] if "$(2)" == "bench" else \
+  sorted(set(design["defines"] + design["bench"]["defines"]))))')
+
+# The deliberate change for compare-l4p-lp-bad: the request buffer drops req_ready while it holds any request, not
+# only while both entries are full. Sample values are unchanged, but req_ready and the timing that follows from it
+# are not.
+COMPARE_BAD_FILE := tsu_request.sv
+COMPARE_BAD_FROM := req_ready <= ~(head_valid_next & spare_valid_next);
+COMPARE_BAD_TO := req_ready <= ~(head_valid_next | spare_valid_next);
+COMPARE_BAD_RTL := $(COMPARE_DIR)/bad_rtl
+
+# Write the file list of a revision: $(1) folder, $(2) design description, $(3) extra models, $(4) and $(5) the
+# pattern and replacement of an RTL path.
+define compare_list
+	@mkdir -p $(1)
+	@printf '%s\n' $(patsubst $(4),$(5),$(call compare_design,$(2),rtl)) $(BENCH_MODELS) $(3) \
+	  $(call compare_design,$(2),bench) $(COMPARE_TRACE) > $(1)/files.f
+	@printf '%s\n' $(addprefix +define+,$(call compare_design,$(2),defines)) > $(1)/defines.f
+endef
+
+# One rule a revision and run: $(1) revision, $(2) bench run. A failed run does not stop make, so that every run
+# is traced, and the comparison fails it from the log.
+define compare_run_rule
+$(COMPARE_DIR)/$(1)/$(subst =,_,$(subst $(comma),_,$(2))).log:
+	@args="+$$$$(echo $(2) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	start=$$$$(date +%s.%N); \
+	$(SIM) $(SIM_FLAGS) -f $(COMPARE_DIR)/$(1)/defines.f -f $(COMPARE_DIR)/$(1)/files.f --top tsu_l4p_tb $$$$args \
+	  +port_trace=$$(@:.log=.trace) > $$@ 2>&1; status=$$$$?; \
+	echo "- exit status $$$$status" >> $$@; \
+	seconds=$$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc); \
+	last=$$$$(grep -v '^- ' $$@ | tail -n 1); \
+	if [ $$$$status -eq 0 ] && [ "$$$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$@; then \
+	  printf '%-12s %-36s PASS %6.2f s\n' $(1) "$$$$args" $$$$seconds; \
+	else \
+	  printf '%-12s %-36s FAIL %6.2f s  see %s\n' $(1) "$$$$args" $$$$seconds $$@; \
+	fi
+endef
+
+$(foreach revision,l4p l4p_lp l4p_lp_bad,$(foreach run,$(BENCH_RUNS),\
+  $(eval $(call compare_run_rule,$(revision),$(run)))))
+
+compare_logs = $(foreach revision,$(1),$(addprefix $(COMPARE_DIR)/$(revision)/,$(addsuffix .log,$(COMPARE_NAMES))))
+
+# Run both revisions, $(COMPARE_JOBS) simulations at a time, and compare reference $(1) with candidate $(2).
+# The simulator runs more than one thread, so the runs are also held to the first $(COMPARE_JOBS) processors that
+# make may use.
+define compare_revisions
+	@rm -rf $(COMPARE_DIR)/$(1)/*.log $(COMPARE_DIR)/$(1)/*.trace $(COMPARE_DIR)/$(2)/*.log $(COMPARE_DIR)/$(2)/*.trace
+	@echo "compare: $(words $(BENCH_RUNS)) runs of $(1) and $(2), $(COMPARE_JOBS) at a time"
+	@start=$$(date +%s.%N); \
+	processors=$$(python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(COMPARE_JOBS)])))'); \
+	taskset -c $$processors $(MAKE) --no-print-directory -j $(COMPARE_JOBS) $(call compare_logs,$(1) $(2)); \
+	echo "compare: simulations took $$(echo "$$(date +%s.%N) - $$start" | bc) s"
+	@start=$$(date +%s.%N); \
+	python3 scripts/compare_ports.py --rtl $(COMPARE_TOP_RTL) --top tsu $(COMPARE_DIR)/$(1) $(COMPARE_DIR)/$(2) \
+	  $(COMPARE_NAMES) > $(COMPARE_DIR)/$(2).txt; status=$$?; \
+	cat $(COMPARE_DIR)/$(2).txt; \
+	echo "compare: comparison took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	echo $$status > $(COMPARE_DIR)/$(2).status
+endef
+
+.PHONY: compare-l4p-lp-lists
+compare-l4p-lp-lists: b0-rtl
+	$(call compare_list,$(COMPARE_DIR)/l4p,design_l4p.json,,%,%)
+	$(call compare_list,$(COMPARE_DIR)/l4p_lp,design_l4p_lp.json,$(COMPARE_LP_MODELS),%,%)
+
+# tsu_l4p_lp against tsu_l4p: every output equal at every edge of every run
+.PHONY: compare-l4p-lp
+compare-l4p-lp: compare-l4p-lp-lists
+	$(call compare_revisions,l4p,l4p_lp)
+	@[ "$$(cat $(COMPARE_DIR)/l4p_lp.status)" = 0 ]
+
+# A copy of the tsu_l4p_lp RTL with the deliberate change must differ at the ports. The target passes only when the
+# comparison finds port differences with every run complete (status 1), not when it cannot compare (status 2).
+.PHONY: compare-l4p-lp-bad
+compare-l4p-lp-bad: compare-l4p-lp-lists
+	@rm -rf $(COMPARE_BAD_RTL); mkdir -p $(COMPARE_BAD_RTL)
+	@cp rtl/l4p_lp/*.sv $(COMPARE_BAD_RTL)/
+	@sed -i 's/$(COMPARE_BAD_FROM)/$(COMPARE_BAD_TO)/' $(COMPARE_BAD_RTL)/$(COMPARE_BAD_FILE)
+	@if cmp -s rtl/l4p_lp/$(COMPARE_BAD_FILE) $(COMPARE_BAD_RTL)/$(COMPARE_BAD_FILE); then \
+	  echo "compare-l4p-lp-bad: FAIL, the change found no line to edit in rtl/l4p_lp/$(COMPARE_BAD_FILE)"; exit 1; fi
+	@diff rtl/l4p_lp/$(COMPARE_BAD_FILE) $(COMPARE_BAD_RTL)/$(COMPARE_BAD_FILE) || true
+	$(call compare_list,$(COMPARE_DIR)/l4p_lp_bad,design_l4p_lp.json,$(COMPARE_LP_MODELS),rtl/l4p_lp/%,$(COMPARE_BAD_RTL)/%)
+	$(call compare_revisions,l4p,l4p_lp_bad)
+	@status=$$(cat $(COMPARE_DIR)/l4p_lp_bad.status); \
+	if [ "$$status" = 1 ]; then echo "compare-l4p-lp-bad: PASS, the changed revision differs at the ports"; \
+	else echo "compare-l4p-lp-bad: FAIL, comparison status $$status where port differences (1) were expected"; \
+	  exit 1; fi
