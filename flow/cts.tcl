@@ -8,10 +8,18 @@ set dbu [$block getDefUnits]
 # Take the SRAM clock pins off the tree
 # The tree builder would put the twelve SRAMs on a macro tree of their own, clocked well before the flops
 # around them. They get their own drivers on the register tree once it is built.
+# A gated SRAM keeps its gate, and the gate's clock input comes off the tree instead.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set clock_pin [[$iterm getInst] findITerm CLK]
+            dict set sram_gates [$inst getName] [$iterm getInst]
+        }
+    }
     set net_name [[$clock_pin getNet] getName]
     if {$net_name ne "clk_core"} { error "cts: [$inst getName] is clocked by $net_name" }
     $clock_pin disconnect
@@ -21,9 +29,8 @@ foreach inst [$block getInsts] {
 # Build the trees
 # Clock wires run on M5 and above, so estimate them there rather than by the platform's average.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 30 -apply_ndr none
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$::env(CTS_OPTIONS)
 
 # Time against the built tree
 set ::clock_tree_built 1
@@ -120,6 +127,7 @@ proc pick_tree_net {tree_nets pin_x pin_y wanted} {
     }
     return $best
 }
+# A gated SRAM's own gate takes the place of the buffer, already placed beside the pin.
 set sram_buffers {}
 set index 0
 foreach inst $srams {
@@ -127,36 +135,42 @@ foreach inst $srams {
     set pin_x [expr {double([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / $dbu}]
     set pin_y [expr {double([$box yMax]) / $dbu}]
     set side [expr {[$inst getOrient] eq "MY" ? 2.0 : -2.0}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] sram_clock_buffer_$index]
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
-    $buffer setLocation [expr {round(($pin_x + $side) * $dbu)}] [expr {round(($pin_y - 1.5) * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    if {[dict exists $sram_gates [$inst getName]]} {
+        set buffer [dict get $sram_gates [$inst getName]]
+        set input_pin CLK
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] sram_clock_buffer_$index]
+        set net [odb::dbNet_create $block sram_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        [$inst findITerm clk] connect $net
+        $buffer setLocation [expr {round(($pin_x + $side) * $dbu)}] [expr {round(($pin_y - 1.5) * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set input_pin A
+    }
     set candidate [pick_tree_net $tree_nets $pin_x $pin_y [expr {$sram_target - 20.0}]]
-    [$buffer findITerm A] connect [lindex $candidate 0]
-    lappend sram_buffers [list $inst $buffer $pin_x $pin_y]
+    [$buffer findITerm $input_pin] connect [lindex $candidate 0]
+    lappend sram_buffers [list $inst $buffer $pin_x $pin_y $input_pin]
     incr index
 }
 
-# Correct each pick by the buffer delay that it really had
+# Correct each pick by the buffer or gate delay that it really had
 estimate_parasitics -placement
 foreach entry $sram_buffers {
-    lassign $entry inst buffer pin_x pin_y
-    set input [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    lassign $entry inst buffer pin_x pin_y input_pin
+    set input [get_property [get_pins [$buffer getName]/$input_pin] arrival_max_rise]
     set output [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
     set candidate [pick_tree_net $tree_nets $pin_x $pin_y [expr {$sram_target - ($output - $input)}]]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $candidate 0]
+    [$buffer findITerm $input_pin] disconnect
+    [$buffer findITerm $input_pin] connect [lindex $candidate 0]
 }
 estimate_parasitics -placement
 foreach entry $sram_buffers {
-    lassign $entry inst buffer
+    lassign $entry inst buffer pin_x pin_y input_pin
     set pin [get_pins [$inst getName]/clk]
     puts [format "cts: %s clock at %.1f ps late, %.1f ps early, from %s" [$inst getName] \
         [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
-        [[[$buffer findITerm A] getNet] getName]]
+        [[[$buffer findITerm $input_pin] getNet] getName]]
 }
 
 # Re-stitch the scan chains along the clock leaves

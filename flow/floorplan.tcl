@@ -72,6 +72,9 @@ tapcell -distance $::env(TAPCELL_DISTANCE) \
     -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
+# Place the SRAM clock gates beside their pins
+source flow/sram_gates.tcl
+
 # Place the pins
 source flow/pins.tcl
 

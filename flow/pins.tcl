@@ -33,4 +33,28 @@ set_io_pin_constraint -pin_names [dict get $side_ports south] -region bottom:[ex
 set west_top [expr {$row_bottom - $::env(MACRO_ROWS_HALO_Y)}]
 set_io_pin_constraint -pin_names [dict get $side_ports west] -region left:$::env(CORE_MARGIN)-$west_top
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+# Take the pins of another revision where a pin table is given, so that both abstracts have the same pins
+if {$::env(PIN_TABLE) ne ""} {
+    set table [open $::env(PIN_TABLE)]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line]} continue
+        lassign $line name direction layer x_min y_min x_max y_max
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "pins: the table's port $name is not in the design" }
+        if {[llength [$bterm getBPins]]} { error "pins: port $name placed twice" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x_min $y_min $x_max $y_max
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $table
+    foreach names [dict values $side_ports] {
+        foreach name $names {
+            if {![llength [[$block findBTerm $name] getBPins]]} { error "pins: port $name is not in the table" }
+        }
+    }
+    puts "pins: $placed pins taken from $::env(PIN_TABLE)"
+} else {
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+}

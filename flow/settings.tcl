@@ -28,6 +28,8 @@ set ::env(TAPCELL_DISTANCE) 25
 # Pins
 set ::env(IO_PLACER_H) {M4 M6}
 set ::env(IO_PLACER_V) {M5 M7}
+# A table of pins to take as they are, in place of the pin placer (none in A0)
+set ::env(PIN_TABLE) {}
 
 # Placement
 set ::env(PLACE_DENSITY) 0.62
@@ -55,6 +57,10 @@ set ::env(SPARE_AREA_SHARE) 0.022
 set ::env(SPARE_FLOPS) 16
 
 # Clock tree
+set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::env(CTS_MAX_SKEW) 30
+# Further options of the tree builder (none in A0)
+set ::env(CTS_OPTIONS) {}
 # The SRAMs need 50 ps of hold on their inputs, so their clock edge aims this far (ps) ahead of the registers'.
 set ::env(SRAM_CLOCK_LEAD) 40.0
 # clk_axi is matched to clk_core at the transfer registers; this many ps of the match are left early (none in A0)

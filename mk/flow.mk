@@ -49,9 +49,9 @@ $(2)/synth/tsu.v: $(2)/synth/inputs.sha256
 	$$(call run_logged,$(4) $$(SYNTH_CMD) units $$(@D) $(SYNTH_SDC) $(3),synth_units)
 	$$(call run_logged,$(4) $$(SYNTH_CMD) netlist $$(@D) $(SYNTH_SDC) $(3),synth)
 
-# Floorplan, scan flops, SRAM row, taps, pins and power grid
+# Floorplan, scan flops, SRAM row, SRAM clock gates, taps, pins and power grid
 $(2)/floorplan/inputs.sha256: $(2)/synth/tsu.v $(FLOW_COMMON) $(5) flow/floorplan.tcl \
-		flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow-force
+		flow/scan_replace.tcl flow/macros.tcl flow/sram_gates.tcl flow/pins.tcl flow/pdn.tcl flow-force
 	$$(call write_stamp,$$(PNR_CMD) $(5))
 
 $(2)/floorplan/tsu.odb: $(2)/floorplan/inputs.sha256
@@ -105,8 +105,8 @@ $(2)/final/tsu.gds: $(2)/final/tsu.odb
 	python3 scripts/gds_dates.py $$@ || { rm -f $$@; exit 1; }
 endef
 
-# Environment of a layout stage: build folder, settings overlay
-flow_env = RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports FLOW_SETTINGS=$(2)
+# Environment of a layout stage: build folder, settings overlay (the first file of the overlay list)
+flow_env = RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports FLOW_SETTINGS=$(firstword $(2))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -128,6 +128,19 @@ L4P_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 L4P_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_DESIGN)"))["defines"]))')
 L4P_SETTINGS := flow/settings_tsu_l4p.tcl
 $(eval $(call flow_revision,l4p-,$(L4P_FLOW_DIR),$(L4P_RTL_FILES),SYNTH_DEFINES="$(L4P_DEFINES)",$(L4P_SETTINGS),eco))
+
+# Derivative tsu_l4p_lp: tsu_l4p with gated SRAM clocks and gated registers, in tsu_l4p's outline and pins
+L4P_LP_DESIGN := design_l4p_lp.json
+L4P_LP_FLOW_DIR := $(BUILD)/tsu_l4p_lp
+L4P_LP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_DESIGN)"))["files"]))')
+L4P_LP_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_DESIGN)"))["defines"]))')
+L4P_LP_SETTINGS := flow/settings_tsu_l4p_lp.tcl flow/pins_tsu_l4p.txt
+$(eval $(call flow_revision,l4p-lp-,$(L4P_LP_FLOW_DIR),$(L4P_LP_RTL_FILES),SYNTH_DEFINES="$(L4P_LP_DEFINES)",$(L4P_LP_SETTINGS),eco))
+
+# Pin table of tsu_l4p, which tsu_l4p_lp takes as it is
+.PHONY: l4p-pin-table
+l4p-pin-table: $(L4P_FLOW_DIR)/final/tsu.def
+	python3 scripts/pin_table.py $< flow/pins_tsu_l4p.txt
 
 # Picture of the placed block
 $(FLOW_DIR)/place/tsu.png: $(FLOW_DIR)/place/tsu.odb scripts/layout_image.tcl
