@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import json
 import math
@@ -12,8 +13,10 @@ import sys
 import textwrap
 import tomllib
 
-REVISIONS = (("tsu", "A0"), ("tsu_b0", "B0"), ("tsu_l4", "tsu_l4"), ("tsu_l4p", "tsu_l4p"))
-DETAIL = "tsu_l4p"
+REVISIONS = (("tsu", "A0"), ("tsu_b0", "B0"), ("tsu_l4", "tsu_l4"), ("tsu_l4p", "tsu_l4p"),
+             ("tsu_l4p_lp", "tsu_l4p_lp"))
+RELEASED = ("tsu", "tsu_b0", "tsu_l4", "tsu_l4p")
+DETAILS = ("tsu_l4p", "tsu_l4p_lp")
 TOLERANCE_MW = 0.001
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "ir_drop_pct",
@@ -23,6 +26,9 @@ COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 # The SRAM Liberty marks no pin as an enable, so the pins are named here
 CHIP_ENABLE = "ce_in"
 WRITE_ENABLE = "we_in"
+
+# Clock gates of the SRAMs, besides those found driving an SRAM clock pin
+SRAM_GATE = "*u_sram*.u_gate.u_icg"
 
 # Units in the order that breaks ties
 UNITS = (
@@ -154,7 +160,8 @@ def read_macro_limits(project, name):
 
 # Liberty: pin directions, clock pins, and the kind of each cell
 
-TOKEN = re.compile(r'\b(cell|pin|bus|pg_pin|ff|latch|memory|clock_gating_integrated_cell|direction|function|clock)'
+TOKEN = re.compile(r'\b(cell|pin|bus|pg_pin|ff|latch|memory|clock_gating_integrated_cell|direction|function|clock'
+                   r'|clock_gate_enable_pin|clock_gate_test_pin)'
                    r'\s*(?:\(\s*"?([^")]*?)"?\s*\)|:\s*"?([^";]*?)"?\s*;)')
 liberty_cache = {}
 
@@ -169,8 +176,8 @@ def read_liberty(path):
     for match in TOKEN.finditer(text):
         key, group, value = match.group(1), match.group(2), match.group(3)
         if key == "cell" and group is not None:
-            cell = cells.setdefault(group, {"inputs": set(), "outputs": set(), "clocks": set(),
-                                            "functions": {}, "kind": "logic"})
+            cell = cells.setdefault(group, {"inputs": set(), "outputs": set(), "clocks": set(), "enables": set(),
+                                            "tests": set(), "functions": {}, "kind": "logic"})
             pin = None
         elif cell is None:
             continue
@@ -191,6 +198,10 @@ def read_liberty(path):
                 cell["outputs"].add(pin)
             elif key == "clock" and value == "true":
                 cell["clocks"].add(pin)
+            elif key == "clock_gate_enable_pin" and value == "true":
+                cell["enables"].add(pin)
+            elif key == "clock_gate_test_pin" and value == "true":
+                cell["tests"].add(pin)
             elif key == "function":
                 cell["functions"][pin] = value.replace(" ", "")
 
@@ -296,13 +307,15 @@ def read_activity(run):
     if lines and lines[-1] == "":
         lines.pop()
 
-    # The table ends with the loop that applies it, six lines long
+    # The table ends with the loop that applies it, six lines long, so a file cut short lacks the loop
     for start, line in enumerate(lines):
         if line.startswith("foreach {objects setter}"):
             if len(lines) - start != 6 or lines[-1] != "}" or "::so::activity($name)" not in "".join(lines[start:]):
                 fail(f"{path} line {start + 1}: the loop that applies the activity is not the expected six lines")
             lines = lines[:start]
             break
+    else:
+        fail(f"{path} ends without the loop that applies the activity, so it may be cut short")
     for number_line, line in enumerate(lines, 1):
         match = pattern.match(line)
         if not match:
@@ -403,6 +416,7 @@ def read_netlist(run, cells):
     outputs = collections.defaultdict(list)
     inputs = collections.defaultdict(list)
     clock_pins = []
+    clock_nets = collections.defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, direction, nets in pins:
             for net in nets:
@@ -415,8 +429,9 @@ def read_netlist(run, cells):
                     inputs[name].append(net)
                     if pin in cells[master]["clocks"]:
                         clock_pins.append(net)
+                        clock_nets[name].append(net)
     return {"instances": instances, "drivers": drivers, "loads": loads, "outputs": outputs, "inputs": inputs,
-            "clock_pins": clock_pins}
+            "clock_pins": clock_pins, "clock_nets": clock_nets, "ports": {find(port) for port in ports["input"]}}
 
 
 def clock_tree(netlist, cells):
@@ -434,6 +449,37 @@ def clock_tree(netlist, cells):
                 tree.add(driver)
                 pending.extend(netlist["inputs"][driver])
     return tree
+
+
+def clock_sources(netlist, cells):
+    # Walk back from a clock net through buffers and inverters to the clock gate, port or cell that drives it
+    found = {}
+
+    def source(net):
+        path = []
+        while net not in found:
+            if net in path:
+                fail(f"the clock net {net} lies on a loop of buffers")
+            path.append(net)
+            drivers = netlist["drivers"].get(net, [])
+            if len(drivers) > 1:
+                fail(f"the clock net {net} has {len(drivers)} drivers")
+            if not drivers:
+                result = ("port" if net in netlist["ports"] else "undriven", net)
+                break
+            driver = drivers[0]
+            kind = cells[netlist["instances"][driver][0]]["kind"]
+            if kind != "buffer":
+                result = (kind, driver)
+                break
+            net = netlist["inputs"][driver][0]
+        else:
+            result = found[net]
+        for net in path:
+            found[net] = result
+        return result
+
+    return source
 
 
 def named_unit(name):
@@ -486,8 +532,27 @@ def analyse(run, report, project):
     tree = clock_tree(netlist, cells)
     limits = read_macro_limits(project, name)
 
-    # Class of every instance
+    # Find the clock gates of the SRAMs, by what they drive and by name
     known = netlist["instances"]
+    source = clock_sources(netlist, cells)
+    sram_gates = collections.defaultdict(list)
+    for instance, (master, _) in known.items():
+        if cells[master]["kind"] != "sram":
+            continue
+        nets = netlist["clock_nets"][instance]
+        if len(nets) != 1:
+            fail(f"{run}: the SRAM {instance} has {len(nets)} nets on its clock pins, where one is expected")
+        kind, driver = source(nets[0])
+        if kind == "gate":
+            sram_gates[driver].append(instance)
+        elif kind != "port":
+            fail(f"{run}: the clock pin of the SRAM {instance} is driven by {driver} ({kind}), not by a clock "
+                 f"port or a clock gate")
+    for instance in fnmatch.filter(known, SRAM_GATE):
+        if cells[known[instance][0]]["kind"] == "gate" and instance not in sram_gates:
+            fail(f"{run}: {instance} is named as an SRAM clock gate but drives no SRAM clock pin")
+
+    # Class of every instance
     classes = {}
     for instance, master, *_ in rows:
         if instance not in known:
@@ -498,6 +563,8 @@ def analyse(run, report, project):
         kind = cells[master]["kind"]
         if kind == "buffer":
             kind = "clock buffer" if instance in tree else "logic"
+        elif kind == "gate" and instance in sram_gates:
+            kind = "sram gate"
         classes[instance] = kind
     physical = [row for row in rows if classes[row[0]] == "physical"]
     if any(row[5] != 0.0 for row in physical):
@@ -543,7 +610,7 @@ def analyse(run, report, project):
         ("leakage_power_mw", total[2]),
         ("power_mw", total[3] + added_mw),
         ("macro_power_mw", sums["sram"][4] + added_mw),
-        ("clock_power_mw", sums["clock buffer"][4] + sums["gate"][4]),
+        ("clock_power_mw", sums["clock buffer"][4] + sums["gate"][4] + sums["sram gate"][4]),
         ("sequential_power_mw", sums["flop"][4] + sums["latch"][4]),
         ("combinational_power_mw", sums["logic"][4]),
         ("pad_power_mw", 0.0),
@@ -551,11 +618,18 @@ def analyse(run, report, project):
     for figure, value in checks:
         if not close(value, figures[figure]):
             fail(f"{run}: the parts sum to {value:.4f} mW, and the command's {figure} is {figures[figure]:.4f} mW")
-    print(f"power_report: {name}: {len(rows)} instances, {len(srams)} SRAMs, every class sum equals the "
-          f"command's figure within {TOLERANCE_MW} mW")
+    shown = ("sram", "clock buffer", "gate", "sram gate", "flop", "latch", "logic", "physical")
+    stray = sorted(key for key in sums if key not in shown)
+    if stray:
+        fail(f"{run}: cells of the class {stray[0]} fall in no row of the class table")
+    if not close(sum(sums[key][4] for key in shown) + added_mw, figures["power_mw"]):
+        fail(f"{run}: the class rows do not add up to power_mw")
+    print(f"power_report: {name}: {len(rows)} instances, {len(srams)} SRAMs, {len(sram_gates)} SRAM clock gates, "
+          f"every class sum equals the command's figure within {TOLERANCE_MW} mW")
     result = {"rows": rows, "classes": classes, "sums": sums, "srams": srams, "added": added,
-              "clock_pin_mw": clock_pin_mw, "clock_energy": energy}
-    if name != DETAIL:
+              "clock_pin_mw": clock_pin_mw, "clock_energy": energy, "sram_gates": sram_gates,
+              "clock_rate": {row[0]: activity[f"{row[0]}.{energy[row[1]][0]}"][0] for row in srams}}
+    if name not in DETAILS:
         return result
 
     # Units: by name, the clock tree, then the rule for the cells that carry no unit name
@@ -594,14 +668,78 @@ def analyse(run, report, project):
                 fail(f"{run}: no activity for {key}")
             pins[pin] = activity[key]
         duty[row[0]] = pins
-    result.update(units=units, how=how, duty=duty)
+
+    # Enable and test-enable duty of every clock gate, whose clock must come from a port
+    gates = {}
+    chained = 0
+    test_duty = 0.0
+    gap = 0.0
+    for instance, (master, _) in known.items():
+        cell = cells[master]
+        if cell["kind"] != "gate":
+            continue
+        if len(cell["enables"]) != 1 or len(cell["tests"]) > 1:
+            fail(f"the Liberty of {master} marks {len(cell['enables'])} enable and {len(cell['tests'])} test pins")
+        if len(cell["clocks"]) != 1 or len(cell["outputs"]) != 1:
+            fail(f"the Liberty of {master} marks {len(cell['clocks'])} clock and {len(cell['outputs'])} output pins")
+        for pin in cell["enables"] | cell["tests"] | cell["clocks"] | cell["outputs"]:
+            if f"{instance}.{pin}" not in activity:
+                fail(f"{run}: no activity for the clock gate pin {instance}.{pin}")
+        gates[instance] = activity[f"{instance}.{next(iter(cell['enables']))}"][1]
+        for pin in cell["tests"]:
+            test_duty = max(test_duty, activity[f"{instance}.{pin}"][1])
+
+        # Compare the enable duty with the share of clock edges that the gate passes
+        edges = activity[f"{instance}.{next(iter(cell['clocks']))}"][0]
+        if edges > 0:
+            gap = max(gap, abs(gates[instance] - activity[f"{instance}.{next(iter(cell['outputs']))}"][0] / edges))
+        nets = netlist["clock_nets"][instance]
+        if len(nets) != 1:
+            fail(f"{run}: the clock gate {instance} has {len(nets)} nets on its clock pins")
+        kind, driver = source(nets[0])
+        chained += kind == "gate"
+        for _ in range(len(known)):
+            if kind != "gate":
+                break
+            kind, driver = source(netlist["clock_nets"][driver][0])
+        if kind != "port":
+            fail(f"{run}: the clock of the gate {instance} comes from {driver} ({kind}), not from a clock port")
+
+    # Flops behind a clock gate, by unit, with the enable duty of their gate; spare flops have a tied clock
+    gating = collections.defaultdict(lambda: [0, 0, 0.0, set()])
+    tied = collections.Counter()
+    for instance, (master, _) in known.items():
+        if cells[master]["kind"] != "flop":
+            continue
+        nets = netlist["clock_nets"][instance]
+        if len(nets) != 1:
+            fail(f"{run}: the flop {instance} has {len(nets)} nets on its clock pins, where one is expected")
+        kind, driver = source(nets[0])
+        if kind == "logic" and not netlist["inputs"][driver]:
+            tied[units[instance]] += 1
+            continue
+        entry = gating[units[instance]]
+        entry[0] += 1
+        if kind == "gate":
+            entry[1] += 1
+            entry[2] += gates[driver]
+            entry[3].add(driver)
+        elif kind != "port":
+            fail(f"{run}: the clock pin of the flop {instance} is driven by {driver} ({kind}), not by a clock port "
+                 f"or a clock gate")
+    flops = sum(entry[0] for entry in gating.values())
+    gated = sum(entry[1] for entry in gating.values())
+    print(f"power_report: {name}: {gated:,} of {flops:,} clocked flops behind {len(gates)} clock gates, "
+          f"{sum(tied.values())} flops with a tied clock")
+    result.update(units=units, how=how, duty=duty, gates=gates, gating=gating, chained=chained,
+                  test_duty=test_duty, tied=tied, gap=gap)
     return result
 
 
 # Document
 
 def paragraph(*sentences, indent=""):
-    text = " ".join(sentences)
+    text = " ".join(sentence for sentence in sentences if sentence)
     return textwrap.wrap(text, 100, initial_indent=indent, subsequent_indent=" " * len(indent),
                          break_on_hyphens=False, break_long_words=False) + [""]
 
@@ -627,19 +765,30 @@ def percent(value, whole):
     return f"{100.0 * value / whole:.1f}%"
 
 
-def write_document(path, reports, results):
-    detail = reports[DETAIL]
-    found = results[DETAIL]
+def signed(value):
+    return f"{value:+.3f}"
+
+
+def write_document(path, reports, results, revisions):
+    names = [name for name, _ in revisions]
+    labels = dict(revisions)
+    details = [name for name in DETAILS if name in labels]
+    multi = len(details) > 1
+    title = " and ".join(labels[name] for name in details)
+    detail = reports[details[0]]
+    found = results[details[0]]
     figures = detail["figures"]
     first = found["srams"][0]
     sram = first[1]
     pin, rise, fall = found["clock_energy"][sram]
     limit_each = found["added"][first[0]]
-    labels = [label for _, label in REVISIONS]
-    run_names = [os.path.basename(os.path.normpath(reports[name]["path"])) for name, _ in REVISIONS]
-    folders = sorted({os.path.dirname(os.path.normpath(reports[name]["path"])) or "." for name, _ in REVISIONS})
+    run_names = [os.path.basename(os.path.normpath(reports[name]["path"])) for name in names]
+    folders = sorted({os.path.dirname(os.path.normpath(reports[name]["path"])) or "." for name in names})
     workload, mode, corner = detail["workload"]
     period = figures["period_clk_core_ns"]
+
+    def columns(header):
+        return [f"{header}, {labels[name]}" for name in details] if multi else [header]
 
     lines = [".. Generated by scripts/power_report.py (make power-report) from the sign-off runs",
              f"   {', '.join(run_names)} in {', '.join(folders)}.",
@@ -662,6 +811,14 @@ def write_document(path, reports, results):
         f"{first[4] * 1e3:.1f} uW of leakage. Each SRAM therefore counts about {first[5] + limit_each:.1f} mW",
         f"in power_mw, of which {limit_each:.1f} mW is the limits' figure. The internal, switching and",
         f"leakage figures hold the Liberty power alone, so they add up to power_mw less the addition.")
+    gated_srams = {name: sum(len(srams) for srams in results[name]["sram_gates"].values()) for name in names}
+    if any(gated_srams.values()):
+        lines += paragraph(
+            "The SRAMs with a clock gate of their own (" +
+            " and ".join(f"{count} of {len(results[name]['srams'])} in {labels[name]}"
+                         for name, count in gated_srams.items() if count) +
+            ") take their clock through it, and the gate passes clock edges only while its enable is high.",
+            "Their clock pins then see fewer edges than clk_core, and their clock-pin power falls with them.")
     lines += paragraph(
         "The static IR-drop check takes the current of every instance from the same power, the addition",
         "included, so the IR-drop figure rests on it too. The SRAM Liberty has a typical corner only, so every",
@@ -673,7 +830,7 @@ def write_document(path, reports, results):
         "The SRAMs' clock-pin power is their Liberty clock-pin energy times the clock-pin activity of the",
         "workload run. The rest of their internal power is that of their other pins. Figures in mW:")
     rows = []
-    for name, label in REVISIONS:
+    for name, label in revisions:
         result = results[name]
         srams = result["srams"]
         clock = sum(result["clock_pin_mw"].values())
@@ -689,7 +846,7 @@ def write_document(path, reports, results):
         "combinational, clock and macro figures add up to power_mw, and so do the internal, switching and",
         "leakage figures with the addition.")
     rows = []
-    for name, label in REVISIONS:
+    for name, label in revisions:
         values = reports[name]["figures"]
         rails = ", ".join(f"{rail} {drop:.2f}%" for rail, drop, *_ in reports[name]["rails"])
         rows.append([label, mw(values["power_mw"]), mw(values["macro_power_mw"]), mw(values["clock_power_mw"]),
@@ -701,102 +858,147 @@ def write_document(path, reports, results):
                     "Leakage", "Static IR drop: worst rail, each rail"], rows, [10, 9, 9, 8, 9, 9, 9, 9, 8, 20])
     lines += paragraph(
         f"The IR-drop limit is {detail['rails'][0][2]:g}% a rail. The workload run lasts",
-        ", ".join(f"{reports[name]['figures']['workload_ns']:,.0f} ns in {label}" for name, label in REVISIONS[:-1]),
-        f"and {figures['workload_ns']:,.0f} ns in {labels[-1]}.")
+        ", ".join(f"{reports[name]['figures']['workload_ns']:,.0f} ns in {label}" for name, label in revisions[:-1]),
+        f"and {reports[names[-1]]['figures']['workload_ns']:,.0f} ns in {labels[names[-1]]}.")
 
-    # Cell classes of the detailed run
-    sums = found["sums"]
-    added_mw = sum(found["added"].values())
-    standard = sum(row[5] for row in found["rows"]) - sums["sram"][4]
-    lines += heading(f"{DETAIL} by cell class")
+    # Cell classes of the detailed runs
+    sram_gate_row = multi or any(results[name]["sums"]["sram gate"][0] for name in details)
+
+    def class_entries(name):
+        result = results[name]
+        values = reports[name]["figures"]
+        sums = result["sums"]
+        sequential = [sums["flop"][index] + sums["latch"][index] for index in range(5)]
+        clock = f"clock {mw(values['clock_power_mw'])}"
+        entries = [("SRAMs, Liberty", sums["sram"], ""),
+                   ("SRAMs, added by the limits", [len(result["srams"]), None, None, None,
+                                                   sum(result["added"].values())],
+                    f"macro {mw(values['macro_power_mw'])}"),
+                   ("clock buffers", sums["clock buffer"], ""),
+                   ("clock gates", sums["gate"], "" if sram_gate_row else clock)]
+        if sram_gate_row:
+            entries.append(("SRAM clock gates", sums["sram gate"], clock))
+        entries += [("flops and latches", sequential, f"sequential {mw(values['sequential_power_mw'])}"),
+                    ("logic", sums["logic"], f"combinational {mw(values['combinational_power_mw'])}"),
+                    ("all", [sum(entry[0] for key, entry in sums.items() if key != "physical"),
+                             values["internal_power_mw"], values["switching_power_mw"], values["leakage_power_mw"],
+                             values["power_mw"]], f"power {mw(values['power_mw'])}")]
+        return entries
+
+    lines += heading(f"{title} by cell class")
     lines += paragraph(
         "Each class is taken from the netlist and the Liberty of the run. Clock buffers are the buffers and",
         "inverters between a clock port and a clock pin. Flops include the scan flops, the spare flops and the",
-        "reset synchronizers. Logic includes the hold and repair buffers and the tie cells. Figures in mW:")
-
-    def class_row(label, entry, figure=""):
-        return [label, f"{entry[0]:,}", mw(entry[1]), mw(entry[2]), mw(entry[3]), mw(entry[4]),
-                percent(entry[4], figures["power_mw"]), figure]
-
-    sequential = [sums["flop"][index] + sums["latch"][index] for index in range(5)]
-    rows = [class_row("SRAMs, Liberty", sums["sram"]),
-            ["SRAMs, added by the limits", len(found["srams"]), "", "", "", mw(added_mw),
-             percent(added_mw, figures["power_mw"]), f"macro {mw(figures['macro_power_mw'])}"],
-            class_row("clock buffers", sums["clock buffer"]),
-            class_row("clock gates", sums["gate"], f"clock {mw(figures['clock_power_mw'])}"),
-            class_row("flops and latches", sequential, f"sequential {mw(figures['sequential_power_mw'])}"),
-            class_row("logic", sums["logic"], f"combinational {mw(figures['combinational_power_mw'])}"),
-            ["all", f"{sum(entry[0] for key, entry in sums.items() if key != 'physical'):,}",
-             mw(figures["internal_power_mw"]), mw(figures["switching_power_mw"]), mw(figures["leakage_power_mw"]),
-             mw(figures["power_mw"]), "100.0%", f"power {mw(figures['power_mw'])}"]]
-    lines += table(["Class", "Cells", "Internal", "Switching", "Leakage", "Total", "Share", "Command's figure"],
-                   rows, [20, 9, 10, 10, 10, 10, 8, 23])
+        "reset synchronizers. Logic includes the hold and repair buffers and the tie cells." +
+        (" The SRAM clock gates are the clock gates that drive an SRAM clock pin, directly or through clock"
+         " buffers, and the clock gates row holds the others." if sram_gate_row else ""),
+        "Figures in mW:" if not multi else
+        f"The difference is that of the total, {labels[details[1]]} less {labels[details[0]]}. Figures in mW:")
+    entries = {name: class_entries(name) for name in details}
+    rows = []
+    for index, (label, _, _) in enumerate(entries[details[0]]):
+        picked = [entries[name][index] for name in details]
+        if not multi:
+            entry, figure = picked[0][1], picked[0][2]
+            power = reports[details[0]]["figures"]["power_mw"]
+            rows.append([label, f"{entry[0]:,}"] + [mw(value) if value is not None else "" for value in entry[1:]]
+                        + ["100.0%" if label == "all" else percent(entry[4], power), figure])
+            continue
+        row = [label] + [f"{item[1][0]:,}" for item in picked]
+        for part in range(1, 5):
+            row += [mw(item[1][part]) if item[1][part] is not None else "" for item in picked]
+        row += [signed(picked[1][1][4] - picked[0][1][4])] + [item[2] for item in picked]
+        rows.append(row)
+    if multi:
+        header = ["Class"] + columns("Cells") + columns("Internal") + columns("Switching") + columns("Leakage") + \
+            columns("Total") + ["Difference"] + columns("Command's figure")
+        widths = [16] + [7] * 10 + [7] + [12] * 2
+    else:
+        header = ["Class", "Cells", "Internal", "Switching", "Leakage", "Total", "Share", "Command's figure"]
+        widths = [20, 9, 10, 10, 10, 10, 8, 23]
+    lines += table(header, rows, widths)
+    physical = {results[name]["sums"]["physical"][0] for name in details}
+    latches = [results[name]["sums"]["latch"][0] for name in details]
     lines += paragraph(
-        f"The {sums['physical'][0]:,} tap, fill and decap cells carry no power in the analysis.",
-        "The design has no latch." if sums["latch"][0] == 0 else
-        f"{sums['latch'][0]:,} of the sequential cells are latches.")
+        f"The {' and '.join(f'{count:,}' for count in sorted(physical))} tap, fill and decap cells carry no power"
+        " in the analysis." if len(physical) == 1 else
+        "The " + " and ".join(f"{results[name]['sums']['physical'][0]:,} of {labels[name]}" for name in details) +
+        " tap, fill and decap cells carry no power in the analysis.",
+        "The design has no latch." if not any(latches) else
+        " ".join(f"{count:,} of the sequential cells of {labels[name]} are latches." for name, count in
+                 zip(details, latches)))
 
     # Leakage by threshold voltage
-    vt = collections.defaultdict(lambda: [0, 0.0, 0.0])
-    for instance, master, internal, switching, leakage, total in found["rows"]:
-        if found["classes"][instance] in ("physical", "sram"):
+    def threshold_entries(name):
+        result = results[name]
+        vt = collections.defaultdict(lambda: [0, 0.0, 0.0])
+        for instance, master, internal, switching, leakage, total in result["rows"]:
+            if result["classes"][instance] in ("physical", "sram"):
+                continue
+            match = re.search(r"_(R|L|SL)$", master)
+            if not match:
+                fail(f"{master} has no threshold-voltage suffix (_R, _L or _SL)")
+            entry = vt[match.group(1)]
+            entry[0] += 1
+            entry[1] += leakage
+            entry[2] += total
+        leakage_cells = sum(entry[1] for entry in vt.values())
+        entries = [(label, f"{vt[suffix][0]:,}", vt[suffix][1], percent(vt[suffix][1], leakage_cells),
+                    vt[suffix][2]) for suffix, label in VT_NAMES]
+        entries.append(("SRAMs", len(result["srams"]), result["sums"]["sram"][3], "", result["sums"]["sram"][4]))
+        entries.append(("all", "", reports[name]["figures"]["leakage_power_mw"], "", None))
+        return entries
+
+    entries = {name: threshold_entries(name) for name in details}
+    rows = []
+    for index, entry in enumerate(entries[details[0]]):
+        picked = [entries[name][index] for name in details]
+        if not multi:
+            rows.append([entry[0], entry[1], mw(entry[2]), entry[3], mw(entry[4]) if entry[4] is not None else ""])
             continue
-        match = re.search(r"_(R|L|SL)$", master)
-        if not match:
-            fail(f"{master} has no threshold-voltage suffix (_R, _L or _SL)")
-        entry = vt[match.group(1)]
-        entry[0] += 1
-        entry[1] += leakage
-        entry[2] += total
-    leakage_cells = sum(entry[1] for entry in vt.values())
-    rows = [[label, f"{vt[suffix][0]:,}", mw(vt[suffix][1]), percent(vt[suffix][1], leakage_cells),
-             mw(vt[suffix][2])] for suffix, label in VT_NAMES]
-    rows.append(["SRAMs", len(found["srams"]), mw(sums["sram"][3]), "", mw(sums["sram"][4])])
-    rows.append(["all", "", mw(figures["leakage_power_mw"]), "", ""])
+        rows.append([entry[0]] + [item[1] for item in picked] + [mw(item[2]) for item in picked] +
+                    [signed(picked[1][2] - picked[0][2])] +
+                    [mw(item[4]) if item[4] is not None else "" for item in picked])
     lines += paragraph(
         "Leakage by threshold voltage follows, with the standard cells taken by the suffix of their cell name",
         "(_R, _L, _SL). Figures in mW:")
-    lines += table(["Threshold voltage", "Cells", "Leakage", "Share of standard-cell leakage", "Total power"],
-                   rows, [22, 12, 14, 26, 14])
+    if multi:
+        lines += table(["Threshold voltage"] + columns("Cells") + columns("Leakage") + ["Difference"] +
+                       columns("Total power"), rows, [16, 10, 10, 10, 10, 10, 12, 12])
+    else:
+        lines += table(["Threshold voltage", "Cells", "Leakage", "Share of standard-cell leakage", "Total power"],
+                       rows, [22, 12, 14, 26, 14])
 
-    # Units of the detailed run
-    units = found["units"]
-    how = found["how"]
-    by_unit = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
-    rule = collections.Counter()
-    rule_mw = collections.defaultdict(float)
-    for instance, master, internal, switching, leakage, total in found["rows"]:
-        kind = found["classes"][instance]
-        if kind == "physical":
-            continue
-        entry = by_unit[units[instance]]
-        if kind == "sram":
-            entry[0] += total
-            entry[1] += found["added"][instance]
-        elif how[instance] == "named":
-            entry[2] += total
-        else:
-            entry[3] += total
-            rule[how[instance]] += 1
-            rule_mw[how[instance]] += total
-    grand = sum(sum(entry) for entry in by_unit.values())
-    if not close(grand, figures["power_mw"]):
-        fail(f"{DETAIL}: the units sum to {grand:.4f} mW, and the command's power_mw is {figures['power_mw']:.4f}")
-    rows = []
-    for unit, instance, _ in UNITS:
-        entry = by_unit.get(unit, [0.0] * 4)
-        rows.append([unit, instance, mw(entry[0]), mw(entry[1]), mw(entry[2]), mw(entry[3]), mw(sum(entry)),
-                     percent(sum(entry), figures["power_mw"])])
-    if None in by_unit:
-        entry = by_unit[None]
-        rows.append(["no unit", "reaches no named cell", "", "", "", mw(entry[3]), mw(sum(entry)),
-                     percent(sum(entry), figures["power_mw"])])
-    rows.append(["all", "", mw(sums["sram"][4]), mw(added_mw), mw(sum(entry[2] for entry in by_unit.values())),
-                 mw(sum(entry[3] for entry in by_unit.values())), mw(grand), "100.0%"])
-    ruled = rule_mw["forward"] + rule_mw["backward"] + rule_mw["none"]
-    lines += heading(f"{DETAIL} by unit")
+    # Units of the detailed runs
+    def unit_entries(name):
+        result = results[name]
+        power = reports[name]["figures"]["power_mw"]
+        by_unit = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+        rule = collections.Counter()
+        rule_mw = collections.defaultdict(float)
+        for instance, master, internal, switching, leakage, total in result["rows"]:
+            kind = result["classes"][instance]
+            if kind == "physical":
+                continue
+            entry = by_unit[result["units"][instance]]
+            if kind == "sram":
+                entry[0] += total
+                entry[1] += result["added"][instance]
+            elif result["how"][instance] == "named":
+                entry[2] += total
+            else:
+                entry[3] += total
+                rule[result["how"][instance]] += 1
+                rule_mw[result["how"][instance]] += total
+        grand = sum(sum(entry) for entry in by_unit.values())
+        if not close(grand, power):
+            fail(f"{name}: the units sum to {grand:.4f} mW, and the command's power_mw is {power:.4f}")
+        return by_unit, rule, rule_mw, grand
+
+    units = {name: unit_entries(name) for name in details}
+    lines += heading(f"{title} by unit")
     lines += paragraph(
-        f"The units are the modules of the specification, section Derivative {DETAIL}, and the units of the",
+        f"The units are the modules of the specification, section Derivative {DETAILS[0]}, and the units of the",
         "data path, the register block and the reset synchronizers beside them. A cell whose hierarchical",
         "name lies in a unit (every register, clock gate and SRAM, and a few tie and logic cells) belongs to",
         "that unit. The clock tree holds the clock buffers, and the clock gates stay in their units.")
@@ -816,35 +1018,184 @@ def write_document(path, reports, results):
     lines += paragraph(
         "A cell whose output reaches no named cell, such as the last buffer before an output port, takes the",
         "unit of the nearest named cells that drive its inputs, by the same votes.", indent="#. ")
-    lines += paragraph(
-        f"The rule attributes {sum(rule.values()):,} cells, {mw(ruled)} mW in all, which is",
-        f"{percent(ruled, standard)} of the {mw(standard)} mW of the standard cells and",
-        f"{percent(ruled, figures['power_mw'])} of power_mw. Of these, {rule['forward']:,} cells",
-        f"({mw(rule_mw['forward'])} mW) take the unit of their fan-out and {rule['backward']:,}",
-        f"({mw(rule_mw['backward'])} mW) that of their fan-in." +
-        (f" The other {rule['none']:,} ({mw(rule_mw['none'])} mW) reach no named cell either way and are"
-         " listed as no unit." if rule["none"] else ""),
+    sentences = []
+    for name in details:
+        by_unit, rule, rule_mw, grand = units[name]
+        power = reports[name]["figures"]["power_mw"]
+        standard = sum(row[5] for row in results[name]["rows"]) - results[name]["sums"]["sram"][4]
+        ruled = rule_mw["forward"] + rule_mw["backward"] + rule_mw["none"]
+        sentences += [
+            f"In {labels[name]} the rule" if multi else "The rule",
+            f"attributes {sum(rule.values()):,} cells, {mw(ruled)} mW in all, which is",
+            f"{percent(ruled, standard)} of the {mw(standard)} mW of the standard cells and",
+            f"{percent(ruled, power)} of power_mw. Of these, {rule['forward']:,} cells",
+            f"({mw(rule_mw['forward'])} mW) take the unit of their fan-out and {rule['backward']:,}",
+            f"({mw(rule_mw['backward'])} mW) that of their fan-in." +
+            (f" The other {rule['none']:,} ({mw(rule_mw['none'])} mW) reach no named cell either way and are"
+             " listed as no unit." if rule["none"] else "")]
+    sentences += [
         "The front end's logic outside its units, a row of the specification's size table, goes by this rule",
-        "to the units that it feeds, so that row holds no power here. Figures in mW:")
-    lines += table(["Unit", "Instance", "SRAMs, Liberty", "SRAMs, added", "Named cells", "Logic by the rule",
-                    "Total", "Share"], rows, [24, 22, 9, 9, 9, 9, 9, 8])
+        "to the units that it feeds, so that row holds no power here."]
+    if multi:
+        sentences += [
+            f"Each total holds the SRAMs' Liberty power and the limits' {limit_each:.1f} mW an SRAM, and the",
+            f"difference is that of the totals, {labels[details[1]]} less {labels[details[0]]}."]
+    lines += paragraph(*sentences, "Figures in mW:")
+    listed = [unit for unit, _, _ in UNITS] + ([None] if any(None in units[name][0] for name in details) else [])
+    rows = []
+    for unit in listed:
+        instance = next((text for name, text, _ in UNITS if name == unit), "reaches no named cell")
+        picked = [units[name][0].get(unit, [0.0] * 4) for name in details]
+        if not multi:
+            entry = picked[0]
+            power = reports[details[0]]["figures"]["power_mw"]
+            if unit is None:
+                rows.append(["no unit", instance, "", "", "", mw(entry[3]), mw(sum(entry)),
+                             percent(sum(entry), power)])
+            else:
+                rows.append([unit, instance, mw(entry[0]), mw(entry[1]), mw(entry[2]), mw(entry[3]),
+                             mw(sum(entry)), percent(sum(entry), power)])
+            continue
+        row = [unit or "no unit", instance]
+        for entry in picked:
+            row += [mw(entry[0]), mw(entry[2]), mw(entry[3]), mw(sum(entry))]
+        rows.append(row + [signed(sum(picked[1]) - sum(picked[0]))])
+    if multi:
+        row = ["all", ""]
+        for name in details:
+            by_unit, _, _, grand = units[name]
+            row += [mw(results[name]["sums"]["sram"][4]), mw(sum(entry[2] for entry in by_unit.values())),
+                    mw(sum(entry[3] for entry in by_unit.values())), mw(grand)]
+        rows.append(row + [signed(units[details[1]][3] - units[details[0]][3])])
+        header = ["Unit", "Instance"]
+        for name in details:
+            header += [f"SRAMs, Liberty, {labels[name]}", f"Named cells, {labels[name]}",
+                       f"Logic by the rule, {labels[name]}", f"Total, {labels[name]}"]
+        lines += table(header + ["Difference"], rows, [18, 16] + [7] * 8 + [8])
+    else:
+        by_unit, _, _, grand = units[details[0]]
+        rows.append(["all", "", mw(found["sums"]["sram"][4]), mw(sum(found["added"].values())),
+                     mw(sum(entry[2] for entry in by_unit.values())),
+                     mw(sum(entry[3] for entry in by_unit.values())), mw(grand), "100.0%"])
+        lines += table(["Unit", "Instance", "SRAMs, Liberty", "SRAMs, added", "Named cells", "Logic by the rule",
+                        "Total", "Share"], rows, [24, 22, 9, 9, 9, 9, 9, 8])
 
     # Enable duty of the SRAMs
-    lines += heading(f"{DETAIL} SRAMs")
+    lines += heading(f"{title} SRAMs")
+    if not multi:
+        lines += paragraph(
+            "The duty of a pin is the share of the workload run in which it is high, from the activity that the",
+            f"power analysis read. An SRAM is enabled while ``{CHIP_ENABLE}`` is high and writes while",
+            f"``{WRITE_ENABLE}`` is high as well. Because the Liberty charges its clock-pin energy at every edge,",
+            "an SRAM's power hardly follows its enable duty. Figures in mW:")
+        rows = []
+        for instance, master, internal, switching, leakage, total in sorted(found["srams"]):
+            duty = found["duty"][instance]
+            clock = found["clock_pin_mw"][instance]
+            rows.append([f"``{instance}``", found["units"][instance].split(",")[0],
+                         f"{100 * duty[CHIP_ENABLE][1]:.1f}%", f"{100 * duty[WRITE_ENABLE][1]:.1f}%", mw(clock),
+                         mw(internal - clock), mw(switching), mw(leakage), mw(found["added"][instance]),
+                         mw(total + found["added"][instance])])
+        lines += table(["SRAM instance", "Unit", f"{CHIP_ENABLE} duty", f"{WRITE_ENABLE} duty", "Clock pin",
+                        "Other pins", "Switching", "Leakage", "Added", "Total"], rows,
+                       [30, 10, 7, 7, 7, 7, 7, 7, 6, 7])
+    else:
+        instances = [sorted(row[0] for row in results[name]["srams"]) for name in details]
+        if instances[0] != instances[1]:
+            fail(f"the SRAM instances of {' and '.join(labels[name] for name in details)} differ: "
+                 f"{sorted(set(instances[0]) ^ set(instances[1]))[0]} is in one only")
+
+        # Total of each SRAM with its share of its own clock gate
+        totals = {}
+        for name in details:
+            result = results[name]
+            power = {row[0]: row[5] for row in result["rows"]}
+            totals[name] = {row[0]: row[5] + result["added"][row[0]] for row in result["srams"]}
+            for gate, srams in result["sram_gates"].items():
+                for instance in srams:
+                    totals[name][instance] += power[gate] / len(srams)
+        lines += paragraph(
+            "The duty of a pin is the share of the workload run in which it is high, from the activity that the",
+            f"power analysis read. An SRAM is enabled while ``{CHIP_ENABLE}`` is high and writes while",
+            f"``{WRITE_ENABLE}`` is high as well. The clock-pin activity is given in transitions a clk_core cycle,",
+            f"so a clock pin that follows clk_core makes 2 and a pin that is clocked only in enabled cycles makes",
+            f"about twice the {CHIP_ENABLE} duty. The Liberty charges the clock-pin energy at every edge that",
+            "reaches the pin. The total holds the SRAM's Liberty power, the limits' addition and, where the SRAM",
+            "has a clock gate of its own, that gate's power, and the difference is that of the totals,",
+            f"{labels[details[1]]} less {labels[details[0]]}. Figures in mW:")
+        rows = []
+        for instance in instances[0]:
+            row = [f"``{instance}``", found["units"][instance].split(",")[0]]
+            for pin in (CHIP_ENABLE, WRITE_ENABLE):
+                row += [f"{100 * results[name]['duty'][instance][pin][1]:.1f}%" for name in details]
+            for name in details:
+                cycle = reports[name]["figures"]["period_clk_core_ns"] * 1e-9
+                row.append(f"{results[name]['clock_rate'][instance] * cycle:.3f}")
+            row += [mw(results[name]["clock_pin_mw"][instance]) for name in details]
+            row += [mw(totals[name][instance]) for name in details]
+            rows.append(row + [signed(totals[details[1]][instance] - totals[details[0]][instance])])
+        lines += table(["SRAM instance", "Unit"] + columns(f"{CHIP_ENABLE} duty") + columns(f"{WRITE_ENABLE} duty") +
+                       columns("Clock transitions a cycle") + columns("Clock pin") + columns("Total") +
+                       ["Difference"], rows, [26, 9] + [6] * 10 + [7])
+
+    # Flops behind a clock gate
+    lines += heading(f"{title} clock gating")
+    test_duty = max(results[name]["test_duty"] for name in details)
+    gap = max(results[name]["gap"] for name in details)
+    tied = {name: results[name]["tied"] for name in details}
+    spare = all(set(counts) <= {"spare cells"} for counts in tied.values())
+    counts = sorted({sum(counts.values()) for counts in tied.values()})
+    if not any(tied.values()):
+        tied_text = ""
+    elif len(counts) == 1:
+        tied_text = f"The {counts[0]:,} {'spare flops' if spare else 'flops'}, whose clock pins are tied to a " \
+            "constant, are left out."
+    else:
+        tied_text = f"The {'spare flops' if spare else 'flops'} whose clock pins are tied to a constant are left " \
+            "out (" + " and ".join(f"{sum(tied[name].values()):,} in {labels[name]}" for name in details) + ")."
+    chained = {name: results[name]["chained"] for name in details}
     lines += paragraph(
-        "The duty of a pin is the share of the workload run in which it is high, from the activity that the",
-        f"power analysis read. An SRAM is enabled while ``{CHIP_ENABLE}`` is high and writes while",
-        f"``{WRITE_ENABLE}`` is high as well. Because the Liberty charges its clock-pin energy at every edge,",
-        "an SRAM's power hardly follows its enable duty. Figures in mW:")
+        "A flop is behind a clock gate when its clock pin is reached from the clock port through an integrated",
+        "clock gate (the ICG cells), with or without clock buffers on either side of the gate. The enable duty",
+        "of a gate is the share of the workload run in which its enable pin (``ENA``) is high, which stands",
+        "for the share of clock cycles that the gate passes. The mean enable duty of a unit is weighted by",
+        "flops: every flop behind a gate counts its gate's duty once, so the figure is the mean share of",
+        "cycles in which a gated flop of the unit is clocked.",
+        "The test enable of every gate stays low throughout the run." if test_duty == 0 else
+        f"The test enable of a gate is high for up to {100 * test_duty:.1f}% of the run, which the enable duty"
+        " leaves out.",
+        f"The enable duty of every gate is within {math.ceil(1e4 * gap) / 100:.2f}",
+        "percentage points of the ratio of the clock edges at its output to those at its input.",
+        "The gates column counts the gates in front of the unit's flops, so the SRAM clock gates are not in it."
+        if any(results[name]["sram_gates"] for name in details) else "",
+        tied_text,
+        "No gate takes its clock from another gate." if not any(chained.values()) else
+        " ".join(f"In {labels[name]} {count:,} gates take their clock from another gate, and a flop behind them"
+                 " counts the duty of the nearer gate alone." for name, count in chained.items() if count))
+    listed = [unit for unit, _, _ in UNITS if any(unit in results[name]["gating"] for name in details)]
+    if any(None in results[name]["gating"] for name in details):
+        listed.append(None)
     rows = []
-    for instance, master, internal, switching, leakage, total in sorted(found["srams"]):
-        duty = found["duty"][instance]
-        clock = found["clock_pin_mw"][instance]
-        rows.append([f"``{instance}``", units[instance].split(",")[0], f"{100 * duty[CHIP_ENABLE][1]:.1f}%",
-                     f"{100 * duty[WRITE_ENABLE][1]:.1f}%", mw(clock), mw(internal - clock), mw(switching),
-                     mw(leakage), mw(found["added"][instance]), mw(total + found["added"][instance])])
-    lines += table(["SRAM instance", "Unit", f"{CHIP_ENABLE} duty", f"{WRITE_ENABLE} duty", "Clock pin",
-                    "Other pins", "Switching", "Leakage", "Added", "Total"], rows, [30, 10, 7, 7, 7, 7, 7, 7, 6, 7])
+    for unit in listed + ["all"]:
+        row = [unit or "no unit"]
+        for name in details:
+            gating = results[name]["gating"]
+            if unit == "all":
+                flops = sum(entry[0] for entry in gating.values())
+                gated = sum(entry[1] for entry in gating.values())
+                duty = sum(entry[2] for entry in gating.values())
+                gates = len(set().union(*(entry[3] for entry in gating.values())))
+            else:
+                entry = gating.get(unit, [0, 0, 0.0, set()])
+                flops, gated, duty, gates = entry[0], entry[1], entry[2], len(entry[3])
+            row += [f"{flops:,}", percent(gated, flops) if flops else "", f"{gates:,}",
+                    f"{100 * duty / gated:.1f}%" if gated else ""]
+        rows.append(row)
+    header = ["Unit"]
+    for name in details:
+        suffix = f", {labels[name]}" if multi else ""
+        header += [f"Flops{suffix}", f"Behind a gate{suffix}", f"Gates{suffix}", f"Mean enable duty{suffix}"]
+    lines += table(header, rows, [24] + [8] * (4 * len(details)))
 
     text = "\n".join(lines).rstrip("\n") + "\n"
     with open(path + ".new", "w") as out:
@@ -854,28 +1205,39 @@ def write_document(path, reports, results):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power figures of the four sign-off runs")
-    parser.add_argument("--runs", nargs="+", required=True, help="the sign-off run folders of A0, B0, tsu_l4 "
-                        "and tsu_l4p, or one folder that holds release_tsu, release_tsu_b0, and so on")
+    parser = argparse.ArgumentParser(description="Power figures of the sign-off runs")
+    parser.add_argument("--runs", nargs="+", required=True, help="the sign-off run folders of the revisions, or "
+                        "one folder that holds release_tsu, release_tsu_b0, and so on")
+    parser.add_argument("--revisions", nargs="+", choices=[name for name, _ in REVISIONS], default=list(RELEASED),
+                        help="the revisions whose runs must be present (default: %(default)s)")
     parser.add_argument("--project", default=".", help="the project's root, for its sign-off configurations")
     parser.add_argument("--out", required=True, help="the document to write")
     arguments = parser.parse_args()
 
     try:
+        revisions = [(name, label) for name, label in REVISIONS if name in arguments.revisions]
+        if not any(name in DETAILS for name, _ in revisions):
+            fail(f"the revisions asked for hold none of {', '.join(DETAILS)}, whose tables the document needs")
         runs = arguments.runs
         if len(runs) == 1 and not os.path.isfile(os.path.join(runs[0], "report.json")):
-            runs = [os.path.join(runs[0], f"release_{name}") for name, _ in REVISIONS]
+            for name, _ in REVISIONS:
+                if name not in dict(revisions) and os.path.isdir(os.path.join(runs[0], f"release_{name}")):
+                    print(f"power_report: leaving out {os.path.join(runs[0], f'release_{name}')}, because {name} is "
+                          f"not among the revisions asked for")
+            runs = [os.path.join(runs[0], f"release_{name}") for name, _ in revisions]
         reports = {}
         for run in runs:
             report = read_report(run)
             if report["name"] in reports:
                 fail(f"two runs of {report['name']}: {reports[report['name']]['path']} and {run}")
+            if report["name"] not in dict(revisions):
+                fail(f"{run} is a run of {report['name']}, which is not among the revisions asked for")
             reports[report["name"]] = report
-        absent = [name for name, _ in REVISIONS if name not in reports]
+        absent = [name for name, _ in revisions if name not in reports]
         if absent:
             fail(f"no run of {', '.join(absent)}")
-        results = {name: analyse(reports[name]["path"], reports[name], arguments.project) for name, _ in REVISIONS}
-        write_document(arguments.out, reports, results)
+        results = {name: analyse(reports[name]["path"], reports[name], arguments.project) for name, _ in revisions}
+        write_document(arguments.out, reports, results, revisions)
     except Failure as error:
         print(f"power_report: FAIL: {error}", file=sys.stderr)
         sys.exit(1)
