@@ -4,7 +4,8 @@
 # spares that are left and without the B0 margins.
 # CHECK_STAGE=l4 checks the final layout of the derivative tsu_l4 in its own build folder.
 CHECK_STAGE ?= final
-# CHECK_STAGE=l4p checks the final layout of the derivative tsu_l4p, with its fourteen SRAMs.
+# CHECK_STAGE=l4p checks the final layout of the derivative tsu_l4p, with its fourteen SRAMs, and CHECK_STAGE=l4p-lp
+# that of tsu_l4p_lp, with the same SRAMs behind their clock gates.
 CHECK_SRAMS := 12
 ifeq ($(CHECK_STAGE),l4)
 CHECK_FLOW_DIR := $(BUILD)/tsu_l4
@@ -18,6 +19,13 @@ CHECK_DB_STAGE := final
 CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
 CHECK_REVISION := tsu_l4p
 CHECK_SETTINGS := flow/settings_tsu_l4p.tcl
+CHECK_SRAMS := 14
+else ifeq ($(CHECK_STAGE),l4p-lp)
+CHECK_FLOW_DIR := $(BUILD)/tsu_l4p_lp
+CHECK_DB_STAGE := final
+CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
+CHECK_REVISION := tsu_l4p_lp
+CHECK_SETTINGS := flow/settings_tsu_l4p_lp.tcl
 CHECK_SRAMS := 14
 else
 CHECK_FLOW_DIR := $(BUILD)/tsu
@@ -110,6 +118,20 @@ scan-tables:
 	cp $(BUILD)/tsu_l4/checks/scan_table_built.txt handoff/scan_chains_tsu_l4.txt
 	$(MAKE) --no-print-directory CHECK_STAGE=l4p $(BUILD)/tsu_l4p/checks/scan_shift.txt
 	cp $(BUILD)/tsu_l4p/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p.txt
+	$(MAKE) --no-print-directory CHECK_STAGE=l4p-lp $(BUILD)/tsu_l4p_lp/checks/scan_shift.txt
+	cp $(BUILD)/tsu_l4p_lp/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p_lp.txt
+
+# Floorplan and scan check of the derivative tsu_l4p_lp
+# This file is read before the flow's, so it names the build folder itself. The derivative keeps tsu_l4p's
+# flops and scan settings, so its longest chain is a clk_core chain of 682 flops, as in tsu_l4p.
+FLOORPLAN_L4P_LP_DIR := $(BUILD)/tsu_l4p_lp
+SCAN_SHIFT_CYCLES_L4P_LP := 682
+
+.PHONY: check-floorplan-l4p-lp
+check-floorplan-l4p-lp: $(FLOORPLAN_L4P_LP_DIR)/final/tsu.odb
+	FLOORPLAN_DEF=$(FLOORPLAN_L4P_LP_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOORPLAN_L4P_LP_DIR)/final/tsu.def \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP) FLOW_SETTINGS=flow/settings_tsu_l4p_lp.tcl \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Control outputs after both resets, from all-X
 $(CHECKS_DIR)/xcheck.txt: $(CHECK_NETLIST) $(CHECK_MODELS) scripts/xcheck.sv

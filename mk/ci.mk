@@ -5,11 +5,12 @@ include tools/equiv.mk
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_B0_CHECKS ?= lock,design,bench
 CI_FUNCTION_L4P_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_L4P_LP_CHECKS ?= lock,design,bench
 CI_THREADS := 8
 CI_DIR = $(BUILD)/ci
 CI_BAD_DIR ?= /var/cache/kemnay-tsu/ci/bad
 
-.PHONY: ci ci-function ci-function-b0 ci-function-l4p ci-early check-placed check-placed-bad
+.PHONY: ci ci-function ci-function-b0 ci-function-l4p ci-function-l4p-lp ci-early check-placed check-placed-bad
 
 # Run one step of the gate, timed, and stop the gate when it fails
 define ci_step
@@ -17,7 +18,7 @@ define ci_step
 	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory $(2) || status=$$?; \
 	seconds=$$(($$(date +%s) - start)); \
 	if [ $$status = 0 ]; then result=passed; else result=FAILED; fi; \
-	printf '%-14s %6d s  %s\n' $(1) $$seconds $$result >> $(CI_DIR)/times.txt; \
+	printf '%-16s %6d s  %s\n' $(1) $$seconds $$result >> $(CI_DIR)/times.txt; \
 	echo "ci: step $(1) $$result in $$seconds s"; \
 	if [ $$status != 0 ]; then cat $(CI_DIR)/times.txt; exit 1; fi
 endef
@@ -29,6 +30,8 @@ ci:
 	$(call ci_step,function-b0,ci-function-b0)
 	$(call ci_step,function-l4p,ci-function-l4p)
 	$(call ci_step,premise-l4p,bench-l4p-premise)
+	$(call ci_step,function-l4p-lp,ci-function-l4p-lp)
+	$(call ci_step,compare-l4p-lp,compare-l4p-lp)
 	$(call ci_step,place,place FLOW_THREADS=$(CI_THREADS))
 	$(call ci_step,check-placed,check-placed)
 	$(call ci_step,early,ci-early)
@@ -61,6 +64,10 @@ ci-function-b0: b0-rtl
 # The derivative tsu_l4p: its RTL on the B0 files, its own bench, coverage and mutants
 ci-function-l4p: b0-rtl
 	$(call signoff_gate,function-l4p,--only $(CI_FUNCTION_L4P_CHECKS) --out $(BUILD)/signoff/ci_function_l4p,signoff/tsu_l4p.toml)
+
+# The derivative tsu_l4p_lp: its RTL and tsu_l4p's bench
+ci-function-l4p-lp: b0-rtl
+	$(call signoff_gate,function-l4p-lp,--only $(CI_FUNCTION_L4P_LP_CHECKS) --out $(BUILD)/signoff/ci_function_l4p_lp,signoff/tsu_l4p_lp.toml)
 
 ci-early:
 	$(call signoff_gate,early,--early $(FLOW_DIR)/place/tsu.def --out $(BUILD)/signoff/ci_early)

@@ -1,9 +1,10 @@
-# Sign-off of A0, B0 and the derivatives tsu_l4 and tsu_l4p from a clean checkout
+# Sign-off of A0, B0 and the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp from a clean checkout
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff signoff-ab signoff-a0 signoff-b0 signoff-l4 signoff-l4p signoff-handoff b0-synth
+.PHONY: signoff signoff-ab signoff-a0 signoff-b0 signoff-l4 signoff-l4p signoff-l4-lp signoff-l4p-lp signoff-handoff \
+	b0-synth
 
 # Run the sign-off command with the release bars and accept only SIGNOFF PASS
 # Arguments: configuration and output folder. The exit status goes through a file because the output is shown
@@ -19,17 +20,25 @@ define signoff_release
 	esac
 endef
 
-# A0 and then B0, which is edited from A0's database, run beside the two derivatives, each sign-off run on five
-# threads. The hand-off views and reports of all four follow.
+# Three tracks, each sign-off run on five threads: A0 and then B0, which is edited from A0's database, tsu_l4 and
+# then tsu_l4p_lp, and tsu_l4p. The hand-off views and reports of all five follow.
+# tsu_l4p_lp waits for tsu_l4 rather than taking a fourth track, so that no more than three sign-off runs share
+# the machine's memory at any time, as in the releases so far. In release 1.2.1 the tsu_l4 track ended about 26
+# minutes before B0's, which leaves room for most of tsu_l4p_lp's run.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-ab signoff-l4 signoff-l4p SIGNOFF_THREADS=5 || exit 1; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-ab signoff-l4-lp signoff-l4p SIGNOFF_THREADS=5 \
+		|| exit 1; \
 	$(MAKE) --no-print-directory signoff-handoff || exit 1; \
-	echo "signoff: A0, B0, tsu_l4, tsu_l4p and their hand-off views passed in $$(( $$(date +%s) - start )) s"
+	echo "signoff: A0, B0, tsu_l4, tsu_l4p, tsu_l4p_lp and their hand-off views passed in $$(( $$(date +%s) - start )) s"
 
 signoff-ab:
 	$(MAKE) --no-print-directory signoff-a0
 	$(MAKE) --no-print-directory signoff-b0
+
+signoff-l4-lp:
+	$(MAKE) --no-print-directory signoff-l4
+	$(MAKE) --no-print-directory signoff-l4p-lp
 
 # A0: the flow, the sign-off command and the own checks
 signoff-a0: finish
@@ -72,9 +81,21 @@ signoff-l4p:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p
 	$(MAKE) --no-print-directory check-floorplan-l4p l4p-equiv proof-l4p-mutant27 bench-l4p-premise
 
-# Hand-off views and reports of all four
+# The derivative tsu_l4p_lp: its flow, the sign-off command, the own checks, the equivalence and the port
+# comparison with tsu_l4p
+signoff-l4p-lp:
+	@echo "signoff: tsu_l4p_lp, tsu_l4p's RTL with gated clocks, and its layout in tsu_l4p's outline and pins"
+	$(MAKE) --no-print-directory b0-rtl
+	$(MAKE) --no-print-directory l4p-lp-finish
+	@echo "signoff: tsu_l4p_lp, every check of the sign-off command"
+	$(call signoff_release,signoff/tsu_l4p_lp.toml,$(SIGNOFF_DIR)/release_tsu_l4p_lp)
+	@echo "signoff: tsu_l4p_lp, the project's own checks"
+	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp
+	$(MAKE) --no-print-directory check-floorplan-l4p-lp l4p-lp-equiv compare-l4p-lp
+
+# Hand-off views and reports of all five
 signoff-handoff:
-	@echo "signoff: hand-off views and reports of A0, B0, tsu_l4 and tsu_l4p"
-	$(MAKE) --no-print-directory views views-check
+	@echo "signoff: hand-off views and reports of A0, B0, tsu_l4, tsu_l4p and tsu_l4p_lp"
+	$(MAKE) --no-print-directory views views-check abstract-check-l4p-lp
 	$(MAKE) --no-print-directory spare-map-check b0-xor-report-check
 	$(MAKE) --no-print-directory power-report

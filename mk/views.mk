@@ -1,8 +1,8 @@
-# Hand-off views of A0, B0 and the derivatives tsu_l4 and tsu_l4p, and their checks
+# Hand-off views of A0, B0 and the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp, and their checks
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/views-check
-VIEWS_REVISIONS := a0 b0 tsu_l4 tsu_l4p
+VIEWS_REVISIONS := a0 b0 tsu_l4 tsu_l4p tsu_l4p_lp
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
@@ -13,12 +13,15 @@ VIEWS_SOURCE_a0 := $(BUILD)/tsu/final
 VIEWS_SOURCE_b0 := $(BUILD)/tsu/b0
 VIEWS_SOURCE_tsu_l4 := $(BUILD)/tsu_l4/final
 VIEWS_SOURCE_tsu_l4p := $(BUILD)/tsu_l4p/final
+VIEWS_SOURCE_tsu_l4p_lp := $(BUILD)/tsu_l4p_lp/final
 VIEWS_NAME_a0 := tsu
 VIEWS_NAME_b0 := tsu
 VIEWS_NAME_tsu_l4 := tsu_l4
 VIEWS_NAME_tsu_l4p := tsu_l4p
+VIEWS_NAME_tsu_l4p_lp := tsu_l4p_lp
 VIEWS_SETTINGS_tsu_l4 := flow/settings_tsu_l4.tcl
 VIEWS_SETTINGS_tsu_l4p := flow/settings_tsu_l4p.tcl
+VIEWS_SETTINGS_tsu_l4p_lp := flow/settings_tsu_l4p_lp.tcl
 views_files = $(1).gds $(1).lef $(1).v $(1)_sim.v $(1).spef $(VIEWS_MODES:%=$(1)_%.sdc) $(VIEWS_CORNERS:%=$(1)_%.lib)
 
 # Environment of the router on a revision's layout, as its layout stages had it
@@ -212,3 +215,33 @@ views-check-bad: $(addprefix $(VIEWS_BAD_SOURCE)/,tsu.gds tsu.lef tsu.v tsu.spef
 		if grep -q "^$$key FAIL " $(VIEWS_BAD_DIR)/$$key.txt && grep -q '^exit [1-9]' $(VIEWS_BAD_DIR)/$$key.log; then \
 			echo "views-check-bad: $$key failed on its bad view, as it must"; \
 		else echo "views-check-bad: $$key missed its bad view"; status=1; fi; done; exit $$status
+
+# Abstract of tsu_l4p_lp against tsu_l4p's
+# The low-power derivative is a drop-in replacement, so its size and every pin's direction, use, layer and
+# shapes must equal tsu_l4p's.
+ABSTRACT_REFERENCE := $(VIEWS_DIR)/tsu_l4p/tsu_l4p.lef
+ABSTRACT_LP := $(VIEWS_DIR)/tsu_l4p_lp/tsu_l4p_lp.lef
+ABSTRACT_BAD_DIR := $(VIEWS_CHECK_DIR)/abstract_bad
+
+.PHONY: abstract-check-l4p-lp abstract-check-l4p-lp-bad
+abstract-check-l4p-lp: $(ABSTRACT_REFERENCE) $(ABSTRACT_LP) scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_LP)
+
+# Show that the comparison fails on a copy of the abstract with the first shape of req_valid moved 0.216 um east
+abstract-check-l4p-lp-bad: $(ABSTRACT_REFERENCE) $(ABSTRACT_LP) scripts/compare_abstracts.py
+	@rm -rf $(ABSTRACT_BAD_DIR)
+	@mkdir -p $(ABSTRACT_BAD_DIR)
+	awk '$$1 == "PIN" && $$2 == "req_valid" { pin = 1 } \
+		pin && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.216); $$4 = sprintf("%.3f", $$4 + 0.216); moved = 1 } \
+		{ print } pin && $$1 == "END" && $$2 == "req_valid" { pin = 0 }' \
+		$(ABSTRACT_LP) > $(ABSTRACT_BAD_DIR)/pin_moved.lef
+	@! cmp -s $(ABSTRACT_LP) $(ABSTRACT_BAD_DIR)/pin_moved.lef \
+		|| { echo "abstract-check-l4p-lp-bad: the copy is unchanged"; exit 1; }
+	@diff $(ABSTRACT_LP) $(ABSTRACT_BAD_DIR)/pin_moved.lef || true
+	@status=0; python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_BAD_DIR)/pin_moved.lef \
+		> $(ABSTRACT_BAD_DIR)/compare.log 2>&1 || status=$$?; \
+	cat $(ABSTRACT_BAD_DIR)/compare.log; \
+	if [ $$status = 1 ] && grep -q '^compare_abstracts: FAIL pin req_valid:' $(ABSTRACT_BAD_DIR)/compare.log \
+			&& grep -q '^compare_abstracts: FAIL, 1 differences' $(ABSTRACT_BAD_DIR)/compare.log; then \
+		echo "abstract-check-l4p-lp-bad: the comparison failed on the moved pin req_valid, as it must"; \
+	else echo "abstract-check-l4p-lp-bad: the comparison missed the moved pin (exit status $$status)"; exit 1; fi
