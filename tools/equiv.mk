@@ -3,7 +3,8 @@
 EQUIV_STAGE ?= place
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 600
-# A0 by default; a derivative passes its own build folder, RTL, defines and name (l4-equiv, l4p-equiv)
+# A0 by default; a derivative passes its own build folder, RTL, defines and name (l4-equiv, l4p-equiv,
+# l4p-lp-equiv)
 EQUIV_FLOW_DIR ?= $(FLOW_DIR)
 EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_DEFINES ?=
@@ -56,3 +57,8 @@ l4-equiv:
 l4p-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final EQUIV_NAME=tsu_l4p EQUIV_FLOW_DIR=$(L4P_FLOW_DIR) \
 		EQUIV_RTL="$(L4P_RTL_FILES)" EQUIV_DEFINES="$(L4P_DEFINES)"
+
+.PHONY: l4p-lp-equiv
+l4p-lp-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final EQUIV_NAME=tsu_l4p_lp EQUIV_FLOW_DIR=$(L4P_LP_FLOW_DIR) \
+		EQUIV_RTL="$(L4P_LP_RTL_FILES)" EQUIV_DEFINES="$(L4P_LP_DEFINES)"
