@@ -338,13 +338,13 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Repair setup, then hold at both corners
 # Hold repair pads only the ends that miss the margin. Without -hold_missed_only it also pads ends that already
 # meet it, which cost about 600 cells here and 1,100 at global routing.
-repair_timing -setup
+with_scan_en_low { repair_timing -setup }
 repair_timing -hold -hold_margin 5 -hold_missed_only
 
 # Win back setup where hold cells sit on shared paths
 # Hold repair pads port inputs at the register's D pin, which some registers share with a long internal path,
 # and spends the setup slack there. A second round restores a margin for routing and pads what that undoes.
-repair_timing -setup -setup_margin 10
+with_scan_en_low { repair_timing -setup -setup_margin 10 }
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
@@ -355,12 +355,14 @@ set hold_cells 0
 foreach inst [$block getInsts] { if {[string match hold* [$inst getName]]} { incr hold_cells } }
 puts "cts: $hold_cells hold cells"
 report_clock_skew
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -fields {slew cap fanout} \
-    > $reports_dir/cts_setup.rpt
+with_scan_en_low {
+    report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -fields {slew cap fanout} \
+        > $reports_dir/cts_setup.rpt
+}
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 > $reports_dir/cts_hold.rpt
 report_checks -path_delay min -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/cts_hold_slow.rpt
-report_worst_slack -max
+with_scan_en_low { report_worst_slack -max }
 report_worst_slack -min
-report_tns -max
+with_scan_en_low { report_tns -max }
 report_design_area
 save_design cts

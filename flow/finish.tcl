@@ -16,8 +16,10 @@ save_design final
 
 # Extract and time
 extract_routed $platform_dir/rcx_patterns.rules
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/final_setup.rpt
+with_scan_en_low {
+    report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/final_setup.rpt
+}
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 > $reports_dir/final_hold.rpt
-report_worst_slack -max
+with_scan_en_low { report_worst_slack -max }
 report_worst_slack -min
 report_design_area

@@ -95,7 +95,7 @@ if {[llength $::env(GAP_REGIONS)]} {
 }
 
 # Place globally, timed
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+with_scan_en_low { global_placement -timing_driven -density $::env(PLACE_DENSITY) }
 
 # Buffer the inputs that meet logic
 # Sign-off wants a buffer between every switching port and its logic. Inputs that go straight into a register's
@@ -140,11 +140,13 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -fields {slew cap fanout} \
-    > $reports_dir/place_setup.rpt
+with_scan_en_low {
+    report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -fields {slew cap fanout} \
+        > $reports_dir/place_setup.rpt
+}
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports_dir/place_hold.rpt
-report_worst_slack -max
-report_tns -max
+with_scan_en_low { report_worst_slack -max }
+with_scan_en_low { report_tns -max }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_electrical.rpt
 save_design place
 

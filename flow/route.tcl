@@ -14,7 +14,7 @@ global_route -congestion_iterations 50 -verbose
 # The HB delay cells are allowed for hold here too, as in the clock tree stage.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -global_routing
-repair_timing -setup
+with_scan_en_low { repair_timing -setup }
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
@@ -30,6 +30,8 @@ detailed_route -output_drc $reports_dir/route_drc.rpt \
 repair_routed $platform_dir/rcx_patterns.rules 6
 
 # Report
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/route_setup.rpt
+with_scan_en_low {
+    report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 > $reports_dir/route_setup.rpt
+}
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 20 > $reports_dir/route_hold.rpt
 save_design route

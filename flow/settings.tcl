@@ -66,6 +66,10 @@ set ::env(SRAM_CLOCK_LEAD) 40.0
 # clk_axi is matched to clk_core at the transfer registers; this many ps of the match are left early (none in A0)
 set ::env(CLK_AXI_EARLY) 0.0
 
+# Timing
+# Hold scan_en low while setup is repaired and cells are placed by timing (off in A0)
+set ::env(SETUP_SCAN_EN_LOW) 0
+
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7

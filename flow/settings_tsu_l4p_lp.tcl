@@ -5,3 +5,9 @@ source flow/settings_tsu_l4p.tcl
 # Pins
 # The derivative keeps tsu_l4p's pins, layers and shapes exactly, so both abstracts have the same pins.
 set ::env(PIN_TABLE) flow/pins_tsu_l4p.txt
+
+# Timing
+# Forty-seven more register gates and the fourteen SRAM gates take scan_en at gate clocks up to 100 ps ahead of the
+# registers', across the die from its pin. Setup repair chased those paths (-266 ps at the clock tree) and left the
+# lanes at -110 ps (run l4p-lp-2), although sign-off times scan_en in shift mode alone.
+set ::env(SETUP_SCAN_EN_LOW) 1

@@ -56,6 +56,16 @@ proc load_design {stage} {
     }
 }
 
+# Hold scan_en low, as func mode does, while a step times setup
+# Where SETUP_SCAN_EN_LOW is set, clock gates far from the west pins take scan_en at their early gate clocks, which
+# no repair can meet within a func period. Sign-off times scan_en in shift mode alone, so setup repair and the
+# timing-driven placement leave it out; hold repair still sees it free.
+proc with_scan_en_low {script} {
+    if {$::env(SETUP_SCAN_EN_LOW)} { set_case_analysis 0 [get_ports scan_en] }
+    uplevel 1 $script
+    if {$::env(SETUP_SCAN_EN_LOW)} { unset_case_analysis [get_ports scan_en] }
+}
+
 # Routing layers, once the tracks exist
 proc use_routing_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
