@@ -229,3 +229,17 @@ proof-l4p-mutant27: b0-rtl
 	@grep -q 'DONE (PASS, rc=0)' $(L4P_PROOF_DIR)/l4p_mutant27_reach/logfile.txt
 	@grep -h 'DONE\|Elapsed clock\|failed assertion' $(L4P_PROOF_DIR)/l4p_mutant27_*/logfile.txt
 	@echo "proof-l4p-mutant27: the outputs match under the premise, and the mutant parts from the design without it"
+
+# Each SRAM clock pin's lead on the registers' mean, late at SS and early at FF, with the worst hold slack at the
+# SRAM's inputs at FF, for tsu_l4p and tsu_l4p_lp
+.PHONY: sram-clock-tables
+sram-clock-tables: $(BUILD)/tsu_l4p/checks/sram_clock_table.txt $(BUILD)/tsu_l4p_lp/checks/sram_clock_table.txt
+
+# The layout is not a prerequisite, so that the table never starts the flow.
+$(BUILD)/%/checks/sram_clock_table.txt: scripts/sram_clock_table.tcl constraints/tsu_func.sdc flow-force
+	@test -f $(BUILD)/$*/final/tsu.odb || { echo "sram-clock-tables: no final layout in $(BUILD)/$*"; exit 1; }
+	@mkdir -p $(@D)
+	RESULTS_DIR=$(BUILD)/$* REPORTS_DIR=$(@D) FLOW_SETTINGS=flow/settings_$*.tcl TABLE_FILE=$@.new SRAM_COUNT=14 \
+		timeout 900 $(PNR_CHECK_CMD) scripts/sram_clock_table.tcl > $(@D)/sram_clock_table.log 2>&1 \
+		|| { tail -n 20 $(@D)/sram_clock_table.log; exit 1; }
+	mv $@.new $@
