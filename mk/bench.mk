@@ -109,3 +109,29 @@ bench-l4p-premise: b0-rtl $(PREMISE_DIR)/files.f
 	        runs, checked, holding; exit !(runs == $(words $(BENCH_RUNS)) && checked > 0 && holding > 0) }' || \
 	  { echo "bench-l4p-premise: FAIL, a run printed no count, or no clear was checked while a probe stalls or holds"; \
 	    exit 1; }
+
+# tsu_l4p_lp: the same premise check, bound into the derivative's gated issue stage, which keeps the bound names
+PREMISE_LP_DIR := $(BUILD)/l4p_lp_premise
+PREMISE_LP_BIND ?= tb_l4p/reuse_clear_premise.sv
+PREMISE_LP_MODELS := $(BENCH_MODELS) $(sort $(wildcard tb_l4p_lp/models/*.sv))
+PREMISE_LP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_l4p_lp.json"))["files"]))')
+PREMISE_LP_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_l4p_lp.json"))["bench"]["files"]))')
+PREMISE_LP_TOP := $(shell python3 -c 'import json; print(json.load(open("design_l4p_lp.json"))["bench"]["top"])')
+PREMISE_LP_DEFINES := $(shell python3 -c 'import json; design = json.load(open("design_l4p_lp.json")); \
+  print(" ".join(sorted(set(design["defines"] + design["bench"]["defines"]))))')
+
+.PHONY: $(PREMISE_LP_DIR)/files.f
+$(PREMISE_LP_DIR)/files.f:
+	@mkdir -p $(@D)
+	@printf '%s\n' $(PREMISE_LP_RTL) $(PREMISE_LP_MODELS) $(PREMISE_LP_TB) $(PREMISE_LP_BIND) > $@
+
+.PHONY: bench-l4p-lp-premise
+bench-l4p-lp-premise: b0-rtl $(PREMISE_LP_DIR)/files.f
+	@rm -rf $(PREMISE_LP_DIR)/sim
+	@echo "bench-l4p-lp-premise: $(words $(BENCH_RUNS)) runs of $(PREMISE_LP_TOP) with the premise check bound"
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) $(addprefix +define+,$(PREMISE_LP_DEFINES)) -f $(PREMISE_LP_DIR)/files.f --top $(PREMISE_LP_TOP),$(BENCH_RUNS),$(PREMISE_LP_DIR)/sim)
+	@cat $(PREMISE_LP_DIR)/sim/*.log | awk '/^- reuse clear premise:/ { runs++; checked += $$5; holding += $$8 } \
+	  END { printf "bench-l4p-lp-premise: %d runs counted, %d clears checked, %d while the probe stalls or holds\n", \
+	        runs, checked, holding; exit !(runs == $(words $(BENCH_RUNS)) && checked > 0 && holding > 0) }' || \
+	  { echo "bench-l4p-lp-premise: FAIL, a run printed no count, or no clear was checked while a probe stalls or holds"; \
+	    exit 1; }

@@ -230,6 +230,29 @@ proof-l4p-mutant27: b0-rtl
 	@grep -h 'DONE\|Elapsed clock\|failed assertion' $(L4P_PROOF_DIR)/l4p_mutant27_*/logfile.txt
 	@echo "proof-l4p-mutant27: the outputs match under the premise, and the mutant parts from the design without it"
 
+# The same proof on the tsu_l4p_lp issue stage, whose registers sit behind clock gates with scan_en held at 0
+L4P_LP_PROOF_DIR := $(BUILD)/formal/l4p_lp_mutant27
+
+.PHONY: proof-l4p-lp-mutant27
+proof-l4p-lp-mutant27: b0-rtl
+	@rm -rf $(L4P_LP_PROOF_DIR)
+	@mkdir -p $(L4P_LP_PROOF_DIR)
+	cp tests/formal/l4p_lp_mutant27.sby tests/formal/l4p_mutant27_env.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+	  $(B0_DIR)/rtl/tsu_clock_gate.sv $(L4P_LP_PROOF_DIR)/
+	cd $(L4P_LP_PROOF_DIR) && sh $(CURDIR)/tests/formal/l4p_mutant27_prepare.sh $(CURDIR)/rtl/l4p_lp/tsu_issue.sv \
+	  $(abspath $(B0_DIR))/rtl/tsu_pkg.sv tsu_l4p_lp
+	@echo "proof-l4p-lp-mutant27: running the proof, free_clear and reach tasks"
+	cd $(L4P_LP_PROOF_DIR) && timeout 1200 sby -j 3 l4p_lp_mutant27.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	@for check in 'proof PASS' 'free_clear FAIL' 'reach PASS'; do \
+	  set -- $$check; \
+	  grep -q "DONE ($$2, rc=0)" $(L4P_LP_PROOF_DIR)/l4p_lp_mutant27_$$1/logfile.txt \
+	    || { echo "proof-l4p-lp-mutant27: FAIL, task $$1 did not end in $$2"; exit 1; }; \
+	done
+	@grep -q 'Assert failed in issue_env: a_outputs' $(L4P_LP_PROOF_DIR)/l4p_lp_mutant27_free_clear/logfile.txt \
+	  || { echo "proof-l4p-lp-mutant27: FAIL, free_clear failed on an assertion other than a_outputs"; exit 1; }
+	@grep -h 'DONE\|Elapsed clock\|failed assertion\|Assert failed' $(L4P_LP_PROOF_DIR)/l4p_lp_mutant27_*/logfile.txt
+	@echo "proof-l4p-lp-mutant27: the outputs match under the premise, and the mutant parts from the design without it"
+
 # Each SRAM clock pin's lead on the registers' mean, late at SS and early at FF, with the worst hold slack at the
 # SRAM's inputs at FF, for tsu_l4p and tsu_l4p_lp
 .PHONY: sram-clock-tables

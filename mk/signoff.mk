@@ -91,7 +91,8 @@ signoff-l4p-lp:
 	$(call signoff_release,signoff/tsu_l4p_lp.toml,$(SIGNOFF_DIR)/release_tsu_l4p_lp)
 	@echo "signoff: tsu_l4p_lp, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp
-	$(MAKE) --no-print-directory check-floorplan-l4p-lp l4p-lp-equiv compare-l4p-lp
+	$(MAKE) --no-print-directory check-floorplan-l4p-lp l4p-lp-equiv compare-l4p-lp compare-l4p-lp-bad \
+		proof-l4p-lp-mutant27 bench-l4p-lp-premise sram-clock-tables
 
 # Hand-off views and reports of all five
 signoff-handoff:

@@ -64,11 +64,17 @@ module issue_env (
 
   tsu_issue u_design (
     .clk, .reset, .head_ready, .head_probe, .reuse_clear, .reuse_clear_slot, .fill_claim, .res_pop,
+`ifdef CLOCK_GATES
+    .scan_en(1'b0),
+`endif
     `ISSUE_OUTPUTS(design_out)
   );
 
   tsu_issue_mutant u_mutant (
     .clk, .reset, .head_ready, .head_probe, .reuse_clear, .reuse_clear_slot, .fill_claim, .res_pop,
+`ifdef CLOCK_GATES
+    .scan_en(1'b0),
+`endif
     `ISSUE_OUTPUTS(mutant_out)
   );
 
