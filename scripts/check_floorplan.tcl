@@ -166,8 +166,10 @@ check {[llength $supply_layers] > 0 && [lsort -unique $supply_layers] eq "M9"} \
     "supply pins on [lsort -unique $supply_layers]"
 
 # Clock port behind a clock pin, through gates and buffers
+# tsu_l4p_lp's clk_axi reaches some register block flops through more than 12 cells (its delay chain, the tree, a
+# gate and the gate's own tree), so the search goes 32 cells deep.
 proc clock_port {iterm} {
-    for {set depth 0} {$depth < 12} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
         foreach bterm [$net getBTerms] { return [$bterm getName] }
