@@ -22,6 +22,9 @@ design.
 R30 to R35 came from a review of the plan of the derivative ``tsu_l4p``,
 whose front end fills ahead of the walker, by reviewers who had no part in
 it.
+R36 to R39 came from a review of the plan of the derivative ``tsu_l4p_lp``,
+which gates the clocks of ``tsu_l4p`` for power, and are listed in section
+Derivative tsu_l4p_lp below.
 
 Each finding below names the bench run, script or run record that covers it.
 The trial B0 run (run record "Run 12: trial B0 run"), the B0 testbench runs
@@ -405,3 +408,70 @@ and the walker pipeline model is described in "Protocol models".
      - first synthesis by unit (run record "Run 22: tsu_l4p, first synthesis
        and outline", and "Kemnay-TSU specification", section Derivative
        tsu_l4p, Size)
+
+Derivative tsu_l4p_lp
+=====================
+
+The review of ``tsu_l4p_lp`` worked cases through the SRAM clock gates, the
+power budget and the enable paths. Besides the four findings below, every
+case it tried passed: the held read data, the 18-cycle hit latency, static IR
+drop, the cell ceiling, reset, scan shift and capture, and the probe queue
+full and empty. "Kemnay-TSU specification", section Derivative tsu_l4p_lp,
+holds the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - The released gate cell cannot drive an SRAM clock pin. ICGx1 into the
+       25 fF pin and its wire, about 28 fF, gives 325 ps of rise transition
+       and 158 ps of delay at SS, over the SRAM Liberty's limit of 227 ps,
+       and a gate shared by the queue pair (about 53 fF) exceeds ICGx1's
+       46 fF maximum. A gate added at the SRAM's released tap also moves the
+       SRAM clock 40 to 73 ps later at FF, where the SRAM inputs hold with
+       6.5 ps to spare, so several hundred SRAM-input hold endpoints fail, as
+       in the first A0 route.
+     - medium
+     - One ICGx5 for each SRAM, placed beside its clock pin, with its clock
+       input taken from a tree net earlier by its own delay, so that each
+       SRAM pin keeps its released lead on the registers. The specification
+       gives the gate's delay at SS, TT and FF in the SRAM clock and enable
+       budgets.
+     - electrical and hold checks of the sign-off run of ``tsu_l4p_lp``, and
+       the clock table of its run record with each SRAM pin's lead on the
+       registers
+   * - R37
+     - The power goal was stated as 30% below 115.0 mW, which is 80.5 mW.
+       The goal of 80.0 mW is 30.4% below, and with about 79.7 mW expected
+       from the SRAM gating alone, that half milliwatt is the whole margin.
+     - low
+     - The goal stays at 80.0 mW and is stated as 30.4% below ``tsu_l4p``.
+       The standard cells are planned at 24 mW or less.
+     - power goal of the sign-off run of ``tsu_l4p_lp``, and the comparison
+       by part in "Kemnay-TSU power figures"
+   * - R38
+     - The standard-cell figures counted leakage twice. Clock buffers 4.72,
+       clock gates 0.38, flops 10.55 and logic 10.65 mW already hold their
+       leakage and add up to 26.30 mW, and 0.23 mW of leakage was listed
+       beside them.
+     - low
+     - The four classes are listed with leakage included. The SRAMs' floor
+       of 53.5 mW leaves 26.5 mW for the standard cells and the new gates.
+     - class table of "Kemnay-TSU power figures", whose rows must add up to
+       ``power_mw``
+   * - R39
+     - A copy of the enable register at each far bank would move the wire to
+       L0 or L7 into the issue stage's one-cycle decision. The read and fill
+       write enables already leave registers, and about 550 ps stay for that
+       wire after the gate's clock lead and its setup.
+     - low
+     - No copy is placed. Placement and sizing close the enable path, and no
+       cycle is added before a read.
+     - setup paths that end at the enable pins of the SRAM gates, in the
+       sign-off timing report of ``tsu_l4p_lp``

@@ -1646,6 +1646,515 @@ transfer to the last result transfer. Every row of tiles takes the same
 number of cycles, and the band reads 107.25% against 107.55% for the whole
 frame, within one point.
 
+Derivative tsu_l4p_lp
+=====================
+
+The derivative ``tsu_l4p_lp`` is ``tsu_l4p`` at lower power. Its ports show
+the function of ``tsu_l4p`` in every cycle, and it keeps the outline, core,
+pins and macro positions of ``tsu_l4p``. It is signed off under its own
+configuration, ``tsu_l4p_lp``, whose locked limits are those of ``tsu_l4p``
+with a power goal added. A0, B0, ``tsu_l4`` and ``tsu_l4p`` stay as released,
+and their RTL, DEF and GDS do not change. Whatever this section does not
+change is as in ``tsu_l4p`` (section Derivative tsu_l4p).
+
+The RTL is that of ``tsu_l4p`` with its SRAMs and its conditionally loaded
+registers clocked through gates. The derivative's files stand in
+``rtl/l4p_lp/``, and the released wrappers ``tsu_sram`` and
+``tsu_clock_gate`` are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Work
+   * - ``tsu_sram_gated``
+     - SRAM wrapper of the derivative. It clocks ``fakeram_256x64`` through
+       the gate below, and ce_in stays the SRAM's enable.
+   * - ``tsu_sram_clock_gate``
+     - the SRAM's clock gate, ICGx5_ASAP7_75t_L, enabled by the SRAM's
+       enable, with scan_en as its test enable
+   * - ``tsu_bank``, ``tsu_probe_queue``
+     - the units of ``tsu_l4p`` with ``tsu_sram_gated`` in place of
+       ``tsu_sram``
+   * - the other units of ``rtl/l4p_lp/``
+     - copies of the units of ``tsu_l4p``, in which registers are clocked
+       through ``tsu_clock_gate`` (section Register clock gating)
+
+Power target
+------------
+
+``power_mw`` must stay at or below 80.0 mW in the workload run of the bench,
+30.4% below the 115.0 mW of ``tsu_l4p`` in the sign-off run of release
+1.2.1. The locked limits hold this goal. Every other target of ``tsu_l4p``
+stands. An isotropic hit already takes the full 18 cycles of its latency
+budget, so no cycle may be added on the hit path.
+
+The SRAM Liberty charges 1.345 pJ at every rising and every falling edge of
+an SRAM's clock pin, whether or not the SRAM is enabled. That is 3.195 mW an
+SRAM at 1.188 GHz, and 44.7 mW for the fourteen clock pins of ``tsu_l4p``.
+In the workload run the luma banks are enabled in 5.8 to 12.8% of cycles
+(7.8% on average), the chroma banks in 15.3% and the queue SRAMs in 86.5%.
+When each SRAM's clock is gated by its enable, its clock pin is charged in
+enabled cycles only, which saves about 35.3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - SRAMs
+     - Count
+     - Enabled
+     - Saved at the clock pins (mW)
+   * - luma banks
+     - 8
+     - 7.8%
+     - 8 x 3.195 x (1 - 0.078) = 23.6
+   * - chroma banks
+     - 4
+     - 15.3%
+     - 4 x 3.195 x (1 - 0.153) = 10.8
+   * - probe queue
+     - 2
+     - 86.5%
+     - 2 x 3.195 x (1 - 0.865) = 0.9
+   * - all
+     - 14
+     -
+     - 35.3
+
+Note that this saving rests on the SRAM Liberty, which charges its clock-pin
+energy at every edge. An SRAM that stopped its own clock while disabled would
+show part of the saving without the gate. The figure is therefore what the
+gate gains against this Liberty's model of the SRAM.
+
+The budget by part follows, in mW. The SRAMs keep a floor of 53.5 mW, so the
+standard cells and the new gates together must stay at or below 26.5 mW. The
+plan takes them to 24 mW or less, from the clock tree and from register clock
+gating, and so expects about 77.5 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Part
+     - tsu_l4p
+     - tsu_l4p_lp, planned
+   * - SRAM clock pins
+     - 44.7
+     - about 9.5
+   * - SRAM other pins and switching
+     - 0.2
+     - 0.2
+   * - SRAM leakage
+     - 1.8
+     - 1.8
+   * - added by the limits, 3 mW an SRAM
+     - 42.0
+     - 42.0
+   * - SRAMs in all
+     - 88.7
+     - 53.5
+   * - standard cells and gates, leakage included
+     - 26.3
+     - at most 24 (26.5 allowed)
+   * - ``power_mw``
+     - 115.0
+     - at most 80.0
+
+The standard cells of ``tsu_l4p`` divide as below, each class with its
+leakage. The four classes add up to 26.30 mW, and the class table of
+"Kemnay-TSU power figures" must add up to ``power_mw`` in the same way for
+the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Cells
+     - mW
+   * - clock buffers and inverters
+     - 998
+     - 4.72
+   * - clock gates
+     - 99
+     - 0.38
+   * - flops
+     - 10,822
+     - 10.55
+   * - logic
+     - 54,197
+     - 10.65
+   * - all
+     - 66,116
+     - 26.30
+
+The power document gives ``tsu_l4p_lp`` beside ``tsu_l4p`` by part, by unit
+and by class, with the enable duty of each SRAM and the activity at its clock
+pin. The figures of the derivative's sign-off run follow.
+
+In the sign-off run ``l4p-lp-1`` (run record "Run 27: tsu_l4p_lp, power
+recovery"), ``power_mw`` is 77.03 mW, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - tsu_l4p
+     - tsu_l4p_lp
+     - Difference
+   * - SRAMs, Liberty
+     - 46.71
+     - 11.40
+     - -35.31
+   * - added by the limits
+     - 42.00
+     - 42.00
+     - 0
+   * - clock buffers
+     - 4.72
+     - 4.05
+     - -0.67
+   * - clock gates, SRAM gates included
+     - 0.38
+     - 0.45
+     - +0.07
+   * - flops
+     - 10.55
+     - 8.47
+     - -2.09
+   * - logic
+     - 10.65
+     - 10.67
+     - +0.03
+   * - ``power_mw``
+     - 115.01
+     - 77.03
+     - -37.97
+
+The standard cells and gates take 23.63 mW, within the plan's 24 mW.
+9,812 of the 10,806 clocked flops sit behind one of 160 gates, against 7,751
+behind 99 in ``tsu_l4p``.
+
+
+SRAM clock gating
+-----------------
+
+Each SRAM is clocked through a gate of its own in ``tsu_sram_gated``. The
+gate's enable is the SRAM's enable, which is a read or a fill write in a bank
+and a read or a write in the probe queue. Its test enable is scan_en, so the
+gate is open in shift and the SRAMs see every shift clock, as in
+``tsu_l4p``. ce_in stays connected to the same enable.
+
+The gate cell is ICGx5_ASAP7_75t_L. The released gate cell, ICGx1, cannot
+drive an SRAM clock pin. The pin takes 25 fF in the SRAM Liberty, and with
+about 3 fF of wire ICGx1 gives a rise transition of 325 ps at SS against the
+SRAM Liberty's limit of 227 ps, with 158 ps of delay. A gate shared by the
+two queue SRAMs (about 53 fF) would also exceed ICGx1's maximum capacitance
+of 46 fF. ICGx5, whose maximum is 92 fF, drives one SRAM pin with a rise
+transition of 72 ps and a delay of 56 ps at SS.
+
+The figures below were computed with OpenSTA from the LVT sequential Liberty
+of each corner and the SRAM Liberty. One gate drives an SRAM clock pin and
+3 fF of wire (28 fF in all), with a transition of 30 ps at CLK and at ENA.
+Wire delay is not included. The enable setup time is the gate's clock-gating
+setup check against the rising edge of CLK. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - SS, 0.63 V, 100 C
+     - TT, 0.70 V, 25 C
+     - FF, 0.77 V, 0 C
+   * - ICGx5, delay from CLK rising
+     - 56.2
+     - 40.1
+     - 30.3
+   * - ICGx5, delay from CLK falling
+     - 52.5
+     - 38.9
+     - 30.2
+   * - ICGx5, output transition, rising
+     - 72.0
+     - 47.4
+     - 34.7
+   * - ICGx5, output transition, falling
+     - 53.1
+     - 38.2
+     - 29.8
+   * - ICGx5, enable setup time
+     - 52.3
+     - 37.0
+     - 29.8
+   * - ICGx1, delay from CLK rising
+     - 157.7
+     - 103.5
+     - 73.0
+   * - ICGx1, output transition, rising
+     - 325.1
+     - 209.4
+     - 148.8
+
+In ``tsu_l4p`` each SRAM clock pin is clocked 10.6 ps ahead of the registers'
+mean, and hold at the SRAM inputs is met with 6.5 ps to spare at FF. A gate
+hung at the SRAM's released tap would delay the SRAM clock by at least its own
+delay, 30 ps at FF, and break hold at several hundred SRAM inputs. The
+floorplan script therefore places each gate beside its SRAM's clock pin, by a
+query of the placed SRAMs, and the gate's clock input is taken from a tree net
+that arrives earlier by the gate's delay. The gate takes the place of the
+buffer that drives each SRAM clock pin in ``tsu_l4p``. Each SRAM pin then
+keeps its released lead on the registers, and the SRAM's own inputs keep
+their released timing. The tap leads the registers' mean by the gate's delay
+and the SRAM's lead together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - SRAM clock budget (ps)
+     - SS
+     - TT
+     - FF
+   * - gate delay, CLK rising
+     - 56.2
+     - 40.1
+     - 30.3
+   * - SRAM pin ahead of the registers' mean, as released
+     - 10.6
+     - 10.6
+     - 10.6
+   * - gate's tap ahead of the registers' mean
+     - 66.8
+     - 50.7
+     - 40.9
+
+The sign-off run's clock table gives each SRAM pin's lead on the registers,
+and its hold check at FF confirms it.
+
+Measured on the final layouts with extracted wires (``make
+sram-clock-tables``), the fourteen SRAM pins of ``tsu_l4p_lp`` lead the
+registers' mean by 12.3 ps on average at SS (-9.5 to 31.4 ps) and 6.5 ps at
+FF, against 10.5 ps and 3.8 ps in ``tsu_l4p``. The worst hold slack at an
+SRAM input at FF is 6.8 ps, against 6.5 ps in ``tsu_l4p``. The run record
+tables each SRAM.
+
+
+Read data
+---------
+
+The SRAM model drives its read port unknown after an edge at which ce_in is
+0 (section Scan and clock gating). With the gate, no such edge reaches the
+SRAM in func mode, and the read port holds the word of the last enabled edge.
+The port therefore differs from that of ``tsu_l4p`` only in the cycle after a
+cycle without an enable. The banks and the probe queue select their reuse or
+held words by registered flags that are unchanged (``read_q`` and the
+registered selects in a bank, ``read_pending`` in the probe queue), so they
+take no word from the port in that cycle, and no output changes. In shift the
+gate is open and the port behaves as in ``tsu_l4p``.
+
+Enable timing
+-------------
+
+Both enables of a bank leave registers. The read enable comes from the issue
+stage's bank read register and the fill write from the fill unit's beat
+register, and the OR of the two stands in the bank. The path to the far banks
+(L0 and L7, up to about 250 um of wire) now ends at the gate's enable pin,
+whose clock arrives ahead of the SRAM's by the gate's delay. The budget at SS
+follows, with the register and OR delays computed like the gate figures above
+(SDFHx1 and OR2x2, LVT, without wire).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item at SS
+     - ps
+   * - clock period
+     - 841.7
+   * - setup uncertainty
+     - -25.0
+   * - on-chip variation, 5% of about 300 ps of insertion delay on each side
+     - about -30
+   * - gate's tap ahead of the registers' mean
+     - -66.8
+   * - gate's enable setup time
+     - -52.3
+   * - bank read register, clock to output
+     - -57.8
+   * - enable OR in the bank
+     - -22.3
+   * - left for the wire and its repeaters
+     - about 588
+
+The bank read register can itself be clocked late within the registers' skew
+(48.3 ps late in ``tsu_l4p``), so about 550 ps stay for the wire. The enable
+path is closed by placement and sizing. No copy of the enable register is
+placed at the banks, because such a copy would carry the wire into the issue
+stage's one-cycle decision path. No cycle is added before a read.
+
+Register clock gating
+---------------------
+
+Registers of four bits or more that load under a condition are clocked
+through ``tsu_clock_gate``, in the derivative's copies of the units that
+change. Each gate's enable is the register's load condition, or a wider
+condition that comes straight from registers while the register keeps its own
+load condition inside, and its test enable is scan_en, as for the released
+gates of section Scan and clock gating. A register keeps the free clock where
+its load condition is high in nearly every cycle, where a gate would cost more
+than the flops save (about 3.8 uW a gate against 1.3 to 1.5 uW a flop on the
+free clock, at TT in the workload run of ``tsu_l4p``). The enables of the
+walker, the request buffer and the issue register follow the lookup's tag
+compare or the queue's head take, which settle about 200 ps before the gates
+need them at SS. The enable duties below were
+measured in the workload run of the bench on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 10 20
+
+   * - Unit
+     - Registers behind one gate
+     - Gates
+     - Bits
+     - Enable duty
+   * - references
+     - counts and flags of one set of four slots
+     - 16
+     - 44
+     - 14.7% each
+   * - miss queue
+     - one entry
+     - 8
+     - 28
+     - 0.1% each
+   * - lookup
+     - valid, pending, pointers, miss line and way
+     - 1
+     - 188
+     - 2.8%
+   * - fill
+     - slot and request; fill address
+     - 2
+     - 33, 8
+     - 2.2%, 13.6%
+   * - issue
+     - one luma bank's shadow and bank address
+     - 8
+     - 16
+     - 3.4% on average
+   * - issue
+     - one chroma bank's shadows, bank address and older bit
+     - 4
+     - 25
+     - 11% on average
+   * - issue
+     - issue register and two-word terms; slot fields and read slots
+     - 2
+     - 79, 79
+     - 88.6%
+   * - probe queue
+     - one tail entry
+     - 2
+     - 63
+     - 43% each
+   * - walker
+     - setup register; walk register
+     - 2
+     - 100, 99
+     - 88.6%
+   * - request
+     - head entry; spare entry
+     - 2
+     - 97, 97
+     - 88.6%, 9.3%
+
+The probe queue's head entries (open 92.8% of cycles) and its pointers, and
+the registers that reload every cycle (wait bits, credits, hit registers,
+bank read flags, counts) keep the free clock. The data path units, the banks'
+registers, the register block and the reset synchronizers are B0's files. The
+data path's registers already sit behind gates in ``tsu_l4p`` (enabled in
+88.6% of the workload's cycles by the stage valids, 1.2% for the lanes'
+settings), so their files are unchanged. The power document gives, by unit,
+the share of flops behind a gate and the mean enable duty of their gates, for
+``tsu_l4p`` and ``tsu_l4p_lp``.
+
+Clock tree
+----------
+
+The clk_core tree is built for power as well as skew. In ``tsu_l4p`` the tree
+holds 998 clock buffers and inverters, which take 4.72 mW, and its 99 clock
+gates take 0.38 mW. The tree builder's settings are chosen by comparing the
+derivative's buffer count and clock power with these figures, at the skew and
+timing that sign-off needs. The SRAM gates join the tree at their taps
+(section SRAM clock gating). The insertion delay of clk_axi stays matched to
+that of clk_core within 30 ps.
+
+Two settings of the tree builder were compared with its default on the
+placed derivative, by the clock buffer count and the clock power that the
+router estimates at the clock tree stage (SS, default activities): sink
+clusters of up to 24 sinks within 50 um, and of up to 32 within 70 um. They
+gave 1,019 and 1,040 buffers against 1,062, but 4.52 and 4.68 mW of clock
+power against 4.62, a tree about 30 ps later, and 155 and 60 more hold
+buffers. The default settings were kept. In the sign-off run the tree holds
+1,068 clock buffers, which take 4.05 mW against 4.72 mW in ``tsu_l4p``,
+because the gated branches switch less.
+
+
+Floorplan
+---------
+
+The derivative takes the outline of ``tsu_l4p`` (core 378.324 x 94.77 um,
+die 382.644 x 99.090 um, 37,916.2 um2) and its pins, with the same layers,
+shapes and positions. The abstract of ``tsu_l4p_lp`` therefore differs from
+that of ``tsu_l4p`` only in its name. A check of the project's own compares
+the two abstracts and fails on any pin that differs, and it must be seen to
+fail once on a moved pin. The SRAMs keep the positions of ``tsu_l4p``, and a
+macro moves only on the figures of a trial placement. The fourteen SRAM gates
+stand beside the SRAM clock pins.
+
+Two aims of ``tsu_l4p`` stay open. The global route should leave no overflow
+at the queue SRAMs' pin channel (10 tracks in ``tsu_l4p`` after repair), and
+hold at FF should keep more margin than the +0.4 ps of ``tsu_l4p``.
+
+Verification
+------------
+
+The bench of ``tsu_l4p`` (section Testbench of tsu_l4p) is locked as
+released and is the bench of ``tsu_l4p_lp``. Its twelve runs and their
+checks apply unchanged, and its workload run gives the activity for the power
+goal. The coverage and mutant bars of the sign-off command hold on this bench,
+with the mutants drawn over the derivative's files.
+
+The port comparison (``make compare-l4p-lp``) runs the twelve runs on
+``tsu_l4p`` and on ``tsu_l4p_lp`` with a trace of every output of ``tsu``,
+and fails when the traces differ at any clk_core edge of any run. It must be
+seen to fail once on a revision whose ports were changed on purpose
+(``make compare-l4p-lp-bad``).
+
+Note that a gate whose enable is stuck high changes no output. The bench,
+the port comparison and the mutant runs cannot see it, and only the power
+goal and the enable duties of the power document show it.
+
+The electrical check of the sign-off run covers the transition at the SRAM
+clock pins, its hold check at FF covers the SRAM inputs, and its setup report
+holds the paths that end at the gates' enable pins.
+
+In the sign-off run ``l4p-lp-1`` all twelve runs pass on the RTL and on
+both netlists, coverage reaches 100% of lines and branches, and the mutant
+draw over the derivative's files gives 29 of 30 and 20 of 20. The survivor is
+``tsu_l4p``'s mutant 27 in the derivative's issue stage. Its proof (``make
+proof-l4p-lp-mutant27``) turns each gate of the stage into a load enable on
+the clock with scan_en low, and passes under the same premise as on
+``tsu_l4p``. The premise is checked in the twelve runs (``make
+bench-l4p-lp-premise``). The port comparison finds every output equal at all
+306,336 clk_core edges of the twelve runs.
+
+
 Targets
 =======
 

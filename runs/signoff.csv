@@ -60,3 +60,19 @@ tsu_l4p,setup_slack_ns,0.030085
 tsu_l4p,synth_cells,57609
 tsu_l4p,timed_endpoints,45682
 tsu_l4p,wire_length_um,512748
+tsu_l4p_lp,bench_hit_latency_cycles,18
+tsu_l4p_lp,bench_layer_pct,107.25
+tsu_l4p_lp,bench_throughput_pct,100
+tsu_l4p_lp,cell_area_um2,9728.02
+tsu_l4p_lp,core_area_um2,35853.8
+tsu_l4p_lp,die_area_um2,37916.2
+tsu_l4p_lp,excepted_endpoints,5210
+tsu_l4p_lp,exceptions,12
+tsu_l4p_lp,hold_slack_ns,0.002531
+tsu_l4p_lp,max_delays_ns,6.0251
+tsu_l4p_lp,period_ns,0.8417
+tsu_l4p_lp,power_mw,77.0316
+tsu_l4p_lp,setup_slack_ns,0.017694
+tsu_l4p_lp,synth_cells,55772
+tsu_l4p_lp,timed_endpoints,45802
+tsu_l4p_lp,wire_length_um,515300
