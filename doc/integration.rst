@@ -462,3 +462,33 @@ Throughput: in a full 4K frame of 16 x 16 pixel tiles one sampler filters
 L1 latency of up to 32 cycles, and 966 million (97.0%) at 64 (run record
 "Run 23: a full 4K frame with fills ahead (tsu_l4p)"). An isotropic hit with
 nothing ahead returns after 18 cycles.
+
+Derivative tsu_l4p_lp
+=====================
+
+``tsu_l4p_lp`` is ``tsu_l4p`` at lower power, and replaces it in the chip
+without a change to the chip's floorplan, wiring or test program. Its ports
+carry the same values as ``tsu_l4p``'s at every clk_core edge (the port
+comparison of the specification, section Derivative tsu_l4p_lp), its outline,
+pins, layers and pin shapes are ``tsu_l4p``'s, and its abstract differs from
+``tsu_l4p``'s only in its name (``make abstract-check-l4p-lp``). Its clocks,
+resets, modes, port budgets, registers and scan ports are those of
+``tsu_l4p``. Each SRAM is clocked through a gate of its own and 47 more
+register gates sit in the front end, all opened by scan_en in shift, so a
+pattern shifts as in ``tsu_l4p``: chains 0 to 14 hold 681 or 682 clk_core
+flops and chain 15 the 584 clk_axi flops (chain table
+``handoff/scan_chains_tsu_l4p_lp.txt``, spare map
+``handoff/spare_map_tsu_l4p_lp.txt``).
+
+In the workload run of the testbench it takes 77.0 mW against 115.0 mW: the
+SRAMs 53.4 mW, 42.0 mW of it the limits' addition, and the standard cells
+23.6 mW (run record "Run 27: tsu_l4p_lp, power recovery"). Most of the saving
+is at the SRAM clock pins, which the SRAM Liberty charges at every edge; an
+SRAM model that stops its own clock while disabled would show part of it
+without the gates. The chip's power grid budget for this slot can be taken
+from these figures, which are estimates since the SRAM Liberty is typical
+only.
+
+``make views`` writes its views into ``build/views/tsu_l4p_lp/`` under its
+own name (``tsu_l4p_lp.gds``, ``tsu_l4p_lp.lef``, ``tsu_l4p_lp_SS.lib`` and so
+on, as for ``tsu_l4p``), each with the cell ``tsu``.

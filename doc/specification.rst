@@ -2099,8 +2099,8 @@ placed derivative, by the clock buffer count and the clock power that the
 router estimates at the clock tree stage (SS, default activities): sink
 clusters of up to 24 sinks within 50 um, and of up to 32 within 70 um. They
 gave 1,019 and 1,040 buffers against 1,062, but 4.52 and 4.68 mW of clock
-power against 4.62, a tree about 30 ps later, and 155 and 60 more hold
-buffers. The default settings were kept. In the sign-off run the tree holds
+power against 4.62, a tree about 30 ps later, and more logic power after
+repair in the same estimate. The default settings were kept. In the sign-off run the tree holds
 1,068 clock buffers, which take 4.05 mW against 4.72 mW in ``tsu_l4p``,
 because the gated branches switch less.
 

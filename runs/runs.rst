@@ -266,3 +266,30 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 16,207 um2 (A0), 16,481.7 um2 (tsu_l4), 19,756.7 um2 (tsu_l4p)
      - Run 26: release 1.2.1
+   * - 27 (lp-t1)
+     - tsu_l4p_lp, SRAM gating alone, sign-off power and timing checks
+     - +12.5
+     - 0
+     - +4.5
+     - 23 after repair
+     - not run
+     - 17,880 um2 of cells at synthesis
+     - Run 27: tsu_l4p_lp, power recovery
+   * - 27 (l4p-lp-2)
+     - tsu_l4p_lp with register gating, GDS, not judged
+     - -110.3 (router's estimate)
+     - -26,055
+     - +6.1
+     - 43 after repair
+     - not read
+     - not read
+     - Run 27: tsu_l4p_lp, power recovery
+   * - 27 (lp-t3, l4p-lp-1)
+     - tsu_l4p_lp sign-off, every check passed but record, which the next run wrote
+     - +17.7
+     - 0
+     - +2.5
+     - 26, 48 after repair
+     - 0
+     - 19,559.4 um2, 54.6%
+     - Run 27: tsu_l4p_lp, power recovery
