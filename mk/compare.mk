@@ -87,8 +87,10 @@ compare-l4p-lp: compare-l4p-lp-lists
 
 # A copy of the tsu_l4p_lp RTL with the deliberate change must differ at the ports. The target passes only when the
 # comparison finds port differences with every run complete (status 1), not when it cannot compare (status 2).
+# It runs tsu_l4p's reference runs again in the same folder, so it waits for compare-l4p-lp, which a parallel make
+# would otherwise run beside it and rob of its reference traces.
 .PHONY: compare-l4p-lp-bad
-compare-l4p-lp-bad: compare-l4p-lp-lists
+compare-l4p-lp-bad: compare-l4p-lp-lists | compare-l4p-lp
 	@rm -rf $(COMPARE_BAD_RTL); mkdir -p $(COMPARE_BAD_RTL)
 	@cp rtl/l4p_lp/*.sv $(COMPARE_BAD_RTL)/
 	@sed -i 's/$(COMPARE_BAD_FROM)/$(COMPARE_BAD_TO)/' $(COMPARE_BAD_RTL)/$(COMPARE_BAD_FILE)
