@@ -47,3 +47,10 @@ holds no tags: a clone finds a release by the commit below.
        the lookahead model takes the RTL's timing, and the power figures say
        what they hold; SIGNOFF PASS on all four
      - Run 26: release 1.2.1
+   * - 1.3
+     - 77f2462
+     - 2026-12-24
+     - A0, B0, ``tsu_l4`` and ``tsu_l4p`` as in 1.2.1, and the derivative
+       ``tsu_l4p_lp``, ``tsu_l4p`` at 77.0 mW with gated SRAM and register
+       clocks; SIGNOFF PASS on all five
+     - Run 28: release 1.3

@@ -293,3 +293,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 19,559.4 um2, 54.6%
      - Run 27: tsu_l4p_lp, power recovery
+   * - 28 (release 1.3)
+     - release 1.3, A0, B0, tsu_l4, tsu_l4p and tsu_l4p_lp, PASS
+     - +28.9 (A0, B0), +19.3 (tsu_l4), +30.1 (tsu_l4p), +17.7 (tsu_l4p_lp)
+     - 0
+     - +3.1, +5.3, +0.4, +2.5
+     - 59 (A0), 90 (tsu_l4), 10 (tsu_l4p), 48 (tsu_l4p_lp)
+     - 0
+     - as runs 25 and 27
+     - Run 28: release 1.3
