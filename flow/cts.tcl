@@ -34,7 +34,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::env(CTS_BUFFERS) 
 
 # Time against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/tsu_layout.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -326,7 +326,7 @@ puts "cts: chains cross between leaves $leaf_hops times"
 
 # Time against the finished tree
 # The constraints are read again, since the port budgets follow the mean arrival that the edits above moved.
-read_sdc constraints/tsu_layout.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design

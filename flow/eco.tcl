@@ -3,7 +3,7 @@
 source flow/setup.tcl
 load_design final
 set ::clock_tree_built 1
-read_sdc constraints/tsu_layout.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set stage $::env(ECO_STAGE)

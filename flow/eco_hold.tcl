@@ -8,7 +8,7 @@
 source flow/setup.tcl
 load_design route
 set ::clock_tree_built 1
-read_sdc constraints/tsu_layout.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(ECO_PORT_HOLD_MARGIN)

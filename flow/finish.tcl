@@ -3,7 +3,7 @@
 source flow/setup.tcl
 load_design $::env(FINISH_FROM)
 set ::clock_tree_built 1
-read_sdc constraints/tsu_layout.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # Fill the rows

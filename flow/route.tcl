@@ -3,7 +3,7 @@
 source flow/setup.tcl
 load_design cts
 set ::clock_tree_built 1
-read_sdc constraints/tsu_layout.sdc
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # Route globally
@@ -18,7 +18,11 @@ with_scan_en_low { repair_timing -setup }
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 50 -verbose
+set congestion_options {}
+if {$::env(ROUTE_CONGESTION_REPORT)} {
+    set congestion_options [list -congestion_report_file $reports_dir/route_congestion.rpt]
+}
+global_route -congestion_iterations 50 -verbose {*}$congestion_options
 
 # Route in detail
 detailed_route -output_drc $reports_dir/route_drc.rpt \

@@ -67,6 +67,8 @@ set ::env(SRAM_CLOCK_LEAD) 40.0
 set ::env(CLK_AXI_EARLY) 0.0
 
 # Timing
+# Layout constraints: the clocks, port budgets and modes that every stage times against
+set ::env(LAYOUT_SDC) constraints/tsu_layout.sdc
 # Hold scan_en low while setup is repaired and cells are placed by timing (off in A0)
 set ::env(SETUP_SCAN_EN_LOW) 0
 
@@ -74,6 +76,9 @@ set ::env(SETUP_SCAN_EN_LOW) 0
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
+
+# Write where the global route after repair overflows, gcell edge by edge (off in A0)
+set ::env(ROUTE_CONGESTION_REPORT) 0
 
 # The stage that the fill starts from: route, or eco where a derivative pads hold after routing
 set ::env(FINISH_FROM) route

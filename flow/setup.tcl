@@ -35,7 +35,7 @@ proc load_design {stage} {
     } else {
         read_db $::env(RESULTS_DIR)/$stage/tsu.odb
     }
-    read_sdc constraints/tsu_layout.sdc
+    read_sdc $::env(LAYOUT_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops the drop analysis, so take the extraction rules'.
     set_layer_rc -layer M8 -resistance 8.4e-3

@@ -31,7 +31,8 @@ define run_logged
 endef
 
 # Stages of one revision: target prefix, build folder, RTL files, synthesis environment, settings overlay, stage
-# that the fill starts from (route, or eco where the revision pads hold after routing)
+# that the fill starts from (route, or eco where the revision pads hold after routing), and the synthesis SDC where
+# it is not SYNTH_SDC
 define flow_revision
 .PHONY: $(1)synth $(1)floorplan $(1)place $(1)cts $(1)route $(1)finish
 $(1)synth: $(2)/synth/tsu.v
@@ -42,12 +43,12 @@ $(1)route: $(2)/route/tsu.odb
 $(1)finish: $(2)/final/tsu.gds
 
 # Synthesis
-$(2)/synth/inputs.sha256: $(3) $(SYNTH_SDC) tools/synth.tcl flow-force
+$(2)/synth/inputs.sha256: $(3) $(or $(7),$(SYNTH_SDC)) tools/synth.tcl flow-force
 	$$(call write_stamp,$(4) $$(SYNTH_CMD) $(3))
 
 $(2)/synth/tsu.v: $(2)/synth/inputs.sha256
-	$$(call run_logged,$(4) $$(SYNTH_CMD) units $$(@D) $(SYNTH_SDC) $(3),synth_units)
-	$$(call run_logged,$(4) $$(SYNTH_CMD) netlist $$(@D) $(SYNTH_SDC) $(3),synth)
+	$$(call run_logged,$(4) $$(SYNTH_CMD) units $$(@D) $(or $(7),$(SYNTH_SDC)) $(3),synth_units)
+	$$(call run_logged,$(4) $$(SYNTH_CMD) netlist $$(@D) $(or $(7),$(SYNTH_SDC)) $(3),synth)
 
 # Floorplan, scan flops, SRAM row, SRAM clock gates, taps, pins and power grid
 $(2)/floorplan/inputs.sha256: $(2)/synth/tsu.v $(FLOW_COMMON) $(5) flow/floorplan.tcl \
@@ -136,6 +137,16 @@ L4P_LP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 L4P_LP_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_DESIGN)"))["defines"]))')
 L4P_LP_SETTINGS := flow/settings_tsu_l4p_lp.tcl flow/pins_tsu_l4p.txt
 $(eval $(call flow_revision,l4p-lp-,$(L4P_LP_FLOW_DIR),$(L4P_LP_RTL_FILES),SYNTH_DEFINES="$(L4P_LP_DEFINES)",$(L4P_LP_SETTINGS),eco))
+
+# Speed grade tsu_l4p_lp_hs: tsu_l4p_lp at 1.30 GHz, in tsu_l4p's outline and pins
+L4P_LP_HS_DESIGN := design_l4p_lp_hs.json
+L4P_LP_HS_FLOW_DIR := $(BUILD)/tsu_l4p_lp_hs
+L4P_LP_HS_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_HS_DESIGN)"))["files"]))')
+L4P_LP_HS_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_HS_DESIGN)"))["defines"]))')
+L4P_LP_HS_SDC := constraints/tsu_hs_func.sdc
+L4P_LP_HS_SETTINGS := flow/settings_tsu_l4p_lp_hs.tcl flow/settings_tsu_l4p_lp.tcl flow/pins_tsu_l4p.txt \
+	constraints/tsu_hs_layout.sdc $(L4P_LP_HS_SDC)
+$(eval $(call flow_revision,l4p-lp-hs-,$(L4P_LP_HS_FLOW_DIR),$(L4P_LP_HS_RTL_FILES),SYNTH_DEFINES="$(L4P_LP_HS_DEFINES)",$(L4P_LP_HS_SETTINGS),eco,$(L4P_LP_HS_SDC)))
 
 # Pin table of tsu_l4p, which tsu_l4p_lp takes as it is
 .PHONY: l4p-pin-table

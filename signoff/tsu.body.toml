@@ -1,18 +1,10 @@
 # Kemnay-TSU, the parts of the sign-off configuration that A0, B0 and the derivatives share. Each
-# configuration includes its own limits beside this file.
+# configuration includes its own limits beside this file and names the constraints of its modes.
 
 related_clocks = [["clk_core", "clk_axi"]]
 
 [[macro]]
 name = "fakeram_256x64"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tsu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tsu_shift.sdc"]
 
 # scan chains and their ports are stitched after placement
 [[inserted]]

@@ -11,3 +11,11 @@ synth = "build/tsu_l4/synth/tsu.v"
 def = "build/tsu_l4/final/tsu.def"
 gds = "build/tsu_l4/final/tsu.gds"
 
+# modes, each with its constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_shift.sdc"]

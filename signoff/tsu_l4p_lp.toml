@@ -10,3 +10,12 @@ design = "design_l4p_lp.json"
 synth = "build/tsu_l4p_lp/synth/tsu.v"
 def = "build/tsu_l4p_lp/final/tsu.def"
 gds = "build/tsu_l4p_lp/final/tsu.gds"
+
+# modes, each with its constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_shift.sdc"]
