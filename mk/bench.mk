@@ -135,3 +135,28 @@ bench-l4p-lp-premise: b0-rtl $(PREMISE_LP_DIR)/files.f
 	        runs, checked, holding; exit !(runs == $(words $(BENCH_RUNS)) && checked > 0 && holding > 0) }' || \
 	  { echo "bench-l4p-lp-premise: FAIL, a run printed no count, or no clear was checked while a probe stalls or holds"; \
 	    exit 1; }
+
+# tsu_l4p_lp_hs: the same premise check, bound into the speed grade's issue stage, which must keep the bound names
+PREMISE_LP_HS_DIR := $(BUILD)/l4p_lp_hs_premise
+PREMISE_LP_HS_BIND ?= tb_l4p/reuse_clear_premise.sv
+PREMISE_LP_HS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_l4p_lp_hs.json"))["files"]))')
+PREMISE_LP_HS_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_l4p_lp_hs.json"))["bench"]["files"]))')
+PREMISE_LP_HS_TOP := $(shell python3 -c 'import json; print(json.load(open("design_l4p_lp_hs.json"))["bench"]["top"])')
+PREMISE_LP_HS_DEFINES := $(shell python3 -c 'import json; design = json.load(open("design_l4p_lp_hs.json")); \
+  print(" ".join(sorted(set(design["defines"] + design["bench"]["defines"]))))')
+
+.PHONY: $(PREMISE_LP_HS_DIR)/files.f
+$(PREMISE_LP_HS_DIR)/files.f:
+	@mkdir -p $(@D)
+	@printf '%s\n' $(PREMISE_LP_HS_RTL) $(PREMISE_LP_MODELS) $(PREMISE_LP_HS_TB) $(PREMISE_LP_HS_BIND) > $@
+
+.PHONY: bench-l4p-lp-hs-premise
+bench-l4p-lp-hs-premise: b0-rtl $(PREMISE_LP_HS_DIR)/files.f
+	@rm -rf $(PREMISE_LP_HS_DIR)/sim
+	@echo "bench-l4p-lp-hs-premise: $(words $(BENCH_RUNS)) runs of $(PREMISE_LP_HS_TOP) with the premise check bound"
+	$(call bench_loop,$(SIM) $(SIM_FLAGS) $(addprefix +define+,$(PREMISE_LP_HS_DEFINES)) -f $(PREMISE_LP_HS_DIR)/files.f --top $(PREMISE_LP_HS_TOP),$(BENCH_RUNS),$(PREMISE_LP_HS_DIR)/sim)
+	@cat $(PREMISE_LP_HS_DIR)/sim/*.log | awk '/^- reuse clear premise:/ { runs++; checked += $$5; holding += $$8 } \
+	  END { printf "bench-l4p-lp-hs-premise: %d runs counted, %d clears checked, %d while the probe stalls or holds\n", \
+	        runs, checked, holding; exit !(runs == $(words $(BENCH_RUNS)) && checked > 0 && holding > 0) }' || \
+	  { echo "bench-l4p-lp-hs-premise: FAIL, a run printed no count, or no clear was checked while a probe stalls or holds"; \
+	    exit 1; }

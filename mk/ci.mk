@@ -6,11 +6,13 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_B0_CHECKS ?= lock,design,bench
 CI_FUNCTION_L4P_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_L4P_LP_CHECKS ?= lock,design,bench
+CI_FUNCTION_L4P_LP_HS_CHECKS ?= lock,design,bench
 CI_THREADS := 8
 CI_DIR = $(BUILD)/ci
 CI_BAD_DIR ?= /var/cache/kemnay-tsu/ci/bad
 
-.PHONY: ci ci-function ci-function-b0 ci-function-l4p ci-function-l4p-lp ci-early check-placed check-placed-bad
+.PHONY: ci ci-function ci-function-b0 ci-function-l4p ci-function-l4p-lp ci-function-l4p-lp-hs ci-early check-placed \
+	check-placed-bad
 
 # Run one step of the gate, timed, and stop the gate when it fails
 define ci_step
@@ -32,6 +34,8 @@ ci:
 	$(call ci_step,premise-l4p,bench-l4p-premise)
 	$(call ci_step,function-l4p-lp,ci-function-l4p-lp)
 	$(call ci_step,compare-l4p-lp,compare-l4p-lp)
+	$(call ci_step,function-l4p-lp-hs,ci-function-l4p-lp-hs)
+	$(call ci_step,compare-l4p-lp-hs,compare-l4p-lp-hs)
 	$(call ci_step,place,place FLOW_THREADS=$(CI_THREADS))
 	$(call ci_step,check-placed,check-placed)
 	$(call ci_step,early,ci-early)
@@ -68,6 +72,10 @@ ci-function-l4p: b0-rtl
 # The derivative tsu_l4p_lp: its RTL and tsu_l4p's bench
 ci-function-l4p-lp: b0-rtl
 	$(call signoff_gate,function-l4p-lp,--only $(CI_FUNCTION_L4P_LP_CHECKS) --out $(BUILD)/signoff/ci_function_l4p_lp,signoff/tsu_l4p_lp.toml)
+
+# The speed grade tsu_l4p_lp_hs: its RTL and tsu_l4p's bench
+ci-function-l4p-lp-hs: b0-rtl
+	$(call signoff_gate,function-l4p-lp-hs,--only $(CI_FUNCTION_L4P_LP_HS_CHECKS) --out $(BUILD)/signoff/ci_function_l4p_lp_hs,signoff/tsu_l4p_lp_hs.toml)
 
 ci-early:
 	$(call signoff_gate,early,--early $(FLOW_DIR)/place/tsu.def --out $(BUILD)/signoff/ci_early)
