@@ -77,8 +77,9 @@ switch $step {
 
         # Apply the mode to the final layout and write it out
         set mode $::env(VIEW_MODE)
+        set mode_sdc [expr {[info exists ::env(VIEW_MODE_SDC)] ? $::env(VIEW_MODE_SDC) : "constraints/tsu_$mode.sdc"}]
         set ::clock_tree_built 1
-        read_sdc constraints/tsu_$mode.sdc
+        read_sdc $mode_sdc
         set_propagated_clock [all_clocks]
         write_sdc -digits 4 $view_dir/${view_name}_$mode.sdc
         report_worst_slack -max
@@ -90,8 +91,9 @@ switch $step {
         read_corner $corner
         read_db $source_dir/tsu.odb
         read_spef $view_dir/$view_name.spef
+        set timing_sdc [expr {[info exists ::env(VIEW_TIMING_SDC)] ? $::env(VIEW_TIMING_SDC) : "constraints/tsu_views.sdc"}]
         set ::clock_tree_built 1
-        read_sdc constraints/tsu_views.sdc
+        read_sdc $timing_sdc
         set_propagated_clock [all_clocks]
 
         # Write the model

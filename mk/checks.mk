@@ -5,8 +5,10 @@
 # CHECK_STAGE=l4 checks the final layout of the derivative tsu_l4 in its own build folder.
 CHECK_STAGE ?= final
 # CHECK_STAGE=l4p checks the final layout of the derivative tsu_l4p, with its fourteen SRAMs, and CHECK_STAGE=l4p-lp
-# that of tsu_l4p_lp, with the same SRAMs behind their clock gates.
+# that of tsu_l4p_lp, with the same SRAMs behind their clock gates. CHECK_STAGE=l4p-lp-hs checks the speed grade
+# tsu_l4p_lp_hs against its own functional constraints.
 CHECK_SRAMS := 12
+CHECK_FUNC_SDC := constraints/tsu_func.sdc
 ifeq ($(CHECK_STAGE),l4)
 CHECK_FLOW_DIR := $(BUILD)/tsu_l4
 CHECK_DB_STAGE := final
@@ -27,6 +29,14 @@ CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
 CHECK_REVISION := tsu_l4p_lp
 CHECK_SETTINGS := flow/settings_tsu_l4p_lp.tcl
 CHECK_SRAMS := 14
+else ifeq ($(CHECK_STAGE),l4p-lp-hs)
+CHECK_FLOW_DIR := $(BUILD)/tsu_l4p_lp_hs
+CHECK_DB_STAGE := final
+CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
+CHECK_REVISION := tsu_l4p_lp_hs
+CHECK_SETTINGS := flow/settings_tsu_l4p_lp_hs.tcl
+CHECK_SRAMS := 14
+CHECK_FUNC_SDC := constraints/tsu_hs_func.sdc
 else
 CHECK_FLOW_DIR := $(BUILD)/tsu
 CHECK_DB_STAGE := $(CHECK_STAGE)
@@ -120,6 +130,8 @@ scan-tables:
 	cp $(BUILD)/tsu_l4p/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p.txt
 	$(MAKE) --no-print-directory CHECK_STAGE=l4p-lp $(BUILD)/tsu_l4p_lp/checks/scan_shift.txt
 	cp $(BUILD)/tsu_l4p_lp/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p_lp.txt
+	$(MAKE) --no-print-directory CHECK_STAGE=l4p-lp-hs $(BUILD)/tsu_l4p_lp_hs/checks/scan_shift.txt
+	cp $(BUILD)/tsu_l4p_lp_hs/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p_lp_hs.txt
 
 # Floorplan and scan check of the derivative tsu_l4p_lp
 # This file is read before the flow's, so it names the build folder itself. The derivative keeps tsu_l4p's
@@ -131,6 +143,15 @@ SCAN_SHIFT_CYCLES_L4P_LP := 682
 check-floorplan-l4p-lp: $(FLOORPLAN_L4P_LP_DIR)/final/tsu.odb
 	FLOORPLAN_DEF=$(FLOORPLAN_L4P_LP_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOORPLAN_L4P_LP_DIR)/final/tsu.def \
 		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP) FLOW_SETTINGS=flow/settings_tsu_l4p_lp.tcl \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Floorplan and scan check of the speed grade tsu_l4p_lp_hs, which keeps tsu_l4p_lp's flops, chains and outline
+FLOORPLAN_L4P_LP_HS_DIR := $(BUILD)/tsu_l4p_lp_hs
+
+.PHONY: check-floorplan-l4p-lp-hs
+check-floorplan-l4p-lp-hs: $(FLOORPLAN_L4P_LP_HS_DIR)/final/tsu.odb
+	FLOORPLAN_DEF=$(FLOORPLAN_L4P_LP_HS_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOORPLAN_L4P_LP_HS_DIR)/final/tsu.def \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP) FLOW_SETTINGS=flow/settings_tsu_l4p_lp_hs.tcl \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Control outputs after both resets, from all-X
@@ -166,8 +187,9 @@ $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export CHECKS_DIR := $
 $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export RESULTS_DIR := $(CHECK_FLOW_DIR)
 $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export REPORTS_DIR := $(CHECK_FLOW_DIR)/reports
 $(CHECKS_DIR)/clock_skew.txt $(CHECKS_DIR)/b0_margin.txt: export FLOW_SETTINGS := $(CHECK_SETTINGS)
+$(CHECKS_DIR)/clock_skew.txt: export FUNC_SDC := $(CHECK_FUNC_SDC)
 
-$(CHECKS_DIR)/clock_skew.txt: $(CHECK_DB) scripts/clock_report.tcl constraints/tsu_func.sdc
+$(CHECKS_DIR)/clock_skew.txt: $(CHECK_DB) scripts/clock_report.tcl $(CHECK_FUNC_SDC)
 	@rm -f $@
 	@mkdir -p $(@D)
 	-CHECK_STAGE=$(CHECK_DB_STAGE) SRAM_COUNT=$(CHECK_SRAMS) timeout $(CHECK_SECONDS) $(PNR_CHECK_CMD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report.log
@@ -254,12 +276,20 @@ proof-l4p-lp-mutant27: b0-rtl
 	@echo "proof-l4p-lp-mutant27: the outputs match under the premise, and the mutant parts from the design without it"
 
 # Each SRAM clock pin's lead on the registers' mean, late at SS and early at FF, with the worst hold slack at the
-# SRAM's inputs at FF, for tsu_l4p and tsu_l4p_lp
+# SRAM's inputs at FF, for tsu_l4p, tsu_l4p_lp and tsu_l4p_lp_hs
+SRAM_TABLE_REVISIONS := tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs
+SRAM_TABLE_HS := $(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt
+
 .PHONY: sram-clock-tables
-sram-clock-tables: $(BUILD)/tsu_l4p/checks/sram_clock_table.txt $(BUILD)/tsu_l4p_lp/checks/sram_clock_table.txt
+sram-clock-tables: $(SRAM_TABLE_REVISIONS:%=$(BUILD)/%/checks/sram_clock_table.txt)
+
+# functional constraints of each revision
+$(filter-out $(SRAM_TABLE_HS),$(SRAM_TABLE_REVISIONS:%=$(BUILD)/%/checks/sram_clock_table.txt)): constraints/tsu_func.sdc
+$(SRAM_TABLE_HS): constraints/tsu_hs_func.sdc
+$(SRAM_TABLE_HS): export FUNC_SDC := constraints/tsu_hs_func.sdc
 
 # The layout is not a prerequisite, so that the table never starts the flow.
-$(BUILD)/%/checks/sram_clock_table.txt: scripts/sram_clock_table.tcl constraints/tsu_func.sdc flow-force
+$(BUILD)/%/checks/sram_clock_table.txt: scripts/sram_clock_table.tcl flow-force
 	@test -f $(BUILD)/$*/final/tsu.odb || { echo "sram-clock-tables: no final layout in $(BUILD)/$*"; exit 1; }
 	@mkdir -p $(@D)
 	RESULTS_DIR=$(BUILD)/$* REPORTS_DIR=$(@D) FLOW_SETTINGS=flow/settings_$*.tcl TABLE_FILE=$@.new SRAM_COUNT=14 \

@@ -1,10 +1,11 @@
-# Sign-off of A0, B0 and the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp from a clean checkout
+# Sign-off of A0, B0, the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp and the speed grade tsu_l4p_lp_hs from a clean
+# checkout
 
 SIGNOFF_THREADS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff signoff-ab signoff-a0 signoff-b0 signoff-l4 signoff-l4p signoff-l4-lp signoff-l4p-lp signoff-handoff \
-	b0-synth
+.PHONY: signoff signoff-ab signoff-a0 signoff-b0 signoff-l4 signoff-l4p signoff-l4-lp signoff-l4p-lp signoff-l4p-hs \
+	signoff-l4p-lp-hs signoff-handoff b0-synth
 
 # Run the sign-off command with the release bars and accept only SIGNOFF PASS
 # Arguments: configuration and output folder. The exit status goes through a file because the output is shown
@@ -21,16 +22,19 @@ define signoff_release
 endef
 
 # Three tracks, each sign-off run on five threads: A0 and then B0, which is edited from A0's database, tsu_l4 and
-# then tsu_l4p_lp, and tsu_l4p. The hand-off views and reports of all five follow.
-# tsu_l4p_lp waits for tsu_l4 rather than taking a fourth track, so that no more than three sign-off runs share
-# the machine's memory at any time, as in the releases so far. In release 1.2.1 the tsu_l4 track ended about 26
-# minutes before B0's, which leaves room for most of tsu_l4p_lp's run.
+# then tsu_l4p_lp, and tsu_l4p and then tsu_l4p_lp_hs. The hand-off views and reports of all six follow.
+# tsu_l4p_lp and tsu_l4p_lp_hs each wait for a revision rather than take a track of their own, so that no more than
+# three sign-off runs share the machine's memory at any time, as in the releases so far. In release 1.2.1 the
+# tsu_l4 track ended about 26 minutes before B0's, which leaves room for most of tsu_l4p_lp's run. In release 1.3
+# the tsu_l4p track ended first, about 21 minutes before B0's and 27 minutes before tsu_l4p_lp's, so the speed
+# grade follows tsu_l4p.
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-ab signoff-l4-lp signoff-l4p SIGNOFF_THREADS=5 \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-ab signoff-l4-lp signoff-l4p-hs SIGNOFF_THREADS=5 \
 		|| exit 1; \
 	$(MAKE) --no-print-directory signoff-handoff || exit 1; \
-	echo "signoff: A0, B0, tsu_l4, tsu_l4p, tsu_l4p_lp and their hand-off views passed in $$(( $$(date +%s) - start )) s"
+	echo "signoff: A0, B0, tsu_l4, tsu_l4p, tsu_l4p_lp, tsu_l4p_lp_hs and their hand-off views passed in" \
+		"$$(( $$(date +%s) - start )) s"
 
 signoff-ab:
 	$(MAKE) --no-print-directory signoff-a0
@@ -39,6 +43,10 @@ signoff-ab:
 signoff-l4-lp:
 	$(MAKE) --no-print-directory signoff-l4
 	$(MAKE) --no-print-directory signoff-l4p-lp
+
+signoff-l4p-hs:
+	$(MAKE) --no-print-directory signoff-l4p
+	$(MAKE) --no-print-directory signoff-l4p-lp-hs
 
 # A0: the flow, the sign-off command and the own checks
 signoff-a0: finish
@@ -92,11 +100,27 @@ signoff-l4p-lp:
 	@echo "signoff: tsu_l4p_lp, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp
 	$(MAKE) --no-print-directory check-floorplan-l4p-lp l4p-lp-equiv compare-l4p-lp compare-l4p-lp-bad \
-		proof-l4p-lp-mutant27 bench-l4p-lp-premise sram-clock-tables
+		proof-l4p-lp-mutant27 bench-l4p-lp-premise $(BUILD)/tsu_l4p/checks/sram_clock_table.txt \
+		$(BUILD)/tsu_l4p_lp/checks/sram_clock_table.txt
 
-# Hand-off views and reports of all five
+# The speed grade tsu_l4p_lp_hs: its flow, the sign-off command, the own checks, the equivalence and the port
+# comparison with tsu_l4p
+# Each run writes only its own SRAM clock table, because the speed grade's layout is built on another track and
+# may not stand when tsu_l4p_lp's checks run.
+signoff-l4p-lp-hs:
+	@echo "signoff: tsu_l4p_lp_hs, tsu_l4p_lp at 1.30 GHz, and its layout in tsu_l4p's outline and pins"
+	$(MAKE) --no-print-directory b0-rtl
+	$(MAKE) --no-print-directory l4p-lp-hs-finish
+	@echo "signoff: tsu_l4p_lp_hs, every check of the sign-off command"
+	$(call signoff_release,signoff/tsu_l4p_lp_hs.toml,$(SIGNOFF_DIR)/release_tsu_l4p_lp_hs)
+	@echo "signoff: tsu_l4p_lp_hs, the project's own checks"
+	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp-hs
+	$(MAKE) --no-print-directory check-floorplan-l4p-lp-hs l4p-lp-hs-equiv compare-l4p-lp-hs compare-l4p-lp-hs-bad \
+		$(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt
+
+# Hand-off views and reports of all six
 signoff-handoff:
-	@echo "signoff: hand-off views and reports of A0, B0, tsu_l4, tsu_l4p and tsu_l4p_lp"
-	$(MAKE) --no-print-directory views views-check abstract-check-l4p-lp
+	@echo "signoff: hand-off views and reports of A0, B0, tsu_l4, tsu_l4p, tsu_l4p_lp and tsu_l4p_lp_hs"
+	$(MAKE) --no-print-directory views views-check abstract-check-l4p-lp abstract-check-l4p-lp-hs
 	$(MAKE) --no-print-directory spare-map-check b0-xor-report-check
 	$(MAKE) --no-print-directory power-report

@@ -1,8 +1,9 @@
-# Hand-off views of A0, B0 and the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp, and their checks
+# Hand-off views of A0, B0, the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp and the speed grade tsu_l4p_lp_hs, and
+# their checks
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/views-check
-VIEWS_REVISIONS := a0 b0 tsu_l4 tsu_l4p tsu_l4p_lp
+VIEWS_REVISIONS := a0 b0 tsu_l4 tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
@@ -14,18 +15,34 @@ VIEWS_SOURCE_b0 := $(BUILD)/tsu/b0
 VIEWS_SOURCE_tsu_l4 := $(BUILD)/tsu_l4/final
 VIEWS_SOURCE_tsu_l4p := $(BUILD)/tsu_l4p/final
 VIEWS_SOURCE_tsu_l4p_lp := $(BUILD)/tsu_l4p_lp/final
+VIEWS_SOURCE_tsu_l4p_lp_hs := $(BUILD)/tsu_l4p_lp_hs/final
 VIEWS_NAME_a0 := tsu
 VIEWS_NAME_b0 := tsu
 VIEWS_NAME_tsu_l4 := tsu_l4
 VIEWS_NAME_tsu_l4p := tsu_l4p
 VIEWS_NAME_tsu_l4p_lp := tsu_l4p_lp
+VIEWS_NAME_tsu_l4p_lp_hs := tsu_l4p_lp_hs
 VIEWS_SETTINGS_tsu_l4 := flow/settings_tsu_l4.tcl
 VIEWS_SETTINGS_tsu_l4p := flow/settings_tsu_l4p.tcl
 VIEWS_SETTINGS_tsu_l4p_lp := flow/settings_tsu_l4p_lp.tcl
+VIEWS_SETTINGS_tsu_l4p_lp_hs := flow/settings_tsu_l4p_lp_hs.tcl
 views_files = $(1).gds $(1).lef $(1).v $(1)_sim.v $(1).spef $(VIEWS_MODES:%=$(1)_%.sdc) $(VIEWS_CORNERS:%=$(1)_%.lib)
 
 # Environment of the router on a revision's layout, as its layout stages had it
 views_env = $(call flow_env,$(patsubst %/,%,$(dir $(VIEWS_SOURCE_$(1)))),$(VIEWS_SETTINGS_$(1)))
+
+# Constraints of each mode and of the timing models
+# A revision at other clocks names its own files here. Only those are passed to the scripts, whose defaults are
+# the files of the released revisions, so that their commands and stamps stay as they were.
+VIEWS_MODE_SDC_tsu_l4p_lp_hs_func := constraints/tsu_hs_func.sdc
+VIEWS_TIMING_SDC_tsu_l4p_lp_hs := constraints/tsu_hs_views.sdc
+views_mode_sdc = $(or $(VIEWS_MODE_SDC_$(1)_$(2)),constraints/tsu_$(2).sdc)
+views_timing_sdc = $(or $(VIEWS_TIMING_SDC_$(1)),constraints/tsu_views.sdc)
+views_func_sdc = $(call views_mode_sdc,$(1),func)
+views_mode_env = $(if $(VIEWS_MODE_SDC_$(1)_$(2)), VIEW_MODE_SDC=$(VIEWS_MODE_SDC_$(1)_$(2)))
+views_timing_env = $(if $(VIEWS_TIMING_SDC_$(1)), VIEW_TIMING_SDC=$(VIEWS_TIMING_SDC_$(1)))
+views_func_env = $(if $(VIEWS_MODE_SDC_$(1)_func), FUNC_SDC=$(VIEWS_MODE_SDC_$(1)_func))
+views_block_env = $(call views_func_env,$(1))$(if $(VIEWS_TIMING_SDC_$(1)), VIEWS_SDC=$(VIEWS_TIMING_SDC_$(1)))
 
 VIEWS_LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 VIEWS_SDC_HELPER := /opt/signoff/sdc.tcl
@@ -75,12 +92,12 @@ endef
 # Constraints of one mode as applied to the final layout: revision, layout folder, file name, settings overlay, mode
 define views_mode
 $(VIEWS_DIR)/$(1)/constraints_$(5).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/$(3).spef flow/views.tcl \
-		flow/settings.tcl $(4) constraints/tsu_$(5).sdc $(VIEWS_SDC_HELPER) \
+		flow/settings.tcl $(4) $(call views_mode_sdc,$(1),$(5)) $(VIEWS_SDC_HELPER) \
 		$(foreach corner,$(VIEWS_CORNERS),$(call views_libraries,$(corner))) flow-force
-	$$(call write_stamp,$(call views_env,$(1)) $$(PNR_CMD) constraints $(5) $(3))
+	$$(call write_stamp,$(call views_env,$(1))$(call views_mode_env,$(1),$(5)) $$(PNR_CMD) constraints $(5) $(3))
 
 $(VIEWS_DIR)/$(1)/$(3)_$(5).sdc: $(VIEWS_DIR)/$(1)/constraints_$(5).sha256
-	$$(call run_logged,$(call views_env,$(1)) VIEW_STEP=constraints VIEW_MODE=$(5) VIEW_NAME=$(3) VIEW_SOURCE=$(2) \
+	$$(call run_logged,$(call views_env,$(1))$(call views_mode_env,$(1),$(5)) VIEW_STEP=constraints VIEW_MODE=$(5) VIEW_NAME=$(3) VIEW_SOURCE=$(2) \
 		VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,constraints_$(5))
 endef
 
@@ -91,11 +108,11 @@ endef
 # Hold at a long input wire then reads pessimistic in a top, by up to 45 ps at SS.
 define views_corner
 $(VIEWS_DIR)/$(1)/timing_$(5).sha256: $(VIEWS_DIR)/$(1)/source.sha256 $(VIEWS_DIR)/$(1)/$(3).spef flow/views.tcl \
-		flow/settings.tcl $(4) constraints/tsu_views.sdc $(VIEWS_SDC_HELPER) $(call views_libraries,$(5)) flow-force
-	$$(call write_stamp,$(call views_env,$(1)) $$(PNR_CMD) timing $(5) $(3))
+		flow/settings.tcl $(4) $(call views_timing_sdc,$(1)) $(VIEWS_SDC_HELPER) $(call views_libraries,$(5)) flow-force
+	$$(call write_stamp,$(call views_env,$(1))$(call views_timing_env,$(1)) $$(PNR_CMD) timing $(5) $(3))
 
 $(VIEWS_DIR)/$(1)/$(3)_$(5).lib: $(VIEWS_DIR)/$(1)/timing_$(5).sha256
-	$$(call run_logged,$(call views_env,$(1)) VIEW_STEP=timing VIEW_CORNER=$(5) VIEW_NAME=$(3) VIEW_SOURCE=$(2) \
+	$$(call run_logged,$(call views_env,$(1))$(call views_timing_env,$(1)) VIEW_STEP=timing VIEW_CORNER=$(5) VIEW_NAME=$(3) VIEW_SOURCE=$(2) \
 		VIEW_DIR=$$(@D) $$(PNR_CMD) flow/views.tcl,timing_$(5))
 endef
 
@@ -140,9 +157,9 @@ $(VIEWS_CHECK_DIR)/$(1)/spef.txt: $(VIEWS_DIR)/$(1)/$(3).v $(VIEWS_DIR)/$(1)/$(3
 
 # Port slack of the views in a top against the block's own
 $(VIEWS_CHECK_DIR)/$(1)/timing.txt: $(VIEWS_CORNERS:%=$(VIEWS_CHECK_DIR)/$(1)/top_%.txt) scripts/check_views_timing.py \
-		constraints/tsu_func.sdc
+		$(call views_func_sdc,$(1))
 	@rm -f $$@
-	-python3 scripts/check_views_timing.py --corners $(VIEWS_CORNERS) --folder $$(@D) --sdc constraints/tsu_func.sdc \
+	-python3 scripts/check_views_timing.py --corners $(VIEWS_CORNERS) --folder $$(@D) --sdc $(call views_func_sdc,$(1)) \
 		--label $(1) --result $$@ 2>&1 | tee $$(@D)/timing.log
 	@test -s $$@ || echo "timing FAIL not_run" > $$@
 
@@ -152,17 +169,17 @@ endef
 # Port slack of one corner, in the block and in the top: revision, layout folder, file name, settings overlay, corner
 define views_check_corner
 $(VIEWS_CHECK_DIR)/$(1)/block_$(5).txt: $(VIEWS_DIR)/$(1)/source.sha256 scripts/check_views_block.tcl flow/settings.tcl $(4) \
-		constraints/tsu_func.sdc constraints/tsu_views.sdc $(VIEWS_SDC_HELPER)
+		$(call views_func_sdc,$(1)) $(call views_timing_sdc,$(1)) $(VIEWS_SDC_HELPER)
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	-$(call views_env,$(1)) CHECK_LAYOUT=$(2) CHECK_CORNER=$(5) CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) \
+	-$(call views_env,$(1))$(call views_block_env,$(1)) CHECK_LAYOUT=$(2) CHECK_CORNER=$(5) CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) \
 		$$(PNR_CMD) scripts/check_views_block.tcl > $$(@D)/block_$(5).log 2>&1
 	@grep '^check_views_block' $$(@D)/block_$(5).log
 
 $(VIEWS_CHECK_DIR)/$(1)/top_$(5).txt: $(VIEWS_CHECK_DIR)/$(1)/block_$(5).txt $(VIEWS_DIR)/$(1)/$(3).lef \
-		$(VIEWS_DIR)/$(1)/$(3)_$(5).lib scripts/check_views_top.tcl constraints/tsu_func.sdc $(VIEWS_SDC_HELPER)
+		$(VIEWS_DIR)/$(1)/$(3)_$(5).lib scripts/check_views_top.tcl $(call views_func_sdc,$(1)) $(VIEWS_SDC_HELPER)
 	@rm -f $$@
-	-PLATFORM_DIR=$(PLATFORM_DIR) CHECK_VIEWS=$(VIEWS_DIR)/$(1) CHECK_NAME=$(3) CHECK_CORNER=$(5) CHECK_BLOCK=$$< \
+	-PLATFORM_DIR=$(PLATFORM_DIR)$(call views_func_env,$(1)) CHECK_VIEWS=$(VIEWS_DIR)/$(1) CHECK_NAME=$(3) CHECK_CORNER=$(5) CHECK_BLOCK=$$< \
 		CHECK_WORK=$$(@D) CHECK_OUTPUT=$$@ timeout $(VIEWS_CHECK_SECONDS) openroad -threads 4 -no_init -no_splash -exit \
 		scripts/check_views_top.tcl > $$(@D)/top_$(5).log 2>&1
 	@grep '^check_views_top' $$(@D)/top_$(5).log
@@ -245,3 +262,30 @@ abstract-check-l4p-lp-bad: $(ABSTRACT_REFERENCE) $(ABSTRACT_LP) scripts/compare_
 			&& grep -q '^compare_abstracts: FAIL, 1 differences' $(ABSTRACT_BAD_DIR)/compare.log; then \
 		echo "abstract-check-l4p-lp-bad: the comparison failed on the moved pin req_valid, as it must"; \
 	else echo "abstract-check-l4p-lp-bad: the comparison missed the moved pin (exit status $$status)"; exit 1; fi
+
+# Abstract of the speed grade tsu_l4p_lp_hs against tsu_l4p's, for the same reason
+ABSTRACT_HS := $(VIEWS_DIR)/tsu_l4p_lp_hs/tsu_l4p_lp_hs.lef
+ABSTRACT_HS_BAD_DIR := $(VIEWS_CHECK_DIR)/abstract_hs_bad
+
+.PHONY: abstract-check-l4p-lp-hs abstract-check-l4p-lp-hs-bad
+abstract-check-l4p-lp-hs: $(ABSTRACT_REFERENCE) $(ABSTRACT_HS) scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_HS)
+
+# Show that the comparison fails on the speed grade's abstract with the same pin shape moved
+abstract-check-l4p-lp-hs-bad: $(ABSTRACT_REFERENCE) $(ABSTRACT_HS) scripts/compare_abstracts.py
+	@rm -rf $(ABSTRACT_HS_BAD_DIR)
+	@mkdir -p $(ABSTRACT_HS_BAD_DIR)
+	awk '$$1 == "PIN" && $$2 == "req_valid" { pin = 1 } \
+		pin && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.216); $$4 = sprintf("%.3f", $$4 + 0.216); moved = 1 } \
+		{ print } pin && $$1 == "END" && $$2 == "req_valid" { pin = 0 }' \
+		$(ABSTRACT_HS) > $(ABSTRACT_HS_BAD_DIR)/pin_moved.lef
+	@! cmp -s $(ABSTRACT_HS) $(ABSTRACT_HS_BAD_DIR)/pin_moved.lef \
+		|| { echo "abstract-check-l4p-lp-hs-bad: the copy is unchanged"; exit 1; }
+	@diff $(ABSTRACT_HS) $(ABSTRACT_HS_BAD_DIR)/pin_moved.lef || true
+	@status=0; python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ABSTRACT_HS_BAD_DIR)/pin_moved.lef \
+		> $(ABSTRACT_HS_BAD_DIR)/compare.log 2>&1 || status=$$?; \
+	cat $(ABSTRACT_HS_BAD_DIR)/compare.log; \
+	if [ $$status = 1 ] && grep -q '^compare_abstracts: FAIL pin req_valid:' $(ABSTRACT_HS_BAD_DIR)/compare.log \
+			&& grep -q '^compare_abstracts: FAIL, 1 differences' $(ABSTRACT_HS_BAD_DIR)/compare.log; then \
+		echo "abstract-check-l4p-lp-hs-bad: the comparison failed on the moved pin req_valid, as it must"; \
+	else echo "abstract-check-l4p-lp-hs-bad: the comparison missed the moved pin (exit status $$status)"; exit 1; fi

@@ -5,6 +5,8 @@ set platform_dir $::env(PLATFORM_DIR)
 set layout_dir $::env(CHECK_LAYOUT)
 set corner $::env(CHECK_CORNER)
 set output_file $::env(CHECK_OUTPUT)
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/tsu_func.sdc"}]
+set views_sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "constraints/tsu_views.sdc"}]
 file delete $output_file
 
 if {[catch {
@@ -34,21 +36,21 @@ if {[catch {
     # Check that the views' SDC is the functional one without its driving cells
     set driver_lines {}
     set plain_lines {}
-    foreach line [split [read [open constraints/tsu_func.sdc]] \n] {
+    foreach line [split [read [open $func_sdc]] \n] {
         if {[string match {set_driving_cell *} $line]} { lappend driver_lines $line; continue }
         if {[string trim $line] ne "" && ![string match #* [string trim $line]]} { lappend plain_lines $line }
     }
     set view_lines {}
-    foreach line [split [read [open constraints/tsu_views.sdc]] \n] {
+    foreach line [split [read [open $views_sdc]] \n] {
         if {[string trim $line] ne "" && ![string match #* [string trim $line]]} { lappend view_lines $line }
     }
     if {$plain_lines ne $view_lines || [llength $driver_lines] == 0} {
-        error "constraints/tsu_views.sdc is not constraints/tsu_func.sdc without its set_driving_cell lines"
+        error "$views_sdc is not $func_sdc without its set_driving_cell lines"
     }
 
     # Apply the functional constraints and note the register that each clock's port budgets count from
     set ::clock_tree_built 1
-    read_sdc constraints/tsu_func.sdc
+    read_sdc $func_sdc
     set_propagated_clock [all_clocks]
     set out [open $output_file.new w]
     foreach clock {clk_core clk_axi} {

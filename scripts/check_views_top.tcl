@@ -7,6 +7,7 @@ set corner $::env(CHECK_CORNER)
 set block_file $::env(CHECK_BLOCK)
 set work_dir $::env(CHECK_WORK)
 set output_file $::env(CHECK_OUTPUT)
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/tsu_func.sdc"}]
 file delete $output_file
 
 if {[catch {
@@ -98,7 +99,7 @@ if {[catch {
 
     # Apply the block's port budgets, drivers and loads to the top's ports
     # The views' arcs already hold the block's derates, so the top takes none.
-    source constraints/tsu_func.sdc
+    source $func_sdc
     unset_timing_derate
     set_propagated_clock [all_clocks]
     sta::set_analysis_type_cmd on_chip_variation

@@ -4,6 +4,7 @@ set stage $::env(CHECK_STAGE)
 set result_file $::env(CHECKS_DIR)/clock_skew.txt
 set report_file $::env(CHECKS_DIR)/clock_report.rpt
 set match_limit 30.0
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/tsu_func.sdc"}]
 file delete $result_file
 
 proc write_result {status figure} {
@@ -45,7 +46,7 @@ if {[catch {
     puts "clock_report: loading the $stage database"
     load_design $stage
     set ::clock_tree_built 1
-    read_sdc constraints/tsu_func.sdc
+    read_sdc $func_sdc
     set_propagated_clock [all_clocks]
 
     # Extract the routed wires, or estimate them before routing

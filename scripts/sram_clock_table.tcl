@@ -1,13 +1,14 @@
 # SRAM clock pins against the registers
 
 set table_file $::env(TABLE_FILE)
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/tsu_func.sdc"}]
 file delete $table_file
 
 source flow/setup.tcl
 puts "sram_clock_table: loading the final database of $::env(RESULTS_DIR)"
 load_design final
 set ::clock_tree_built 1
-read_sdc constraints/tsu_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 extract_routed $platform_dir/rcx_patterns.rules
 
