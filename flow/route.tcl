@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 
 # Route globally
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -verbose
 
 # Repair on the global routes, then route again where cells moved

@@ -77,6 +77,8 @@ set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 
+# Layers whose global-route capacity is reserved otherwise than the 0.25 of the others, as layer and share (none in A0)
+set ::env(ROUTE_LAYER_ADJUSTMENTS) {}
 # Write where the global route after repair overflows, gcell edge by edge (off in A0)
 set ::env(ROUTE_CONGESTION_REPORT) 0
 

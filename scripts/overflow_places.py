@@ -43,14 +43,14 @@ def main():
     macros = read_macros(args.def_file)
     width, height = args.macro_size
     places = collections.defaultdict(list)
-    for kind, sources, capacity, usage, _, x0, y0, x1, y1 in edges:
+    for kind, sources, capacity, usage, congestion, x0, y0, x1, y1 in edges:
         x = (float(x0) + float(x1)) / 2
         y = (float(y0) + float(y1)) / 2
         place = "between macros or in the core rows"
         for name, left, bottom in macros:
             if left <= x <= left + width and bottom <= y <= bottom + height:
                 place = f"over {name}"
-        places[(place, kind)].append((x, y, int(usage) - int(capacity)))
+        places[(place, kind)].append((x, y, int(congestion)))
 
     total = sum(over for entries in places.values() for _, _, over in entries)
     print(f"# {len(edges)} overflowing gcell edges, {total} tracks over capacity, from {args.report}")
