@@ -9,6 +9,7 @@ import sys
 import textwrap
 
 CLOCK_HZ = 1.188e9
+FAST_CLOCK_HZ = 1.30e9
 LAYER_RATE = 3840 * 2160 * 120
 FILL_BEATS = 12
 LOOKAHEAD_BEAT_WAIT = 4
@@ -215,6 +216,25 @@ def floor_lines(runs):
     return lines
 
 
+def fast_grade_lines(runs):
+    rows = [("order", "N", "Msamples/s", "of 995.3M", "met")]
+    for run in (run for run in runs if run["derivative"] == "tsu_l4p"):
+        rate = FAST_CLOCK_HZ * run["samples"] / run["cycles"]
+        rows.append((run["order"], str(run["latency"]), f"{rate / 1e6:.1f}", f"{100 * rate / LAYER_RATE:.1f}%",
+                     "yes" if rate >= LAYER_RATE else "no"))
+    if len(rows) == 1:
+        return []
+    return [
+        "",
+        "At 1.30 GHz (tsu_l4p_lp_hs)",
+        "",
+        "tsu_l4p_lp_hs shows the function of tsu_l4p at its ports in every clk_core cycle, so a frame takes "
+        "the cycles of the tsu_l4p runs above at the faster clock.",
+        f"Million samples a second at {FAST_CLOCK_HZ / 1e9:.2f} GHz, and percent of a full-screen 4K120 layer:",
+        "",
+    ] + layout(rows)
+
+
 def wrap(line):
     if len(line) <= WIDTH or "  " in line.strip():
         return line
@@ -326,6 +346,7 @@ def main():
     lines += table(runs)
     lines += ["", "Analytic floor", ""]
     lines += floor_lines(runs)
+    lines += fast_grade_lines(runs)
 
     text = "\n".join(wrap(line) for line in lines) + "\n"
     print(text, end="")
