@@ -25,6 +25,9 @@ it.
 R36 to R39 came from a review of the plan of the derivative ``tsu_l4p_lp``,
 which gates the clocks of ``tsu_l4p`` for power, and are listed in section
 Derivative tsu_l4p_lp below.
+R40 to R44 came from a review of the plan of the speed grade
+``tsu_l4p_lp_hs``, which closes ``tsu_l4p_lp`` at 1.30 GHz, and are listed in
+section Derivative tsu_l4p_lp_hs below.
 
 Each finding below names the bench run, script or run record that covers it.
 The trial B0 run (run record "Run 12: trial B0 run"), the B0 testbench runs
@@ -475,3 +478,92 @@ holds the fixes.
        cycle is added before a read.
      - setup paths that end at the enable pins of the SRAM gates, in the
        sign-off timing report of ``tsu_l4p_lp``
+
+Derivative tsu_l4p_lp_hs
+========================
+
+The review of ``tsu_l4p_lp_hs`` recomputed the periods, the port budgets,
+the stage budgets and the power goal against the drafted limits, the SRAM
+Liberty, the locked bench's clock and the released power and clock figures.
+Besides the five findings below, every case it tried passed: the periods,
+the bench's clock of 769 ps and its figures counted in cycles, the 18-cycle
+hit latency, the SRAM read and input paths, the enables of the SRAM gates,
+scan shift, static IR drop and the share of the AXI4-Lite paths.
+"Kemnay-TSU specification", section Derivative tsu_l4p_lp_hs, holds the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R40
+     - The starting count of 439 failing endpoints was taken on the layout
+       of ``tsu_l4p``, with a single threshold of 72.5 ps. It left out the
+       enables of the 61 gates that ``tsu_l4p_lp`` added, whose clocks
+       arrive up to 100 ps early, and the SRAM pins whose lead moved (C1 is
+       26.9 ps worse than in ``tsu_l4p``), and it charged the clk_axi paths
+       72.5 ps where they lose 145 ps.
+     - medium
+     - The count is taken on the signed-off layout of ``tsu_l4p_lp``
+       (release 1.3) with its sign-off parasitics and its own constraints at
+       the new clocks. It gives 588 failing endpoints, worst -54.8 ps,
+       listed by class.
+     - the endpoint table by class of the derivative's first placement in
+       its run record, counted the same way (``scripts/endpoint_classes.tcl``)
+   * - R41
+     - A single stage budget of 650 ps did not hold for gate enables or for
+       paths whose common clock point lies near the root. An enable path of
+       600 ps passes that budget but fails by about 83 ps, because the
+       gate's setup is about 50 ps and its clock arrives about 100 ps early.
+       A path whose common point is near the root pays about 30 ps of OCV,
+       not 15 ps. The worst paths were also measured from the clock (700 to
+       765 ps, clock to output included) and compared with a budget for
+       logic alone.
+     - medium
+     - Four budgets: register to register at 620 to 650 ps by where the
+       common point lies, gate enables about 520 ps, SRAM-launched paths
+       about 460 ps, and port paths. The worst register paths are about
+       55 ps of logic too long.
+     - stage budgets in the specification, and the gate-enable and register
+       endpoints of the derivative's sign-off timing report
+   * - R42
+     - The draft limits scaled the input and output delays by 769.2/841.7
+       (340 ps became 310.8 ps). A neighbour that keeps its stated 340 ps
+       then overlaps the block, 340 + (769.2 - 310.8) = 798.4 ps in a
+       769.2 ps cycle, and on AXI4-Lite 840 + 770.7 = 1610.7 ps in
+       1538.4 ps.
+     - medium
+     - The limits keep the requirements' delays of 340, 380, 420 and 840 ps,
+       which are the neighbours' logic and wire and do not shorten with the
+       clock.
+     - port budget items of the derivative's sign-off run
+   * - R43
+     - The power goal leaves little room, and attempts were to be judged by
+       timing alone. ``tsu_l4p_lp`` unchanged at 1.30 GHz takes about
+       80.2 mW against the goal of 83.4 mW, so 3.2 mW must pay for faster
+       arithmetic, more SLVT, sizing and hold buffers. In the clock tree
+       trials of release 1.3, a tree 30 ps later raised the repair's power
+       estimate by 3.4 to 8.3 mW.
+     - medium
+     - The goal stays. The 3.2 mW are split by part (data path 2.0 mW, clock
+       tree 0.7 mW, hold buffers and front end 0.5 mW), and every attempt is
+       also judged by a power estimate with the workload's activity.
+     - the table of attempts with their power by part in the run record of
+       the speed grade, and the power goal of its sign-off run
+   * - R44
+     - The accumulator is a loop, so retiming cannot shorten it. Its running
+       sum takes the previous sum and one weighted probe in every cycle, and
+       moving the multiply back only loads the filter's second stage, which
+       fails as well.
+     - low
+     - The running sum is kept in carry-save form, and its carry-propagate
+       add moves to the stage that takes the finished sum. No cycle is added
+       at the ports.
+     - accumulator endpoints in the derivative's timing reports, and the
+       port comparison with ``tsu_l4p`` in all twelve runs (``make
+       compare-l4p-lp-hs``)

@@ -12,13 +12,15 @@ Clocks
 ======
 
 The block takes clk_core at 1.188 GHz (841.7 ps) and clk_axi at 594 MHz
-(1683.4 ps). clk_axi must be clk_core divided by two, generated outside the
-block, with every rising edge of clk_axi aligned to a rising edge of clk_core
-at the block's pins. The two clocks are synchronous and every path between
-them is timed with the edges aligned at the pins, so any skew between the two
-clock pins adds directly to those paths. Route both clocks from the divider
-with matched delay. Inside the block the clk_axi insertion delay is matched to
-that of clk_core within 30 ps over the register region.
+(1683.4 ps), except the speed grade ``tsu_l4p_lp_hs``, which runs faster
+(section Speed grade tsu_l4p_lp_hs). clk_axi must be clk_core divided by two,
+generated outside the block, with every rising edge of clk_axi aligned to a
+rising edge of clk_core at the block's pins. The two clocks are synchronous
+and every path between them is timed with the edges aligned at the pins, so
+any skew between the two clock pins adds directly to those paths. Route both
+clocks from the divider with matched delay. Inside the block the clk_axi
+insertion delay is matched to that of clk_core within 30 ps over the register
+region.
 
 In scan shift both clocks run at 200 MHz (5 ns). Each scan chain holds flops
 of one clock domain only, so the two shift clocks need not be aligned.
@@ -243,10 +245,12 @@ and IR drop figures are estimates.
 Hand-off views
 ==============
 
-``make views`` builds the views of both revisions into ``build/views/a0/``
-and ``build/views/b0/`` from their final layouts, and ``make views-check``
-reads each one with the tool that uses it. ``make signoff`` builds and checks
-them too. The hand-off reports in ``handoff/`` are committed.
+``make views`` builds the views of A0 and B0 into ``build/views/a0/`` and
+``build/views/b0/``, and those of each later revision into a folder named
+for it (given in its section), from their final layouts.
+``make views-check`` reads each one with the tool that uses it.
+``make signoff`` builds and checks them too. The hand-off reports in
+``handoff/`` are committed.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +496,37 @@ only.
 ``make views`` writes its views into ``build/views/tsu_l4p_lp/`` under its
 own name (``tsu_l4p_lp.gds``, ``tsu_l4p_lp.lef``, ``tsu_l4p_lp_SS.lib`` and so
 on, as for ``tsu_l4p``), each with the cell ``tsu``.
+
+Speed grade tsu_l4p_lp_hs
+=========================
+
+``tsu_l4p_lp_hs`` is ``tsu_l4p_lp`` closed at the clock of the GPU's faster
+speed grade. Its ports carry the same values as ``tsu_l4p``'s at every
+clk_core edge (``make compare-l4p-lp-hs`` compares every output at every edge
+of the twelve bench runs), and its outline, pins and macro positions are
+``tsu_l4p``'s, so it takes the slot of ``tsu_l4p_lp`` in the chip floorplan.
+For integration only its clocks differ. clk_core runs at 1.30 GHz
+(769.2 ps) and clk_axi at 650 MHz (1538.4 ps) in functional mode, clk_axi
+still divided from clk_core outside the block with the rising edges aligned
+at the pins (section Clocks). Scan shift stays at 200 MHz (5 ns).
+
+The port budgets of section Port timing hold unchanged. They stand for the
+neighbours' logic and wire, which a faster clock does not shorten, so the
+neighbours keep their 340, 380, 420 and 840 ps, and the block's own share
+of every port path shrinks by the 72.5 ps that the period loses (145 ps on
+clk_axi). At res_ready the block has 349.2 ps of the cycle, less the clock
+uncertainty. The test ports stay at 30% of their clock's period.
+
+Resets, modes, registers, protocols, scan ports, power pins and the abstract
+(``make abstract-check-l4p-lp-hs``) are those of ``tsu_l4p_lp``. The clock
+insertion, the chain table, the spare map and the power of its layout are to
+come. ``make views`` writes its views into ``build/views/tsu_l4p_lp_hs/``
+under its own name (``tsu_l4p_lp_hs.gds``, ``tsu_l4p_lp_hs.lef``,
+``tsu_l4p_lp_hs_SS.lib`` and so on, as for ``tsu_l4p``), each with the cell
+``tsu``. Time the chip with its own Liberty and constraints, which carry the
+new clocks.
+
+Throughput: a frame takes the cycles of ``tsu_l4p`` at the faster clock, so
+in 16 x 16 pixel tiles one sampler filters 1,171 million samples a second
+(117.7% of a full-screen 4K120 layer) with an L1 latency of up to 32 cycles
+(``make perf``, section At 1.30 GHz).

@@ -699,6 +699,13 @@ Regions
 * The register block sits at the west end, beside the AXI, clock, reset and
   test pins.
 
+.. image:: images/tsu_a0_floorplan.png
+   :alt: A0 floorplan, SRAMs L0 to L7 and C0 to C3 along the north edge, standard cells coloured by unit
+   :width: 100%
+
+The final A0 layout, with the standard cells coloured by unit and the spare
+islands marked. ``make images`` draws it from the final DEF.
+
 Pins and layers
 ---------------
 
@@ -829,6 +836,14 @@ up to and including M1 must be XOR-clean against A0. The edit is a script on
 the A0 database, and the matching RTL change is a patch applied to a copy of
 the A0 RTL, so that the A0 database can still be rebuilt. B0 is signed off
 under its own configuration, ``tsu_b0``, with the same limits.
+
+.. image:: images/tsu_b0_eco.png
+   :alt: B0 edit, the spare cells used and the rewired nets over the faded A0 floorplan
+   :width: 100%
+
+The B0 edit over the faded A0 layout, marking the 21 spare cells that B0
+uses and the 51 nets that it rewires. ``make images`` draws it from the final
+DEF.
 
 Kept nets
 ---------
@@ -1016,6 +1031,14 @@ against 59 in A0 and against the aim of none, and the detailed router
 leaves no violation (run record "Run 19: the derivative's outline"). The
 outline was frozen at 350.19 x 85.86 um of core, 354.51 x 90.18 um of die,
 31,969.7 um2.
+
+.. image:: images/tsu_l4_floorplan.png
+   :alt: tsu_l4 floorplan, the same SRAM row in a longer strip, the front end below the control gap
+   :width: 100%
+
+The final layout of ``tsu_l4``, with the tag store, fill staging, request,
+walker and issue stages below the control gap. ``make images`` draws it from
+the final DEF.
 
 Clock and power
 ---------------
@@ -1533,6 +1556,14 @@ tracks at the pair's own pin channel, against 46 at the east of the gap and
 51 in its middle. On the final layout the routing stage's global route ends
 with 27 tracks, and 10 after its repair, against the aim of none; the
 detailed router leaves no violation.
+
+.. image:: images/tsu_l4p_floorplan.png
+   :alt: tsu_l4p floorplan, a 4:1 strip with the queue SRAMs Q0 and Q1 in the control gap and the registers at the west end
+   :width: 100%
+
+The final layout of ``tsu_l4p``, with the probe queue's SRAMs in the control
+gap and the register block beside the west pins. ``make images`` draws it
+from the final DEF.
 
 Clock, power and spares
 -----------------------
@@ -2153,6 +2184,373 @@ the clock with scan_en low, and passes under the same premise as on
 ``tsu_l4p``. The premise is checked in the twelve runs (``make
 bench-l4p-lp-premise``). The port comparison finds every output equal at all
 306,336 clk_core edges of the twelve runs.
+
+
+Derivative tsu_l4p_lp_hs
+========================
+
+The derivative ``tsu_l4p_lp_hs`` is ``tsu_l4p_lp`` closed at 1.30 GHz, the
+clock of the GPU's faster speed grade, which raises every sampler's texture
+rate by 9.4%. Its ports show the function of ``tsu_l4p_lp`` (and so of
+``tsu_l4p``) in every cycle. It keeps the outline, pins and macro positions
+of ``tsu_l4p``, so it drops into the same slot of the chip floorplan. It is a
+separate revision, signed off under its own configuration,
+``tsu_l4p_lp_hs``. A0, B0, ``tsu_l4``, ``tsu_l4p`` and ``tsu_l4p_lp`` stay
+as released, and their RTL, DEF and GDS do not change. Whatever this section
+does not change is as in ``tsu_l4p_lp`` (section Derivative tsu_l4p_lp).
+
+The RTL starts from the files of ``tsu_l4p_lp`` and stands in
+``rtl/l4p_lp_hs/``. You can move logic across registers inside the
+feed-forward pipeline of the lanes, the filter and the result path, and you
+can rewrite a structure, but no path seen at the ports may gain or lose a
+cycle, and the walker's advance stays a one-cycle decision.
+
+Targets of the speed grade
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Target
+     - Value
+     - Checked by
+   * - clocks
+     - clk_core 1.30 GHz (769.2 ps), clk_axi 650 MHz (1538.4 ps) divided by
+       two outside the block with rising edges aligned, scan shift 200 MHz
+       (5 ns) on every clock. Corners, uncertainty and OCV as in section
+       Targets.
+     - sign-off timing
+   * - port budgets, unchanged
+     - request 340 ps in and 420 ps out, fill 380 ps and 420 ps, result
+       420 ps in (res_ready) and 340 ps out, AXI4-Lite 840 ps each way, test
+       ports 30% of their clock
+     - sign-off timing
+   * - ``power_mw``
+     - at most 83.4 mW in the workload run at 769.2 ps
+     - sign-off power
+   * - bench figures
+     - layer figure at least 100% at 32 cycles of L1 latency, hit latency at
+       most 18 cycles, at least 99% of the stated 4N/L cycles
+     - bench run workload
+   * - die area
+     - at most 37,917 um2
+     - sign-off
+   * - static IR drop
+     - 3% per rail, with 3 mW added to each SRAM
+     - sign-off power grid check
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - Vt mix script
+   * - spare cells
+     - 2% of standard-cell area, 16 scan flops, every flop within 20 um of
+       an island
+     - spare coverage script
+   * - modes
+     - func and shift, full scan, clock gating
+     - sign-off timing, scan shift simulation
+
+The port budgets are the requirements' external delays. They stand for the
+neighbours' logic and wire, which a faster clock does not shorten, so they
+are not scaled with the period. The block's own share of every port path
+shrinks by the whole 72.5 ps that the period loses (145 ps on clk_axi).
+
+The power goal keeps the energy a cycle of the goal of ``tsu_l4p_lp``. Only
+the part that follows the clock is scaled. The 42.0 mW that the limits add
+for the SRAMs and the 1.8 mW of SRAM leakage are not::
+
+    (80.0 - 42.0 - 1.8) x 1.30 / 1.188 + 43.8 = 39.6 + 43.8 = 83.4 mW
+
+The locked bench converts cycles into samples a second at 1.188 GHz. At the
+new clock its layer figure is therefore unchanged in cycles, and the real
+rate is 9.4% higher, about 117% of a full-screen 4K120 layer in place of
+107%. Wherever the figure is reported, the real rate must be given beside
+it. An isotropic hit already takes all 18 cycles of its budget, so no cycle
+may be added on the hit path.
+
+Stage budgets
+-------------
+
+At SS, 744.2 ps of the 769.2 ps period stay after the 25 ps of setup
+uncertainty. From that, each kind of path also pays its own items. A
+register launches about 60 ps after its clock, and a register needs about
+20 ps of setup. The clock tree reaches the registers at about 300 ps, so 5%
+OCV charges about 15 ps where the two ends share a late branch and about
+30 ps where their common point lies near the root, as on the crossbar's
+230 um runs and the enables to the far banks. Such paths also see more skew
+between their leaves, and about 15 ps is kept for it. A register clock
+gate's enable is checked against a clock about 100 ps ahead of the
+registers, with about 50 ps of setup. An SRAM launches 218 ps after its
+clock, taken as 240 ps with 10% derating. A port path starts or ends at its
+external delay, and the budget counts from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Path at SS
+     - Taken from 744.2 ps
+     - Left for logic and wire
+   * - register to register, late common branch
+     - 60 + 20 + 15
+     - about 650 ps
+   * - register to register, common point near the root
+     - 60 + 20 + 30 + 15 of skew
+     - about 620 ps
+   * - register to a register gate's enable
+     - 60 + 50 + 100 + 15
+     - about 520 ps
+   * - SRAM launched
+     - 240 + 20 + about 25 of OCV
+     - about 460 ps
+   * - port paths
+     - the external delay (420, 380 or 340), from 769.2 ps
+     - 349 ps at res_ready and the ready outputs, 389 ps at the fill inputs,
+       429 ps at the request inputs and result data outputs
+
+The port budgets are 769.2 ps less the external delay. The uncertainty, the
+register's setup or clock to output, and any lead of the register's clock on
+the mean arrival still come off them.
+
+Starting point
+--------------
+
+The failing endpoints were counted on the signed-off layout of
+``tsu_l4p_lp`` (release 1.3) with its sign-off parasitics and its own
+constraints at the new clocks, by ``scripts/endpoint_classes.tcl``. The
+script loads one slow corner and the extracted wires, as sign-off does. At
+841.7 ps the same count gives +17.7 ps, the sign-off figure of
+``tsu_l4p_lp``. At 769.2 ps, 588 endpoints fail, with a worst slack of
+-54.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ps)
+   * - lanes, matrix terms and chroma products
+     - 451
+     - -54.8
+   * - result FIFO
+     - 53
+     - -25.9
+   * - bilinear filter (``filter_rgb``)
+     - 45
+     - -41.3
+   * - accumulator
+     - 27
+     - -50.6
+   * - walker setup stage (``setup_x``, ``setup_y``)
+     - 5
+     - -20.9
+   * - fill (``fill_claim``, ``fill_ready``)
+     - 4
+     - -38.0
+   * - register block event counters
+     - 2
+     - -17.8
+   * - probe queue
+     - 1
+     - -2.8
+   * - all
+     - 588
+     - -54.8
+
+The worst register paths are the lanes' matrix multiply-add and the filter's
+weighted sum. After about 60 ps of clock to output they hold about 705 ps of
+logic and wire, mostly a chain of six to eight full-adder cells (FAx1, 50 to
+78 ps each at SS) and its carry-propagate tail. Against 650 ps, they are
+about 55 ps of logic too long.
+
+The result FIFO and fill endpoints are port paths. They start at res_ready
+(external delay 420 ps) and fill_valid (380 ps) and end at registers whose
+clocks arrive up to about 47 ps ahead of the mean arrival from which the port
+budgets count. The counter path is a ripple increment of about 20 OR gates,
+and the walker path is about 12 full adders from the request buffer's head.
+No SRAM input fails, and no gate enable fails, but the walker's register
+gates ``u_setup_gate`` and ``u_walk_gate`` keep only 0.2 ps and 3.6 ps at
+their enables. The walker's advance is one cycle by design, and it drives
+both enables.
+
+Arithmetic depth
+----------------
+
+Each arithmetic stage is built to a depth that its budget allows. Partial
+products are cut first (Booth recoding where an operand is a programmed
+coefficient, shifts and adds where it is a fixed siting weight), the rows
+are reduced by a tree of 3:2 compressors, and a parallel-prefix adder
+finishes the sum. A stage that ends with its carry-propagate add fits the
+620 ps budget as follows, with recoding and partial-product select, four
+levels of 3:2 compression at about 65 ps, and a 28-bit parallel-prefix adder
+of five levels at about 25 ps::
+
+    620 - 80 - 4 x 65 - 5 x 25 = 155 ps left for the clamp, fan-out and wire
+
+With every full adder at the slowest figure of 78 ps, the four levels take
+312 ps and about 100 ps are still left. Four levels reduce at most nine rows
+to two, so at most nine rows may enter the tree of a stage that ends in its
+final add. A stage that ends in carry-save form has room for about six
+levels, which reduce up to 28 rows to two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Depth from the budget
+   * - upsample (e8)
+     - The siting weights 1, 2 and 3 are shifts and adds. At most six rows
+       of 8-bit chroma and the offset take four levels and a 12-bit add.
+   * - matrix (e9, e10)
+     - Three products of a 14-bit coefficient give 21 radix-4 rows, and
+       with the negation bits, the output offset and the rounding constant
+       26 rows. e9 selects the rows and takes them to at most nine (three
+       levels), and e10 takes the other four levels, the 28-bit add and the
+       clamp.
+   * - bilinear (e11, e12)
+     - Because 256 - f = (255 - f) + 1, a weighted pair is nine rows, one
+       for each bit of the fraction (choosing between the two values) and
+       the first value once more. H0 and H1 fit e11 with their 20-bit adds.
+       The vertical sum has ten rows with its rounding constant, so it takes
+       five levels, about 530 ps with its 28-bit add, which e12 still
+       holds.
+   * - accumulate (e13) and normalize (e14)
+     - The running sum is a loop of one probe a cycle, which retiming cannot
+       shorten. It is kept in carry-save form, so the weight's nine rows and
+       the sum's two take five levels and no carry chain. Its
+       carry-propagate add moves to e14, ahead of the rounding and clamp.
+
+The implemented depths are given in the run record of the speed grade.
+
+Other classes
+-------------
+
+Each other class is fixed at the cause that its paths show. SLVT cells,
+from 18.4% of cells up to at most 35%, are placed on the failing classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Class
+     - Fix
+   * - result FIFO
+     - The FIFO's next pointers and output word are computed for both
+       values of res_ready from registers, and res_ready selects between
+       them last. The registers that res_ready reaches stand beside the
+       result pins, and their clocks are not pulled ahead of the mean.
+   * - fill
+     - The same late select for fill_valid at ``fill_claim`` and
+       ``fill_ready``, with the registers beside the fill pins.
+   * - register block event counters
+     - The 32-bit increment becomes a parallel-prefix increment of five
+       levels, and every count reads as before at every edge.
+   * - walker setup stage
+     - The 12-adder chain becomes a parallel-prefix add, or its term is
+       computed a cycle ahead at the request buffer where the plan allows
+       it, as the B0 margins already do.
+   * - walker register gates
+     - The advance logic is not moved. The enable logic is placed beside
+       the two gates and sized, and both enables must keep positive slack
+       after the other changes.
+   * - probe queue
+     - placement and sizing
+
+Clock tree
+----------
+
+The insertion delay at SS sets the OCV charge on every path, so the tree is
+built shallower wherever the floorplan allows it. The run record tables
+insertion delay, skew and OCV charge beside those of ``tsu_l4p_lp``. The
+SRAM clock pins keep a lead on the registers, with hold at the SRAM inputs
+met at FF (section SRAM clock gating). The enables of the register and SRAM
+gates are timed against the gates' early clocks. Setup repair and
+timing-driven placement hold scan_en low, as for ``tsu_l4p_lp``, because
+repair otherwise chases the gates' scan_en paths. Sign-off times scan_en in
+shift mode.
+
+Power budget
+------------
+
+``tsu_l4p_lp`` signs off at 77.03 mW. Unchanged at 1.30 GHz it scales to
+about 80.2 mW, which leaves about 3.2 mW of the goal for the speed work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - mW
+   * - ``tsu_l4p_lp`` scaled to 769.2 ps
+     - about 80.2
+   * - data path sizing, buffers and arithmetic (lanes, filter, accumulator
+       and result FIFO take 13.0 mW now)
+     - at most 2.0
+   * - clock tree
+     - at most 0.7
+   * - hold buffers and the front end
+     - at most 0.5
+   * - ``power_mw``
+     - at most 83.4
+
+Standard-cell leakage is 0.2 mW at TT, 0.14 mW of it in 11,700 SLVT cells,
+so the Vt mix costs almost nothing in power. A later clock tree costs power
+twice, in its own buffers and in the repair that its OCV charge calls for,
+so its timing and power are judged together. Each attempt is judged at
+placement and at global route both by the failing endpoints by class at
+769.2 ps and by a power estimate with the workload's activity, and the run
+record keeps both. A target that three different, well-founded attempts miss
+stays listed in the README with its best figure and what limits it, and
+hand-off goes on from the best routed database.
+
+Floorplan
+---------
+
+The derivative takes the outline of ``tsu_l4p`` (core 378.324 x 94.770 um,
+die 382.644 x 99.090 um), its pins with the same layers, shapes and
+positions, and its macro positions. Its abstract equals that of ``tsu_l4p``
+except for its name. A macro or a unit's region moves only on the figures of
+a trial placement. The lanes' region lies under the SRAM row that feeds it.
+
+The global route of ``tsu_l4p_lp`` leaves 48 tracks of overflow after
+repair, and the aim here is none. Replayed from its clock tree database
+(``scripts/trace_overflow.tcl``), all 48 are horizontal: 39 over the probe
+queue's second SRAM (x 179 to 196 um) and 9 along its pin edge and above it.
+Above an SRAM's blockage, M6 is the only horizontal layer, and the nets that
+cross there join the queue's pins in the channel to the logic east of the
+pair, besides the fill data that runs along the row to every bank. The speed
+grade keeps less of M6 in reserve in the global route (0.15 in place of
+0.25), which the detailed router has room for.
+
+Verification
+------------
+
+The locked bench of ``tsu_l4p`` (section Testbench of tsu_l4p) is the bench
+of this revision. The sign-off command runs its twelve runs with
+``+period_ns=0.7692``. The bench rounds each clock phase to a whole
+picosecond, so its clock runs at 769 ps, and its figures are counted in
+cycles. The mutant bars hold on this bench, with the mutants drawn over the
+derivative's files. A survivor that the bench cannot catch is answered by a
+proof of the project's own or stays listed. The premise of the issue
+stage's proof is checked in the twelve runs (``make
+bench-l4p-lp-hs-premise``).
+
+The port comparison (``make compare-l4p-lp-hs``) runs the twelve runs on
+``tsu_l4p`` and on ``tsu_l4p_lp_hs`` with a trace of every output of
+``tsu``, and fails when the traces differ at any clk_core edge of any run.
+It must be seen to fail once on a copy whose ports were changed on purpose
+(``make compare-l4p-lp-hs-bad``). The abstract of the derivative is compared
+with that of ``tsu_l4p`` and must differ in its name only. The final netlist
+is proved equal to the RTL by the equivalence checker.
+
+The derivative is signed off under its own configuration, whose locked
+limits hold the clocks and power goal above and every other limit and goal
+of ``tsu_l4p_lp``, with its own design description, build folder, and
+hand-off views and reports named for the revision. ``make signoff`` builds
+and signs off all six revisions.
 
 
 Targets

@@ -54,3 +54,99 @@ holds no tags: a clone finds a release by the commit below.
        ``tsu_l4p_lp``, ``tsu_l4p`` at 77.0 mW with gated SRAM and register
        clocks; SIGNOFF PASS on all five
      - Run 28: release 1.3
+
+Release 1.0 is commit 63f80c0. From a clean clone of it, ``make signoff``
+built both revisions, and ``signoff run --release`` gave SIGNOFF PASS on
+``tsu`` and on ``tsu_b0``, with ``signoff/pending`` empty. The own checks, the
+views and the hand-off reports passed or failed only as listed, in 43 minutes
+(run record "Run 15: release 1.0"). The release closed these items:
+
+* B0 is signed off under ``tsu_b0`` with the A0 layout frozen below M2 and
+  its placement and clock tree kept (run record "Run 14: B0 sign-off").
+* The hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
+  netlists, SPEF, SDC of both modes) are built by ``make views`` and read by
+  their users in ``make views-check``. The integration notes list them.
+* The spare-cell maps of both revisions, the layer XOR report of B0 and the
+  scan chain tables of both revisions are committed in ``handoff/`` and
+  compared with fresh builds.
+* The interface gives the issue rate, the lane feed across quads, the result
+  cycle and the exact edges of the STATUS clear. The specification gives the
+  register block's measured flop budget and the chain rule of both
+  revisions. A review of B0 found three faults in the documents (R23 to R25),
+  all fixed.
+
+Release 1.0.1 is commit b28ce13. It keeps A0 and B0 as they were in release
+1.0, with final DEFs byte for byte equal, and changes the hand-off around
+them. From a clean clone of it, ``make signoff`` gave SIGNOFF PASS on ``tsu``
+and ``tsu_b0`` with ``signoff/pending`` empty and the views check passing, in
+47 minutes (run record "Run 18: release 1.0.1"). The release closed these
+items:
+
+* The Liberty views time as the block. The clock-to-output arcs carry the
+  block's derates, which the model writer had left out, and the inputs' early
+  capacitance leaves hold pessimistic. ``make views-check`` passes on A0 and
+  B0 at SS, TT and FF (run record "Run 16: Liberty views that time as the
+  block"). The integration notes say what the models contain.
+* The own checks run the router on a thread count of their own, which no
+  longer leaks into the layout stages' stamps, so they no longer rebuild
+  layout stages.
+* The GDS header dates are fixed, so that a rebuild can be compared with a
+  release by its SHA-256 sum.
+
+Release 1.1 is commit 9281f05. It adds the derivative ``tsu_l4`` beside A0
+and B0, which are byte for byte those of release 1.0.1. From a clean clone of
+it, ``make signoff`` gave SIGNOFF PASS on ``tsu``, ``tsu_b0`` and ``tsu_l4``
+with ``signoff/pending`` empty, and the views check passing on all three, in
+61 minutes (run record "Run 21: release 1.1", with the SHA-256 of every final
+DEF and GDS).
+
+Release 1.2 is commit 6a533a8. It adds the derivative ``tsu_l4p`` beside A0,
+B0 and ``tsu_l4``, which are byte for byte those of release 1.1. From a clean
+clone of it, ``make signoff`` gave SIGNOFF PASS on ``tsu``, ``tsu_b0``,
+``tsu_l4`` and ``tsu_l4p`` with ``signoff/pending`` empty, and the views check
+passing on all four, in 67 minutes (run record "Run 25: release 1.2", with the
+SHA-256 of every final DEF and GDS).
+
+Release 1.2.1 is commit e150a81. It keeps A0, B0, ``tsu_l4`` and ``tsu_l4p``
+byte for byte as in release 1.2, and closes what 1.2 left on the bench of
+``tsu_l4p``, its protocol model and the power figures (listed below). From a
+clean clone of it, ``make signoff`` gave SIGNOFF PASS on ``tsu``, ``tsu_b0``,
+``tsu_l4`` and ``tsu_l4p`` with ``signoff/pending`` empty, the views check
+passing on all four, the final DEFs and GDS equal to release 1.2's, in 72
+minutes (run record "Run 26: release 1.2.1", with the SHA-256 of every final
+DEF and GDS and the mutant verdicts of ``tsu_l4p``). The release closed these
+items:
+
+* ``tsu_l4p``'s die-area goal (at most 37,917 um2) is in its locked limits.
+* Mutant 23 of ``tsu_l4p`` is caught by the registers run, whose STATUS reads
+  now check IDLE against the samples in flight. Mutant 27 stands on a proof
+  of the project's own under a premise that the runs check (README, "Closed
+  and open").
+* B0's proof of its mutant 23 proves its output miter, which no task of it
+  had built.
+* The lookahead pipeline model takes the RTL's allocation, push, reference
+  and probe-queue timing and finds no error. The specification and the
+  models' decisions were corrected where it showed them off the RTL.
+* The documents say what the power figure holds: each SRAM's Liberty power
+  (1.345 pJ at every clock edge, enabled or not) plus the 3 mW that the
+  sign-off limits add, and the standard cells. "Kemnay-TSU power figures",
+  written by ``make signoff``, gives every revision's figure by part and
+  ``tsu_l4p``'s by unit, cell class, leakage by Vt and SRAM enable duty.
+
+Release 1.3 is commit 77f2462. It adds the derivative ``tsu_l4p_lp`` beside
+A0, B0, ``tsu_l4`` and ``tsu_l4p``, which are byte for byte those of release
+1.2.1. From a clean clone of it, ``make signoff`` gave SIGNOFF PASS on
+``tsu``, ``tsu_b0``, ``tsu_l4``, ``tsu_l4p`` and ``tsu_l4p_lp`` with
+``signoff/pending`` empty, every own check passing or listed, and the views
+check passing on all five, in 73 minutes (run record "Run 28: release 1.3",
+with the SHA-256 of every final DEF and GDS and the mutant verdicts of
+``tsu_l4p_lp``). The release closed this item:
+
+* The derivative ``tsu_l4p_lp`` meets its power goal, 77.03 mW against at
+  most 80.0 mW (``tsu_l4p``: 115.0 mW), with the same outputs as ``tsu_l4p``
+  at every clk_core edge of the twelve bench runs (``make compare-l4p-lp``),
+  the same abstract but for its name (``make abstract-check-l4p-lp``) and
+  every other target of ``tsu_l4p``. Its hold margin at FF is +2.5 ps, above
+  the +0.4 ps of ``tsu_l4p``. "Kemnay-TSU power figures" gives it beside
+  ``tsu_l4p`` by part, unit and class, with each SRAM's enable duty and
+  clock-pin activity and the share of flops behind gates.
