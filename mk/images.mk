@@ -39,10 +39,10 @@ $(IMAGES_DIR)/tsu_l4p_lp_floorplan.png: $(L4P_LP_FLOW_DIR)/final/tsu.odb $(IMAGE
 		--counts $(IMAGES_DIR)/tsu_l4p_lp_units.txt --image $@.new --width $(IMAGES_WIDTH)
 	mv $@.new $@
 
-# The speed grade tsu_l4p_lp_hs by unit
+# The speed grade tsu_l4p_lp_hs by unit, with its SRAM clock gates marked
 $(IMAGES_DIR)/tsu_l4p_lp_hs_floorplan.png: $(L4P_LP_HS_FLOW_DIR)/final/tsu.odb $(IMAGES_SCRIPT)
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) $(IMAGES_SCRIPT) floorplan --name tsu_l4p_lp_hs --def $(L4P_LP_HS_FLOW_DIR)/final/tsu.def $(IMAGES_LEF) \
+	$(PYTHON_EXE) $(IMAGES_SCRIPT) floorplan --name tsu_l4p_lp_hs --sram-gates --def $(L4P_LP_HS_FLOW_DIR)/final/tsu.def $(IMAGES_LEF) \
 		--counts $(IMAGES_DIR)/tsu_l4p_lp_hs_units.txt --image $@.new --width $(IMAGES_WIDTH)
 	mv $@.new $@
 

@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import struct
@@ -47,6 +48,8 @@ ANONYMOUS_RULES = r"(_\d+_(_\d+)?|remap\d+)$"
 PHYSICAL_RULES = r"(FILLER_|TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)"
 SRAM_RULE = r"u_datapath\.g_(luma|chroma)\[(\d+)\]\.u_bank\.u_sram\.u_ram$"
 QUEUE_SRAM_RULE = r"u_front\.u_probe_queue\.u_sram_(low|high)\.u_ram$"
+SRAM_GATE_RULE = "*u_sram*.u_gate.u_icg"
+SRAM_GATE_COLOR = 0xffe000
 
 # Pins that carry no data between units
 QUIET_PINS = {"CLK", "SE", "SI"}
@@ -538,7 +541,16 @@ def draw_legend(canvas, entries, columns, title):
         canvas.text(text, label, x + 8.0, y, TEXT_SIZE)
 
 
-def draw_floorplan(design, srams, path, width, source, name):
+def sram_gates(design):
+    gates = sorted(name for name in fnmatch.filter(design["components"], SRAM_GATE_RULE)
+                   if design["components"][name]["master"].startswith("ICG"))
+    if not gates:
+        fail(f"no SRAM clock gates (clock gates named {SRAM_GATE_RULE})")
+    print(f"floorplan_image: {len(gates)} SRAM clock gates")
+    return gates
+
+
+def draw_floorplan(design, srams, path, width, source, name, gates=()):
     canvas = Canvas(design, width, 16, TITLE_SPACE + 2.2, 2.2 + 4 * LEGEND_ROW + 2.0)
     unit_color = {unit: color for unit, _, color in UNITS}
 
@@ -553,12 +565,22 @@ def draw_floorplan(design, srams, path, width, source, name):
     islands = canvas.layer(frame=0x000000, width=1)
     for box in spare_islands(design).values():
         islands.insert(db.DPolygon(island_box(box)))
+
+    # mark the SRAM clock gates above the cells
+    markers = canvas.layer(fill=SRAM_GATE_COLOR, frame=0x000000)
+    for gate in gates:
+        component = design["components"][gate]
+        gate_width, gate_height = component["size"]
+        markers.insert(marker(db.DPoint(component["x"] + gate_width / 2, component["y"] + gate_height / 2), 3.0))
+
     # Name only the units that the revision has.
     present = {component["unit"] for component in design["components"].values()}
     entries = [("fill", color, name) for unit, name, color in UNITS if unit in present]
     entries += [("fill", NEUTRAL[2], NEUTRAL[1])]
     sram_legend = "SRAM (Q probe queue)" if "Q0" in srams else "SRAM bank (L luma, C chroma)"
     entries += [("block", 0x56687a, sram_legend), ("outline", 0x000000, "Spare island")]
+    if gates:
+        entries.append(("marker", SRAM_GATE_COLOR, f"SRAM clock gate ({len(gates)} cells)"))
     die = design["die"]
     draw_legend(canvas, entries, 3, f"Kemnay-TSU {name} floorplan, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
     canvas.save(path, source)
@@ -694,6 +716,8 @@ def main():
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--name", default="A0", help="revision named in the floorplan picture's title")
+    parser.add_argument("--sram-gates", action="store_true",
+                        help=f"mark the SRAM clock gates ({SRAM_GATE_RULE}) in the floorplan picture")
     args = parser.parse_args()
     if args.picture == "eco" and not args.eco_log:
         fail("the eco picture needs --eco-log")
@@ -707,7 +731,8 @@ def main():
     if args.counts:
         write_counts(args.counts, design, args.def_file)
     if args.picture == "floorplan":
-        draw_floorplan(design, srams, args.image, args.width, args.def_file, args.name)
+        gates = sram_gates(design) if args.sram_gates else ()
+        draw_floorplan(design, srams, args.image, args.width, args.def_file, args.name, gates)
     else:
         kinds = eco_net_kinds(design, macros, used, nets)
         print(f"floorplan_image: {len(used)} spare cells and {len(nets)} nets of the edit")

@@ -14,9 +14,11 @@ import textwrap
 import tomllib
 
 REVISIONS = (("tsu", "A0"), ("tsu_b0", "B0"), ("tsu_l4", "tsu_l4"), ("tsu_l4p", "tsu_l4p"),
-             ("tsu_l4p_lp", "tsu_l4p_lp"))
+             ("tsu_l4p_lp", "tsu_l4p_lp"), ("tsu_l4p_lp_hs", "tsu_l4p_lp_hs"))
 RELEASED = ("tsu", "tsu_b0", "tsu_l4", "tsu_l4p")
-DETAILS = ("tsu_l4p", "tsu_l4p_lp")
+
+# The two newest of these that are asked for stand side by side in the detailed tables
+DETAILS = ("tsu_l4p", "tsu_l4p_lp", "tsu_l4p_lp_hs")
 TOLERANCE_MW = 0.001
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "ir_drop_pct",
@@ -29,6 +31,13 @@ WRITE_ENABLE = "we_in"
 
 # Clock gates of the SRAMs, besides those found driving an SRAM clock pin
 SRAM_GATE = "*u_sram*.u_gate.u_icg"
+
+# Speed grade and the revision that it speeds up
+SPEED_GRADE = "tsu_l4p_lp_hs"
+SPEED_BASE = "tsu_l4p_lp"
+HOLD_BUFFERS = ("hold*", "eco_hold*")
+DATA_PATH = ("lanes", "bilinear", "accumulate", "result FIFO")
+SPEED_BUDGET_MW = (("data path", 2.0), ("clock tree", 0.7), ("hold buffers and front end", 0.5))
 
 # Units in the order that breaks ties
 UNITS = (
@@ -58,6 +67,7 @@ UNITS = (
 )
 CLOCK_TREE = "clock tree"
 UNIT_ORDER = {unit[0]: index for index, unit in enumerate(UNITS)}
+FRONT_END = tuple(unit for unit, _, prefixes in UNITS if prefixes and prefixes[0].startswith("u_front."))
 VT_NAMES = (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"))
 
 
@@ -87,7 +97,7 @@ def close(first, second):
 
 # Report of one run
 
-def read_report(run):
+def read_report(run, partial=False):
     path = need_file(os.path.join(run, "report.json"))
     print(f"power_report: reading {path}")
     try:
@@ -100,23 +110,37 @@ def read_report(run):
     figures = report.get("figures")
     if not isinstance(figures, dict):
         fail(f"{path} has no figures")
+    checks = report.get("checks", {})
+    trial = partial and "ir" not in checks
     values = {}
     for key in FIGURES:
+        if trial and key in ("ir_drop_pct", "ir_drop_mv"):
+            values[key] = None
+            continue
+        if trial and key == "period_clk_core_ns" and key not in figures:
+            continue
         if key not in figures:
             fail(f"{path} has no figure {key}")
         values[key] = number(figures[key], f"{path}: {key}")
 
     # Checks that the figures rest on
-    checks = report.get("checks", {})
-    for check in ("power", "ir"):
+    for check in ("power",) if trial else ("power", "ir"):
         status = checks.get(check, {}).get("status")
         if status != "pass":
             fail(f"{path}: the check {check} did not pass (status {status!r})")
     items = {item.get("name"): item.get("text", "") for item in checks["power"].get("items", [])}
-    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", items.get("total", ""))
-    if not match:
-        fail(f"{path}: cannot read the workload, mode and corner from the power item 'total': {items.get('total')!r}")
-    workload = match.groups()
+
+    # A partial run records no clock figures, so take the signed-off period from the power check
+    if "period_clk_core_ns" not in values:
+        match = re.search(r"signs it off at ([\d.]+) ns$", items.get("period/clk_core", ""))
+        if not match:
+            fail(f"{path} has no figure period_clk_core_ns, and its power item period/clk_core gives no period")
+        values["period_clk_core_ns"] = float(match.group(1))
+    if trial:
+        print(f"power_report: {path} is a partial run without the ir check, so its IR-drop figures are left out")
+        return {"name": name, "path": run, "verdict": report.get("verdict"), "figures": values,
+                "workload": read_workload(path, items), "rails": [], "partial": True}
+    workload = read_workload(path, items)
     rails = []
     for item in checks["ir"].get("items", []):
         if not item.get("name", "").startswith("drop/"):
@@ -131,15 +155,21 @@ def read_report(run):
     if not close(max(rail[1] for rail in rails), values["ir_drop_pct"]):
         fail(f"{path}: ir_drop_pct {values['ir_drop_pct']} is not the worst rail's drop")
     return {"name": name, "path": run, "verdict": report.get("verdict"), "figures": values,
-            "workload": workload, "rails": sorted(rails)}
+            "workload": workload, "rails": sorted(rails), "partial": False}
+
+
+def read_workload(path, items):
+    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", items.get("total", ""))
+    if not match:
+        fail(f"{path}: cannot read the workload, mode and corner from the power item 'total': {items.get('total')!r}")
+    return match.groups()
 
 
 # Sign-off limits: the power added to each instance of a macro
 
-def read_macro_limits(project, name):
+def read_configs(project, name):
     path = need_file(os.path.join(project, "signoff", f"{name}.toml"))
     pending = [path]
-    added = {}
     seen = set()
     while pending:
         path = pending.pop(0)
@@ -153,9 +183,23 @@ def read_macro_limits(project, name):
         include = config.get("include", [])
         for item in [include] if isinstance(include, str) else include:
             pending.append(os.path.join(project, item))
+        yield path, config
+
+
+def read_macro_limits(project, name):
+    added = {}
+    for path, config in read_configs(project, name):
         for macro, value in config.get("power", {}).get("macro_mw", {}).items():
             added[macro] = number(value, f"{path}: power.macro_mw.{macro}")
     return added
+
+
+def read_power_goal(project, name):
+    goals = [number(goal["max"], f"{path}: the goal on power_mw") for path, config in read_configs(project, name)
+             for goal in config.get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal]
+    if len(goals) != 1:
+        fail(f"the sign-off configuration of {name} sets {len(goals)} upper goals on power_mw, where one is expected")
+    return goals[0]
 
 
 # Liberty: pin directions, clock pins, and the kind of each cell
@@ -769,10 +813,10 @@ def signed(value):
     return f"{value:+.3f}"
 
 
-def write_document(path, reports, results, revisions):
+def write_document(path, reports, results, revisions, goal=None):
     names = [name for name, _ in revisions]
     labels = dict(revisions)
-    details = [name for name in DETAILS if name in labels]
+    details = [name for name in DETAILS if name in labels][-2:]
     multi = len(details) > 1
     title = " and ".join(labels[name] for name in details)
     detail = reports[details[0]]
@@ -786,6 +830,8 @@ def write_document(path, reports, results, revisions):
     folders = sorted({os.path.dirname(os.path.normpath(reports[name]["path"])) or "." for name in names})
     workload, mode, corner = detail["workload"]
     period = figures["period_clk_core_ns"]
+    faster = "".join(f", {reports[name]['figures']['period_clk_core_ns']:g} ns in {labels[name]}" for name in names
+                     if not math.isclose(reports[name]["figures"]["period_clk_core_ns"], period))
 
     def columns(header):
         return [f"{header}, {labels[name]}" for name in details] if multi else [header]
@@ -800,7 +846,7 @@ def write_document(path, reports, results, revisions):
     lines += paragraph(
         f"The sign-off power check analyzes the final netlist of each revision with its extracted parasitics,",
         f"at corner {corner} in mode {mode}, with the activity of every pin from the testbench's workload run",
-        f"({workload}) at the signed-off clk_core period ({period:g} ns). Glitches are not counted. The",
+        f"({workload}) at the signed-off clk_core period ({period:g} ns{faster}). Glitches are not counted. The",
         f"figures here come from the sign-off runs {', '.join(run_names[:-1])} and {run_names[-1]}.")
     lines += paragraph(
         f"The figure power_mw holds more than the Liberty power of the netlist. To each {sram} instance the",
@@ -823,6 +869,11 @@ def write_document(path, reports, results, revisions):
         "The static IR-drop check takes the current of every instance from the same power, the addition",
         "included, so the IR-drop figure rests on it too. The SRAM Liberty has a typical corner only, so every",
         "power and IR-drop figure here is an estimate.")
+    partial = [labels[name] for name in names if reports[name]["partial"]]
+    if partial:
+        lines += paragraph(
+            f"The run of {' and '.join(partial)} is a partial sign-off run without the IR-drop check, so its",
+            "IR-drop figures are missing.")
 
     # Parts of power_mw, every revision
     lines += heading("What power_mw holds")
@@ -849,15 +900,17 @@ def write_document(path, reports, results, revisions):
     for name, label in revisions:
         values = reports[name]["figures"]
         rails = ", ".join(f"{rail} {drop:.2f}%" for rail, drop, *_ in reports[name]["rails"])
+        drop = "not run" if values["ir_drop_pct"] is None else \
+            f"{values['ir_drop_pct']:.2f}% ({values['ir_drop_mv']:.1f} mV), {rails}"
         rows.append([label, mw(values["power_mw"]), mw(values["macro_power_mw"]), mw(values["clock_power_mw"]),
                      mw(values["sequential_power_mw"]), mw(values["combinational_power_mw"]),
                      mw(values["internal_power_mw"]), mw(values["switching_power_mw"]),
-                     mw(values["leakage_power_mw"]),
-                     f"{values['ir_drop_pct']:.2f}% ({values['ir_drop_mv']:.1f} mV), {rails}"])
+                     mw(values["leakage_power_mw"]), drop])
     lines += table(["Revision", "Power", "Macro", "Clock", "Sequential", "Combinational", "Internal", "Switching",
                     "Leakage", "Static IR drop: worst rail, each rail"], rows, [10, 9, 9, 8, 9, 9, 9, 9, 8, 20])
     lines += paragraph(
-        f"The IR-drop limit is {detail['rails'][0][2]:g}% a rail. The workload run lasts",
+        f"The IR-drop limit is {next(reports[name]['rails'] for name in names if reports[name]['rails'])[0][2]:g}%"
+        " a rail. The workload run lasts",
         ", ".join(f"{reports[name]['figures']['workload_ns']:,.0f} ns in {label}" for name, label in revisions[:-1]),
         f"and {reports[names[-1]]['figures']['workload_ns']:,.0f} ns in {labels[names[-1]]}.")
 
@@ -998,7 +1051,7 @@ def write_document(path, reports, results, revisions):
     units = {name: unit_entries(name) for name in details}
     lines += heading(f"{title} by unit")
     lines += paragraph(
-        f"The units are the modules of the specification, section Derivative {DETAILS[0]}, and the units of the",
+        f"The units are the modules of the specification, section Derivative tsu_l4p, and the units of the",
         "data path, the register block and the reset synchronizers beside them. A cell whose hierarchical",
         "name lies in a unit (every register, clock gate and SRAM, and a few tie and logic cells) belongs to",
         "that unit. The clock tree holds the clock buffers, and the clock gates stay in their units.")
@@ -1197,11 +1250,94 @@ def write_document(path, reports, results, revisions):
         header += [f"Flops{suffix}", f"Behind a gate{suffix}", f"Gates{suffix}", f"Mean enable duty{suffix}"]
     lines += table(header, rows, [24] + [8] * (4 * len(details)))
 
+    if SPEED_GRADE in labels:
+        lines += speed_section(reports, results, labels, goal)
+
     text = "\n".join(lines).rstrip("\n") + "\n"
     with open(path + ".new", "w") as out:
         out.write(text)
     os.replace(path + ".new", path)
     print(f"power_report: wrote {path}")
+
+
+def speed_parts(result):
+    # Dynamic power, leakage and the limits' addition of each part of the budget
+    parts = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
+    for instance, master, internal, switching, leakage, total in result["rows"]:
+        if result["classes"][instance] == "physical":
+            continue
+        unit = result["units"][instance]
+        if any(fnmatch.fnmatchcase(instance, pattern) for pattern in HOLD_BUFFERS):
+            part = "hold buffers"
+        elif unit in DATA_PATH:
+            part = "data path"
+        elif unit == CLOCK_TREE:
+            part = "clock tree"
+        elif unit in FRONT_END:
+            part = "front end"
+        else:
+            part = "other"
+        entry = parts[part]
+        entry[0] += internal + switching
+        entry[1] += leakage
+        entry[2] += result["added"].get(instance, 0.0)
+    return parts
+
+
+def speed_section(reports, results, labels, goal):
+    base, grade = SPEED_BASE, SPEED_GRADE
+    ratio = reports[base]["figures"]["period_clk_core_ns"] / reports[grade]["figures"]["period_clk_core_ns"]
+    parts = {name: speed_parts(results[name]) for name in (base, grade)}
+    for name in (base, grade):
+        power = reports[name]["figures"]["power_mw"]
+        if not close(sum(sum(entry) for entry in parts[name].values()), power):
+            fail(f"{name}: the parts of the speed budget do not add up to power_mw")
+    budget = dict(SPEED_BUDGET_MW)
+
+    def figures(names):
+        entries = [[sum(parts[name][part][index] for part in names) for index in range(3)]
+                   for name in (base, grade)]
+        before, after = entries
+        return sum(before), before[0] * ratio + before[1] + before[2], sum(after)
+
+    rows = []
+    print(f"power_report: {grade}: what the speed work added, against {base} scaled by {ratio:.4f}")
+    for label, names in (("data path", ["data path"]), ("clock tree", ["clock tree"]),
+                         ("hold buffers", ["hold buffers"]), ("front end", ["front end"]),
+                         ("hold buffers and front end", ["hold buffers", "front end"]),
+                         ("all other parts", ["other"])):
+        before, scaled, after = figures(names)
+        limit = budget.get(label)
+        verdict = "" if limit is None else "within" if after - scaled <= limit else "over"
+        rows.append([label, mw(before), mw(scaled), mw(after), signed(after - scaled),
+                     "" if limit is None else f"{limit:.1f}", verdict])
+        print(f"power_report: {grade}: {label}: {signed(after - scaled)} mW" +
+              ("" if limit is None else f", budget {limit:.1f} mW, {verdict}"))
+    before, scaled, after = figures(["data path", "clock tree", "hold buffers", "front end", "other"])
+    total = sum(budget.values())
+    rows.append(["all", mw(before), mw(scaled), mw(after), signed(after - scaled), f"{total:.1f}",
+                 "within" if after - scaled <= total else "over"])
+    lines = heading("What the speed work added")
+    lines += paragraph(
+        f"{labels[grade]} runs clk_core at {reports[grade]['figures']['period_clk_core_ns']:g} ns, where",
+        f"{labels[base]} runs it at {reports[base]['figures']['period_clk_core_ns']:g} ns. Its power is compared",
+        f"here with that of {labels[base]} at the new clock. The internal and switching power of {labels[base]}",
+        f"is scaled by the ratio of the periods ({ratio:.4f}), and its leakage and the limits' addition for",
+        "the SRAMs are kept, because they do not follow the clock. The speed work then added the difference,",
+        "which its budget bounds part by part.")
+    lines += paragraph(
+        f"The data path holds the units {', '.join(DATA_PATH[:-1])} and {DATA_PATH[-1]}, and the front end",
+        "the units of ``u_front``, the probe queue's SRAMs included. The clock tree holds the clock buffers.",
+        f"The hold buffers are the cells named ``{'`` and ``'.join(HOLD_BUFFERS)}``. They are taken out of the",
+        "units that the rule gives them, so that no cell counts twice. Figures in mW:")
+    lines += table(["Part", labels[base], f"{labels[base]} at {reports[grade]['figures']['period_clk_core_ns']:g} ns",
+                    labels[grade], "Added", "Budget", "Verdict"], rows, [26, 12, 14, 12, 10, 10, 10])
+    power = reports[grade]["figures"]["power_mw"]
+    lines += paragraph(
+        f"The power_mw of {labels[grade]} is {mw(power)} mW" +
+        ("." if goal is None else
+         f", and its sign-off goal is at most {goal:.1f} mW, which leaves {mw(goal - power)} mW."))
+    return lines
 
 
 def main():
@@ -1212,12 +1348,16 @@ def main():
                         help="the revisions whose runs must be present (default: %(default)s)")
     parser.add_argument("--project", default=".", help="the project's root, for its sign-off configurations")
     parser.add_argument("--out", required=True, help="the document to write")
+    parser.add_argument("--partial", action="store_true", help="accept runs without the ir check, such as "
+                        "trial runs of a single check, and leave out their IR-drop figures")
     arguments = parser.parse_args()
 
     try:
         revisions = [(name, label) for name, label in REVISIONS if name in arguments.revisions]
         if not any(name in DETAILS for name, _ in revisions):
             fail(f"the revisions asked for hold none of {', '.join(DETAILS)}, whose tables the document needs")
+        if SPEED_GRADE in dict(revisions) and SPEED_BASE not in dict(revisions):
+            fail(f"{SPEED_GRADE} is compared with {SPEED_BASE}, which is not among the revisions asked for")
         runs = arguments.runs
         if len(runs) == 1 and not os.path.isfile(os.path.join(runs[0], "report.json")):
             for name, _ in REVISIONS:
@@ -1227,7 +1367,7 @@ def main():
             runs = [os.path.join(runs[0], f"release_{name}") for name, _ in revisions]
         reports = {}
         for run in runs:
-            report = read_report(run)
+            report = read_report(run, arguments.partial)
             if report["name"] in reports:
                 fail(f"two runs of {report['name']}: {reports[report['name']]['path']} and {run}")
             if report["name"] not in dict(revisions):
@@ -1237,7 +1377,8 @@ def main():
         if absent:
             fail(f"no run of {', '.join(absent)}")
         results = {name: analyse(reports[name]["path"], reports[name], arguments.project) for name, _ in revisions}
-        write_document(arguments.out, reports, results, revisions)
+        goal = read_power_goal(arguments.project, SPEED_GRADE) if SPEED_GRADE in reports else None
+        write_document(arguments.out, reports, results, revisions, goal)
     except Failure as error:
         print(f"power_report: FAIL: {error}", file=sys.stderr)
         sys.exit(1)
