@@ -1,0 +1,98 @@
+// Request skid buffer
+
+module tsu_request (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [127:0] req_data,
+  output logic         head_valid,
+  output logic [96:0]  head_data,
+  input  logic         head_take,
+  output logic         spare_valid,
+  output logic         count_sample
+);
+
+  logic [96:0] spare_data;
+  logic        accept;
+  logic        head_from_spare;
+  logic        head_from_port;
+  logic        spare_from_port;
+  logic        head_valid_next;
+  logic        spare_valid_next;
+  logic [30:0] unused_reserved;
+
+  // The reserved bits of the request word are ignored.
+  assign unused_reserved = req_data[127:97];
+
+  assign accept = req_valid & req_ready;
+
+  // choose where each entry loads from
+  assign head_from_spare = head_take & spare_valid;
+  assign head_from_port = (head_take | ~head_valid) & ~spare_valid;
+  assign spare_from_port = (head_valid & ~head_take & ~spare_valid) | head_from_spare;
+
+  // head_take comes late from the walker, so both outcomes are formed first
+  logic head_valid_taken;
+  logic head_valid_kept;
+  logic spare_valid_taken;
+  logic spare_valid_kept;
+
+  assign head_valid_taken = spare_valid | accept;
+  assign head_valid_kept = head_valid | (~spare_valid & accept);
+  assign spare_valid_taken = spare_valid & accept;
+  assign spare_valid_kept = spare_valid | (head_valid & accept);
+  assign head_valid_next = head_take ? head_valid_taken : head_valid_kept;
+  assign spare_valid_next = head_take ? spare_valid_taken : spare_valid_kept;
+
+  // Entry data loads from the port whether or not req_valid is high, so that
+  // req_valid only reaches the valid flops. Each entry is clocked through its
+  // own gate.
+  logic head_clock;
+  logic spare_clock;
+
+  tsu_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_from_spare | head_from_port),
+    .test_enable(scan_en),
+    .gated_clk(head_clock)
+  );
+
+  tsu_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_from_port),
+    .test_enable(scan_en),
+    .gated_clk(spare_clock)
+  );
+
+  // While the head gate is open, a valid spare means head_from_spare, so
+  // select on spare_valid to keep head_take off the 97 data muxes.
+  always_ff @(posedge head_clock) begin
+    if (spare_valid) begin
+      head_data <= spare_data;
+    end else begin
+      head_data <= req_data[96:0];
+    end
+  end
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= req_data[96:0];
+  end
+
+  // valid flags and ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      req_ready <= 1'b0;
+      count_sample <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      req_ready <= ~(head_valid_next & spare_valid_next);
+      count_sample <= accept;
+    end
+  end
+
+endmodule
