@@ -145,13 +145,18 @@ check-floorplan-l4p-lp: $(FLOORPLAN_L4P_LP_DIR)/final/tsu.odb
 		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP) FLOW_SETTINGS=flow/settings_tsu_l4p_lp.tcl \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Floorplan and scan check of the speed grade tsu_l4p_lp_hs, which keeps tsu_l4p_lp's flops, chains and outline
+# Floorplan and scan check of the speed grade tsu_l4p_lp_hs, in tsu_l4p's frozen outline
+# Its lanes and accumulator hold 730 more flops than tsu_l4p_lp's, so the floorplan holds 55% of the core in cells
+# and the longest chain, a clk_core chain, 731 flops.
 FLOORPLAN_L4P_LP_HS_DIR := $(BUILD)/tsu_l4p_lp_hs
+FLOORPLAN_UTILIZATION_L4P_LP_HS := 55
+SCAN_SHIFT_CYCLES_L4P_LP_HS := 731
 
 .PHONY: check-floorplan-l4p-lp-hs
 check-floorplan-l4p-lp-hs: $(FLOORPLAN_L4P_LP_HS_DIR)/final/tsu.odb
 	FLOORPLAN_DEF=$(FLOORPLAN_L4P_LP_HS_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOORPLAN_L4P_LP_HS_DIR)/final/tsu.def \
-		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP) FLOW_SETTINGS=flow/settings_tsu_l4p_lp_hs.tcl \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP_HS) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION_L4P_LP_HS) \
+		FLOW_SETTINGS=flow/settings_tsu_l4p_lp_hs.tcl \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Control outputs after both resets, from all-X
@@ -274,6 +279,39 @@ proof-l4p-lp-mutant27: b0-rtl
 	  || { echo "proof-l4p-lp-mutant27: FAIL, free_clear failed on an assertion other than a_outputs"; exit 1; }
 	@grep -h 'DONE\|Elapsed clock\|failed assertion\|Assert failed' $(L4P_LP_PROOF_DIR)/l4p_lp_mutant27_*/logfile.txt
 	@echo "proof-l4p-lp-mutant27: the outputs match under the premise, and the mutant parts from the design without it"
+
+# Proof that the tsu_l4p_lp_hs core register block, whose counters carry byte by byte, matches the B0 block in
+# every output, which answers survivor 8 of its mutation check (the bench never counts past 255 stalls). The proof
+# task starts in reset and proves the invariant by induction. The free_flags task starts both copies alike with the
+# flags left free, and the mutant task starts at any state of the invariant with survivor 8 applied. Both must fail.
+L4P_LP_HS_PROOF_DIR := $(BUILD)/formal/regs_core_hs
+
+.PHONY: proof-l4p-lp-hs-counters
+proof-l4p-lp-hs-counters: b0-rtl
+	@rm -rf $(L4P_LP_HS_PROOF_DIR)
+	@mkdir -p $(L4P_LP_HS_PROOF_DIR)
+	cp tests/formal/regs_core_hs.sby tests/formal/regs_core_hs_env.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+	  $(L4P_LP_HS_PROOF_DIR)/
+	cd $(L4P_LP_HS_PROOF_DIR) && sh $(CURDIR)/tests/formal/regs_core_hs_prepare.sh \
+	  $(CURDIR)/rtl/l4p_lp_hs/tsu_regs_core.sv $(abspath $(B0_DIR))/rtl
+	@echo "proof-l4p-lp-hs-counters: running the proof, free_flags and mutant tasks"
+	cd $(L4P_LP_HS_PROOF_DIR) && TMPDIR=/tmp timeout 1200 sby -j 3 regs_core_hs.sby > sby.log 2>&1 \
+	  || { tail -n 20 sby.log; echo "proof-l4p-lp-hs-counters: FAIL, sby did not finish"; exit 1; }
+	@for check in 'proof PASS' 'free_flags FAIL' 'mutant FAIL'; do \
+	  set -- $$check; \
+	  grep -q "DONE ($$2, rc=0)" $(L4P_LP_HS_PROOF_DIR)/regs_core_hs_$$1/logfile.txt \
+	    || { echo "proof-l4p-lp-hs-counters: FAIL, task $$1 did not end in $$2"; exit 1; }; \
+	done
+	@for task in free_flags mutant; do \
+	  grep -q 'Assert failed in regs_core_env: a_outputs' $(L4P_LP_HS_PROOF_DIR)/regs_core_hs_$$task/logfile.txt \
+	    || { echo "proof-l4p-lp-hs-counters: FAIL, $$task failed on an assertion other than a_outputs"; exit 1; }; \
+	done
+	@for property in a_outputs a_same_state a_flags; do \
+	  grep -q "id=\"$$property\"" $(L4P_LP_HS_PROOF_DIR)/regs_core_hs_proof/regs_core_hs_proof.xml \
+	    || { echo "proof-l4p-lp-hs-counters: FAIL, the proof task has no $$property"; exit 1; }; \
+	done
+	@grep -h 'DONE\|Elapsed clock\|failed assertion' $(L4P_LP_HS_PROOF_DIR)/regs_core_hs_*/logfile.txt
+	@echo "proof-l4p-lp-hs-counters: PASS, the outputs match B0 from reset, and fail with free flags or with survivor 8"
 
 # Each SRAM clock pin's lead on the registers' mean, late at SS and early at FF, with the worst hold slack at the
 # SRAM's inputs at FF, for tsu_l4p, tsu_l4p_lp and tsu_l4p_lp_hs

@@ -116,7 +116,7 @@ signoff-l4p-lp-hs:
 	@echo "signoff: tsu_l4p_lp_hs, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp-hs
 	$(MAKE) --no-print-directory check-floorplan-l4p-lp-hs l4p-lp-hs-equiv compare-l4p-lp-hs compare-l4p-lp-hs-bad \
-		$(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt
+		$(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt proof-l4p-lp-hs-counters
 
 # Hand-off views and reports of all six
 signoff-handoff:

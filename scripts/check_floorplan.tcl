@@ -45,7 +45,8 @@ set core_height [um [$core dy]]
 set used 0.0
 foreach inst [$floorplan getInsts] { set used [expr {$used + [area_um2 [$inst getMaster]]}] }
 set utilization [expr {100 * $used / ($core_width * $core_height)}]
-check {abs($utilization - 53) <= 1} [format "floorplan utilization %.1f%% (53 +- 1)" $utilization]
+set planned [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? $::env(FLOORPLAN_UTILIZATION) : 53}]
+check {abs($utilization - $planned) <= 1} [format "floorplan utilization %.1f%% (%s +- 1)" $utilization $planned]
 check {abs($core_width / $core_height - 4) <= 0.4} [format "core %.1f x %.1f um, aspect %.2f" \
     $core_width $core_height [expr {$core_width / $core_height}]]
 
