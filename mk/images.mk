@@ -1,4 +1,4 @@
-# Floorplan pictures for the README
+# Floorplan pictures of the README and the specification
 
 IMAGES_DIR := $(BUILD)/images
 IMAGES_SCRIPT := scripts/floorplan_image.py

@@ -76,3 +76,19 @@ tsu_l4p_lp,setup_slack_ns,0.017694
 tsu_l4p_lp,synth_cells,55772
 tsu_l4p_lp,timed_endpoints,45802
 tsu_l4p_lp,wire_length_um,515300
+tsu_l4p_lp_hs,bench_hit_latency_cycles,18
+tsu_l4p_lp_hs,bench_layer_pct,107.25
+tsu_l4p_lp_hs,bench_throughput_pct,100
+tsu_l4p_lp_hs,cell_area_um2,10907
+tsu_l4p_lp_hs,core_area_um2,35853.8
+tsu_l4p_lp_hs,die_area_um2,37916.2
+tsu_l4p_lp_hs,excepted_endpoints,5242
+tsu_l4p_lp_hs,exceptions,12
+tsu_l4p_lp_hs,hold_slack_ns,0.000536
+tsu_l4p_lp_hs,max_delays_ns,5.8076
+tsu_l4p_lp_hs,period_ns,0.7692
+tsu_l4p_lp_hs,power_mw,80.6398
+tsu_l4p_lp_hs,setup_slack_ns,0.028136
+tsu_l4p_lp_hs,synth_cells,63387
+tsu_l4p_lp_hs,timed_endpoints,47998
+tsu_l4p_lp_hs,wire_length_um,563033
