@@ -519,8 +519,12 @@ uncertainty. The test ports stay at 30% of their clock's period.
 
 Resets, modes, registers, protocols, scan ports, power pins and the abstract
 (``make abstract-check-l4p-lp-hs``) are those of ``tsu_l4p_lp``. The clock
-insertion, the chain table, the spare map and the power of its layout are to
-come. ``make views`` writes its views into ``build/views/tsu_l4p_lp_hs/``
+reaches the registers at a mean of 353.2 ps late at SS and 179.5 ps early at
+FF, about 30 ps later than in ``tsu_l4p_lp``, so balance the chip's tree to
+the revision's own Liberty. Its lanes hold more flops, so the tester's chains
+are longer: the longest takes 731 shift cycles a pattern, and the chain table
+is ``handoff/scan_chains_tsu_l4p_lp_hs.txt`` with the spare map beside it.
+It takes 80.64 mW in the workload run. ``make views`` writes its views into ``build/views/tsu_l4p_lp_hs/``
 under its own name (``tsu_l4p_lp_hs.gds``, ``tsu_l4p_lp_hs.lef``,
 ``tsu_l4p_lp_hs_SS.lib`` and so on, as for ``tsu_l4p``), each with the cell
 ``tsu``. Time the chip with its own Liberty and constraints, which carry the

@@ -2423,13 +2423,47 @@ levels, which reduce up to 28 rows to two.
        the sum's two take five levels and no carry chain. Its
        carry-propagate add moves to e14, ahead of the rounding and clamp.
 
-The implemented depths are given in the run record of the speed grade.
+The RTL of ``rtl/l4p_lp_hs/`` builds the stages as follows. No stage was
+added, and every output keeps its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - As built
+   * - lane settings
+     - Each coefficient is stored as seven radix-4 digits when the settings
+       load. A constant row per channel (output offset, the digits'
+       negation bits, sign corrections and the rounding half) is summed by
+       two full-adder levels and a 28-bit Kogge-Stone adder and loaded once,
+       the cycle after the last settings load, while the lanes are empty.
+   * - lane upsample
+     - 3a + 3b + c + d - 8 x offset in three full-adder levels and a 12-bit
+       Kogge-Stone adder.
+   * - lane products
+     - 21 digit rows through five full-adder levels to three 28-bit words,
+       registered in carry-save form. No carry-propagate add.
+   * - lane sum and clamp
+     - The three words and the constant row in two full-adder levels, a
+       28-bit Kogge-Stone adder and the clamp.
+   * - bilinear
+     - Unchanged arithmetic, which synthesis builds. The probe weight is
+       registered three times, one copy a channel, to cut its fan-out into
+       the accumulator.
+   * - accumulate
+     - The running sum is held as sum and carry words. Nine product rows
+       and the two sum rows take five full-adder levels.
+   * - normalize
+     - One full-adder level with the rounding constant, a 24-bit
+       Kogge-Stone adder and the saturation.
 
 Other classes
 -------------
 
-Each other class is fixed at the cause that its paths show. SLVT cells,
-from 18.4% of cells up to at most 35%, are placed on the failing classes.
+Each other class is fixed at the cause that its paths show. The Vt mix is
+left to synthesis and repair, which placed SLVT on 12.8% of the cells, below
+the 18.4% of ``tsu_l4p_lp``.
 
 .. list-table::
    :header-rows: 1
@@ -2438,26 +2472,29 @@ from 18.4% of cells up to at most 35%, are placed on the failing classes.
    * - Class
      - Fix
    * - result FIFO
-     - The FIFO's next pointers and output word are computed for both
-       values of res_ready from registers, and res_ready selects between
-       them last. The registers that res_ready reaches stand beside the
-       result pins, and their clocks are not pulled ahead of the mean.
+     - Synthesis had folded the late res_ready into the read mux, and it
+       drove over 50 loads. The head word, the next read index and both next
+       counts are now formed from registers ahead of res_ready, which only
+       selects at the end, through four copies of the load enable.
    * - fill
-     - The same late select for fill_valid at ``fill_claim`` and
-       ``fill_ready``, with the registers beside the fill pins.
+     - Every outcome is formed from registers for both values of fill_valid
+       and of fill_req_ready, and the port inputs only select.
    * - register block event counters
-     - The 32-bit increment becomes a parallel-prefix increment of five
-       levels, and every count reads as before at every edge.
+     - Each counter carries byte by byte. A registered flag per low byte
+       says that the byte is all ones, so the carry into a byte is an AND of
+       flags. Every count reads as before at every edge, which a proof of
+       the project shows (``make proof-l4p-lp-hs-counters``).
    * - walker setup stage
-     - The 12-adder chain becomes a parallel-prefix add, or its term is
-       computed a cycle ahead at the request buffer where the plan allows
-       it, as the B0 margins already do.
+     - The first-probe and step sums are separate parallel-prefix adders,
+       and the select behind them is a term of registers that equals the
+       late take signal whenever the setup gate is open.
    * - walker register gates
-     - The advance logic is not moved. The enable logic is placed beside
-       the two gates and sized, and both enables must keep positive slack
-       after the other changes.
-   * - probe queue
-     - placement and sizing
+     - The advance logic keeps its one cycle. The enables are rewritten so
+       that the late miss term gates only their last product.
+   * - request and probe queue
+     - The request head's next state is formed for both values of the take
+       signal, which selects last. The probe queue indexes its pending bits
+       with the SRAM word's own bits and counts its words from registers.
 
 Clock tree
 ----------

@@ -302,3 +302,30 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - as runs 25 and 27
      - Run 28: release 1.3
+   * - 29 (hs-t1)
+     - tsu_l4p_lp_hs, ``tsu_l4p_lp``'s RTL at 769.2 ps, sign-off slack and power only
+     - +9.1 (+8.5 after the ECO at a 25 ps port margin)
+     - 0
+     - -0.3 (+4.4 after the ECO)
+     - 58, 43 after repair
+     - 0
+     - not read
+     - Run 29: tsu_l4p_lp_hs, closure at 1.30 GHz
+   * - 29 (hs-t3a)
+     - tsu_l4p_lp_hs, control paths rewritten, sign-off slack and power only
+     - +12.5
+     - 0
+     - +1.8
+     - 23 after repair
+     - 0
+     - not read
+     - Run 29: tsu_l4p_lp_hs, closure at 1.30 GHz
+   * - 29 (hs-t3b, l4p-lp-hs-1)
+     - tsu_l4p_lp_hs sign-off, every check passed, figures recorded
+     - +28.1
+     - 0
+     - +0.5
+     - 11, 8 after repair
+     - 0
+     - 20,738.4 um2, 58.2%
+     - Run 29: tsu_l4p_lp_hs, closure at 1.30 GHz
