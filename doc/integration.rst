@@ -533,4 +533,5 @@ new clocks.
 Throughput: a frame takes the cycles of ``tsu_l4p`` at the faster clock, so
 in 16 x 16 pixel tiles one sampler filters 1,171 million samples a second
 (117.7% of a full-screen 4K120 layer) with an L1 latency of up to 32 cycles
-(``make perf``, section At 1.30 GHz).
+(the cycles of the runs in ``runs/perf_4k.txt`` at 1.30 GHz, which
+``make perf`` now also states in a section of its own).

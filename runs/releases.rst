@@ -54,6 +54,13 @@ holds no tags: a clone finds a release by the commit below.
        ``tsu_l4p_lp``, ``tsu_l4p`` at 77.0 mW with gated SRAM and register
        clocks; SIGNOFF PASS on all five
      - Run 28: release 1.3
+   * - 1.4
+     - 5ea3ae2
+     - 2026-12-24
+     - A0, B0, ``tsu_l4``, ``tsu_l4p`` and ``tsu_l4p_lp`` as in 1.3, and the
+       speed grade ``tsu_l4p_lp_hs``, ``tsu_l4p_lp`` at 1.30 GHz with the same
+       function, outline and pins; SIGNOFF PASS on all six
+     - Run 30: release 1.4
 
 Release 1.0 is commit 63f80c0. From a clean clone of it, ``make signoff``
 built both revisions, and ``signoff run --release`` gave SIGNOFF PASS on
@@ -150,3 +157,19 @@ with the SHA-256 of every final DEF and GDS and the mutant verdicts of
   the +0.4 ps of ``tsu_l4p``. "Kemnay-TSU power figures" gives it beside
   ``tsu_l4p`` by part, unit and class, with each SRAM's enable duty and
   clock-pin activity and the share of flops behind gates.
+
+Release 1.4 is commit 5ea3ae2. It adds the speed grade ``tsu_l4p_lp_hs``
+beside A0, B0, ``tsu_l4``, ``tsu_l4p`` and ``tsu_l4p_lp``, which are byte for
+byte those of release 1.3. From a clean clone of it, ``make signoff`` gave
+SIGNOFF PASS on all six configurations with ``signoff/pending`` empty, every
+own check passing or listed, and the views check passing on all six, in 100
+minutes (run record "Run 30: release 1.4", with the SHA-256 of every final
+DEF and GDS and the mutant verdicts of ``tsu_l4p_lp_hs``). The release closed
+this item:
+
+* The speed grade ``tsu_l4p_lp_hs`` runs clk_core at 769.2 ps (1.30 GHz)
+  with setup +28.1 ps and hold +0.5 ps at sign-off, 80.64 mW against at most
+  83.4 mW, every output equal to ``tsu_l4p``'s at every clk_core edge of the
+  twelve bench runs (``make compare-l4p-lp-hs``) and ``tsu_l4p``'s abstract
+  but for its name (run record "Run 29: tsu_l4p_lp_hs, closure at 1.30
+  GHz").

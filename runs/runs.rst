@@ -329,3 +329,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 20,738.4 um2, 58.2%
      - Run 29: tsu_l4p_lp_hs, closure at 1.30 GHz
+   * - 30 (release 1.4)
+     - release 1.4, A0, B0, tsu_l4, tsu_l4p, tsu_l4p_lp and tsu_l4p_lp_hs, PASS
+     - as run 28, and +28.1 (tsu_l4p_lp_hs)
+     - 0
+     - as run 28, and +0.5 (tsu_l4p_lp_hs)
+     - as run 28, and 8 (tsu_l4p_lp_hs)
+     - 0
+     - as runs 28 and 29
+     - Run 30: release 1.4
