@@ -102,10 +102,13 @@ release 1.3's. ``tsu_l4p_lp_hs``'s equal those of the layout signed off in
      - ``038a0fb967d2c340e5542be9d94a978b2fdac0b8bbc09eb6b2be49b4f5bb4c0d``
      - ``3790464dc63b685ffeaba4e08efccbc9af3682d2e3e7d6bc915f14da33dc2036``
 
-Not checked here
-================
+Continuous integration
+======================
 
 CI ran on a clean clone of commit 5daacab, whose RTL, make files and
-configurations are those of the release (the later commits change documents
-only), and passed in 1,160 s with the new steps function-l4p-lp-hs (226 s)
-and compare-l4p-lp-hs (31 s), while other runs shared the machine.
+configurations are those of the release, and passed in 1,160 s while other
+runs shared the machine. On a clean clone of commit 69eed82, which holds this
+record's first version, it passed in 1,136 s with the machine otherwise idle,
+with the new steps function-l4p-lp-hs (210 s) and compare-l4p-lp-hs (31 s).
+That is within the 20 minutes allowed by 64 s only: the speed grade's bench
+runs simulate about three times slower than ``tsu_l4p_lp``'s.
