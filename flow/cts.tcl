@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
 # Build the trees
 # Clock wires run on M5 and above, so estimate them there rather than by the platform's average.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$::env(CTS_OPTIONS)
+if {$::env(CTS_STRUCTURE) eq "trunk"} {
+    source flow/cts_trunk.tcl
+} else {
+    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $::env(CTS_BUFFERS) \
+        -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$::env(CTS_OPTIONS)
+}
 
 # Time against the built tree
 set ::clock_tree_built 1

@@ -31,8 +31,9 @@ set core [$block getCoreArea]
 set dbu [$block getDefUnits]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
-# Keep the row's y on the 48 nm M4 pitch, so the SRAM pins meet the tracks, and just inside the core's top.
-set row_bottom [expr {floor((double([$core yMax]) / $dbu - $sram_height) / 0.048) * 0.048}]
+# Keep the row's y on the 48 nm M4 pitch, so the SRAM pins meet the tracks, and just inside the core's top or
+# below the north band.
+set row_bottom [expr {floor((double([$core yMax]) / $dbu - $sram_height - $::env(SRAM_ROW_NORTH_BAND)) / 0.048) * 0.048}]
 set pair_width [expr {2 * $sram_width + $::env(SRAM_CHANNEL)}]
 set west_pairs {{0 1} {2 3} {8 9}}
 set east_pairs {{10 11} {4 5} {6 7}}

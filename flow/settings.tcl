@@ -16,6 +16,8 @@ set ::env(CONTROL_GAP_MIN) 40.0
 # SRAMs outside the datapath's row of twelve, as an instance pattern and the side of the control gap they take
 # (none in A0)
 set ::env(QUEUE_SRAMS) {}
+# Standard-cell rows kept between the SRAM row and the core's north edge, in um (none in A0)
+set ::env(SRAM_ROW_NORTH_BAND) 0
 
 # Outline fixed at RTL freeze, from the synthesis of the frozen RTL at 53% (the specification, section
 # Floorplan). The floorplan reports the utilization that the current netlist gives in it.
@@ -61,6 +63,9 @@ set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set ::env(CTS_MAX_SKEW) 30
 # Further options of the tree builder (none in A0)
 set ::env(CTS_OPTIONS) {}
+# Tree structure: the tree builder's own (builder), or the planned trunk to the middle of the strip with a
+# balanced tree to taps and the builder's local trees under them (trunk, flow/cts_trunk.tcl)
+set ::env(CTS_STRUCTURE) builder
 # The SRAMs need 50 ps of hold on their inputs, so their clock edge aims this far (ps) ahead of the registers'.
 set ::env(SRAM_CLOCK_LEAD) 40.0
 # clk_axi is matched to clk_core at the transfer registers; this many ps of the match are left early (none in A0)

@@ -21,12 +21,14 @@ foreach inst [$block getInsts] {
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set row_bottom $core_top
+set row_top $core_bottom
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     lappend srams [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
     set row_bottom [expr {min($row_bottom, double([$box yMin]) / $dbu)}]
+    set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
 }
 set regions [list [list $core_left $core_bottom $core_right $row_bottom]]
 set start $core_left
@@ -36,6 +38,11 @@ foreach span [lsort -real -index 0 $srams] {
     set start [expr {max($start, $right)}]
 }
 if {$core_right - $start > 1} { lappend regions [list $start $row_bottom $core_right $core_top] }
+
+# Add the north band above the row, where a revision keeps one
+if {$core_top - $row_top > 1} {
+    set regions [list {*}$regions [list $core_left $row_top $core_right $core_top]]
+}
 
 # Lay the island grid
 # Each rectangle gets islands at the centres of squares of at most SPARE_PITCH, so every point in it lies

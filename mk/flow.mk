@@ -201,3 +201,13 @@ check-floorplan-l4p-placed: $(L4P_FLOW_DIR)/place/tsu.odb
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-force:
+
+# Derivative tsu_l4p_lp_hs_ar: tsu_l4p_lp_hs's RTL in a 10% smaller outline, with tsu_l4p's pins moved with the edges
+L4P_LP_HS_AR_DESIGN := design_l4p_lp_hs_ar.json
+L4P_LP_HS_AR_FLOW_DIR := $(BUILD)/tsu_l4p_lp_hs_ar
+L4P_LP_HS_AR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_HS_AR_DESIGN)"))["files"]))')
+L4P_LP_HS_AR_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_HS_AR_DESIGN)"))["defines"]))')
+L4P_LP_HS_AR_SDC := constraints/tsu_hs_func.sdc
+L4P_LP_HS_AR_SETTINGS := flow/settings_tsu_l4p_lp_hs_ar.tcl flow/settings_tsu_l4p_lp_hs.tcl flow/settings_tsu_l4p_lp.tcl \
+	flow/pins_tsu_l4p_lp_hs_ar.txt constraints/tsu_hs_layout.sdc $(L4P_LP_HS_AR_SDC)
+$(eval $(call flow_revision,l4p-lp-hs-ar-,$(L4P_LP_HS_AR_FLOW_DIR),$(L4P_LP_HS_AR_RTL_FILES),SYNTH_DEFINES="$(L4P_LP_HS_AR_DEFINES)",$(L4P_LP_HS_AR_SETTINGS),eco,$(L4P_LP_HS_AR_SDC)))

@@ -50,6 +50,15 @@ check {abs($utilization - $planned) <= 1} [format "floorplan utilization %.1f%% 
 check {abs($core_width / $core_height - 4) <= 0.4} [format "core %.1f x %.1f um, aspect %.2f" \
     $core_width $core_height [expr {$core_width / $core_height}]]
 
+# Die ratio, where the revision's outline is given as a die width over height range
+if {[info exists ::env(DIE_RATIO_RANGE)]} {
+    set die [$floorplan getDieArea]
+    set die_ratio [expr {double([$die dx]) / [$die dy]}]
+    lassign $::env(DIE_RATIO_RANGE) ratio_low ratio_high
+    check {$die_ratio >= $ratio_low && $die_ratio <= $ratio_high} [format "die %.3f x %.3f um, %.1f um2, ratio %.3f (%s to %s)" \
+        [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] $die_ratio $ratio_low $ratio_high]
+}
+
 # Frozen outline
 set frozen [expr {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]}]
 check {$frozen && abs($core_width - $::env(CORE_WIDTH)) < 0.001 && abs($core_height - $::env(CORE_HEIGHT)) < 0.001} \
@@ -72,6 +81,7 @@ foreach inst [$placed getInsts] {
 }
 check {[lsort -integer [dict keys $banks]] eq {0 1 2 3 4 5 6 7 8 9 10 11}} "twelve banks found"
 set order {0 1 2 3 8 9 10 11 4 5 6 7}
+set row_top_wanted [expr {[um [$core yMax]] - $::env(SRAM_ROW_NORTH_BAND)}]
 set row_ok 1
 set orient_ok 1
 set previous ""
@@ -80,13 +90,13 @@ foreach bank $order {
     if {![dict exists $banks $bank]} { set row_ok 0; continue }
     set inst [dict get $banks $bank]
     set box [$inst getBBox]
-    if {abs([um [$box yMax]] - [um [$core yMax]]) > 0.1} { set row_ok 0 }
+    if {abs([um [$box yMax]] - $row_top_wanted) > 0.1} { set row_ok 0 }
     set wanted [expr {[lsearch $order $bank] % 2 ? "R0" : "MY"}]
     if {[$inst getOrient] ne $wanted} { set orient_ok 0 }
     if {$previous ne ""} { lappend gaps [expr {[um [$box xMin]] - [um [[$previous getBBox] xMax]]}] }
     set previous $inst
 }
-check $row_ok "SRAMs in one row against the north edge"
+check $row_ok [format "SRAMs in one row, top edge %.3f um below the core's north edge" $::env(SRAM_ROW_NORTH_BAND)]
 check $orient_ok "SRAMs unrotated, each pair's west one mirrored so both pins face the channel"
 set channels_ok 1
 set index 0
@@ -112,7 +122,7 @@ if {[llength $::env(QUEUE_SRAMS)]} {
         lassign [lmap inst $queue_srams { $inst getBBox }] west east
         set gap_left [[[dict get $banks 9] getBBox] xMax]
         set gap_right [[[dict get $banks 10] getBBox] xMin]
-        set queue_ok [expr {abs([um [$west yMax]] - [um [$core yMax]]) <= 0.1 && abs([um [$east yMax]] - [um [$core yMax]]) <= 0.1
+        set queue_ok [expr {abs([um [$west yMax]] - $row_top_wanted) <= 0.1 && abs([um [$east yMax]] - $row_top_wanted) <= 0.1
             && [[lindex $queue_srams 0] getOrient] eq "MY" && [[lindex $queue_srams 1] getOrient] eq "R0"
             && abs([um [expr {[$east xMin] - [$west xMax]}]] - 15) <= 0.1
             && [$west xMin] >= $gap_left && [$east xMax] <= $gap_right}]

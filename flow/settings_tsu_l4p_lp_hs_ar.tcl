@@ -1,0 +1,15 @@
+# Kemnay-TSU derivative tsu_l4p_lp_hs_ar: the settings that differ from tsu_l4p_lp_hs's
+
+source flow/settings_tsu_l4p_lp_hs.tcl
+
+# Outline
+# The chip's slot, 10% below tsu_l4p's die: 326 rows of 0.27 um by 6,753 sites of 0.054 um inside the 2.16 um
+# margin, a die of 368.982 x 92.340 um (34,071.8 um2, width over height 4.00). The specification, section
+# Derivative tsu_l4p_lp_hs_ar, gives the derivation and the utilization that follows from it.
+set ::env(CORE_WIDTH) 364.662
+set ::env(CORE_HEIGHT) 88.02
+
+# Pins
+# tsu_l4p's pins on the same edges and layers in the same order on each, moved with the shorter edges and kept
+# below the SRAM row on the west edge (scripts/pin_table_scale.py).
+set ::env(PIN_TABLE) flow/pins_tsu_l4p_lp_hs_ar.txt
