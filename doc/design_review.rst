@@ -28,6 +28,9 @@ Derivative tsu_l4p_lp below.
 R40 to R44 came from a review of the plan of the speed grade
 ``tsu_l4p_lp_hs``, which closes ``tsu_l4p_lp`` at 1.30 GHz, and are listed in
 section Derivative tsu_l4p_lp_hs below.
+R45 to R49 came from a review of the plan of the derivative
+``tsu_l4p_lp_hs_ar``, which recovers ``tsu_l4p_lp_hs`` into a smaller slot of
+the chip, and are listed in section Derivative tsu_l4p_lp_hs_ar below.
 
 Each finding below names the bench run, script or run record that covers it.
 The trial B0 run (run record "Run 12: trial B0 run"), the B0 testbench runs
@@ -567,3 +570,94 @@ fixes.
      - accumulator endpoints in the derivative's timing reports, and the
        port comparison with ``tsu_l4p`` in all twelve runs (``make
        compare-l4p-lp-hs``)
+
+Derivative tsu_l4p_lp_hs_ar
+===========================
+
+The findings on ``tsu_l4p_lp_hs_ar`` concern the outline and its
+utilization, the pin order, the proof of a changed unit and the clock
+structure. "Kemnay-TSU specification", section Derivative tsu_l4p_lp_hs_ar,
+holds the fixes. The figures below are those of the frozen outline (core
+364.662 x 88.020 um) and of the revision's generated pin table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R45
+     - The smaller outline cannot start at the requirements' 53%. The
+       speed grade's floorplan holds 19,843 um2 of cells, taps and SRAMs,
+       which is 61.8% of the new core. At 53% its cells and taps would have
+       to fit in 7,180 um2, 28% less than their 10,012 um2, and at 53% they
+       need a core of about 37,440 um2, larger than that of ``tsu_l4p``.
+       The floorplan check, which reads 55% for ``tsu_l4p_lp_hs``, would
+       fail with no target to read.
+     - high
+     - The specification states that the released outlines were set at
+       53% from each revision's own synthesis, that this one is the chip's
+       slot, and that its utilization (about 61.8% at the floorplan and
+       64.6% after routing) is a figure of its own for that reason. The
+       floorplan check reads it.
+     - ``make check-floorplan-l4p-lp-hs-ar`` on the first placement and on
+       the final layout, and the outline table of the specification
+   * - R46
+     - The pin rules contradicted each other, and an order check across
+       layers would misfire. The interfaces of ``tsu_l4p`` are interleaved
+       along the edges: its 28 fill request pins lie in 22 runs, 18 of them
+       between fill data pins, req_data[100] stands between two fill_data
+       pins, and rst_axi_n, rst_core_n and scan_mode stand among AXI4-Lite
+       read pins. Keeping each interface together therefore swaps pairs.
+       One order by pin centre across both layers of an edge is reversed in
+       8 neighbouring pairs on the north edge, 7 on the south and 15 on the
+       west after scaling and snapping (req_data[127] on M5 and
+       req_data[126] on M7 have centres 4 nm apart). At the new height, 23
+       west pins scaled over the whole core would sit beside L0's blockage
+       on M1 to M4.
+     - medium
+     - Every pin keeps its edge and layer, the order is compared per edge
+       and layer, and the west pins stay below the SRAM row.
+     - ``make pin-order-l4p-lp-hs-ar``, with ``make
+       pin-order-l4p-lp-hs-ar-bad`` on a table with a swapped pair, and
+       ``make abstract-check-l4p-lp-hs-ar``
+   * - R47
+     - The port comparison alone does not show the same function for a
+       changed unit. Mutant 8 of ``tsu_l4p_lp_hs`` breaks the byte carry of
+       a stall counter and passes all twelve runs, since no run counts past
+       255 stalls. The same fault in a rewritten unit would pass the port
+       comparison and the netlist proof.
+     - medium
+     - The RTL stays the files of ``tsu_l4p_lp_hs``. A unit that must
+       change is proved equal to the released unit at its outputs in every
+       cycle from reset, by a proof that is seen to fail on a copy changed
+       on purpose.
+     - the revision's design description, whose file list is compared with
+       that of ``tsu_l4p_lp_hs``
+   * - R48
+     - The proposed trunk was not the planned structure, and it was judged
+       by the wrong figure. A trunk from the west pin with taps at a fixed
+       pitch adds about 25 ps at SS for each buffer between taps. At a
+       90 um pitch the west and east taps differ by about 100 ps, so the
+       crossbar's runs along the strip and the enables to L0 and L7 see
+       about 50 ps of skew, against the 15 ps that the stage budgets keep
+       and a hold slack of +0.5 ps at FF. Judging the trees by mean
+       insertion first rewards that unbalanced tree.
+     - medium
+     - A trunk to the middle of the strip and a balanced tree with the tap
+       arrivals within 47.7 ps. The trees are compared first by skew and
+       OCV charge on the worst setup and hold paths and by the slack, and
+       last by mean insertion.
+     - the run record's table of both trees on one placement
+   * - R49
+     - The example outline was off the row and site grid. A core of
+       364.68 x 88.08 um is 326.2 rows and 6,753.3 sites, and rounding the
+       height up to 327 rows gives a die of 369.0 x 92.61 um, 34,173 um2,
+       over the goal.
+     - low
+     - 326 rows by 6,753 sites, with the height rounded down.
+     - the die area goal of the revision's sign-off run, and the die ratio
+       of the floorplan check

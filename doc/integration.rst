@@ -535,3 +535,71 @@ in 16 x 16 pixel tiles one sampler filters 1,171 million samples a second
 (117.7% of a full-screen 4K120 layer) with an L1 latency of up to 32 cycles
 (the cycles of the runs in ``runs/perf_4k.txt`` at 1.30 GHz, which
 ``make perf`` now also states in a section of its own).
+
+Derivative tsu_l4p_lp_hs_ar
+===========================
+
+``tsu_l4p_lp_hs_ar`` is ``tsu_l4p_lp_hs`` in a smaller outline, 10% below
+the die of ``tsu_l4p``. Its die is 368.982 x 92.340 um (34,071.8 um2) and its
+core 364.662 x 88.020 um, with the same margin of 2.16 um. It fits the
+smaller sampler slot of the chip and is not a drop-in replacement for
+``tsu_l4p`` or its other derivatives.
+
+Every port keeps the edge and layer that it has in ``tsu_l4p``, and on each
+edge and layer the pins keep ``tsu_l4p``'s order. Their positions move with
+the shorter edges, so the abstract differs from that of ``tsu_l4p``
+(``make abstract-check-l4p-lp-hs-ar``). North and south spans run along x
+from the die's west edge, and west spans along y from its south edge, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 31 31
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+     - Span in ``tsu_l4p``
+   * - north
+     - M5
+     - 250
+     - 99.072 to 269.976
+     - 99.072 to 283.608
+   * - north
+     - M7
+     - 166
+     - 99.072 to 269.920
+     - 99.072 to 283.552
+   * - south
+     - M5
+     - 31
+     - 154.560 to 157.464
+     - 161.376 to 164.280
+   * - south
+     - M7
+     - 23
+     - 154.560 to 157.408
+     - 161.408 to 164.256
+   * - west
+     - M4
+     - 85
+     - 2.208 to 46.872
+     - 2.208 to 53.496
+   * - west
+     - M6
+     - 59
+     - 2.176 to 46.944
+     - 2.176 to 53.792
+
+The request and fill pins still lie over the chroma pairs and the control
+gap, and the result pins at mid-length. The west pins stay below the SRAM
+row, whose lower edge is now at 48.14 um.
+
+Nothing else differs from ``tsu_l4p_lp_hs``. The clocks (clk_core 769.2 ps,
+clk_axi 1538.4 ps, scan shift 5 ns), the port budgets, resets, modes,
+registers, protocols, scan ports and power pins are the same, and the ports
+carry the same values as those of ``tsu_l4p`` at every clk_core edge. The
+hand-off views are named for the revision (``tsu_l4p_lp_hs_ar.gds``,
+``tsu_l4p_lp_hs_ar.lef``, ``tsu_l4p_lp_hs_ar_SS.lib`` and so on, as for
+``tsu_l4p``), each with the cell ``tsu``. Time the chip with the revision's own Liberty and constraints,
+since its clock insertion follows its own layout.

@@ -2589,6 +2589,330 @@ of ``tsu_l4p_lp``, with its own design description, build folder, and
 hand-off views and reports named for the revision. ``make signoff`` builds
 and signs off all six revisions.
 
+Derivative tsu_l4p_lp_hs_ar
+===========================
+
+The derivative ``tsu_l4p_lp_hs_ar`` is ``tsu_l4p_lp_hs`` recovered into a
+smaller outline. The texture unit of the next chip gives each of its twelve
+samplers a slot 10% smaller than that of ``tsu_l4p``, and this revision fills
+that slot. Its ports show the function of ``tsu_l4p_lp_hs`` (and so of
+``tsu_l4p``) in every cycle, and it keeps the clocks, port budgets and power
+goal of ``tsu_l4p_lp_hs``. Only the outline, the pin positions and the layout
+inside change. It is signed off under its own configuration,
+``tsu_l4p_lp_hs_ar``. A0, B0, ``tsu_l4``, ``tsu_l4p``, ``tsu_l4p_lp`` and
+``tsu_l4p_lp_hs`` stay as released, and their RTL, DEF and GDS do not change.
+Whatever this section does not change is as in ``tsu_l4p_lp_hs`` (section
+Derivative tsu_l4p_lp_hs).
+
+The RTL is that of ``tsu_l4p_lp_hs``, file for file unchanged, and the
+revision's design description lists the same files. If a unit must change to fit the
+outline, its new file stands in a folder of its own, and a proof of the
+project must show it equal to the unit of ``tsu_l4p_lp_hs`` at its outputs in
+every cycle from reset. That proof must be seen to fail once on a copy of the
+unit changed on purpose. The port comparison alone would not show a fault
+that no bench run reaches, such as a counter's byte carry that only a count
+past 255 uses.
+
+Targets of the revision
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Target
+     - Value
+     - Checked by
+   * - die area
+     - at most 34,100 um2, 10.1% below the 37,916.2 um2 of ``tsu_l4p``
+     - sign-off
+   * - outline
+     - a 4:1 strip, die width over height 3.8 to 4.2 (``tsu_l4p``: 3.86)
+     - floorplan check script
+   * - clocks
+     - clk_core 769.2 ps, clk_axi 1538.4 ps, scan shift 5 ns, as in
+       ``tsu_l4p_lp_hs``
+     - sign-off timing
+   * - port budgets, unchanged
+     - request 340 ps in and 420 ps out, fill 380 ps and 420 ps, result
+       420 ps in (res_ready) and 340 ps out, AXI4-Lite 840 ps each way, test
+       ports 30% of their clock
+     - sign-off timing
+   * - ``power_mw``
+     - at most 83.4 mW in the workload run at 769.2 ps
+     - sign-off power
+   * - bench figures
+     - layer figure at least 100% at 32 cycles of L1 latency, hit latency at
+       most 18 cycles, at least 99% of the stated 4N/L cycles
+     - bench run workload
+   * - static IR drop
+     - 3% per rail, with 3 mW added to each SRAM
+     - sign-off power grid check
+   * - routing layers
+     - signals up to M7, power on M8 and M9
+     - sign-off, floorplan check script
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - Vt mix script
+   * - spare cells
+     - 2% of standard-cell area, 16 scan flops, every flop within 20 um of
+       an island
+     - spare coverage script
+   * - modes
+     - func and shift, full scan in 16 chains, clock gating
+     - sign-off timing, scan shift simulation
+
+Besides the targets, the run record of the revision's closure measures four
+aims against the signed-off ``tsu_l4p_lp_hs`` (sign-off run l4p-lp-hs-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Aim
+     - Value
+     - ``tsu_l4p_lp_hs``
+   * - ``power_mw`` in the workload run
+     - at most 80.64 mW
+     - 80.64 mW
+   * - standard-cell area after routing
+     - at most 10,907 um2
+     - 10,907 um2
+   * - global-route overflow after repair
+     - none
+     - 8 tracks, at the probe queue's second SRAM
+   * - hold slack at FF
+     - above +0.5 ps
+     - +0.5 ps
+
+Outline
+-------
+
+The outline is the chip's slot, not one sized from the revision's own
+synthesis. It starts from a 4:1 die just under the goal, about 369.0 x
+92.4 um (34,096 um2), whose core inside the margins is 364.68 x 88.08 um.
+That core is 326.2 rows of 0.27 um by 6,753.3 sites of 0.054 um, so both are
+rounded down to whole rows and whole sites. Rounding the height up to 327
+rows instead would give a die 92.61 um tall and about 34,173 um2, over the
+goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - tsu_l4p_lp_hs_ar
+     - tsu_l4p_lp_hs
+   * - core height, whole rows of 0.27 um
+     - 88.020 um (326 rows)
+     - 94.770 um (351 rows)
+   * - core width, whole sites of 0.054 um
+     - 364.662 um (6,753 sites)
+     - 378.324 um (7,006 sites)
+   * - core area
+     - 32,097.5 um2
+     - 35,853.8 um2
+   * - die, with a margin of 2.16 um on every side
+     - 368.982 x 92.340 um
+     - 382.644 x 99.090 um
+   * - die area
+     - 34,071.8 um2
+     - 37,916.2 um2
+   * - die against ``tsu_l4p``
+     - 10.1% smaller
+     - the same
+   * - die width over height
+     - 4.00
+     - 3.86
+
+The outline is frozen at these figures in the revision's flow settings. The
+die area (at most 34,100 um2) is a goal of its locked limits, and the
+floorplan check reads the die ratio.
+
+Utilization
+-----------
+
+The released outlines were each set at the requirements' starting
+utilization of 53%, from the revision's own first synthesis (sections
+Outline at RTL freeze and Derivative tsu_l4p, Outline), and A0 and B0 keep
+it. This revision's outline is fixed by the chip instead, so its utilization
+follows from the slot and is a figure of its own. The floorplan check reads
+it in place of 53%.
+
+The table puts the speed grade's areas into the new core: 19,843 um2 of
+cells, taps and SRAMs at the floorplan stage of its signed-off layout, and
+after routing the 10,907 um2 of standard cells of sign-off run l4p-lp-hs-1
+with the SRAMs' 9,831.4 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Utilization (cells, taps and SRAMs over the core)
+     - tsu_l4p_lp_hs_ar
+     - tsu_l4p_lp_hs
+   * - at the floorplan
+     - about 61.8%
+     - 55.3%
+   * - after routing
+     - about 64.6%
+     - 57.8%
+
+To start at 53% in this core, the cells and taps of the floorplan would have
+to fit in 7,180 um2, 28% less than the speed grade's 10,012 um2. At 53% they
+would need a core of about 37,440 um2, larger than that of ``tsu_l4p``. No
+area recovery reaches that without cutting function.
+
+Budget
+------
+
+The SRAMs keep their size, so the standard cells lose most of the room. The
+figures below hold the speed grade's areas and ``tsu_l4p``'s SRAM row (the
+pairs flush with the ends of the strip, the queue pair at the west of the
+control gap) in the new core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - tsu_l4p_lp_hs_ar
+     - tsu_l4p_lp_hs
+   * - SRAMs, 14 of 16.720 x 42.000 um (9,831.4 um2), share of the core
+     - 30.6%
+     - 27.4%
+   * - standard cells at 10,907 um2, share of the core
+     - 34.0%
+     - 30.4%
+   * - standard cells over the core outside the SRAMs
+     - 49.0% of 22,266 um2
+     - 41.9% of 26,022 um2
+   * - SRAM row, 14 x 16.72 um, share of the core's width
+     - 234.1 um, 64.2%
+     - 234.1 um, 61.9%
+   * - control gap between the third and fourth pair, with 15 um channels
+     - 74.0 um
+     - 87.7 um
+   * - gap left open beside the probe queue's pair
+     - 25.6 um
+     - 39.2 um
+   * - south band under the SRAM row
+     - 46.02 um
+     - 52.77 um
+
+The core is 13.7 um narrower, and the pair channels and the control gap
+must give that up between them. With the channels kept at 15 um, all of it
+comes from the gap. The south band loses 6.75 um of its height, and a wire
+along the strip is about 3.6% shorter.
+
+Pins
+----
+
+Every port keeps its edge and its layer, and on each edge and layer the
+order of the pins is that of ``tsu_l4p``. Request and fill pins stand on the
+north edge, result pins on the south edge, and the AXI4-Lite, clock, reset
+and test pins on the west edge. The positions move with the shorter edges.
+``scripts/pin_table_scale.py`` writes the revision's pin table from that of
+``tsu_l4p``.
+
+* North pins keep their offsets from the middle of the die, scaled by the
+  ratio of the spans over the chroma pairs and the control gap (170.9 um
+  against 184.6 um).
+* South pins keep their offsets from the middle of the die.
+* West pins are scaled from the core's lower edge into the height below the
+  SRAM row. L0's lower edge falls from 54.91 um to 48.14 um of die height,
+  and the pins stay below its halo, at 47.06 um. They need about 8 um each
+  of M4 and M6 at two tracks a pin.
+* Each pin centre is snapped to its layer's track and kept at least two
+  tracks from the pin before it on its edge and layer.
+
+The interfaces of ``tsu_l4p`` are interleaved along the edges (fill request
+pins among the fill data, resets and scan_mode among the AXI4-Lite read
+pins), and pins on the two layers of an edge can lie a few nanometres apart,
+so the order is kept and checked per edge and layer, not per interface or
+per edge. The abstract differs from that of ``tsu_l4p`` by design. A check of the project's own compares, for each edge and layer, the
+sequence of pin names with that of ``tsu_l4p`` and fails on a swapped pair.
+It must be seen to fail once on a table with a swapped pair.
+
+Floorplan trials
+----------------
+
+Routing is the hazard of the smaller outline. The overflow that
+``tsu_l4p_lp_hs`` keeps lies over the probe queue's second SRAM and along
+its pin edge, where 65 of the 125 nets through the overflowing edges carry
+the fill's write data to three banks across the row (run record "Run 29:
+tsu_l4p_lp_hs, closure at 1.30 GHz"). Over an SRAM only M6
+runs along the strip, because the SRAMs block M1 to M4. Before the SRAM row
+is fixed, at least two arrangements are placed and globally routed in the new
+outline, for example the queue pair moved beside the banks that its probes
+feed, or a band of standard-cell rows between the SRAM row and the north
+edge as a channel along the strip. Each is judged by its overflow by place,
+its failing endpoints by class at 769.2 ps and a power estimate with the
+workload's activity. The run record of the revision's closure gives the
+figures of every arrangement.
+
+Clock structure
+---------------
+
+The clock structure of section Clock tree has not been built in any
+revision so far, and each takes the tree builder's own tree. In
+``tsu_l4p_lp_hs`` that tree reaches the registers at a mean of 353.2 ps late
+at SS with a spread of 47.7 ps, and takes 5.28 mW of clock power (run record
+"Run 29: tsu_l4p_lp_hs, closure at 1.30 GHz"). This revision builds the
+planned structure as one attempt. A buffered trunk runs from the west
+clk_core pin to the middle of the strip. From there a balanced tree runs
+along the strip, whose taps are matched in arrival at SS within the 47.7 ps
+spread of the builder's tree in ``tsu_l4p_lp_hs``, and a local tree hangs
+under each tap. Each SRAM gate is fed with the lead of section Derivative
+tsu_l4p_lp, SRAM clock gating, and hold at the SRAM inputs is met at FF.
+
+The two trees are compared on the same placement. The first figures are the
+skew and OCV charge on the worst setup and hold paths (the crossbar's runs
+along the strip and the enables to the far banks L0 and L7) and the slack at
+SS and FF, then the clock buffer count and clock power, and last the mean
+insertion. A tree with its taps at a fixed pitch along a trunk from the west
+pin would give those paths about 50 ps of skew against the 15 ps that the
+stage budgets keep, and it would still win if mean insertion came first. The
+better tree is kept, and the run record of the revision's closure tables
+both.
+
+Cell area by class
+------------------
+
+The standard-cell area is tabled by class against that of
+``tsu_l4p_lp_hs``: registers, logic, setup repair and sizing, hold buffers
+(with the 25 ps port-hold margin of the ECO stage), clock tree, spares and
+taps. Area is recovered in a class only where a report shows waste there.
+The run record of the revision's closure gives the table.
+
+Power
+-----
+
+The power goal is that of ``tsu_l4p_lp_hs``, and the aim is to stay at or
+below its 80.64 mW. A smaller outline shortens the wires along the strip, but a fuller core can
+call for more repair, so every attempt is judged by a power estimate with the
+workload's activity at placement and at global route, beside its failing
+endpoints by class and its overflow by place. The run record of the
+revision's closure gives the figures by part. A target that three different,
+well-founded attempts miss stays in the sign-off's pending list and in the
+README with its best figure, and hand-off goes on from the best routed database.
+
+Verification
+------------
+
+The locked bench of ``tsu_l4p`` (section Testbench of tsu_l4p) is the bench
+of this revision, run by the sign-off command with ``+period_ns=0.7692``. The
+port comparison runs the twelve runs on ``tsu_l4p`` and on this revision and
+fails when any output differs at any clk_core edge. The final netlist is
+proved equal to the RTL by the equivalence checker. CI runs the revision's
+lock, its design checks and the port comparison within 20 minutes, with the
+function steps side by side.
+
+The revision is signed off under its own configuration, whose locked limits
+are those of ``tsu_l4p_lp_hs`` with the die area at most 34,100 um2. It has
+its own design description, build folder, and hand-off views and reports
+named for the revision.
+
 
 Targets
 =======
