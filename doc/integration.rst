@@ -601,5 +601,6 @@ registers, protocols, scan ports and power pins are the same, and the ports
 carry the same values as those of ``tsu_l4p`` at every clk_core edge. The
 hand-off views are named for the revision (``tsu_l4p_lp_hs_ar.gds``,
 ``tsu_l4p_lp_hs_ar.lef``, ``tsu_l4p_lp_hs_ar_SS.lib`` and so on, as for
-``tsu_l4p``), each with the cell ``tsu``. Time the chip with the revision's own Liberty and constraints,
-since its clock insertion follows its own layout.
+``tsu_l4p``), each with the cell ``tsu``. Time the chip with the revision's
+own Liberty and constraints, since its clock insertion follows its own
+layout.

@@ -2605,13 +2605,13 @@ Whatever this section does not change is as in ``tsu_l4p_lp_hs`` (section
 Derivative tsu_l4p_lp_hs).
 
 The RTL is that of ``tsu_l4p_lp_hs``, file for file unchanged, and the
-revision's design description lists the same files. If a unit must change to fit the
-outline, its new file stands in a folder of its own, and a proof of the
-project must show it equal to the unit of ``tsu_l4p_lp_hs`` at its outputs in
-every cycle from reset. That proof must be seen to fail once on a copy of the
-unit changed on purpose. The port comparison alone would not show a fault
-that no bench run reaches, such as a counter's byte carry that only a count
-past 255 uses.
+revision's design description lists the same files. If a unit must change to
+fit the outline, its new file stands in a folder of its own, and a proof of
+the project must show it equal to the unit of ``tsu_l4p_lp_hs`` at its
+outputs in every cycle from reset. That proof must be seen to fail once on a
+copy of the unit changed on purpose. The port comparison alone would not show
+a fault that no bench run reaches, such as a counter's byte carry that only a
+count past 255 uses.
 
 Targets of the revision
 -----------------------
@@ -2829,10 +2829,11 @@ and test pins on the west edge. The positions move with the shorter edges.
 The interfaces of ``tsu_l4p`` are interleaved along the edges (fill request
 pins among the fill data, resets and scan_mode among the AXI4-Lite read
 pins), and pins on the two layers of an edge can lie a few nanometres apart,
-so the order is kept and checked per edge and layer, not per interface or
-per edge. The abstract differs from that of ``tsu_l4p`` by design. A check of the project's own compares, for each edge and layer, the
-sequence of pin names with that of ``tsu_l4p`` and fails on a swapped pair.
-It must be seen to fail once on a table with a swapped pair.
+so the order is kept and checked per edge and layer, not per interface or per
+edge. The abstract differs from that of ``tsu_l4p`` by design. A check of the
+project's own compares, for each edge and layer, the sequence of pin names
+with that of ``tsu_l4p`` and fails on a swapped pair. It must be seen to fail
+once on a table with a swapped pair.
 
 Floorplan trials
 ----------------
@@ -2889,13 +2890,14 @@ Power
 -----
 
 The power goal is that of ``tsu_l4p_lp_hs``, and the aim is to stay at or
-below its 80.64 mW. A smaller outline shortens the wires along the strip, but a fuller core can
-call for more repair, so every attempt is judged by a power estimate with the
-workload's activity at placement and at global route, beside its failing
-endpoints by class and its overflow by place. The run record of the
-revision's closure gives the figures by part. A target that three different,
-well-founded attempts miss stays in the sign-off's pending list and in the
-README with its best figure, and hand-off goes on from the best routed database.
+below its 80.64 mW. A smaller outline shortens the wires along the strip, but
+a fuller core can call for more repair, so every attempt is judged by a power
+estimate with the workload's activity at placement and at global route,
+beside its failing endpoints by class and its overflow by place. The run
+record of the revision's closure gives the figures by part. A target that
+three different, well-founded attempts miss stays in the sign-off's pending
+list and in the README with its best figure, and hand-off goes on from the
+best routed database.
 
 Verification
 ------------
