@@ -6,7 +6,8 @@
 CHECK_STAGE ?= final
 # CHECK_STAGE=l4p checks the final layout of the derivative tsu_l4p, with its fourteen SRAMs, and CHECK_STAGE=l4p-lp
 # that of tsu_l4p_lp, with the same SRAMs behind their clock gates. CHECK_STAGE=l4p-lp-hs checks the speed grade
-# tsu_l4p_lp_hs against its own functional constraints.
+# tsu_l4p_lp_hs against its own functional constraints, and CHECK_STAGE=l4p-lp-hs-ar the same RTL in its smaller
+# outline.
 CHECK_SRAMS := 12
 CHECK_FUNC_SDC := constraints/tsu_func.sdc
 ifeq ($(CHECK_STAGE),l4)
@@ -35,6 +36,14 @@ CHECK_DB_STAGE := final
 CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
 CHECK_REVISION := tsu_l4p_lp_hs
 CHECK_SETTINGS := flow/settings_tsu_l4p_lp_hs.tcl
+CHECK_SRAMS := 14
+CHECK_FUNC_SDC := constraints/tsu_hs_func.sdc
+else ifeq ($(CHECK_STAGE),l4p-lp-hs-ar)
+CHECK_FLOW_DIR := $(BUILD)/tsu_l4p_lp_hs_ar
+CHECK_DB_STAGE := final
+CHECKS_DIR := $(CHECK_FLOW_DIR)/checks
+CHECK_REVISION := tsu_l4p_lp_hs_ar
+CHECK_SETTINGS := flow/settings_tsu_l4p_lp_hs_ar.tcl
 CHECK_SRAMS := 14
 CHECK_FUNC_SDC := constraints/tsu_hs_func.sdc
 else
@@ -157,6 +166,27 @@ check-floorplan-l4p-lp-hs: $(FLOORPLAN_L4P_LP_HS_DIR)/final/tsu.odb
 	FLOORPLAN_DEF=$(FLOORPLAN_L4P_LP_HS_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOORPLAN_L4P_LP_HS_DIR)/final/tsu.def \
 		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP_HS) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION_L4P_LP_HS) \
 		FLOW_SETTINGS=flow/settings_tsu_l4p_lp_hs.tcl \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Floorplan and scan check of tsu_l4p_lp_hs_ar, in the chip's slot
+# The outline is the slot's, not one sized at 53% from the revision's synthesis, so the floorplan holds about 62% of
+# the core in cells, and the die is a 4:1 strip within the slot's ratio range. The RTL and so the chains are the speed
+# grade's.
+FLOORPLAN_L4P_LP_HS_AR_DIR := $(BUILD)/tsu_l4p_lp_hs_ar
+FLOORPLAN_UTILIZATION_L4P_LP_HS_AR := 61.7
+DIE_RATIO_RANGE_L4P_LP_HS_AR := 3.8 4.2
+
+.PHONY: check-floorplan-l4p-lp-hs-ar check-floorplan-l4p-lp-hs-ar-placed
+check-floorplan-l4p-lp-hs-ar: $(FLOORPLAN_L4P_LP_HS_AR_DIR)/final/tsu.odb
+	FLOORPLAN_DEF=$(FLOORPLAN_L4P_LP_HS_AR_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOORPLAN_L4P_LP_HS_AR_DIR)/final/tsu.def \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP_HS) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION_L4P_LP_HS_AR) \
+		DIE_RATIO_RANGE="$(DIE_RATIO_RANGE_L4P_LP_HS_AR)" FLOW_SETTINGS=flow/settings_tsu_l4p_lp_hs_ar.tcl \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-l4p-lp-hs-ar-placed: $(FLOORPLAN_L4P_LP_HS_AR_DIR)/place/tsu.odb
+	FLOORPLAN_DEF=$(FLOORPLAN_L4P_LP_HS_AR_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOORPLAN_L4P_LP_HS_AR_DIR)/place/tsu.def \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P_LP_HS) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION_L4P_LP_HS_AR) \
+		DIE_RATIO_RANGE="$(DIE_RATIO_RANGE_L4P_LP_HS_AR)" FLOW_SETTINGS=flow/settings_tsu_l4p_lp_hs_ar.tcl \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Control outputs after both resets, from all-X
