@@ -4,7 +4,7 @@ EQUIV_STAGE ?= place
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 600
 # A0 by default; a derivative passes its own build folder, RTL, defines and name (l4-equiv, l4p-equiv,
-# l4p-lp-equiv, l4p-lp-hs-equiv)
+# l4p-lp-equiv, l4p-lp-hs-equiv, l4p-lp-hs-ar-equiv)
 EQUIV_FLOW_DIR ?= $(FLOW_DIR)
 EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_DEFINES ?=
@@ -67,3 +67,8 @@ l4p-lp-equiv:
 l4p-lp-hs-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final EQUIV_NAME=tsu_l4p_lp_hs EQUIV_FLOW_DIR=$(L4P_LP_HS_FLOW_DIR) \
 		EQUIV_RTL="$(L4P_LP_HS_RTL_FILES)" EQUIV_DEFINES="$(L4P_LP_HS_DEFINES)"
+
+.PHONY: l4p-lp-hs-ar-equiv
+l4p-lp-hs-ar-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final EQUIV_NAME=tsu_l4p_lp_hs_ar EQUIV_FLOW_DIR=$(L4P_LP_HS_AR_FLOW_DIR) \
+		EQUIV_RTL="$(L4P_LP_HS_AR_RTL_FILES)" EQUIV_DEFINES="$(L4P_LP_HS_AR_DEFINES)"
