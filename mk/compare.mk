@@ -1,4 +1,4 @@
-# Port comparison of tsu_l4p with tsu_l4p_lp and tsu_l4p_lp_hs
+# Port comparison of tsu_l4p with tsu_l4p_lp, tsu_l4p_lp_hs and tsu_l4p_lp_hs_ar
 
 # Both revisions run every bench run with a trace of the outputs of tsu bound in, and the traces must agree at every
 # clk_core edge. The bind stays out of the design's bench files, because the trace stops any run that names no
@@ -16,6 +16,12 @@ comma := ,
 COMPARE_HS_DIR := $(BUILD)/l4p_lp_hs_compare
 COMPARE_HS_BAD_DIR := $(BUILD)/l4p_lp_hs_bad_compare
 COMPARE_HS_TOP_RTL = $(filter %/tsu.sv,$(call compare_design,design_l4p_lp_hs.json,rtl))
+
+# tsu_l4p_lp_hs_ar and its bad copy likewise, in folders apart from the speed grade's, whose comparisons may run at
+# the same time
+COMPARE_AR_DIR := $(BUILD)/l4p_lp_hs_ar_compare
+COMPARE_AR_BAD_DIR := $(BUILD)/l4p_lp_hs_ar_bad_compare
+COMPARE_AR_TOP_RTL = $(filter %/tsu.sv,$(call compare_design,design_l4p_lp_hs_ar.json,rtl))
 
 # files and defines of a design description
 compare_design = $(shell python3 -c 'import json; design = json.load(open("$(1)")); \
@@ -35,6 +41,9 @@ COMPARE_BAD_RTL := $(COMPARE_DIR)/bad_rtl
 COMPARE_HS_BAD_SOURCE = $(filter %/$(COMPARE_BAD_FILE),$(call compare_design,design_l4p_lp_hs.json,rtl))
 COMPARE_HS_BAD_RTL := $(COMPARE_HS_BAD_DIR)/bad_rtl
 COMPARE_HS_BAD_COPY := $(COMPARE_HS_BAD_RTL)/$(COMPARE_BAD_FILE)
+COMPARE_AR_BAD_SOURCE = $(filter %/$(COMPARE_BAD_FILE),$(call compare_design,design_l4p_lp_hs_ar.json,rtl))
+COMPARE_AR_BAD_RTL := $(COMPARE_AR_BAD_DIR)/bad_rtl
+COMPARE_AR_BAD_COPY := $(COMPARE_AR_BAD_RTL)/$(COMPARE_BAD_FILE)
 
 # Write the file list of a revision: $(1) folder, $(2) design description, $(3) extra models, $(4) and $(5) the
 # pattern and replacement of an RTL path.
@@ -69,6 +78,10 @@ $(foreach revision,l4p l4p_lp_hs,$(foreach run,$(BENCH_RUNS),\
   $(eval $(call compare_run_rule,$(revision),$(run),$(COMPARE_HS_DIR)))))
 $(foreach revision,l4p l4p_lp_hs_bad,$(foreach run,$(BENCH_RUNS),\
   $(eval $(call compare_run_rule,$(revision),$(run),$(COMPARE_HS_BAD_DIR)))))
+$(foreach revision,l4p l4p_lp_hs_ar,$(foreach run,$(BENCH_RUNS),\
+  $(eval $(call compare_run_rule,$(revision),$(run),$(COMPARE_AR_DIR)))))
+$(foreach revision,l4p l4p_lp_hs_ar_bad,$(foreach run,$(BENCH_RUNS),\
+  $(eval $(call compare_run_rule,$(revision),$(run),$(COMPARE_AR_BAD_DIR)))))
 
 compare_logs = $(foreach revision,$(1),$(addprefix $(2)/$(revision)/,$(addsuffix .log,$(COMPARE_NAMES))))
 
@@ -155,4 +168,41 @@ compare-l4p-lp-hs-bad: b0-rtl
 	@status=$$(cat $(COMPARE_HS_BAD_DIR)/l4p_lp_hs_bad.status); \
 	if [ "$$status" = 1 ]; then echo "compare-l4p-lp-hs-bad: PASS, the changed revision differs at the ports"; \
 	else echo "compare-l4p-lp-hs-bad: FAIL, comparison status $$status where port differences (1) were expected"; \
+	  exit 1; fi
+
+# tsu_l4p_lp_hs_ar against tsu_l4p: every output equal at every edge of every run
+.PHONY: compare-l4p-lp-hs-ar
+compare-l4p-lp-hs-ar: b0-rtl
+	$(call compare_list,$(COMPARE_AR_DIR)/l4p,design_l4p.json,,%,%)
+	$(call compare_list,$(COMPARE_AR_DIR)/l4p_lp_hs_ar,design_l4p_lp_hs_ar.json,$(COMPARE_LP_MODELS),%,%)
+	$(call compare_revisions,l4p,l4p_lp_hs_ar,$(COMPARE_AR_DIR),$(COMPARE_AR_TOP_RTL))
+	@[ "$$(cat $(COMPARE_AR_DIR)/l4p_lp_hs_ar.status)" = 0 ]
+
+# Its copy with the same deliberate change, which must give port differences (status 1)
+.PHONY: compare-l4p-lp-hs-ar-bad
+compare-l4p-lp-hs-ar-bad: b0-rtl
+	@if [ $(words $(COMPARE_AR_BAD_SOURCE)) != 1 ]; then \
+	  echo "compare-l4p-lp-hs-ar-bad: FAIL, design_l4p_lp_hs_ar.json names $(words $(COMPARE_AR_BAD_SOURCE)) files" \
+	    "$(COMPARE_BAD_FILE) where exactly one was expected"; exit 1; fi
+
+# copy the request buffer and change it
+	@rm -rf $(COMPARE_AR_BAD_RTL); mkdir -p $(COMPARE_AR_BAD_RTL)
+	@cp $(COMPARE_AR_BAD_SOURCE) $(COMPARE_AR_BAD_RTL)/
+	@sed -i 's/$(COMPARE_BAD_FROM)/$(COMPARE_BAD_TO)/' $(COMPARE_AR_BAD_COPY)
+	@if cmp -s $(COMPARE_AR_BAD_SOURCE) $(COMPARE_AR_BAD_COPY); then \
+	  echo "compare-l4p-lp-hs-ar-bad: FAIL, the change found no line to edit in $(COMPARE_AR_BAD_SOURCE)"; exit 1; fi
+	@echo "compare-l4p-lp-hs-ar-bad: changed copy of $(COMPARE_AR_BAD_SOURCE)"
+	@diff $(COMPARE_AR_BAD_SOURCE) $(COMPARE_AR_BAD_COPY) || true
+
+# list both revisions, the candidate with the changed copy in place
+	$(call compare_list,$(COMPARE_AR_BAD_DIR)/l4p,design_l4p.json,,%,%)
+	$(call compare_list,$(COMPARE_AR_BAD_DIR)/l4p_lp_hs_ar_bad,design_l4p_lp_hs_ar.json,$(COMPARE_LP_MODELS),$(COMPARE_AR_BAD_SOURCE),$(COMPARE_AR_BAD_COPY))
+	@grep -qx '$(COMPARE_AR_BAD_COPY)' $(COMPARE_AR_BAD_DIR)/l4p_lp_hs_ar_bad/files.f || \
+	  { echo "compare-l4p-lp-hs-ar-bad: FAIL, the file list does not name the changed copy"; exit 1; }
+
+# run and compare
+	$(call compare_revisions,l4p,l4p_lp_hs_ar_bad,$(COMPARE_AR_BAD_DIR),$(COMPARE_AR_TOP_RTL))
+	@status=$$(cat $(COMPARE_AR_BAD_DIR)/l4p_lp_hs_ar_bad.status); \
+	if [ "$$status" = 1 ]; then echo "compare-l4p-lp-hs-ar-bad: PASS, the changed revision differs at the ports"; \
+	else echo "compare-l4p-lp-hs-ar-bad: FAIL, comparison status $$status where port differences (1) were expected"; \
 	  exit 1; fi
