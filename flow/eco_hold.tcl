@@ -2,7 +2,8 @@
 # The router and the sign-off timer take the input budgets from the mean clock arrival of registers that they
 # pick each on their own, so a register fed straight from an input port can meet hold in the router by a few ps
 # and miss it at sign-off. Every such register whose hold slack from an input port lies under
-# ECO_PORT_HOLD_MARGIN (ps) at the fast corner gets a hold buffer before its data pin. The new cells are
+# ECO_PORT_HOLD_MARGIN (ps) at the fast corner gets a hold buffer before its data pin, as does every SRAM input under
+# ECO_SRAM_HOLD_MARGIN where a revision sets one. The new cells are
 # legalized with every other cell locked, and only the nets that they cut are routed again.
 
 source flow/setup.tcl
@@ -28,6 +29,31 @@ foreach port [all_inputs] {
     }
 }
 puts "eco_hold: [dict size $ends] registers fed from input ports with hold slack under $margin ps"
+
+# SRAM inputs with too little hold slack, where a revision sets a margin for them
+# Sign-off can read the hold slack at an SRAM's inputs, whose Liberty asks for about 50 ps, a few ps below the
+# router's own figure after routing, which left tsu_l4p_lp_hs with 0.5 ps at fill_wdata[55] into a chroma bank.
+set sram_margin $::env(ECO_SRAM_HOLD_MARGIN)
+if {$sram_margin > 0} {
+    set sram_ends 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            foreach path [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1 \
+                    -slack_max $sram_margin] {
+                set name [get_full_name $pin]
+                if {![dict exists $ends $name]} {
+                    dict set ends $name [list SRAM [get_property $path slack]]
+                    incr sram_ends
+                }
+            }
+        }
+    }
+    puts "eco_hold: $sram_ends SRAM inputs with hold slack under $sram_margin ps"
+}
 dict for {pin reason} $ends { puts [format "eco_hold: %-60s from %-16s slack %6.1f ps" $pin {*}$reason] }
 
 # Pad each one between incremental global routes

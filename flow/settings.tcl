@@ -87,6 +87,9 @@ set ::env(ROUTE_LAYER_ADJUSTMENTS) {}
 # Write where the global route after repair overflows, gcell edge by edge (off in A0)
 set ::env(ROUTE_CONGESTION_REPORT) 0
 
+# Hold margin (ps) at the SRAM inputs for the hold ECO after routing (none in A0)
+set ::env(ECO_SRAM_HOLD_MARGIN) 0
+
 # The stage that the fill starts from: route, or eco where a derivative pads hold after routing
 set ::env(FINISH_FROM) route
 

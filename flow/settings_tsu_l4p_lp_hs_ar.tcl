@@ -13,3 +13,10 @@ set ::env(CORE_HEIGHT) 88.02
 # tsu_l4p's pins on the same edges and layers in the same order on each, moved with the shorter edges and kept
 # below the SRAM row on the west edge (scripts/pin_table_scale.py).
 set ::env(PIN_TABLE) flow/pins_tsu_l4p_lp_hs_ar.txt
+
+# Routing
+# In the smaller core the speed grade's reserves (0.25, M6 0.15) left 11 tracks of overflow after repair, 9 of them
+# over the probe queue's second SRAM, where the fill's write data to the banks cross the row on M6. M6 at 0.10 left
+# 3 (two at the gap's north mouth, one beside L0's pins), and every other layer at 0.20 with it left 1; the
+# detailed router stayed clean in both (trials ar-tA-m6 and ar-tA-r20 on the same clock tree database).
+set ::env(ROUTE_LAYER_ADJUSTMENTS) {M2 0.20 M3 0.20 M4 0.20 M5 0.20 M6 0.10 M7 0.20}

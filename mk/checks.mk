@@ -141,6 +141,8 @@ scan-tables:
 	cp $(BUILD)/tsu_l4p_lp/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p_lp.txt
 	$(MAKE) --no-print-directory CHECK_STAGE=l4p-lp-hs $(BUILD)/tsu_l4p_lp_hs/checks/scan_shift.txt
 	cp $(BUILD)/tsu_l4p_lp_hs/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p_lp_hs.txt
+	$(MAKE) --no-print-directory CHECK_STAGE=l4p-lp-hs-ar $(BUILD)/tsu_l4p_lp_hs_ar/checks/scan_shift.txt
+	cp $(BUILD)/tsu_l4p_lp_hs_ar/checks/scan_table_built.txt handoff/scan_chains_tsu_l4p_lp_hs_ar.txt
 
 # Floorplan and scan check of the derivative tsu_l4p_lp
 # This file is read before the flow's, so it names the build folder itself. The derivative keeps tsu_l4p's
@@ -344,9 +346,9 @@ proof-l4p-lp-hs-counters: b0-rtl
 	@echo "proof-l4p-lp-hs-counters: PASS, the outputs match B0 from reset, and fail with free flags or with survivor 8"
 
 # Each SRAM clock pin's lead on the registers' mean, late at SS and early at FF, with the worst hold slack at the
-# SRAM's inputs at FF, for tsu_l4p, tsu_l4p_lp and tsu_l4p_lp_hs
-SRAM_TABLE_REVISIONS := tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs
-SRAM_TABLE_HS := $(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt
+# SRAM's inputs at FF, for tsu_l4p, tsu_l4p_lp, tsu_l4p_lp_hs and tsu_l4p_lp_hs_ar
+SRAM_TABLE_REVISIONS := tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs tsu_l4p_lp_hs_ar
+SRAM_TABLE_HS := $(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt $(BUILD)/tsu_l4p_lp_hs_ar/checks/sram_clock_table.txt
 
 .PHONY: sram-clock-tables
 sram-clock-tables: $(SRAM_TABLE_REVISIONS:%=$(BUILD)/%/checks/sram_clock_table.txt)

@@ -1,5 +1,5 @@
-# Hand-off reports: spare-cell maps of A0, B0, the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp and the speed grade
-# tsu_l4p_lp_hs, and the layer XOR of B0 against A0
+# Hand-off reports: spare-cell maps of A0, B0, the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp, the speed grade
+# tsu_l4p_lp_hs and its smaller outline tsu_l4p_lp_hs_ar, and the layer XOR of B0 against A0
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_COPY ?= handoff
@@ -10,8 +10,9 @@ HANDOFF_L4 := $(BUILD)/tsu_l4/final
 HANDOFF_L4P := $(BUILD)/tsu_l4p/final
 HANDOFF_L4P_LP := $(BUILD)/tsu_l4p_lp/final
 HANDOFF_L4P_LP_HS := $(BUILD)/tsu_l4p_lp_hs/final
+HANDOFF_L4P_LP_HS_AR := $(BUILD)/tsu_l4p_lp_hs_ar/final
 HANDOFF_MAPS := spare_map_a0.txt spare_map_b0.txt spare_map_tsu_l4.txt spare_map_tsu_l4p.txt spare_map_tsu_l4p_lp.txt \
-	spare_map_tsu_l4p_lp_hs.txt
+	spare_map_tsu_l4p_lp_hs.txt spare_map_tsu_l4p_lp_hs_ar.txt
 HANDOFF_XOR := layer_xor_b0.txt
 SPARE_MAP_CMD = openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/spare_map.tcl
 LAYER_XOR_CMD = $(PYTHON_EXE) scripts/layer_xor.py --layer-map $(B0_LAYER_MAP) --tech-lef $(B0_TECH_LEF) \
@@ -90,6 +91,13 @@ $(HANDOFF_DIR)/spare_map_tsu_l4p_lp_hs.txt: scripts/spare_map.tcl handoff-force
 	@mkdir -p $(@D)
 	@rm -f $@
 	SPARE_REVISION=tsu_l4p_lp_hs SPARE_DEF=$(HANDOFF_L4P_LP_HS)/tsu.def SPARE_MAP=$@.new $(SPARE_MAP_CMD)
+	mv $@.new $@
+
+$(HANDOFF_DIR)/spare_map_tsu_l4p_lp_hs_ar.txt: scripts/spare_map.tcl handoff-force
+	$(call need_file,$(HANDOFF_L4P_LP_HS_AR)/tsu.def,make l4p-lp-hs-ar-finish)
+	@mkdir -p $(@D)
+	@rm -f $@
+	SPARE_REVISION=tsu_l4p_lp_hs_ar SPARE_DEF=$(HANDOFF_L4P_LP_HS_AR)/tsu.def SPARE_MAP=$@.new $(SPARE_MAP_CMD)
 	mv $@.new $@
 
 spare-map-check: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MAPS))

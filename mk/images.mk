@@ -6,7 +6,8 @@ IMAGES_WIDTH := 800
 IMAGES_LEF := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 IMAGES_DOC := doc/images/tsu_a0_floorplan.png doc/images/tsu_b0_eco.png doc/images/tsu_l4_floorplan.png \
-	doc/images/tsu_l4p_floorplan.png doc/images/tsu_l4p_lp_floorplan.png doc/images/tsu_l4p_lp_hs_floorplan.png
+	doc/images/tsu_l4p_floorplan.png doc/images/tsu_l4p_lp_floorplan.png doc/images/tsu_l4p_lp_hs_floorplan.png \
+	doc/images/tsu_l4p_lp_hs_ar_floorplan.png
 
 .PHONY: images
 images: $(IMAGES_DOC)
@@ -44,6 +45,13 @@ $(IMAGES_DIR)/tsu_l4p_lp_hs_floorplan.png: $(L4P_LP_HS_FLOW_DIR)/final/tsu.odb $
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(IMAGES_SCRIPT) floorplan --name tsu_l4p_lp_hs --sram-gates --def $(L4P_LP_HS_FLOW_DIR)/final/tsu.def $(IMAGES_LEF) \
 		--counts $(IMAGES_DIR)/tsu_l4p_lp_hs_units.txt --image $@.new --width $(IMAGES_WIDTH)
+	mv $@.new $@
+
+# tsu_l4p_lp_hs_ar by unit, with its SRAM clock gates marked
+$(IMAGES_DIR)/tsu_l4p_lp_hs_ar_floorplan.png: $(L4P_LP_HS_AR_FLOW_DIR)/final/tsu.odb $(IMAGES_SCRIPT)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(IMAGES_SCRIPT) floorplan --name tsu_l4p_lp_hs_ar --sram-gates --def $(L4P_LP_HS_AR_FLOW_DIR)/final/tsu.def $(IMAGES_LEF) \
+		--counts $(IMAGES_DIR)/tsu_l4p_lp_hs_ar_units.txt --image $@.new --width $(IMAGES_WIDTH)
 	mv $@.new $@
 
 # B0 spare cells and rewired nets over the faded floorplan

@@ -1,9 +1,9 @@
-# Hand-off views of A0, B0, the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp and the speed grade tsu_l4p_lp_hs, and
-# their checks
+# Hand-off views of A0, B0, the derivatives tsu_l4, tsu_l4p and tsu_l4p_lp, the speed grade tsu_l4p_lp_hs and its
+# smaller outline tsu_l4p_lp_hs_ar, and their checks
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CHECK_DIR := $(BUILD)/views-check
-VIEWS_REVISIONS := a0 b0 tsu_l4 tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs
+VIEWS_REVISIONS := a0 b0 tsu_l4 tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs tsu_l4p_lp_hs_ar
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
@@ -16,16 +16,19 @@ VIEWS_SOURCE_tsu_l4 := $(BUILD)/tsu_l4/final
 VIEWS_SOURCE_tsu_l4p := $(BUILD)/tsu_l4p/final
 VIEWS_SOURCE_tsu_l4p_lp := $(BUILD)/tsu_l4p_lp/final
 VIEWS_SOURCE_tsu_l4p_lp_hs := $(BUILD)/tsu_l4p_lp_hs/final
+VIEWS_SOURCE_tsu_l4p_lp_hs_ar := $(BUILD)/tsu_l4p_lp_hs_ar/final
 VIEWS_NAME_a0 := tsu
 VIEWS_NAME_b0 := tsu
 VIEWS_NAME_tsu_l4 := tsu_l4
 VIEWS_NAME_tsu_l4p := tsu_l4p
 VIEWS_NAME_tsu_l4p_lp := tsu_l4p_lp
 VIEWS_NAME_tsu_l4p_lp_hs := tsu_l4p_lp_hs
+VIEWS_NAME_tsu_l4p_lp_hs_ar := tsu_l4p_lp_hs_ar
 VIEWS_SETTINGS_tsu_l4 := flow/settings_tsu_l4.tcl
 VIEWS_SETTINGS_tsu_l4p := flow/settings_tsu_l4p.tcl
 VIEWS_SETTINGS_tsu_l4p_lp := flow/settings_tsu_l4p_lp.tcl
 VIEWS_SETTINGS_tsu_l4p_lp_hs := flow/settings_tsu_l4p_lp_hs.tcl
+VIEWS_SETTINGS_tsu_l4p_lp_hs_ar := flow/settings_tsu_l4p_lp_hs_ar.tcl
 views_files = $(1).gds $(1).lef $(1).v $(1)_sim.v $(1).spef $(VIEWS_MODES:%=$(1)_%.sdc) $(VIEWS_CORNERS:%=$(1)_%.lib)
 
 # Environment of the router on a revision's layout, as its layout stages had it
@@ -36,6 +39,8 @@ views_env = $(call flow_env,$(patsubst %/,%,$(dir $(VIEWS_SOURCE_$(1)))),$(VIEWS
 # the files of the released revisions, so that their commands and stamps stay as they were.
 VIEWS_MODE_SDC_tsu_l4p_lp_hs_func := constraints/tsu_hs_func.sdc
 VIEWS_TIMING_SDC_tsu_l4p_lp_hs := constraints/tsu_hs_views.sdc
+VIEWS_MODE_SDC_tsu_l4p_lp_hs_ar_func := constraints/tsu_hs_func.sdc
+VIEWS_TIMING_SDC_tsu_l4p_lp_hs_ar := constraints/tsu_hs_views.sdc
 views_mode_sdc = $(or $(VIEWS_MODE_SDC_$(1)_$(2)),constraints/tsu_$(2).sdc)
 views_timing_sdc = $(or $(VIEWS_TIMING_SDC_$(1)),constraints/tsu_views.sdc)
 views_func_sdc = $(call views_mode_sdc,$(1),func)
@@ -289,3 +294,33 @@ abstract-check-l4p-lp-hs-bad: $(ABSTRACT_REFERENCE) $(ABSTRACT_HS) scripts/compa
 			&& grep -q '^compare_abstracts: FAIL, 1 differences' $(ABSTRACT_HS_BAD_DIR)/compare.log; then \
 		echo "abstract-check-l4p-lp-hs-bad: the comparison failed on the moved pin req_valid, as it must"; \
 	else echo "abstract-check-l4p-lp-hs-bad: the comparison missed the moved pin (exit status $$status)"; exit 1; fi
+
+# Abstract of tsu_l4p_lp_hs_ar against its outline and pin table
+# Its pins are tsu_l4p's moved with the shorter edges, so the abstract is compared with the die and the pin table
+# that the layout took, rather than with tsu_l4p's abstract.
+ABSTRACT_AR := $(VIEWS_DIR)/tsu_l4p_lp_hs_ar/tsu_l4p_lp_hs_ar.lef
+ABSTRACT_AR_TABLE := flow/pins_tsu_l4p_lp_hs_ar.txt
+ABSTRACT_AR_SIZE := 368.982 92.340
+ABSTRACT_AR_BAD_DIR := $(VIEWS_CHECK_DIR)/abstract_ar_bad
+
+.PHONY: abstract-check-l4p-lp-hs-ar abstract-check-l4p-lp-hs-ar-bad
+abstract-check-l4p-lp-hs-ar: $(ABSTRACT_AR_TABLE) $(ABSTRACT_AR) scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py --table $(ABSTRACT_AR_TABLE) --size "$(ABSTRACT_AR_SIZE)" $(ABSTRACT_AR)
+
+# Show that the comparison fails on the abstract with one pin shape moved
+abstract-check-l4p-lp-hs-ar-bad: $(ABSTRACT_AR_TABLE) $(ABSTRACT_AR) scripts/compare_abstracts.py
+	@rm -rf $(ABSTRACT_AR_BAD_DIR)
+	@mkdir -p $(ABSTRACT_AR_BAD_DIR)
+	awk '$$1 == "PIN" && $$2 == "req_valid" { pin = 1 } \
+		pin && !moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.216); $$4 = sprintf("%.3f", $$4 + 0.216); moved = 1 } \
+		{ print } pin && $$1 == "END" && $$2 == "req_valid" { pin = 0 }' \
+		$(ABSTRACT_AR) > $(ABSTRACT_AR_BAD_DIR)/pin_moved.lef
+	@! cmp -s $(ABSTRACT_AR) $(ABSTRACT_AR_BAD_DIR)/pin_moved.lef \
+		|| { echo "abstract-check-l4p-lp-hs-ar-bad: the copy is unchanged"; exit 1; }
+	@status=0; python3 scripts/compare_abstracts.py --table $(ABSTRACT_AR_TABLE) --size "$(ABSTRACT_AR_SIZE)" \
+		$(ABSTRACT_AR_BAD_DIR)/pin_moved.lef > $(ABSTRACT_AR_BAD_DIR)/compare.log 2>&1 || status=$$?; \
+	cat $(ABSTRACT_AR_BAD_DIR)/compare.log; \
+	if [ $$status = 1 ] && grep -q '^compare_abstracts: FAIL pin req_valid:' $(ABSTRACT_AR_BAD_DIR)/compare.log \
+			&& grep -q '^compare_abstracts: FAIL, 1 differences' $(ABSTRACT_AR_BAD_DIR)/compare.log; then \
+		echo "abstract-check-l4p-lp-hs-ar-bad: the comparison failed on the moved pin req_valid, as it must"; \
+	else echo "abstract-check-l4p-lp-hs-ar-bad: the comparison missed the moved pin (exit status $$status)"; exit 1; fi

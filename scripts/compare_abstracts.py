@@ -40,13 +40,38 @@ def read_abstract(path):
     return macros[0], (size.group(1), size.group(2)), pins
 
 
+def read_table(path, size, name):
+    """Return a pin table as an abstract: the given name and size, and each pin's one shape."""
+    pins = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 7:
+            sys.exit(f"compare_abstracts: {path}: cannot read '{line.strip()}'")
+        pin, direction, layer = words[:3]
+        pins[pin] = (direction, "SIGNAL", ((layer, tuple(int(value) for value in words[3:7])),))
+    if not pins:
+        sys.exit(f"compare_abstracts: {path} holds no pins")
+    return name, tuple(f"{float(value):.3f}" for value in size), pins
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: compare_abstracts.py REFERENCE.lef DERIVATIVE.lef")
-    reference, derivative = sys.argv[1], sys.argv[2]
-    print(f"compare_abstracts: {derivative} against {reference}")
-    name_a, size_a, pins_a = read_abstract(reference)
-    name_b, size_b, pins_b = read_abstract(derivative)
+    arguments = sys.argv[1:]
+    if len(arguments) == 5 and arguments[0] == "--table" and arguments[2] == "--size":
+        reference, derivative = arguments[1], arguments[4]
+        print(f"compare_abstracts: {derivative} against the pin table {reference}")
+        name_b, size_b, pins_b = read_abstract(derivative)
+        name_a, size_a, pins_a = read_table(reference, arguments[3].split(), name_b)
+        size_b = tuple(f"{float(value):.3f}" for value in size_b)
+    elif len(arguments) == 2:
+        reference, derivative = arguments
+        print(f"compare_abstracts: {derivative} against {reference}")
+        name_a, size_a, pins_a = read_abstract(reference)
+        name_b, size_b, pins_b = read_abstract(derivative)
+    else:
+        sys.exit("usage: compare_abstracts.py REFERENCE.lef DERIVATIVE.lef\n"
+                 "       compare_abstracts.py --table PIN_TABLE --size 'WIDTH HEIGHT' DERIVATIVE.lef")
     faults = []
 
     # Compare the macro

@@ -4,7 +4,7 @@ set revision $::env(SPARE_REVISION)
 set def_file $::env(SPARE_DEF)
 set map_file $::env(SPARE_MAP)
 set eco_log [expr {[info exists ::env(SPARE_ECO_LOG)] ? $::env(SPARE_ECO_LOG) : ""}]
-if {$revision ni {A0 B0 tsu_l4 tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs}} { error "spare_map: unknown revision $revision" }
+if {$revision ni {A0 B0 tsu_l4 tsu_l4p tsu_l4p_lp tsu_l4p_lp_hs tsu_l4p_lp_hs_ar}} { error "spare_map: unknown revision $revision" }
 if {$revision eq "B0" && $eco_log eq ""} { error "spare_map: B0 needs the ECO log in SPARE_ECO_LOG" }
 
 set faults {}
