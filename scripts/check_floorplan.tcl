@@ -370,13 +370,22 @@ foreach inst [$placed getInsts] {
 }
 set near_issue 0
 if {$issue_cells} {
-    foreach centre $centres {
-        if {abs([lindex $centre 0] - $issue_x / $issue_cells) + abs([lindex $centre 1] - $issue_y / $issue_cells) <= 5} {
-            set near_issue 1
+    set issue_x [expr {$issue_x / $issue_cells}]
+    set issue_y [expr {$issue_y / $issue_cells}]
+
+    # Move a centre that falls on an SRAM to the SRAM's nearer side, where the island can stand
+    foreach inst [$placed getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$issue_x > [um [$box xMin]] && $issue_x < [um [$box xMax]] && $issue_y > [um [$box yMin]] && $issue_y < [um [$box yMax]]} {
+            set issue_x [expr {$issue_x - [um [$box xMin]] < [um [$box xMax]] - $issue_x ? [um [$box xMin]] : [um [$box xMax]]}]
         }
     }
+    foreach centre $centres {
+        if {abs([lindex $centre 0] - $issue_x) + abs([lindex $centre 1] - $issue_y) <= 5} { set near_issue 1 }
+    }
 }
-check $near_issue "an island inside the issue cluster"
+check $near_issue [format "an island inside the issue cluster, centred at %.1f %.1f um beside any SRAM" $issue_x $issue_y]
 
 # Nets that the metal-only revision taps
 set kept 0
