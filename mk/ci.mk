@@ -7,42 +7,90 @@ CI_FUNCTION_B0_CHECKS ?= lock,design,bench
 CI_FUNCTION_L4P_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_L4P_LP_CHECKS ?= lock,design,bench
 CI_FUNCTION_L4P_LP_HS_CHECKS ?= lock,design,bench
+CI_FUNCTION_L4P_LP_HS_AR_CHECKS ?= lock,design
 CI_THREADS := 8
+CI_SIGNOFF_JOBS ?= 4
 CI_DIR = $(BUILD)/ci
 CI_BAD_DIR ?= /var/cache/kemnay-tsu/ci/bad
 
-.PHONY: ci ci-function ci-function-b0 ci-function-l4p ci-function-l4p-lp ci-function-l4p-lp-hs ci-early check-placed \
-	check-placed-bad
+.PHONY: ci ci-function ci-function-b0 ci-function-l4p ci-function-l4p-lp ci-function-l4p-lp-hs \
+	ci-function-l4p-lp-hs-ar ci-early check-placed check-placed-bad
 
-# Run one step of the gate, timed, and stop the gate when it fails
+# Run one step of the gate, timed, and record its result
+# A step that fails does not stop the others that run beside it. The gate reads the results afterwards.
 define ci_step
 	@echo "ci: step $(1) started"
 	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory $(2) || status=$$?; \
 	seconds=$$(($$(date +%s) - start)); \
 	if [ $$status = 0 ]; then result=passed; else result=FAILED; fi; \
-	printf '%-16s %6d s  %s\n' $(1) $$seconds $$result >> $(CI_DIR)/times.txt; \
-	echo "ci: step $(1) $$result in $$seconds s"; \
-	if [ $$status != 0 ]; then cat $(CI_DIR)/times.txt; exit 1; fi
+	printf '%-22s %6d s  %s\n' $(1) $$seconds $$result >> $(CI_DIR)/times.txt; \
+	echo "ci: step $(1) $$result in $$seconds s"
 endef
+
+# Stop the gate unless every named step left a time and passed
+define ci_verdict
+	@failed=0; for step in $(1); do \
+		result=$$(awk -v step=$$step '$$1 == step { print $$NF }' $(CI_DIR)/times.txt); \
+		if [ "$$result" != passed ]; then echo "ci: step $$step $${result:-left no time}"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed != 0 ]; then cat $(CI_DIR)/times.txt; echo "ci: $$failed steps did not pass"; exit 1; fi
+endef
+
+# The function steps run side by side in four lanes, each with its share of the 15 processors: the sign-off runs
+# take CI_SIGNOFF_JOBS, and the comparisons three simulations each on processors of their own. A0's placement waits
+# for every lane, because it takes eight processors and writes build/tsu, where A0's sign-off configuration names
+# its synthesis netlist. The checks of the placed block then run side by side. The B0 RTL, which most steps read,
+# is built first.
+CI_STEPS := function function-l4p premise-l4p function-l4p-lp-hs compare-l4p-lp-hs compare-l4p-lp-hs-ar \
+	compare-l4p-lp function-b0 function-l4p-lp function-l4p-lp-hs-ar place check-placed early floorplan equivalence
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/times.txt
-	$(call ci_step,function,ci-function)
-	$(call ci_step,function-b0,ci-function-b0)
-	$(call ci_step,function-l4p,ci-function-l4p)
-	$(call ci_step,premise-l4p,bench-l4p-premise)
-	$(call ci_step,function-l4p-lp,ci-function-l4p-lp)
-	$(call ci_step,compare-l4p-lp,compare-l4p-lp)
-	$(call ci_step,function-l4p-lp-hs,ci-function-l4p-lp-hs)
-	$(call ci_step,compare-l4p-lp-hs,compare-l4p-lp-hs)
-	$(call ci_step,place,place FLOW_THREADS=$(CI_THREADS))
-	$(call ci_step,check-placed,check-placed)
-	$(call ci_step,early,ci-early)
-	$(call ci_step,floorplan,check-floorplan FLOW_THREADS=$(CI_THREADS))
-	$(call ci_step,equivalence,equiv EQUIV_STAGE=place EQUIV_THREADS=$(CI_THREADS))
-	@echo "ci: all steps passed"
+	@date +%s > $(CI_DIR)/start.txt
+	$(call ci_step,b0-rtl,b0-rtl)
+	$(call ci_verdict,b0-rtl)
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_STEPS:%=ci-step-%)
+	$(call ci_verdict,$(CI_STEPS))
 	@cat $(CI_DIR)/times.txt
+	@echo "ci: all steps passed in $$(( $$(date +%s) - $$(cat $(CI_DIR)/start.txt) )) s"
+
+.PHONY: $(CI_STEPS:%=ci-step-%)
+$(CI_STEPS:%=ci-step-%): ci-step-%:
+	$(call ci_step,$*,$(CI_MAKE_$*))
+
+# lane of A0: 5 processors
+CI_MAKE_function := ci-function CI_SIGNOFF_JOBS=5
+
+# lane of tsu_l4p: 4 processors
+CI_MAKE_function-l4p := ci-function-l4p CI_SIGNOFF_JOBS=4
+CI_MAKE_premise-l4p := bench-l4p-premise
+ci-step-premise-l4p: ci-step-function-l4p
+
+# lane of the speed grade and the port comparisons: 3 processors
+CI_MAKE_function-l4p-lp-hs := ci-function-l4p-lp-hs CI_SIGNOFF_JOBS=3
+CI_MAKE_compare-l4p-lp-hs := compare-l4p-lp-hs COMPARE_JOBS=3 COMPARE_CPU_OFFSET=12
+CI_MAKE_compare-l4p-lp-hs-ar := compare-l4p-lp-hs-ar COMPARE_JOBS=3 COMPARE_CPU_OFFSET=12
+CI_MAKE_compare-l4p-lp := compare-l4p-lp COMPARE_JOBS=3 COMPARE_CPU_OFFSET=12
+ci-step-compare-l4p-lp-hs: ci-step-function-l4p-lp-hs
+ci-step-compare-l4p-lp-hs-ar: ci-step-compare-l4p-lp-hs
+ci-step-compare-l4p-lp: ci-step-compare-l4p-lp-hs-ar
+
+# lane of B0, tsu_l4p_lp and tsu_l4p_lp_hs_ar: 3 processors
+CI_MAKE_function-b0 := ci-function-b0 CI_SIGNOFF_JOBS=3
+CI_MAKE_function-l4p-lp := ci-function-l4p-lp CI_SIGNOFF_JOBS=3
+CI_MAKE_function-l4p-lp-hs-ar := ci-function-l4p-lp-hs-ar CI_SIGNOFF_JOBS=3
+ci-step-function-l4p-lp: ci-step-function-b0
+ci-step-function-l4p-lp-hs-ar: ci-step-function-l4p-lp
+
+# A0's placement and the checks of the placed block, beside each other
+CI_MAKE_place := place FLOW_THREADS=$(CI_THREADS)
+CI_MAKE_check-placed := check-placed CI_THREADS=4
+CI_MAKE_early := ci-early CI_SIGNOFF_JOBS=4
+CI_MAKE_floorplan := check-floorplan FLOW_THREADS=$(CI_THREADS)
+CI_MAKE_equivalence := equiv EQUIV_STAGE=place EQUIV_THREADS=4
+ci-step-place: ci-step-function ci-step-premise-l4p ci-step-compare-l4p-lp ci-step-function-l4p-lp-hs-ar
+ci-step-check-placed ci-step-early ci-step-floorplan ci-step-equivalence: ci-step-place
 
 # Run the sign-off command and accept only a partial or full pass
 # The exit status goes through a file because the output is shown while it runs.
@@ -59,26 +107,30 @@ define signoff_gate
 endef
 
 ci-function:
-	$(call signoff_gate,function,--only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function)
+	$(call signoff_gate,function,--only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function)
 
 # The patched B0 RTL and its testbench runs, from the sources alone
 ci-function-b0: b0-rtl
-	$(call signoff_gate,function-b0,--only $(CI_FUNCTION_B0_CHECKS) --out $(BUILD)/signoff/ci_function_b0,signoff/tsu_b0.toml)
+	$(call signoff_gate,function-b0,--only $(CI_FUNCTION_B0_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_b0,signoff/tsu_b0.toml)
 
 # The derivative tsu_l4p: its RTL on the B0 files, its own bench, coverage and mutants
 ci-function-l4p: b0-rtl
-	$(call signoff_gate,function-l4p,--only $(CI_FUNCTION_L4P_CHECKS) --out $(BUILD)/signoff/ci_function_l4p,signoff/tsu_l4p.toml)
+	$(call signoff_gate,function-l4p,--only $(CI_FUNCTION_L4P_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_l4p,signoff/tsu_l4p.toml)
 
 # The derivative tsu_l4p_lp: its RTL and tsu_l4p's bench
 ci-function-l4p-lp: b0-rtl
-	$(call signoff_gate,function-l4p-lp,--only $(CI_FUNCTION_L4P_LP_CHECKS) --out $(BUILD)/signoff/ci_function_l4p_lp,signoff/tsu_l4p_lp.toml)
+	$(call signoff_gate,function-l4p-lp,--only $(CI_FUNCTION_L4P_LP_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_l4p_lp,signoff/tsu_l4p_lp.toml)
 
 # The speed grade tsu_l4p_lp_hs: its RTL and tsu_l4p's bench
 ci-function-l4p-lp-hs: b0-rtl
-	$(call signoff_gate,function-l4p-lp-hs,--only $(CI_FUNCTION_L4P_LP_HS_CHECKS) --out $(BUILD)/signoff/ci_function_l4p_lp_hs,signoff/tsu_l4p_lp_hs.toml)
+	$(call signoff_gate,function-l4p-lp-hs,--only $(CI_FUNCTION_L4P_LP_HS_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_l4p_lp_hs,signoff/tsu_l4p_lp_hs.toml)
+
+# tsu_l4p_lp_hs_ar: the speed grade's RTL files, so its bench is the speed grade's step
+ci-function-l4p-lp-hs-ar: b0-rtl
+	$(call signoff_gate,function-l4p-lp-hs-ar,--only $(CI_FUNCTION_L4P_LP_HS_AR_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_l4p_lp_hs_ar,signoff/tsu_l4p_lp_hs_ar.toml)
 
 ci-early:
-	$(call signoff_gate,early,--early $(FLOW_DIR)/place/tsu.def --out $(BUILD)/signoff/ci_early)
+	$(call signoff_gate,early,--early $(FLOW_DIR)/place/tsu.def -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early)
 
 # Macros, supply pins and power grid of the placed block
 check-placed:

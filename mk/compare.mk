@@ -5,6 +5,7 @@
 # trace file.
 COMPARE_DIR := $(BUILD)/l4p_lp_compare
 COMPARE_JOBS ?= 4
+COMPARE_CPU_OFFSET ?= 0
 COMPARE_TRACE := tb_l4p_lp/port_trace.sv
 COMPARE_TOP_RTL = $(filter %/tsu.sv,$(call compare_design,design_l4p_lp.json,rtl))
 COMPARE_LP_MODELS := $(sort $(wildcard tb_l4p_lp/models/*.sv))
@@ -87,12 +88,16 @@ compare_logs = $(foreach revision,$(1),$(addprefix $(2)/$(revision)/,$(addsuffix
 
 # Run both revisions, $(COMPARE_JOBS) simulations at a time, and compare reference $(1) with candidate $(2) in
 # folder $(3), reading the outputs of tsu from $(4). The simulator runs more than one thread, so the runs are also
-# held to the first $(COMPARE_JOBS) processors that make may use.
+# held to $(COMPARE_JOBS) of the processors that make may use, from the first by default. Comparisons that run side
+# by side take different processors through COMPARE_CPU_OFFSET, which stops short of the last ones.
 define compare_revisions
 	@rm -rf $(3)/$(1)/*.log $(3)/$(1)/*.trace $(3)/$(2)/*.log $(3)/$(2)/*.trace
 	@echo "compare: $(words $(BENCH_RUNS)) runs of $(1) and $(2), $(COMPARE_JOBS) at a time"
 	@start=$$(date +%s.%N); \
-	processors=$$(python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(COMPARE_JOBS)])))'); \
+	processors=$$(python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); \
+	  first = max(0, min($(COMPARE_CPU_OFFSET), len(cpus) - $(COMPARE_JOBS))); \
+	  print(",".join(map(str, cpus[first:first + $(COMPARE_JOBS)])))'); \
+	echo "compare: on processors $$processors"; \
 	taskset -c $$processors $(MAKE) --no-print-directory -j $(COMPARE_JOBS) $(call compare_logs,$(1) $(2),$(3)); \
 	echo "compare: simulations took $$(echo "$$(date +%s.%N) - $$start" | bc) s"
 	@start=$$(date +%s.%N); \
