@@ -20,3 +20,9 @@ set ::env(PIN_TABLE) flow/pins_tsu_l4p_lp_hs_ar.txt
 # 3 (two at the gap's north mouth, one beside L0's pins), and every other layer at 0.20 with it left 1; the
 # detailed router stayed clean in both (trials ar-tA-m6 and ar-tA-r20 on the same clock tree database).
 set ::env(ROUTE_LAYER_ADJUSTMENTS) {M2 0.20 M3 0.20 M4 0.20 M5 0.20 M6 0.10 M7 0.20}
+
+# Hold ECO after routing
+# The SRAM inputs, whose Liberty asks for about 50 ps of hold, read 2.6 ps at sign-off at FF with the router's own
+# repair alone (trial ar-t1). Padding the 39 whose hold the router reads under 10 ps raised them to 6.9 ps, for
+# 0.001 mW (trial ar-t1-sram).
+set ::env(ECO_SRAM_HOLD_MARGIN) 10
