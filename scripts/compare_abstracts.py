@@ -64,6 +64,12 @@ def main():
         name_b, size_b, pins_b = read_abstract(derivative)
         name_a, size_a, pins_a = read_table(reference, arguments[3].split(), name_b)
         size_b = tuple(f"{float(value):.3f}" for value in size_b)
+        # A pin table holds the signal pins only
+        supplies = sorted(name for name, pin in pins_b.items() if pin[1] in ("POWER", "GROUND"))
+        if not supplies:
+            sys.exit(f"compare_abstracts: {derivative} has no supply pins")
+        print(f"compare_abstracts: supply pins {', '.join(supplies)} left out of the comparison with the table")
+        pins_b = {name: pin for name, pin in pins_b.items() if name not in supplies}
     elif len(arguments) == 2:
         reference, derivative = arguments
         print(f"compare_abstracts: {derivative} against {reference}")
