@@ -14,11 +14,11 @@ import textwrap
 import tomllib
 
 REVISIONS = (("tsu", "A0"), ("tsu_b0", "B0"), ("tsu_l4", "tsu_l4"), ("tsu_l4p", "tsu_l4p"),
-             ("tsu_l4p_lp", "tsu_l4p_lp"), ("tsu_l4p_lp_hs", "tsu_l4p_lp_hs"))
+             ("tsu_l4p_lp", "tsu_l4p_lp"), ("tsu_l4p_lp_hs", "tsu_l4p_lp_hs"), ("tsu_l4p_lp_hs_ar", "tsu_l4p_lp_hs_ar"))
 RELEASED = ("tsu", "tsu_b0", "tsu_l4", "tsu_l4p")
 
 # The two newest of these that are asked for stand side by side in the detailed tables
-DETAILS = ("tsu_l4p", "tsu_l4p_lp", "tsu_l4p_lp_hs")
+DETAILS = ("tsu_l4p", "tsu_l4p_lp", "tsu_l4p_lp_hs", "tsu_l4p_lp_hs_ar")
 TOLERANCE_MW = 0.001
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "ir_drop_pct",
@@ -38,6 +38,9 @@ SPEED_BASE = "tsu_l4p_lp"
 HOLD_BUFFERS = ("hold*", "eco_hold*")
 DATA_PATH = ("lanes", "bilinear", "accumulate", "result FIFO")
 SPEED_BUDGET_MW = (("data path", 2.0), ("clock tree", 0.7), ("hold buffers and front end", 0.5))
+
+# The speed grade in a smaller outline, at the same clocks
+SMALL_OUTLINE = "tsu_l4p_lp_hs_ar"
 
 # Units in the order that breaks ties
 UNITS = (
@@ -1252,6 +1255,8 @@ def write_document(path, reports, results, revisions, goal=None):
 
     if SPEED_GRADE in labels:
         lines += speed_section(reports, results, labels, goal)
+    if SMALL_OUTLINE in labels and SPEED_GRADE in labels:
+        lines += outline_section(reports, results, labels)
 
     text = "\n".join(lines).rstrip("\n") + "\n"
     with open(path + ".new", "w") as out:
@@ -1337,6 +1342,33 @@ def speed_section(reports, results, labels, goal):
         f"The power_mw of {labels[grade]} is {mw(power)} mW" +
         ("." if goal is None else
          f", and its sign-off goal is at most {goal:.1f} mW, which leaves {mw(goal - power)} mW."))
+    return lines
+
+
+def outline_section(reports, results, labels):
+    # The same parts as the speed budget's, at the same clocks, so no scaling
+    base, small = SPEED_GRADE, SMALL_OUTLINE
+    if reports[base]["figures"]["period_clk_core_ns"] != reports[small]["figures"]["period_clk_core_ns"]:
+        fail(f"{small} and {base} run clk_core at different periods")
+    parts = {name: speed_parts(results[name]) for name in (base, small)}
+    for name in (base, small):
+        if not close(sum(sum(entry) for entry in parts[name].values()), reports[name]["figures"]["power_mw"]):
+            fail(f"{name}: the parts do not add up to power_mw")
+    rows = []
+    print(f"power_report: {small}: the parts against {base}")
+    for label, names in (("data path", ["data path"]), ("clock tree", ["clock tree"]),
+                         ("hold buffers", ["hold buffers"]), ("front end", ["front end"]),
+                         ("all other parts", ["other"]),
+                         ("all", ["data path", "clock tree", "hold buffers", "front end", "other"])):
+        before, after = (sum(sum(parts[name][part]) for part in names) for name in (base, small))
+        rows.append([label, mw(before), mw(after), signed(after - before)])
+        print(f"power_report: {small}: {label}: {signed(after - before)} mW")
+    lines = heading("What the smaller outline changed")
+    lines += paragraph(
+        f"{labels[small]} is the RTL of {labels[base]} in a die 10% smaller, at the same clocks, so its parts are",
+        f"compared with those of {labels[base]} as they stand. The parts are those of the section above.",
+        "Figures in mW:")
+    lines += table(["Part", labels[base], labels[small], "Difference"], rows, [30, 16, 16, 14])
     return lines
 
 
