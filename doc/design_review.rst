@@ -622,8 +622,8 @@ holds the fixes. The figures below are those of the frozen outline (core
      - Every pin keeps its edge and layer, the order is compared per edge
        and layer, and the west pins stay below the SRAM row.
      - ``make pin-order-l4p-lp-hs-ar``, with ``make
-       pin-order-l4p-lp-hs-ar-bad`` on a table with a swapped pair, and
-       ``make abstract-check-l4p-lp-hs-ar``
+       pin-order-l4p-lp-hs-ar-bad`` on a copy of the final DEF with a swapped
+       pair, and ``make abstract-check-l4p-lp-hs-ar``
    * - R47
      - The port comparison alone does not show the same function for a
        changed unit. Mutant 8 of ``tsu_l4p_lp_hs`` breaks the byte carry of
@@ -635,8 +635,10 @@ holds the fixes. The figures below are those of the frozen outline (core
        change is proved equal to the released unit at its outputs in every
        cycle from reset, by a proof that is seen to fail on a copy changed
        on purpose.
-     - the revision's design description, whose file list is compared with
-       that of ``tsu_l4p_lp_hs``
+     - ``make same-rtl-l4p-lp-hs-ar``, which compares the revision's design
+       description with that of ``tsu_l4p_lp_hs`` and fails on
+       ``tsu_l4p_lp``'s (``make same-rtl-l4p-lp-hs-ar-bad``); with the files
+       unchanged, ``make proof-l4p-lp-hs-counters`` covers mutant 8 here too
    * - R48
      - The proposed trunk was not the planned structure, and it was judged
        by the wrong figure. A trunk from the west pin with taps at a fixed
@@ -651,7 +653,8 @@ holds the fixes. The figures below are those of the frozen outline (core
        arrivals within 47.7 ps. The trees are compared first by skew and
        OCV charge on the worst setup and hold paths and by the slack, and
        last by mean insertion.
-     - the run record's table of both trees on one placement
+     - the table of both trees on one placement in run record "Run 31:
+       tsu_l4p_lp_hs_ar, the speed grade in a smaller slot"
    * - R49
      - The example outline was off the row and site grid. A core of
        364.68 x 88.08 um is 326.2 rows and 6,753.3 sites, and rounding the

@@ -366,3 +366,14 @@ $(BUILD)/%/checks/sram_clock_table.txt: scripts/sram_clock_table.tcl flow-force
 		timeout 900 $(PNR_CHECK_CMD) scripts/sram_clock_table.tcl > $(@D)/sram_clock_table.log 2>&1 \
 		|| { tail -n 20 $(@D)/sram_clock_table.log; exit 1; }
 	mv $@.new $@
+
+# tsu_l4p_lp_hs_ar keeps the speed grade's RTL: the same top, files, include folders and defines
+.PHONY: same-rtl-l4p-lp-hs-ar same-rtl-l4p-lp-hs-ar-bad
+same-rtl-l4p-lp-hs-ar: b0-rtl
+	python3 scripts/same_rtl.py design_l4p_lp_hs.json design_l4p_lp_hs_ar.json
+
+# Show that the check fails on a description that names other files (tsu_l4p_lp's)
+same-rtl-l4p-lp-hs-ar-bad: b0-rtl
+	@status=0; python3 scripts/same_rtl.py design_l4p_lp_hs.json design_l4p_lp.json || status=$$?; \
+	if [ $$status = 1 ]; then echo "same-rtl-l4p-lp-hs-ar-bad: the check failed on tsu_l4p_lp's files, as it must"; \
+	else echo "same-rtl-l4p-lp-hs-ar-bad: the check did not fail (exit status $$status)"; exit 1; fi

@@ -197,7 +197,7 @@ signoff-l4p-lp-hs-ar-checks:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp-hs-ar
 	$(MAKE) --no-print-directory check-floorplan-l4p-lp-hs-ar l4p-lp-hs-ar-equiv compare-l4p-lp-hs-ar \
 		compare-l4p-lp-hs-ar-bad $(BUILD)/tsu_l4p_lp_hs_ar/checks/sram_clock_table.txt pin-order-l4p-lp-hs-ar \
-		pin-order-l4p-lp-hs-ar-bad cell-area-l4p-lp-hs-ar
+		pin-order-l4p-lp-hs-ar-bad cell-area-l4p-lp-hs-ar same-rtl-l4p-lp-hs-ar same-rtl-l4p-lp-hs-ar-bad
 
 # Hand-off views and reports of all seven
 signoff-handoff:
