@@ -603,4 +603,9 @@ hand-off views are named for the revision (``tsu_l4p_lp_hs_ar.gds``,
 ``tsu_l4p_lp_hs_ar.lef``, ``tsu_l4p_lp_hs_ar_SS.lib`` and so on, as for
 ``tsu_l4p``), each with the cell ``tsu``. Time the chip with the revision's
 own Liberty and constraints, since its clock insertion follows its own
-layout.
+layout. Measured on the signed-off layout (``make checks
+CHECK_STAGE=l4p-lp-hs-ar``, run ``l4p-lp-hs-ar-2``), clk_core reaches the
+registers at a mean of 337.3 ps late at SS and 169.3 ps early at FF, 15.9 ps
+earlier at SS than in ``tsu_l4p_lp_hs``, with a spread of 49.8 ps. clk_axi
+matches it within 8.7 ps at the transfer registers. The longest scan chain
+keeps 731 flops, and the power in the workload run is 80.53 mW.

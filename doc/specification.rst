@@ -2849,8 +2849,26 @@ outline, for example the queue pair moved beside the banks that its probes
 feed, or a band of standard-cell rows between the SRAM row and the north
 edge as a channel along the strip. Each is judged by its overflow by place,
 its failing endpoints by class at 769.2 ps and a power estimate with the
-workload's activity. The run record of the revision's closure gives the
-figures of every arrangement.
+workload's activity.
+
+Three were built: the speed grade's arrangement, the queue pair on the east
+side of the gap, and a north band of 16 rows (4.32 um). The speed grade's
+arrangement had the least power (80.55 mW), the best slack after routing and
+11 tracks of overflow, 9 of them over the queue's second SRAM. The queue pair
+on the east side moved the overflow onto C1 and the gap's north mouth (20
+tracks), and the north band cost the lanes and filter in the south band
+35 ps (run record "Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller
+slot"). The revision keeps the speed grade's arrangement. Its global route
+keeps 0.20 of each layer's tracks in reserve and 0.10 on M6, in place of
+0.25 and 0.15, which leaves 1 track of overflow after repair with the
+detailed router clean.
+
+.. image:: images/tsu_l4p_lp_hs_ar_floorplan.png
+   :alt: tsu_l4p_lp_hs_ar's final layout by unit in the smaller outline
+   :width: 90%
+
+The final layout of ``tsu_l4p_lp_hs_ar`` by unit, drawn from its final DEF
+by ``make images``, with the SRAM clock gates marked.
 
 Clock structure
 ---------------
@@ -2877,6 +2895,16 @@ stage budgets keep, and it would still win if mean insertion came first. The
 better tree is kept, and the run record of the revision's closure tables
 both.
 
+The planned structure was built once on the revision's placement, with eight
+taps matched within 1.6 ps at SS. It spreads the registers less than the
+builder's tree (35.5 against 51.3 ps), but its unshared clock path below the
+root is about 310 ps long against about 170 ps, so the OCV charge on the
+worst setup path grows from 15.2 to 27.4 ps and the slack after routing falls
+from +27.4 to +11.6 ps. It also adds 3.8 mW of clock power, over the power
+goal, and 141 ps of insertion, which clk_axi's match then misses. The
+revision keeps the builder's tree (``flow/cts_trunk.tcl`` holds the trunk,
+and the setting ``CTS_STRUCTURE`` selects it).
+
 Cell area by class
 ------------------
 
@@ -2884,7 +2912,10 @@ The standard-cell area is tabled by class against that of
 ``tsu_l4p_lp_hs``: registers, logic, setup repair and sizing, hold buffers
 (with the 25 ps port-hold margin of the ECO stage), clock tree, spares and
 taps. Area is recovered in a class only where a report shows waste there.
-The run record of the revision's closure gives the table.
+``make cell-area-l4p-lp-hs-ar`` writes the table. The signed-off layout has
+10,840 um2 of standard cells against the speed grade's 10,907 um2, with
+fewer repair buffers at placement and fewer port-hold buffers, and the run
+record of the revision's closure gives the table.
 
 Power
 -----
@@ -2893,8 +2924,13 @@ The power goal is that of ``tsu_l4p_lp_hs``, and the aim is to stay at or
 below its 80.64 mW. A smaller outline shortens the wires along the strip, but
 a fuller core can call for more repair, so every attempt is judged by a power
 estimate with the workload's activity at placement and at global route,
-beside its failing endpoints by class and its overflow by place. The run
-record of the revision's closure gives the figures by part. A target that
+beside its failing endpoints by class and its overflow by place. The
+signed-off layout reads 80.53 mW, 0.11 mW below the speed grade, with the
+data path 0.12 mW and the clock tree 0.07 mW lower and the front end
+0.08 mW higher ("Kemnay-TSU power figures", section What the smaller outline
+changed). The hold ECO also pads the SRAM inputs whose hold the router reads
+under 10 ps, which raised the worst SRAM input hold at FF from 2.6 to 6.9 ps
+for 0.001 mW. A target that
 three different, well-founded attempts miss stays in the sign-off's pending
 list and in the README with its best figure, and hand-off goes on from the
 best routed database.

@@ -24,9 +24,11 @@ Continuous integration
 
 CI runs ``.ci/run``, which stops when the sign-off command, Verilator,
 OpenROAD, KLayout or Yosys is missing and otherwise calls ``make ci``, the
-test command. You can run ``make ci`` yourself before you commit. Its steps
-run in this order, and the first that fails stops it. Each step's time goes
-to ``build/ci/times.txt``.
+test command. You can run ``make ci`` yourself before you commit. It builds
+the B0 RTL first and then runs the function steps side by side in four lanes
+that share the machine's 15 processors. A0's flow and its checks follow once
+every lane has ended. A step that fails lets the others finish, and the gate
+then fails. Each step's time goes to ``build/ci/times.txt``.
 
 * The function checks of the sign-off command (lock, design, bench,
   coverage, mutants) on A0.
@@ -37,6 +39,8 @@ to ``build/ci/times.txt``.
   ``tsu_l4p``.
 * Lock, design and bench on ``tsu_l4p_lp_hs``, and its port comparison with
   ``tsu_l4p``.
+* Lock and design on ``tsu_l4p_lp_hs_ar``, whose RTL files are the speed
+  grade's, and its port comparison with ``tsu_l4p``.
 * A0's flow through placement, the placed-design and floorplan checks, the
   early sign-off and the equivalence of the placed netlist with the RTL.
 
@@ -97,8 +101,14 @@ The floorplan check adds the floorplan and chain rules.
        of ``tsu_l4p``
    * - ``tsu_l4p_lp_hs_ar``
      - ``make l4p-lp-hs-ar-finish``
-     -
-     - in work, in ``build/tsu_l4p_lp_hs_ar/``
+     - ``make checks CHECK_STAGE=l4p-lp-hs-ar``,
+       ``make check-floorplan-l4p-lp-hs-ar``, ``make l4p-lp-hs-ar-equiv``,
+       ``make pin-order-l4p-lp-hs-ar``, ``make cell-area-l4p-lp-hs-ar``
+     - likewise in ``build/tsu_l4p_lp_hs_ar/``, in the smaller outline. The
+       pin-order check compares its pins on each edge and layer with
+       ``tsu_l4p``'s, and ``make pin-order-l4p-lp-hs-ar-bad`` shows it fail
+       on a swapped pair. The cell-area table sets its standard cells by
+       class beside the speed grade's.
 
 A check that fails and stays in is listed in ``tests/check_misses.txt`` with
 its reason.
@@ -134,6 +144,9 @@ Simulation and proofs
      - the outputs of ``tsu_l4p_lp_hs`` against ``tsu_l4p``'s at every
        clk_core edge, the changed copy that must fail, and the proof of its
        counters
+   * - ``make compare-l4p-lp-hs-ar``, ``make compare-l4p-lp-hs-ar-bad``
+     - the same comparison and changed copy on ``tsu_l4p_lp_hs_ar``, whose
+       RTL files are the speed grade's, so the counter proof covers them too
 
 Run in Verilator from a random start (``+verilator+rand+reset+1``), the
 conflict run and ``tsu_l4p``'s workload run stop at time 0, because a
@@ -145,11 +158,14 @@ Hand-off
 ========
 
 ``make views views-check`` builds the hand-off views of A0, B0, ``tsu_l4``,
-``tsu_l4p``, ``tsu_l4p_lp`` and ``tsu_l4p_lp_hs`` in
+``tsu_l4p``, ``tsu_l4p_lp``, ``tsu_l4p_lp_hs`` and ``tsu_l4p_lp_hs_ar`` in
 ``build/views/<revision>/`` and reads each one with the tool that uses it.
 "Kemnay-TSU integration notes", section Hand-off views, lists the files.
 ``make abstract-check-l4p-lp`` and ``make abstract-check-l4p-lp-hs`` compare
 the abstracts of ``tsu_l4p_lp`` and ``tsu_l4p_lp_hs`` with ``tsu_l4p``'s.
+``make abstract-check-l4p-lp-hs-ar`` compares that of ``tsu_l4p_lp_hs_ar``
+with its die and pin table, and ``make abstract-check-l4p-lp-hs-ar-bad``
+shows it fail on a moved pin.
 
 ``make spare-map b0-xor-report scan-tables`` writes the committed hand-off
 reports in ``handoff/``, and ``make spare-map-check`` and ``make
@@ -172,11 +188,11 @@ Performance and power
    * - ``make latency-l4``
      - the latency cases and testbench runs of ``tsu_l4``
    * - ``make power-report``
-     - the document "Kemnay-TSU power figures" from the six release sign-off
-       runs
+     - the document "Kemnay-TSU power figures" from the seven release
+       sign-off runs
    * - ``make sram-clock-tables``
      - each SRAM clock pin's lead on the registers in ``tsu_l4p``,
-       ``tsu_l4p_lp`` and ``tsu_l4p_lp_hs``
+       ``tsu_l4p_lp``, ``tsu_l4p_lp_hs`` and ``tsu_l4p_lp_hs_ar``
    * - ``make images``
      - the layout pictures of the README and of the specification
    * - ``make model``
@@ -185,11 +201,15 @@ Performance and power
 Release
 =======
 
-``make signoff`` builds A0, B0, ``tsu_l4``, ``tsu_l4p``, ``tsu_l4p_lp`` and
-``tsu_l4p_lp_hs`` from a clean checkout (the derivatives beside A0 and B0).
-It runs the sign-off command with its release bars on all six and accepts
-only SIGNOFF PASS, then their own checks, the views, the hand-off reports and
-``make power-report``. Run it on a clean clone of the release commit, as
+``make signoff`` builds A0, B0, ``tsu_l4``, ``tsu_l4p``, ``tsu_l4p_lp``,
+``tsu_l4p_lp_hs`` and ``tsu_l4p_lp_hs_ar`` from a clean checkout. It builds
+the B0 RTL first, which every derivative reads, and then runs the sign-off
+command with its release bars on all seven in three chains (A0, B0 and
+``tsu_l4``; ``tsu_l4p`` and ``tsu_l4p_lp_hs``; ``tsu_l4p_lp`` and
+``tsu_l4p_lp_hs_ar``), each run holding one of three slots so that no more
+than three share the machine's memory. It accepts only SIGNOFF PASS. Each
+revision's own checks run beside its chain's next run, and the views, the
+hand-off reports and ``make power-report`` follow. Run it on a clean clone of the release commit, as
 ``runs/releases.rst`` records for each release.
 
 Where the figures come from

@@ -338,3 +338,66 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - as runs 28 and 29
      - Run 30: release 1.4
+   * - 31 (ar-tA)
+     - tsu_l4p_lp_hs_ar trial, the speed grade's SRAM row, routing stage
+     - +27.4 (router)
+     - 0
+     - +6.3 (router)
+     - 11 after repair
+     - 0
+     - not read
+     - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot
+   * - 31 (ar-tC1)
+     - tsu_l4p_lp_hs_ar trial, queue pair east in the gap, routing stage
+     - +18.1 (router)
+     - 0
+     - +6.1 (router)
+     - 20 after repair
+     - 0
+     - not read
+     - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot
+   * - 31 (ar-tB)
+     - tsu_l4p_lp_hs_ar trial, 4.32 um north band, routing stage
+     - +16.5 (router)
+     - 0
+     - +6.1 (router)
+     - 8 after repair
+     - 0
+     - not read
+     - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot
+   * - 31 (ar-tA-m6, ar-tA-r20)
+     - ar-tA's routing stage again, M6 reserve 0.10, then 0.20 on the other layers
+     - +21.0, +21.9 (router)
+     - 0
+     - +6.1, +6.0 (router)
+     - 3, 1 after repair
+     - 0
+     - not read
+     - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot
+   * - 31 (ar-cts-trunk)
+     - ar-tA's placement with the planned clock trunk, routing stage
+     - +11.6 (router)
+     - 0
+     - +6.1 (router)
+     - not read
+     - 0
+     - not read
+     - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot
+   * - 31 (ar-t1)
+     - tsu_l4p_lp_hs_ar, sign-off slack, electrical and power only
+     - +14.0
+     - 0
+     - +2.6
+     - 1 after repair
+     - 0
+     - not read
+     - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot
+   * - 31 (ar-t1-sram, l4p-lp-hs-ar-1, l4p-lp-hs-ar-2)
+     - tsu_l4p_lp_hs_ar sign-off, every check passed, figures recorded
+     - +14.0
+     - 0
+     - +3.0
+     - 1 after repair
+     - 0
+     - 20,671.6 um2, 64.8%
+     - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot

@@ -92,3 +92,19 @@ tsu_l4p_lp_hs,setup_slack_ns,0.028136
 tsu_l4p_lp_hs,synth_cells,63387
 tsu_l4p_lp_hs,timed_endpoints,47998
 tsu_l4p_lp_hs,wire_length_um,563033
+tsu_l4p_lp_hs_ar,bench_hit_latency_cycles,18
+tsu_l4p_lp_hs_ar,bench_layer_pct,107.25
+tsu_l4p_lp_hs_ar,bench_throughput_pct,100
+tsu_l4p_lp_hs_ar,cell_area_um2,10840.3
+tsu_l4p_lp_hs_ar,core_area_um2,32097.5
+tsu_l4p_lp_hs_ar,die_area_um2,34071.8
+tsu_l4p_lp_hs_ar,excepted_endpoints,5242
+tsu_l4p_lp_hs_ar,exceptions,12
+tsu_l4p_lp_hs_ar,hold_slack_ns,0.003005
+tsu_l4p_lp_hs_ar,max_delays_ns,5.8076
+tsu_l4p_lp_hs_ar,period_ns,0.7692
+tsu_l4p_lp_hs_ar,power_mw,80.5302
+tsu_l4p_lp_hs_ar,setup_slack_ns,0.013953
+tsu_l4p_lp_hs_ar,synth_cells,63387
+tsu_l4p_lp_hs_ar,timed_endpoints,47998
+tsu_l4p_lp_hs_ar,wire_length_um,564522
