@@ -173,3 +173,23 @@ this item:
   twelve bench runs (``make compare-l4p-lp-hs``) and ``tsu_l4p``'s abstract
   but for its name (run record "Run 29: tsu_l4p_lp_hs, closure at 1.30
   GHz").
+
+Release 1.5 is commit 8502e2c. It adds ``tsu_l4p_lp_hs_ar`` beside A0, B0,
+``tsu_l4``, ``tsu_l4p``, ``tsu_l4p_lp`` and ``tsu_l4p_lp_hs``, which are byte
+for byte those of release 1.4. From a clean clone of it, ``make signoff``
+gave SIGNOFF PASS on all seven configurations with ``signoff/pending``
+empty, every own check passing or listed, and the views check passing on all
+seven, in 95 minutes (run record "Run 32: release 1.5", with the SHA-256 of
+every final DEF and GDS and the mutant verdicts of ``tsu_l4p_lp_hs_ar``). The
+release closed these items:
+
+* ``tsu_l4p_lp_hs_ar`` is the speed grade's RTL in the next chip's slot, a
+  die of 34,071.8 um2 against 37,916.2 um2, with setup +14.0 ps and hold
+  +3.0 ps at sign-off, 80.53 mW and 10,840 um2 of cells, both below the
+  speed grade's, and every output equal to ``tsu_l4p``'s at every clk_core
+  edge of the twelve bench runs (run record "Run 31: tsu_l4p_lp_hs_ar, the
+  speed grade in a smaller slot").
+* ``make signoff`` builds the inputs that its parts share once before they
+  start, which a clean clone of release 1.4's record commit had failed on.
+* The README is short, and ``runs/perf_4k.txt`` is its generator's output
+  with the speed grade's section.

@@ -401,3 +401,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 20,671.6 um2, 64.8%
      - Run 31: tsu_l4p_lp_hs_ar, the speed grade in a smaller slot
+   * - 32 (release 1.5)
+     - release 1.5, A0, B0, tsu_l4, tsu_l4p, tsu_l4p_lp, tsu_l4p_lp_hs and tsu_l4p_lp_hs_ar, PASS
+     - as run 30, and +14.0 (tsu_l4p_lp_hs_ar)
+     - 0
+     - as run 30, and +3.0 (tsu_l4p_lp_hs_ar)
+     - as run 30, and 1 (tsu_l4p_lp_hs_ar)
+     - 0
+     - as runs 30 and 31
+     - Run 32: release 1.5
