@@ -41,3 +41,11 @@ cell-area-l4p-lp-hs-ar:
 	@mkdir -p $(dir $(CELL_AREA_TABLE))
 	python3 scripts/cell_area_classes.py --layout tsu_l4p_lp_hs $(BUILD)/tsu_l4p_lp_hs \
 		--layout tsu_l4p_lp_hs_ar $(BUILD)/tsu_l4p_lp_hs_ar --output $(CELL_AREA_TABLE)
+
+# The pin table of tsu_l4p_lp_hs_ar, from tsu_l4p's: its die, the 2.16 um margin, the SRAM pair width of
+# 2 x 16.72 + 15 um, and the west pins below the SRAM row's halo in each outline
+.PHONY: pin-table-l4p-lp-hs-ar
+pin-table-l4p-lp-hs-ar:
+	python3 scripts/pin_table_scale.py flow/pins_tsu_l4p.txt flow/pins_tsu_l4p_lp_hs_ar.txt \
+		--reference-die 382.644 99.090 --die 368.982 92.340 --margin 2.16 --pair-width 48.44 \
+		--reference-west-top 53.832 --west-top 47.064
