@@ -49,7 +49,9 @@ module tsu (
 );
 
   (* keep *) logic core_reset;
+  logic core_close;
   logic axi_reset;
+  logic axi_close;
 
   // connect issue to data path
   logic [11:0]                bank_read;
@@ -112,23 +114,30 @@ module tsu (
   assign scan_out = '0;
 
   // synchronize resets
-  tsu_reset_sync u_core_reset_sync (
+  tsu_reset_sync #(
+    .TRAIL(2)
+  ) u_core_reset_sync (
     .clk(clk_core),
     .reset_n(rst_core_n),
     .scan_mode(scan_mode),
-    .reset(core_reset)
+    .reset(core_reset),
+    .close(core_close)
   );
 
-  tsu_reset_sync u_axi_reset_sync (
+  tsu_reset_sync #(
+    .TRAIL(1)
+  ) u_axi_reset_sync (
     .clk(clk_axi),
     .reset_n(rst_axi_n),
     .scan_mode(scan_mode),
-    .reset(axi_reset)
+    .reset(axi_reset),
+    .close(axi_close)
   );
 
   tsu_front u_front (
     .clk(clk_core),
     .reset(core_reset),
+    .close(core_close),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -173,6 +182,7 @@ module tsu (
   tsu_datapath u_datapath (
     .clk(clk_core),
     .reset(core_reset),
+    .close(core_close),
     .scan_en(scan_en),
     .bank_read(bank_read),
     .bank_addr(bank_addr),
@@ -207,7 +217,8 @@ module tsu (
   tsu_regs_axi u_regs_axi (
     .clk(clk_axi),
     .reset(axi_reset),
-    .core_reset(core_reset),
+    .close(axi_close),
+    .core_close(core_close),
     .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -249,6 +260,7 @@ module tsu (
     .clk(clk_core),
     .reset(core_reset),
     .axi_reset(axi_reset),
+    .axi_close(axi_close),
     .scan_en(scan_en),
     .commit_request(commit_request),
     .invalidate_request(invalidate_request),

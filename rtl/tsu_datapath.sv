@@ -5,6 +5,7 @@ module tsu_datapath
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 close,
   input  logic                 scan_en,
   input  logic [11:0]          bank_read,
   input  logic [11:0][7:0]     bank_addr,
@@ -335,6 +336,7 @@ module tsu_datapath
   tsu_result_fifo u_result_fifo (
     .clk(clk),
     .reset(reset),
+    .close(close),
     .scan_en(scan_en),
     .in_valid(result_valid),
     .in_rgb({result_rgb[0], result_rgb[1], result_rgb[2]}),

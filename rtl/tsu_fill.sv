@@ -3,6 +3,7 @@
 module tsu_fill (
   input  logic             clk,
   input  logic             reset,
+  input  logic             close,
   input  logic             scan_en,
   input  logic             walk_valid,
   input  logic             walk_miss,
@@ -140,6 +141,10 @@ module tsu_fill (
         fill_req_valid <= 1'b0;
         fill_req_line <= '0;
       end
+      if (close) begin
+        fill_req_valid <= 1'b0;
+        fill_req_line <= '0;
+      end
       count_miss <= request_done;
     end
   end
@@ -177,6 +182,9 @@ module tsu_fill (
       end else if (beat_taken) begin
         fill_ready <= beat != 4'd11;
         beat <= beat + 4'd1;
+      end
+      if (close) begin
+        fill_ready <= 1'b0;
       end
       if (beat_taken) begin
         if (beat[3]) begin

@@ -3,6 +3,7 @@
 module tsu_front (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 close,
   input  logic                 scan_en,
   input  logic                 req_valid,
   output logic                 req_ready,
@@ -93,6 +94,7 @@ module tsu_front (
   tsu_request u_request (
     .clk(clk),
     .reset(reset),
+    .close(close),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_data(req_data),
@@ -200,6 +202,7 @@ module tsu_front (
   tsu_fill u_fill (
     .clk(clk),
     .reset(reset),
+    .close(close),
     .scan_en(scan_en),
     .walk_valid(walk_valid),
     .walk_miss(walk_miss),

@@ -92,9 +92,10 @@ module tsu_lane_feed
       end
     end
 
+    // Clock gates stay open while scan_en is 1, so the checks are off in shift.
     // check the lane token rate that the tail store relies on
     always_ff @(posedge clk) begin
-      if (!reset && quad_valid) begin
+      if (!reset && !scan_en && quad_valid) begin
         assert (backlog <= 2'(LANES - 1));
       end
     end

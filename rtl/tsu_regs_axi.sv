@@ -3,7 +3,8 @@
 module tsu_regs_axi (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 core_reset,
+  input  logic                 close,
+  input  logic                 core_close,
   input  logic                 scan_en,
 
   input  logic                 axi_awvalid,
@@ -115,9 +116,11 @@ module tsu_regs_axi (
     end
   end
 
-  // A write that completes while the core reset is seen still toggles its request. Its readies
-  // were high one clk_axi cycle earlier, so that reset is at most two clk_core edges old and is
-  // still seen at the next edge, where the core side drops the request.
+  // A write that completes while the core reset is seen still toggles its request. Its readies were
+  // high one clk_axi cycle earlier, before core_close rose, and the core reset follows core_close by
+  // two clk_core edges. That reset is then at most two clk_core edges old and is still seen at the next
+  // edge, where the core side drops the request. A write that completes while close is high toggles
+  // nothing, because the AXI reset that follows drops it.
   assign ctrl_write = write_fire & (write_word == CTRL_WORD) & write_strobe[0];
   assign commit_issue = ctrl_write & write_data[0];
   assign invalidate_issue = ctrl_write & write_data[1];
@@ -126,7 +129,7 @@ module tsu_regs_axi (
   // hold off writes until the copy
   assign commit_waiting = commit_request ^ commit_ack;
   assign commit_hold = commit_issue | commit_waiting;
-  assign write_block = core_reset | commit_hold | response_valid_next;
+  assign write_block = close | core_close | commit_hold | response_valid_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,10 +146,10 @@ module tsu_regs_axi (
       write_data_full <= write_data_full_next;
       axi_awready <= ~write_block & ~write_address_full_next;
       axi_wready <= ~write_block & ~write_data_full_next;
-      axi_bvalid <= response_valid_next;
-      commit_request <= commit_request ^ commit_issue;
-      invalidate_request <= invalidate_request ^ invalidate_issue;
-      clear_request <= clear_request ^ clear_issue;
+      axi_bvalid <= response_valid_next & ~close;
+      commit_request <= commit_request ^ (commit_issue & ~close);
+      invalidate_request <= invalidate_request ^ (invalidate_issue & ~close);
+      clear_request <= clear_request ^ (clear_issue & ~close);
     end
   end
 
@@ -335,9 +338,11 @@ module tsu_regs_axi (
       axi_rdata <= '0;
     end else begin
       read_address_full <= read_address_full_next;
-      axi_arready <= ~core_reset & ~read_address_full_next & ~read_valid_next;
-      axi_rvalid <= read_valid_next;
-      if (read_fire) begin
+      axi_arready <= ~close & ~core_close & ~read_address_full_next & ~read_valid_next;
+      axi_rvalid <= read_valid_next & ~close;
+      if (close) begin
+        axi_rdata <= '0;
+      end else if (read_fire) begin
         axi_rdata <= read_value;
       end else if (axi_rready) begin
         axi_rdata <= '0;

@@ -4,6 +4,7 @@ module tsu_regs_core (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 axi_reset,
+  input  logic                 axi_close,
   input  logic                 scan_en,
 
   input  logic                 commit_request,
@@ -44,8 +45,8 @@ module tsu_regs_core (
 
   (* keep *) logic status_clear;
 
-  // cancel the copy once the AXI side is in reset
-  assign commit_copy = commit_take & commit_pending & ~axi_reset;
+  // cancel the copy once the AXI side closes for its reset
+  assign commit_copy = commit_take & commit_pending & ~axi_close;
 
   // Each request toggle is compared with its own last value. An AXI reset clears both halves.
   // A core reset copies the toggles instead, so a request caught by it is dropped and not

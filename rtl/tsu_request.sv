@@ -3,6 +3,7 @@
 module tsu_request (
   input  logic         clk,
   input  logic         reset,
+  input  logic         close,
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [127:0] req_data,
@@ -61,7 +62,7 @@ module tsu_request (
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      req_ready <= ~(head_valid_next & spare_valid_next);
+      req_ready <= ~(head_valid_next & spare_valid_next) & ~close;
       count_sample <= accept;
     end
   end

@@ -3,6 +3,7 @@
 module tsu_front (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 close,
   input  logic                 scan_en,
   input  logic                 req_valid,
   output logic                 req_ready,
@@ -119,6 +120,7 @@ module tsu_front (
   tsu_request u_request (
     .clk(clk),
     .reset(reset),
+    .close(close),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_data(req_data),
@@ -284,6 +286,7 @@ module tsu_front (
   tsu_fill u_fill (
     .clk(clk),
     .reset(reset),
+    .close(close),
     .scan_en(scan_en),
     .miss_valid(miss_valid),
     .miss_line(miss_head_line),
@@ -313,7 +316,8 @@ module tsu_front (
 
   assign front_idle = ~head_valid & ~spare_valid & ~setup_valid & ~walk_valid & walker_issue_empty & ~fill_busy;
 
+  // Clock gates stay open while scan_en is 1, so the checks are off in shift.
   // The banks have one port, so a beat and a read never meet in a bank.
-  a_bank_port: assert property (@(posedge clk) disable iff (reset) fill_write != 12'd0 |-> (fill_write & bank_read) == 12'd0);
+  a_bank_port: assert property (@(posedge clk) disable iff (reset || scan_en) fill_write != 12'd0 |-> (fill_write & bank_read) == 12'd0);
 
 endmodule

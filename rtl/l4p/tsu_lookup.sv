@@ -321,22 +321,23 @@ module tsu_lookup (
     end
   end
 
-  a_victim_free: assert property (@(posedge clk) disable iff (reset)
+  // Clock gates stay open while scan_en is 1, so the checks are off in shift.
+  a_victim_free: assert property (@(posedge clk) disable iff (reset || scan_en)
     allocate |-> !referenced[{held_set, allocate_way}] && !reserved[{held_set, allocate_way}]
                  && !pending[{held_set, allocate_way}]);
 
   // Only the held allocation makes the held tile hit, so the probe cannot
   // move on and a line is never allocated twice.
-  a_held_misses: assert property (@(posedge clk) disable iff (reset)
+  a_held_misses: assert property (@(posedge clk) disable iff (reset || scan_en)
     held |-> walk_valid && missing[held_tile] && held_set == window_set[held_tile]);
 
   for (genvar tile = 0; tile < 4; tile++) begin : g_check
-    a_one_way: assert property (@(posedge clk) disable iff (reset) walk_valid |-> $onehot0(window_match[tile]));
+    a_one_way: assert property (@(posedge clk) disable iff (reset || scan_en) walk_valid |-> $onehot0(window_match[tile]));
   end
 
-  a_move_hits: assert property (@(posedge clk) disable iff (reset)
+  a_move_hits: assert property (@(posedge clk) disable iff (reset || scan_en)
     walk_move |-> walk_valid && (walk_needed & ~tile_hit) == 4'd0);
 
-  a_set_misses: assert property (@(posedge clk) disable iff (reset) walk_valid |-> |set_missing == |missing);
+  a_set_misses: assert property (@(posedge clk) disable iff (reset || scan_en) walk_valid |-> |set_missing == |missing);
 
 endmodule

@@ -632,17 +632,18 @@ module tsu_issue (
     return {valid[1] & (address[1] == word), valid[0] & (address[0] == word)};
   endfunction
 
-  a_two_word: assert property (@(posedge clk) disable iff (reset)
+  // Clock gates stay open while scan_en is 1, so the checks are off in shift.
+  a_two_word: assert property (@(posedge clk) disable iff (reset || scan_en)
     issue_valid |-> chroma_two_word == ({4{straddle}} & chroma_need));
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_reuse_check
-    a_low_hit: assert property (@(posedge clk) disable iff (reset)
+    a_low_hit: assert property (@(posedge clk) disable iff (reset || scan_en)
       issue_valid |-> low_hit[bank] == shadow_match(chroma_shadow_valid[bank], chroma_shadow_address[bank],
                                                     chroma_low_address[bank])
                       && chroma_hit_lo[bank] == |shadow_match(chroma_shadow_valid[bank],
                                                               chroma_shadow_address[bank],
                                                               chroma_low_address[bank]));
-    a_high_hit: assert property (@(posedge clk) disable iff (reset)
+    a_high_hit: assert property (@(posedge clk) disable iff (reset || scan_en)
       issue_valid |-> high_hit[bank] == shadow_match(chroma_shadow_valid[bank], chroma_shadow_address[bank],
                                                      chroma_high_address[bank])
                       && chroma_hit_hi[bank] == |shadow_match(chroma_shadow_valid[bank],

@@ -56,7 +56,8 @@ module tsu_miss_queue (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (reset) push |-> !count[3]);
-  a_no_underflow: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
+  // Clock gates stay open while scan_en is 1, so the checks are off in shift.
+  a_no_overflow: assert property (@(posedge clk) disable iff (reset || scan_en) push |-> !count[3]);
+  a_no_underflow: assert property (@(posedge clk) disable iff (reset || scan_en) pop |-> head_valid);
 
 endmodule

@@ -296,10 +296,11 @@ module tsu_probe_queue (
 
   assign empty = (head_count == 3'd0) & (tail_count == 2'd0) & sram_idle;
 
-  a_head_overflow: assert property (@(posedge clk) disable iff (reset)
+  // Clock gates stay open while scan_en is 1, so the checks are off in shift.
+  a_head_overflow: assert property (@(posedge clk) disable iff (reset || scan_en)
     head_in_count != 2'd0 |-> 32'(head_count) + 32'(head_in_count) <= HEAD_DEPTH);
-  a_head_take: assert property (@(posedge clk) disable iff (reset) head_take |-> head_ready);
-  a_sram_overflow: assert property (@(posedge clk) disable iff (reset) write_word |-> words < 9'd256);
-  a_tail_overflow: assert property (@(posedge clk) disable iff (reset) arrive && !bypass |-> tail_base != 2'd2);
+  a_head_take: assert property (@(posedge clk) disable iff (reset || scan_en) head_take |-> head_ready);
+  a_sram_overflow: assert property (@(posedge clk) disable iff (reset || scan_en) write_word |-> words < 9'd256);
+  a_tail_overflow: assert property (@(posedge clk) disable iff (reset || scan_en) arrive && !bypass |-> tail_base != 2'd2);
 
 endmodule

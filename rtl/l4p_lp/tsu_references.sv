@@ -64,11 +64,12 @@ module tsu_references (
   end
 
   for (genvar slot = 0; slot < 64; slot++) begin : g_check
-    a_flag_set: assert property (@(posedge clk) disable iff (reset) referenced[slot] |-> count[slot] != 10'd0);
-    a_flag_clear: assert property (@(posedge clk) disable iff (reset) count[slot] != 10'd0 |-> referenced[slot]);
-    a_underflow: assert property (@(posedge clk) disable iff (reset)
+    // Clock gates stay open while scan_en is 1, so the checks are off in shift.
+    a_flag_set: assert property (@(posedge clk) disable iff (reset || scan_en) referenced[slot] |-> count[slot] != 10'd0);
+    a_flag_clear: assert property (@(posedge clk) disable iff (reset || scan_en) count[slot] != 10'd0 |-> referenced[slot]);
+    a_underflow: assert property (@(posedge clk) disable iff (reset || scan_en)
       lower[slot] && !raise[slot] |-> count[slot] != 10'd0);
-    a_overflow: assert property (@(posedge clk) disable iff (reset)
+    a_overflow: assert property (@(posedge clk) disable iff (reset || scan_en)
       raise[slot] && !lower[slot] |-> count[slot] != 10'd1023);
   end
 

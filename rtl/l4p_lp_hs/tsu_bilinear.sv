@@ -48,9 +48,10 @@ module tsu_bilinear
 
     assign texel = lane_rgb;
 
+    // Clock gates stay open while scan_en is 1, so the checks are off in shift.
     // check that lane n carries texel n
     always_ff @(posedge clk) begin
-      if (!reset && quad_valid) begin
+      if (!reset && !scan_en && quad_valid) begin
         assert (lane_valid == 4'hF);
         assert (lane_position == {2'd3, 2'd2, 2'd1, 2'd0});
       end
@@ -77,7 +78,7 @@ module tsu_bilinear
 
     // check that the quad completes with texels 2 and 3 in lanes 0 and 1
     always_ff @(posedge clk) begin
-      if (!reset && quad_valid) begin
+      if (!reset && !scan_en && quad_valid) begin
         assert (lane_valid == 2'b11);
         assert (lane_position == {2'd3, 2'd2});
       end

@@ -3,6 +3,7 @@
 module tsu_fill (
   input  logic             clk,
   input  logic             reset,
+  input  logic             close,
   input  logic             scan_en,
   input  logic             miss_valid,
   input  logic [25:0]      miss_line,
@@ -103,6 +104,10 @@ module tsu_fill (
         fill_req_valid <= 1'b0;
         fill_req_line <= '0;
       end
+      if (close) begin
+        fill_req_valid <= 1'b0;
+        fill_req_line <= '0;
+      end
     end
   end
 
@@ -168,7 +173,7 @@ module tsu_fill (
       beat <= '0;
       wait_count <= '0;
     end else begin
-      fill_ready <= fill_valid ? ready_moved : ready_held;
+      fill_ready <= fill_valid ? ready_moved & ~close : ready_held & ~close;
       fill_claim <= fill_valid ? ({3{ready_moved}} & group_moved) : ({3{ready_held}} & group_held);
       beat <= beat_next;
       if (fill_valid & ~fill_ready & (state == FILL_BEATS)) begin
@@ -233,7 +238,8 @@ module tsu_fill (
 
   assign fill_busy = (state != FILL_IDLE) | fill_done | miss_valid;
 
-  a_wait_bound: assert property (@(posedge clk) disable iff (reset) fill_valid && !fill_ready |-> wait_count <= 3'd3);
-  a_ready_owed: assert property (@(posedge clk) disable iff (reset) fill_ready |-> state == FILL_BEATS);
+  // Clock gates stay open while scan_en is 1, so the checks are off in shift.
+  a_wait_bound: assert property (@(posedge clk) disable iff (reset || scan_en) fill_valid && !fill_ready |-> wait_count <= 3'd3);
+  a_ready_owed: assert property (@(posedge clk) disable iff (reset || scan_en) fill_ready |-> state == FILL_BEATS);
 
 endmodule

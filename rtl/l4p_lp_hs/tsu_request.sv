@@ -3,6 +3,7 @@
 module tsu_request (
   input  logic         clk,
   input  logic         reset,
+  input  logic         close,
   input  logic         scan_en,
   input  logic         req_valid,
   output logic         req_ready,
@@ -90,7 +91,7 @@ module tsu_request (
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      req_ready <= ~(head_valid_next & spare_valid_next);
+      req_ready <= ~(head_valid_next & spare_valid_next) & ~close;
       count_sample <= accept;
     end
   end

@@ -5,6 +5,7 @@ module tsu_result_fifo
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        close,
   input  logic        scan_en,
 
   input  logic        in_valid,
@@ -87,7 +88,7 @@ module tsu_result_fifo
   assign take = output_free[3] & next_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | close) begin
       res_valid <= 1'b0;
       res_rgb <= '0;
       res_tag <= '0;
