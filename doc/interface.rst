@@ -505,13 +505,16 @@ The fields behave as follows:
   and no fill is in progress. STATUS.FILL_BUSY is 1 while a fill is in
   progress, from the raising of fill_req_valid until the line's tag is
   written. STATUS.COMMIT_PENDING is 1 from an
-  accepted COMMIT until the copy. CONFLICT_SEEN reads 0 in A0.
+  accepted COMMIT until the copy. CONFLICT_SEEN reads 0 in A0. A STATUS read
+  whose AR transfer is at clk_core edge r returns IDLE, FILL_BUSY,
+  CONFLICT_SEEN and COMMIT_PENDING as they stand after edge r + 1.
 * Reads of the coefficients, offsets and weights return the shadow values.
   The active set is not readable.
 * The counters are 32 bits and wrap. An event belongs to the clk_core edge at
   which it happens: the request transfer, the end of the probe's last issue
   cycle, the fill request transfer or the end of the stall cycle. A read whose
-  AR transfer is at clk_core edge r returns every event up to edge r - 1.
+  AR transfer is at clk_core edge r returns every event up to edge r - 1. If
+  the synchronized core reset is first seen at edge r + 1, the read returns 0.
 * A write is carried out two clk_core edges after the clk_axi edge that takes
   the last of its AW and W transfers. A COMMIT then shows as COMMIT_PENDING
   from the next clk_core edge, and an INVALIDATE acts in the core domain
@@ -598,7 +601,7 @@ active set on a core reset.
    * - BT.709
      - 2385
      - 0
-     - 3671
+     - 3672
      - 2385
      - -437
      - -1091
@@ -687,7 +690,9 @@ resource.
        given in section STATUS clear.
    * - An AXI read and a write of one register, with the AR transfer and
        the last write transfer at the same clk_axi edge
-     - The read returns the value before the write.
+     - The read returns the value before the write. A read whose AR
+       transfers at a later clk_axi edge returns the written value. STATUS
+       follows section STATUS clear.
    * - AW and W
      - Their order is free. The write happens once both have been taken.
 
