@@ -350,13 +350,14 @@ set read_data [[$read_flop findITerm D] getNet]
 set read_data_cell [[net_driver $read_data] getInst]
 set select_cell [[net_driver $status_read_sel] getInst]
 
-# Find the synchronized AXI reset at its synchronizer's kit cell
-set axi_reset_cell [$block findInst u_axi_reset_sync.u_reset_select]
-if {$axi_reset_cell eq "NULL"} { error "eco_b0: the AXI reset synchronizer's select cell is lost" }
+# Find the AXI side's close, which clears the read data register ahead of the AXI reset, at its kit cell
+set axi_reset_cell [$block findInst u_axi_reset_sync.g_trail.u_close_select]
+if {$axi_reset_cell eq "NULL"} { error "eco_b0: the AXI reset synchronizer's close select cell is lost" }
 set axi_reset [[$axi_reset_cell findITerm Y] getNet]
 
 # OR the flag into the read data register while STATUS is read
-# The AXI reset masks the flag, so that axi_rdata stays 0 while axi_rvalid is 0 when a reset meets a read.
+# The AXI close masks the flag, as it clears the register, so that axi_rdata stays 0 while axi_rvalid is 0
+# when a reset meets a read.
 set select_n [new_net u_regs_axi.status_read_sel_n]
 set read_off [new_net u_regs_axi.conflict_read_off]
 set seen_read [new_net u_regs_axi.conflict_seen_read]
