@@ -72,9 +72,9 @@ def edit_stage(source, target):
         fail(f"{source.name}: no single register of {bit}")
     old = found[0][1]
     text = pattern.sub(lambda match: f"{match.group(1)}b0_status_bit2_next{match.group(3)}", text)
-    reset = re.findall(r"\\u_axi_reset_sync\.u_reset_select\s+\(\.Y\(([^()]+)\)", text)
+    reset = re.findall(r"\\u_axi_reset_sync\.g_trail\.u_close_select\s+\(\.Y\(([^()]+)\)", text)
     if len(reset) != 1:
-        fail(f"{source.name}: no single AXI reset select")
+        fail(f"{source.name}: no single AXI close select")
     seen = escaped("u_regs_core.conflict_seen")
     lines += [f"assign b0_read_on={escaped('u_regs_axi.status_read_sel')}&~{reset[0]};",
               f"assign b0_seen_read={seen}&b0_read_on;",
