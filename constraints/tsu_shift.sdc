@@ -10,8 +10,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # Bypass the reset synchronizers, so the tester drives both resets straight from the pins.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift the chains and hold every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the SE pin of every scan flop and clock gate are timed at the shift
+# clock. The tester changes it between shift and capture.
 
 # Drivers and loads (fF)
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -32,6 +32,7 @@ set core_outside [at_mean_arrival clk_core]
 set axi_outside [at_mean_arrival clk_axi]
 
 # Core ports
+# scan_en counts from clk_core but also reaches the clk_axi flops and gates, timed across the aligned clocks.
 set core_inputs [get_ports {req_valid req_data[*] fill_req_ready fill_valid fill_data[*] res_ready
     scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
     scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
