@@ -42,7 +42,8 @@ endef
 # its synthesis netlist. The checks of the placed block then run side by side. The B0 RTL, which most steps read,
 # is built first.
 CI_STEPS := function function-l4p premise-l4p function-l4p-lp-hs compare-l4p-lp-hs compare-l4p-lp-hs-ar \
-	compare-l4p-lp function-b0 function-l4p-lp function-l4p-lp-hs-ar place check-placed early floorplan equivalence
+	compare-l4p-lp port-resets scan-session function-b0 function-l4p-lp function-l4p-lp-hs-ar place check-placed early \
+	floorplan equivalence
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -67,7 +68,7 @@ CI_MAKE_function-l4p := ci-function-l4p CI_SIGNOFF_JOBS=4
 CI_MAKE_premise-l4p := bench-l4p-premise
 ci-step-premise-l4p: ci-step-function-l4p
 
-# lane of the speed grade and the port comparisons: 3 processors
+# lane of the speed grade, the port comparisons and the reset and scan session tests: 3 processors
 CI_MAKE_function-l4p-lp-hs := ci-function-l4p-lp-hs CI_SIGNOFF_JOBS=3
 CI_MAKE_compare-l4p-lp-hs := compare-l4p-lp-hs COMPARE_JOBS=3 COMPARE_CPU_OFFSET=12
 CI_MAKE_compare-l4p-lp-hs-ar := compare-l4p-lp-hs-ar COMPARE_JOBS=3 COMPARE_CPU_OFFSET=12
@@ -75,6 +76,12 @@ CI_MAKE_compare-l4p-lp := compare-l4p-lp COMPARE_JOBS=3 COMPARE_CPU_OFFSET=12
 ci-step-compare-l4p-lp-hs: ci-step-function-l4p-lp-hs
 ci-step-compare-l4p-lp-hs-ar: ci-step-compare-l4p-lp-hs
 ci-step-compare-l4p-lp: ci-step-compare-l4p-lp-hs-ar
+
+# ports in reset and a scan shift session on all seven revisions, each with its bad input, in the same lane
+CI_MAKE_port-resets := reset-ports reset-ports-bad RESET_PORTS_JOBS=3
+CI_MAKE_scan-session := scan-session scan-session-bad SCAN_SESSION_JOBS=3
+ci-step-port-resets: ci-step-compare-l4p-lp
+ci-step-scan-session: ci-step-port-resets
 
 # lane of B0, tsu_l4p_lp and tsu_l4p_lp_hs_ar: 3 processors
 CI_MAKE_function-b0 := ci-function-b0 CI_SIGNOFF_JOBS=3
@@ -89,7 +96,7 @@ CI_MAKE_check-placed := check-placed CI_THREADS=4
 CI_MAKE_early := ci-early CI_SIGNOFF_JOBS=4
 CI_MAKE_floorplan := check-floorplan FLOW_THREADS=$(CI_THREADS)
 CI_MAKE_equivalence := equiv EQUIV_STAGE=place EQUIV_THREADS=4
-ci-step-place: ci-step-function ci-step-premise-l4p ci-step-compare-l4p-lp ci-step-function-l4p-lp-hs-ar
+ci-step-place: ci-step-function ci-step-premise-l4p ci-step-scan-session ci-step-function-l4p-lp-hs-ar
 ci-step-check-placed ci-step-early ci-step-floorplan ci-step-equivalence: ci-step-place
 
 # Run the sign-off command and accept only a partial or full pass

@@ -2,6 +2,8 @@
 # outline tsu_l4p_lp_hs_ar from a clean checkout
 
 SIGNOFF_THREADS ?= 8
+# --record writes each run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_REVISIONS := a0 b0 l4 l4p l4p-lp l4p-lp-hs l4p-lp-hs-ar
 
@@ -28,7 +30,7 @@ define signoff_release
 		fi; \
 	done; \
 	echo "signoff: $(1) runs in slot $$slot"; \
-	( signoff run $(1) -j $(SIGNOFF_THREADS) --release --out $(2) 9>&-; echo $$? > $(2).status ) 2>&1 | tee $(2).log
+	( signoff run $(1) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_RECORD) --out $(2) 9>&-; echo $$? > $(2).status ) 2>&1 | tee $(2).log
 	@status=$$(cat $(2).status 2>/dev/null || echo missing); verdict=$$(tail -n 1 $(2).log); \
 	case "$$status $$verdict" in \
 	"0 SIGNOFF PASS"*) echo "signoff: $(1) ended with $$verdict" ;; \
@@ -109,7 +111,7 @@ signoff-a0-run: finish
 
 signoff-a0-checks:
 	@echo "signoff: A0, the project's own checks"
-	$(MAKE) --no-print-directory checks check-xcheck-bad check-floorplan check-floorplan-final
+	$(MAKE) --no-print-directory checks check-xcheck-bad check-floorplan check-floorplan-final scan-en-timing-a0
 
 # B0: the edit on the A0 database, the sign-off command and the own checks
 # The edit reads whatever A0 layout stands and never starts A0's flow.
@@ -124,7 +126,7 @@ signoff-b0-run:
 signoff-b0-checks:
 	@echo "signoff: B0, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=b0
-	$(MAKE) --no-print-directory check-floorplan-b0 b0-equiv bench-b0 proof-mutant23
+	$(MAKE) --no-print-directory check-floorplan-b0 b0-equiv bench-b0 proof-mutant23 scan-en-timing-b0
 
 # The derivative tsu_l4: its flow, the sign-off command, the own checks, the equivalence and the latency runs
 signoff-l4-run:
@@ -137,7 +139,7 @@ signoff-l4-run:
 signoff-l4-checks:
 	@echo "signoff: tsu_l4, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4
-	$(MAKE) --no-print-directory check-floorplan-l4 l4-equiv latency-l4
+	$(MAKE) --no-print-directory check-floorplan-l4 l4-equiv latency-l4 scan-en-timing-l4
 
 # The derivative tsu_l4p: its flow, the sign-off command, the own checks, the equivalence and its SRAM clock table
 signoff-l4p-run:
@@ -151,7 +153,7 @@ signoff-l4p-checks:
 	@echo "signoff: tsu_l4p, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p
 	$(MAKE) --no-print-directory check-floorplan-l4p l4p-equiv proof-l4p-mutant27 bench-l4p-premise \
-		$(BUILD)/tsu_l4p/checks/sram_clock_table.txt
+		$(BUILD)/tsu_l4p/checks/sram_clock_table.txt scan-en-timing-l4p
 
 # The derivative tsu_l4p_lp: its flow, the sign-off command, the own checks, the equivalence and the port
 # comparison with tsu_l4p
@@ -166,7 +168,7 @@ signoff-l4p-lp-checks:
 	@echo "signoff: tsu_l4p_lp, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp
 	$(MAKE) --no-print-directory check-floorplan-l4p-lp l4p-lp-equiv compare-l4p-lp compare-l4p-lp-bad \
-		proof-l4p-lp-mutant27 bench-l4p-lp-premise $(BUILD)/tsu_l4p_lp/checks/sram_clock_table.txt
+		proof-l4p-lp-mutant27 bench-l4p-lp-premise $(BUILD)/tsu_l4p_lp/checks/sram_clock_table.txt scan-en-timing-l4p-lp
 
 # The speed grade tsu_l4p_lp_hs: its flow, the sign-off command, the own checks, the equivalence and the port
 # comparison with tsu_l4p
@@ -181,7 +183,7 @@ signoff-l4p-lp-hs-checks:
 	@echo "signoff: tsu_l4p_lp_hs, the project's own checks"
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp-hs
 	$(MAKE) --no-print-directory check-floorplan-l4p-lp-hs l4p-lp-hs-equiv compare-l4p-lp-hs compare-l4p-lp-hs-bad \
-		$(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt proof-l4p-lp-hs-counters
+		$(BUILD)/tsu_l4p_lp_hs/checks/sram_clock_table.txt proof-l4p-lp-hs-counters scan-en-timing-l4p-lp-hs
 
 # tsu_l4p_lp_hs_ar: its flow, the sign-off command, the own checks, the equivalence, the port comparison with
 # tsu_l4p, the pin order and the cell area beside the speed grade's
@@ -197,7 +199,8 @@ signoff-l4p-lp-hs-ar-checks:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=l4p-lp-hs-ar
 	$(MAKE) --no-print-directory check-floorplan-l4p-lp-hs-ar l4p-lp-hs-ar-equiv compare-l4p-lp-hs-ar \
 		compare-l4p-lp-hs-ar-bad $(BUILD)/tsu_l4p_lp_hs_ar/checks/sram_clock_table.txt pin-order-l4p-lp-hs-ar \
-		pin-order-l4p-lp-hs-ar-bad cell-area-l4p-lp-hs-ar same-rtl-l4p-lp-hs-ar same-rtl-l4p-lp-hs-ar-bad
+		pin-order-l4p-lp-hs-ar-bad cell-area-l4p-lp-hs-ar same-rtl-l4p-lp-hs-ar same-rtl-l4p-lp-hs-ar-bad \
+		scan-en-timing-l4p-lp-hs-ar
 
 # Hand-off views and reports of all seven
 signoff-handoff:
