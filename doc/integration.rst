@@ -52,9 +52,11 @@ Resets
 ======
 
 rst_core_n and rst_axi_n are active low and can be asserted asynchronously.
-Each is sampled by its own two-flop synchronizer, so the domain enters and
-leaves reset two of its clock edges after the port changes. Hold each reset low for at least the following time, with its
-clock running:
+Each is sampled by its own two-flop synchronizer, whose output closes the
+domain's ports at the next edge. The core domain enters and leaves reset four
+clk_core edges after the port changes, and the AXI domain three clk_axi edges
+after it ("Kemnay-TSU specification", section Resets). Hold each reset low for
+at least the following time, with its clock running:
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,19 @@ Tie scan_mode and scan_en to 0 in functional use. With scan_mode at 1 the
 reset ports drive the internal resets directly, bypassing the synchronizers,
 so the tester controls them. scan_en is the test enable of every clock gate,
 so every gate is open in shift.
+
+The registers hold scan data after a session. To return to functional mode,
+set scan_en to 0, pull both resets low while scan_mode is still 1, so that
+they act at the next edge, give each clock at least four edges, set scan_mode
+to 0 and hold the resets for their minimum lengths before you release them.
+``make scan-session`` runs this sequence after 600 shift cycles, with the RTL's
+assertions on, on every revision.
+
+scan_en is timed in the shift mode only, where it is an input with 30% of the
+5 ns period as its budget, setup and hold at SS and FF, to the SE pin of every
+scan flop and to the test enable of every clock gate in both clock domains. In
+functional mode it is held at 0 and not timed, and the hand-off views carry no
+arc from it.
 
 Power
 =====

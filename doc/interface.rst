@@ -738,12 +738,21 @@ completes when one domain is reset alone.
        An INVALIDATE or STATUS clear whose AW and W had both been taken may or
        may not have acted.
 
-Each ready output is a flop that is cleared by the synchronized reset and set
-at the first edge after the release, so the first transfer after a reset can
-happen at the second edge after the synchronized reset falls. An access that
-you offer in the first cycle after the reset ends simply waits for ready. The
-testbench offers one there after every reset and checks that it is taken and
-answered correctly.
+Each ready and valid output is a flop whose next state takes the domain's
+close, which rises one edge (AXI domain) or two edges (core domain) ahead of
+the synchronized reset, as "Kemnay-TSU specification", section Resets, counts
+them. The output is therefore 0 in every cycle of the synchronized reset, the
+first one included, and the AXI readies also follow the core's close, so they
+are 0 from the first clk_axi edge at which the synchronized core reset is
+high. Counted from the first edge that samples the reset port low, a port
+takes its last transfer at edge 3 of its own clock at the latest, and the AXI
+readies under a core reset at the first clk_axi edge after clk_core edge 2.
+Such a transfer is in progress when the reset comes. A ready is set again at
+the first edge after the synchronized reset falls, so the first transfer after
+a reset can happen at the second edge after it falls. An access that you offer
+in the first cycle after the reset ends simply waits for ready. The testbench
+and ``make reset-ports`` offer one there after every reset and check that it
+is taken and answered correctly.
 
 Latency and throughput
 ======================

@@ -445,14 +445,45 @@ Resets
 ------
 
 rst_core_n and rst_axi_n are active low and may be asserted asynchronously.
-Each goes through ``tsu_reset_sync`` in its own domain, two flops that sample
-the port, so the port reaches no other flop. The output (``core_reset``,
-``axi_reset``) is active high. It rises two edges after the port falls and
-falls two edges after the port rises. Every other flop resets synchronously
-from it, because the ASAP7 scan flops have no asynchronous reset. A domain is
-in reset while its synchronized reset is high, and its ports keep working in
-the two edges before that. In scan_mode the output is the raw port, so the
-tester controls it.
+Each goes through ``tsu_reset_sync`` in its own domain. Two flops sample the
+port, so the port reaches no other flop, and trailing flops behind them delay
+the domain's reset, two in the core domain and one in the AXI domain. The
+second flop gives ``close`` (``core_close``, ``axi_close``) and the last one the
+synchronized reset (``core_reset``, ``axi_reset``), all active high. Every other
+flop resets synchronously from the synchronized reset, because the ASAP7 scan
+flops have no asynchronous reset. A domain is in reset while its synchronized
+reset is high. In scan_mode both outputs are the raw port, so the tester
+controls them.
+
+Counted from the first edge of its own clock that samples the port low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Core domain
+     - AXI domain
+   * - close rises
+     - edge 2
+     - edge 2
+   * - every ready and valid of the domain is 0
+     - from edge 3
+     - from edge 3
+   * - synchronized reset rises
+     - edge 4
+     - edge 3
+   * - the domain's registers reset
+     - edge 5
+     - edge 4
+
+The release follows the same count from the first edge that samples the port
+high, and close falls with the synchronized reset. Each ready and valid output
+takes close into its next state, so it is 0 in every cycle of the synchronized
+reset, the first one included, and no port takes a transfer at an edge at
+which a reset clears the logic behind it. A transfer that a port takes up to
+edge 3 is in progress when the reset comes, and completes or is lost as given
+below.
 
 A core reset alone does the following:
 
@@ -471,10 +502,13 @@ A core reset alone does the following:
 While the synchronized core reset is asserted, req_ready, fill_req_valid,
 fill_ready and res_valid are 0, and so are axi_awready, axi_wready and
 axi_arready, because the commit and invalidate logic behind the AXI port is in
-the core domain. A write or read that the AXI side had accepted before the
-core reset completes normally with its OKAY response. A COMMIT, INVALIDATE or
-STATUS clear that it carried is cancelled if the reset catches it before the
-core acted on it.
+the core domain. The AXI readies take ``core_close`` into their next state. A
+clk_axi edge comes at every second clk_core edge, and ``core_close`` leads
+``core_reset`` by two clk_core edges, so the AXI readies are 0 from the first
+clk_axi edge at which the synchronized core reset is high. A write or read
+that the AXI side had accepted before the core reset completes normally with
+its OKAY response. A COMMIT, INVALIDATE or STATUS clear that it carried is
+cancelled if the reset catches it before the core acted on it.
 
 An AXI reset alone does the following:
 
@@ -487,14 +521,18 @@ An AXI reset alone does the following:
   STATUS.CONFLICT_SEEN are not touched.
 
 While the synchronized AXI reset is asserted, every AXI ready and valid output
-is 0.
+is 0. A COMMIT, INVALIDATE or STATUS clear whose write completes while
+``axi_close`` is high is dropped, and the core side stops a pending copy from
+the cycle in which ``axi_close`` rises.
 
 The minimum reset lengths follow from three facts. Every flop of a domain
 resets at the first edge that sees the synchronized reset, so one edge is
 enough inside the domain. A handshake in flight between the domains is
 cancelled only when the other domain has seen the synchronized reset at two of
-its own edges. The synchronizer delays the start and the end of the reset
-alike, so it adds nothing to the low time, and scan_mode bypasses it.
+its own edges. The synchronizer and its trailing flops delay the start and the
+end of the reset alike, so they add nothing to the low time. close rises
+before the synchronized reset and falls with it, so it needs no length of its
+own. scan_mode bypasses all of them.
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +571,15 @@ Modes
      - 1
      - 1
      - both at 200 MHz
+
+The table gives the tester's values. The shift mode's constraints leave
+scan_en free, because the tester changes it between shift and capture, so
+sign-off times it there as an input with 30% of the period as its budget, setup
+and hold at SS and FF, to the SE pin of every scan flop and to the test enable
+of every clock gate. In func mode it is held at 0. ``make scan-en-timing-REV``
+reports the scan_en paths of a revision's final layout and fails on an SE pin
+that it does not reach or on negative slack. Assertions over registers behind
+a clock gate are off while scan_en is 1, because every gate is open in shift.
 
 Scan and clock gating
 =====================
@@ -884,9 +931,9 @@ The nets that B0 taps exist by name in A0 and are kept through synthesis
      - read select of the STATUS register
 
 The edit also takes two nets that it finds by their drivers rather than by
-name: the synchronized AXI reset at the output of the kit cell
-``u_axi_reset_sync.u_reset_select``, whose instance name the synchronizer's
-wrapper fixes, and the ungated clk_core leaf net whose flops lie nearest the
+name: the AXI side's close at the output of the kit cell
+``u_axi_reset_sync.g_trail.u_close_select``, whose instance name the
+synchronizer fixes, and the ungated clk_core leaf net whose flops lie nearest the
 issue-cluster spare flop (1.7 um away in the trial B0 run).
 
 Margins
@@ -2507,7 +2554,7 @@ met at FF (section SRAM clock gating). The enables of the register and SRAM
 gates are timed against the gates' early clocks. Setup repair and
 timing-driven placement hold scan_en low, as for ``tsu_l4p_lp``, because
 repair otherwise chases the gates' scan_en paths. Sign-off times scan_en in
-shift mode.
+shift mode, at 5 ns with its 30% budget (section Modes).
 
 Power budget
 ------------
