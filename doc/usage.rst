@@ -41,6 +41,8 @@ then fails. Each step's time goes to ``build/ci/times.txt``.
   ``tsu_l4p``.
 * Lock and design on ``tsu_l4p_lp_hs_ar``, whose RTL files are the speed
   grade's, and its port comparison with ``tsu_l4p``.
+* The reset port test and the scan shift session on all seven revisions,
+  each with its bad input.
 * A0's flow through placement, the placed-design and floorplan checks, the
   early sign-off and the equivalence of the placed netlist with the RTL.
 
@@ -110,6 +112,14 @@ The floorplan check adds the floorplan and chain rules.
        on a swapped pair. The cell-area table sets its standard cells by
        class beside the speed grade's.
 
+``make scan-en-timing-REV`` (REV is ``a0``, ``b0``, ``l4``, ``l4p``,
+``l4p-lp``, ``l4p-lp-hs`` or ``l4p-lp-hs-ar``) times scan_en on a final layout
+under the shift mode's constraints at SS and FF and reports the SE pins that
+it reaches and its worst setup and hold paths. It fails on an SE pin that it
+does not reach or on negative slack, and ``make scan-en-timing-bad`` shows it
+failing on A0 with scan_en held at 1. Each revision's own checks in the
+release run it.
+
 A check that fails and stays in is listed in ``tests/check_misses.txt`` with
 its reason.
 
@@ -147,12 +157,26 @@ Simulation and proofs
    * - ``make compare-l4p-lp-hs-ar``, ``make compare-l4p-lp-hs-ar-bad``
      - the same comparison and changed copy on ``tsu_l4p_lp_hs_ar``, whose
        RTL files are the speed grade's, so the counter proof covers them too
+   * - ``make reset-ports``, ``make reset-ports-REV``, ``make reset-ports-bad``
+     - on each revision, 72 core, AXI and combined resets asserted at random
+       points with requests, fill beats, AW, W and AR offered through them.
+       Every ready and valid is checked at every edge at which its
+       synchronized reset is high, and the first access after each reset
+       must be answered. The bad input is A0 whose ports close only with
+       the reset, and it must fail.
+   * - ``make scan-session``, ``make scan-session-REV``,
+       ``make scan-session-bad``
+     - on each revision, 600 shift cycles after traffic with the RTL's
+       assertions on, four seeds, with the clocks aligned and offset, then
+       the reset through the scan bypass and samples and a register access
+       that must return. The bad input is ``tsu_l4p_lp`` with its lookup
+       assertions live in shift, and it must fail.
 
 Run in Verilator from a random start (``+verilator+rand+reset+1``), the
 conflict run and ``tsu_l4p``'s workload run stop at time 0, because a
 two-word assertion of the issue stage and a bank-port assertion of the front
 end fire before reset acts. The sign-off runs and ``make bench`` start
-otherwise and pass. The RTL is frozen, so the assertions are unchanged.
+otherwise and pass. The two assertions are left to act from reset on.
 
 Hand-off
 ========
