@@ -2,8 +2,6 @@
 # outline tsu_l4p_lp_hs_ar from a clean checkout
 
 SIGNOFF_THREADS ?= 8
-# --record writes each run's figures to runs/signoff.csv
-SIGNOFF_RECORD ?=
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_REVISIONS := a0 b0 l4 l4p l4p-lp l4p-lp-hs l4p-lp-hs-ar
 
@@ -30,7 +28,7 @@ define signoff_release
 		fi; \
 	done; \
 	echo "signoff: $(1) runs in slot $$slot"; \
-	( signoff run $(1) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_RECORD) --out $(2) 9>&-; echo $$? > $(2).status ) 2>&1 | tee $(2).log
+	( signoff run $(1) -j $(SIGNOFF_THREADS) --release --out $(2) 9>&-; echo $$? > $(2).status ) 2>&1 | tee $(2).log
 	@status=$$(cat $(2).status 2>/dev/null || echo missing); verdict=$$(tail -n 1 $(2).log); \
 	case "$$status $$verdict" in \
 	"0 SIGNOFF PASS"*) echo "signoff: $(1) ended with $$verdict" ;; \
