@@ -84,23 +84,31 @@ reset-ports:
 	echo "reset-ports: $$failed of $(words $(RESET_PORTS_REVISIONS)) revisions failed"; \
 	[ $$failed -eq 0 ]
 
-# Bad input: A0 with both domains' ports closed only by the domain's own reset, as before the close was added. The
-# target passes only if the test then fails and reports faults at the ports.
+# Bad inputs, each a copy of A0's RTL edited by one sed expression. The test must fail on each and report faults.
+#   close: both domains' ports close only with the domain's own reset, as before close was added
+#   open: close falls with the synchronizer's output, ahead of the core reset (mutant 8 of A0's sign-off run)
 RESET_PORTS_BAD_DIR := $(BUILD)/reset_ports_bad
 RESET_PORTS_A0_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_PORTS_BAD_FILE_close := tsu.sv
+RESET_PORTS_BAD_EDIT_close := s/\.TRAIL([12])/.TRAIL(0)/
+RESET_PORTS_BAD_FILE_open := tsu_reset_sync.sv
+RESET_PORTS_BAD_EDIT_open := s/assign open_n = second_stage_n & (&trail_n);/assign open_n = second_stage_n;/
 
-.PHONY: reset-ports-bad
-reset-ports-bad:
-	@rm -rf $(RESET_PORTS_BAD_DIR); mkdir -p $(RESET_PORTS_BAD_DIR)/rtl
-	@cp $(RESET_PORTS_A0_RTL) $(RESET_PORTS_BAD_DIR)/rtl/
-	@sed -i 's/\.TRAIL([12])/.TRAIL(0)/' $(RESET_PORTS_BAD_DIR)/rtl/tsu.sv
-	@grep -q 'TRAIL(0)' $(RESET_PORTS_BAD_DIR)/rtl/tsu.sv || { echo "reset-ports-bad: the edit did not apply"; exit 1; }
-	@if $(MAKE) --no-print-directory reset-ports-a0 RESET_PORTS_DIR=$(RESET_PORTS_BAD_DIR)/run \
-	    RESET_PORTS_RTL_a0="$(addprefix $(RESET_PORTS_BAD_DIR)/rtl/,$(notdir $(RESET_PORTS_A0_RTL)))" \
-	    > $(RESET_PORTS_BAD_DIR)/make.log 2>&1; then \
-	  echo "reset-ports-bad: FAIL, the test passed on A0 without the close"; exit 1; \
+.PHONY: reset-ports-bad reset-ports-bad-close reset-ports-bad-open
+reset-ports-bad: reset-ports-bad-close .WAIT reset-ports-bad-open
+
+reset-ports-bad-close reset-ports-bad-open: reset-ports-bad-%:
+	@rm -rf $(RESET_PORTS_BAD_DIR)/$*; mkdir -p $(RESET_PORTS_BAD_DIR)/$*/rtl
+	@cp $(RESET_PORTS_A0_RTL) $(RESET_PORTS_BAD_DIR)/$*/rtl/
+	@sed -i '$(RESET_PORTS_BAD_EDIT_$*)' $(RESET_PORTS_BAD_DIR)/$*/rtl/$(RESET_PORTS_BAD_FILE_$*)
+	@if cmp -s $(RESET_PORTS_BAD_DIR)/$*/rtl/$(RESET_PORTS_BAD_FILE_$*) rtl/$(RESET_PORTS_BAD_FILE_$*); then \
+	  echo "reset-ports-bad-$*: the edit did not apply"; exit 1; fi
+	@if $(MAKE) --no-print-directory reset-ports-a0 RESET_PORTS_DIR=$(RESET_PORTS_BAD_DIR)/$*/run \
+	    RESET_PORTS_RTL_a0="$(addprefix $(RESET_PORTS_BAD_DIR)/$*/rtl/,$(notdir $(RESET_PORTS_A0_RTL)))" \
+	    > $(RESET_PORTS_BAD_DIR)/$*/make.log 2>&1; then \
+	  echo "reset-ports-bad-$*: FAIL, the test passed on the bad copy"; exit 1; \
 	fi; \
-	faults=$$(grep -c 'FAULT trial' $(RESET_PORTS_BAD_DIR)/run/a0/sim.log); \
-	if [ "$$faults" -eq 0 ]; then echo "reset-ports-bad: FAIL, the test failed but reported no fault"; exit 1; fi; \
-	echo "reset-ports-bad: the test fails on A0 without the close, with $$faults FAULT lines, for example:"; \
-	grep -m 2 'FAULT trial' $(RESET_PORTS_BAD_DIR)/run/a0/sim.log | cut -c1-200
+	faults=$$(grep -c 'FAULT' $(RESET_PORTS_BAD_DIR)/$*/run/a0/sim.log); \
+	if [ "$$faults" -eq 0 ]; then echo "reset-ports-bad-$*: FAIL, the test failed but reported no fault"; exit 1; fi; \
+	echo "reset-ports-bad-$*: the test fails on the bad copy with $$faults FAULT lines, for example:"; \
+	grep -m 2 'FAULT' $(RESET_PORTS_BAD_DIR)/$*/run/a0/sim.log | cut -c1-200

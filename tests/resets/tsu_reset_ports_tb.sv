@@ -57,6 +57,7 @@ module tsu_reset_ports_tb;
     input req_valid, req_ready, req_data;
     input fill_req_valid, fill_req_ready, fill_req_line, fill_valid, fill_ready;
     input res_valid, res_ready, res_tag;
+    input axi_awready, axi_wready, axi_arready;
   endclocking
 
   clocking axi_cb @(posedge clk_axi);
@@ -115,6 +116,8 @@ module tsu_reset_ports_tb;
   int total_taken [3][5];
   int total_offered [3][5];
   int sync_mismatches = 0;
+  int core_cycle_edges = 0;
+  int core_cycle_faults = 0;
   int protocol_errors = 0;
 
   function automatic void clear_event();
@@ -246,6 +249,16 @@ module tsu_reset_ports_tb;
     if (core_cb.core_reset !== 1'bx && core_cb.core_reset !== reset_before) begin
       sync_mismatches++;
       $error("core_reset is %b where the port gives %b", core_cb.core_reset, reset_before);
+    end
+
+    // The AXI readies must also be 0 in every clk_core cycle of the core reset, not only at the clk_axi edges
+    if (core_cb.core_reset === 1'b1) begin
+      core_cycle_edges++;
+      if (core_cb.axi_awready === 1'b1 || core_cb.axi_wready === 1'b1 || core_cb.axi_arready === 1'b1) begin
+        core_cycle_faults++;
+        $error("FAULT AXI ready high in a clk_core cycle of the core reset (awready %b wready %b arready %b)",
+               core_cb.axi_awready, core_cb.axi_wready, core_cb.axi_arready);
+      end
     end
 
     // check the ports in core reset
@@ -684,7 +697,13 @@ module tsu_reset_ports_tb;
     // summary
     $display("reset ports: %0d requests and %0d results taken, %0d fills with %0d beats, %0d writes and %0d reads",
              requests_taken, results_taken, fill_requests, beats_taken, writes_done, reads_done);
-    failures = sync_mismatches + protocol_errors + first_failed + access_failed;
+    failures = sync_mismatches + protocol_errors + first_failed + access_failed + core_cycle_faults;
+    $display("check AXI readies at clk_core edges in core reset: %0d edges evaluated, %0d with a ready high",
+             core_cycle_edges, core_cycle_faults);
+    if (core_cycle_edges == 0) begin
+      failures++;
+      $error("the AXI ready check at clk_core edges never evaluated an edge");
+    end
     for (int group = 0; group < 3; group++) begin
       $display("check %s: %0d reset events, %0d with a fault (%0d at the first edge), %0d edges evaluated",
                group_name[group], total_events[group], total_faulty_events[group], total_first_edge[group],
