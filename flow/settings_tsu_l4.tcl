@@ -21,3 +21,7 @@ set ::env(GAP_REGIONS) {{south INCLUSIVE {u_front.u_tags.* u_front.u_fill.* u_fr
 # under 15 ps of hold slack, which covers the 6.7 ps by which sign-off read such a path tighter
 set ::env(ECO_PORT_HOLD_MARGIN) 15
 set ::env(FINISH_FROM) eco
+
+# The same ECO pads every SRAM input that the router leaves under 10 ps of hold slack at the fast corner, since
+# sign-off read three fill-data paths into a chroma SRAM 1.6 ps short after the reset change
+set ::env(ECO_SRAM_HOLD_MARGIN) 10
