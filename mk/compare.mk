@@ -33,8 +33,8 @@ compare_design = $(shell python3 -c 'import json; design = json.load(open("$(1)"
 # only while both entries are full. Sample values are unchanged, but req_ready and the timing that follows from it
 # are not.
 COMPARE_BAD_FILE := tsu_request.sv
-COMPARE_BAD_FROM := req_ready <= ~(head_valid_next & spare_valid_next);
-COMPARE_BAD_TO := req_ready <= ~(head_valid_next | spare_valid_next);
+COMPARE_BAD_FROM := req_ready <= ~(head_valid_next & spare_valid_next) & ~close;
+COMPARE_BAD_TO := req_ready <= ~(head_valid_next | spare_valid_next) \& ~close;
 COMPARE_BAD_RTL := $(COMPARE_DIR)/bad_rtl
 
 # The speed grade may take tsu_request.sv from its own units or from tsu_l4p_lp's, so the bad copy edits whichever

@@ -197,7 +197,7 @@ proc clock_port {iterm} {
 
 # Scan chains
 # Follow each chain from scan_in through SI and QN, through the buffers, hold buffers and inverters that repair
-# put in, to scan_out.
+# put in, to scan_out. Repair also takes clock inverters (CKINVDC) as buffers on data nets.
 proc next_flops {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -205,7 +205,7 @@ proc next_flops {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[next_flops [$out getNet]] }
             }
@@ -217,7 +217,7 @@ proc reaches_port {net port} {
     foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
             }
