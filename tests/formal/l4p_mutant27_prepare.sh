@@ -18,11 +18,12 @@ revision = sys.argv[2]
 stem = "tsu_issue_" + revision[len("tsu_"):]
 
 # restate the clocked assertions as immediate ones, which the formal reader takes
-pattern = re.compile(r"assert property \(@\(posedge clk\) disable iff \(reset\)\s*issue_valid \|->", re.S)
+# The gated revisions also hold the checks off while scan_en is 1, and the restated ones keep that term.
+pattern = re.compile(r"assert property \(@\(posedge clk\) disable iff \((reset(?: \|\| scan_en)?)\)\s*issue_valid \|->", re.S)
 count = len(pattern.findall(text))
 if count != 3:
     sys.exit(f"prepare: expected 3 clocked assertions, found {count}")
-text = pattern.sub("assert (reset || !issue_valid ||", text)
+text = pattern.sub(lambda match: f"assert ({match.group(1)} || !issue_valid ||", text)
 text = re.sub(r"(\n\s*)(a_\w+): assert \(reset", r"\1always_comb \2: assert (reset", text)
 if text.count("always_comb a_") != 3:
     sys.exit("prepare: the assertions were not all restated")

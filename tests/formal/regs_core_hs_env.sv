@@ -19,6 +19,7 @@ module regs_core_env (
   input logic                 clk,
   input logic                 reset,
   input logic                 axi_reset,
+  input logic                 axi_close,
   input logic                 commit_request,
   input logic                 invalidate_request,
   input logic                 clear_request,
@@ -55,14 +56,14 @@ module regs_core_env (
   regs_core_outputs_t released_out;
 
   tsu_regs_core_hs u_hs (
-    .clk, .reset, .axi_reset, .scan_en(1'b0), .commit_request, .invalidate_request, .clear_request, .commit_take,
+    .clk, .reset, .axi_reset, .axi_close, .scan_en(1'b0), .commit_request, .invalidate_request, .clear_request, .commit_take,
     .shadow_coef, .shadow_luma_offset, .shadow_chroma_offset, .shadow_out_offset, .shadow_weight,
     .count_sample, .count_probe, .count_miss, .count_stall, .conflict_stall,
     `REGS_CORE_OUTPUTS(hs_out)
   );
 
   tsu_regs_core u_released (
-    .clk, .reset, .axi_reset, .scan_en(1'b0), .commit_request, .invalidate_request, .clear_request, .commit_take,
+    .clk, .reset, .axi_reset, .axi_close, .scan_en(1'b0), .commit_request, .invalidate_request, .clear_request, .commit_take,
     .shadow_coef, .shadow_luma_offset, .shadow_chroma_offset, .shadow_out_offset, .shadow_weight,
     .count_sample, .count_probe, .count_miss, .count_stall, .conflict_stall,
     `REGS_CORE_OUTPUTS(released_out)
