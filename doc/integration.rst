@@ -25,8 +25,9 @@ region.
 In scan shift both clocks run at 200 MHz (5 ns). Each scan chain holds flops
 of one clock domain only, so the two shift clocks need not be aligned.
 
-Inside the block the clock tree gives the figures below (final layouts, SS,
-router's extraction, ps). They are the same in A0 and B0 to within 0.1 ps.
+Inside the block the clock tree gives the figures below (present layouts, SS,
+router's extraction, ps, from ``make checks``). They are the same in A0 and B0
+to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -37,16 +38,16 @@ router's extraction, ps). They are the same in A0 and B0 to within 0.1 ps.
      - Range
    * - clk_core
      - flops
-     - 278.8
-     - 263.0 to 306.4
+     - 275.7
+     - 259.4 to 301.6
    * - clk_core
      - SRAMs
-     - 276.4
-     - 258.9 to 295.8
+     - 266.4
+     - 257.9 to 274.8
    * - clk_axi
      - flops
-     - 284.7
-     - 282.6 to 286.3
+     - 285.9
+     - 284.6 to 287.5
 
 Resets
 ======
@@ -420,10 +421,10 @@ A0 and B0 contain (section Hand-off views). ``make views-check`` passed on
 them at SS, TT and FF: setup within +1.1 ps of the block's port slack, hold
 never above it, and hold at the scan inputs up to 12.1 ps pessimistic at SS.
 
-Clock insertion at the registers is about 322 ps (late, SS) and 163 ps
-(early, FF) on clk_core and 326 and 170 ps on clk_axi, with the SRAMs
-clocked 16.6 ps ahead of the registers (specification, section Derivative
-tsu_l4).
+Clock insertion at the registers of the present layout (``make checks
+CHECK_STAGE=l4``) is about 290 ps (late, SS) and 149 ps (early, FF) on
+clk_core and 275 and 142 ps on clk_axi, with the SRAMs clocked 30.3 ps after
+the registers on average.
 
 Latency at four lanes: an isotropic hit with nothing ahead returns after
 16 cycles, and isotropic hits offered in every cycle do not queue. A sample
@@ -471,10 +472,11 @@ Because the chains end beside their ports, hold at the scan inputs reads at
 most 0.6 ps pessimistic at SS. Hold at the AXI4-Lite inputs reads up to
 19.2 ps pessimistic.
 
-Clock insertion at the registers is about 302 ps (late, SS) and 157 ps
-(early, FF) on clk_core and 326 and 163 ps on clk_axi, which meets clk_core
-at the transfer registers within 20.2 ps late and 1.7 ps early, with the
-SRAMs clocked about 11 ps ahead of the registers.
+Clock insertion at the registers of the present layout (``make checks
+CHECK_STAGE=l4p``) is about 335 ps (late, SS) and 170 ps (early, FF) on
+clk_core and 350 and 176 ps on clk_axi, which meets clk_core at the transfer
+registers within 10.4 ps late and 3.6 ps early, with the SRAMs clocked about
+21 ps ahead of the registers.
 
 Throughput: in a full 4K frame of 16 x 16 pixel tiles one sampler filters
 1,070 million samples a second, 107.5% of a full-screen 4K120 layer, with an
@@ -534,8 +536,8 @@ uncertainty. The test ports stay at 30% of their clock's period.
 
 Resets, modes, registers, protocols, scan ports, power pins and the abstract
 (``make abstract-check-l4p-lp-hs``) are those of ``tsu_l4p_lp``. The clock
-reaches the registers at a mean of 353.2 ps late at SS and 179.5 ps early at
-FF, about 30 ps later than in ``tsu_l4p_lp``, so balance the chip's tree to
+reaches the registers of the present layout at a mean of 355.9 ps late at SS
+and 179.4 ps early at FF, about 17 ps later than in ``tsu_l4p_lp``, so balance the chip's tree to
 the revision's own Liberty. Its lanes hold more flops, so the tester's chains
 are longer: the longest takes 731 shift cycles a pattern, and the chain table
 is ``handoff/scan_chains_tsu_l4p_lp_hs.txt`` with the spare map beside it.
@@ -619,8 +621,8 @@ hand-off views are named for the revision (``tsu_l4p_lp_hs_ar.gds``,
 ``tsu_l4p``), each with the cell ``tsu``. Time the chip with the revision's
 own Liberty and constraints, since its clock insertion follows its own
 layout. Measured on the signed-off layout (``make checks
-CHECK_STAGE=l4p-lp-hs-ar``, run ``l4p-lp-hs-ar-2``), clk_core reaches the
-registers at a mean of 337.3 ps late at SS and 169.3 ps early at FF, 15.9 ps
-earlier at SS than in ``tsu_l4p_lp_hs``, with a spread of 49.8 ps. clk_axi
-matches it within 8.7 ps at the transfer registers. The longest scan chain
+CHECK_STAGE=l4p-lp-hs-ar``, run ``rec_tsu_l4p_lp_hs_ar``), clk_core reaches
+the registers at a mean of 391.4 ps late at SS and 200.9 ps early at FF,
+35.5 ps later at SS than in ``tsu_l4p_lp_hs``, with a spread of 38.2 ps.
+clk_axi matches it within 20.5 ps at the transfer registers. The longest scan chain
 keeps 731 flops, and the power in the workload run is 80.53 mW.
