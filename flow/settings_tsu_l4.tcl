@@ -7,6 +7,9 @@
 set ::env(CORE_WIDTH) 350.19
 set ::env(CORE_HEIGHT) 85.86
 
+# The pins of the released layout, from its pin table, so that a new layout of changed RTL keeps them
+set ::env(PIN_TABLE) flow/pins_tsu_l4.txt
+
 # The derivative taps no spare cells, so no nets are kept by name.
 set ::env(KEEP_NETS) {}
 set ::env(KEEP_NETS_FOUND) 0

@@ -10,6 +10,10 @@ set ::env(CORE_HEIGHT) 94.77
 # stays open for the request and fill wires.
 set ::env(QUEUE_SRAMS) {u_front.u_probe_queue.* west}
 
+# The pins of the released layout, from its pin table (make l4p-pin-table), so that a new layout keeps them and
+# tsu_l4p_lp and its derivatives keep sharing them
+set ::env(PIN_TABLE) flow/pins_tsu_l4p.txt
+
 # The derivative taps no spare cells, so no nets are kept by name.
 set ::env(KEEP_NETS) {}
 set ::env(KEEP_NETS_FOUND) 0

@@ -112,14 +112,14 @@ flow_env = RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports FLOW_SETTINGS=$(firstword $
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Revision A0, from which B0 is edited
-$(eval $(call flow_revision,,$(FLOW_DIR),$(RTL_FILES),,,route))
+$(eval $(call flow_revision,,$(FLOW_DIR),$(RTL_FILES),,flow/settings_tsu.tcl flow/pins_tsu.txt,route))
 
 # Derivative tsu_l4: B0 RTL at four lanes
 L4_DESIGN := design_l4.json
 L4_FLOW_DIR := $(BUILD)/tsu_l4
 L4_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_DESIGN)"))["files"]))')
 L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_DESIGN)"))["defines"]))')
-L4_SETTINGS := flow/settings_tsu_l4.tcl
+L4_SETTINGS := flow/settings_tsu_l4.tcl flow/pins_tsu_l4.txt
 $(eval $(call flow_revision,l4-,$(L4_FLOW_DIR),$(L4_RTL_FILES),SYNTH_DEFINES="$(L4_DEFINES)",$(L4_SETTINGS),eco))
 
 # Derivative tsu_l4p: B0 RTL at four lanes with the front end that fills ahead of the walker
@@ -127,7 +127,7 @@ L4P_DESIGN := design_l4p.json
 L4P_FLOW_DIR := $(BUILD)/tsu_l4p
 L4P_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_DESIGN)"))["files"]))')
 L4P_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_DESIGN)"))["defines"]))')
-L4P_SETTINGS := flow/settings_tsu_l4p.tcl
+L4P_SETTINGS := flow/settings_tsu_l4p.tcl flow/pins_tsu_l4p.txt
 $(eval $(call flow_revision,l4p-,$(L4P_FLOW_DIR),$(L4P_RTL_FILES),SYNTH_DEFINES="$(L4P_DEFINES)",$(L4P_SETTINGS),eco))
 
 # Derivative tsu_l4p_lp: tsu_l4p with gated SRAM clocks and gated registers, in tsu_l4p's outline and pins
@@ -183,7 +183,7 @@ SCAN_SHIFT_CYCLES_L4 := 584
 .PHONY: check-floorplan-l4
 check-floorplan-l4: $(L4_FLOW_DIR)/final/tsu.odb
 	FLOORPLAN_DEF=$(L4_FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(L4_FLOW_DIR)/final/tsu.def \
-		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4) FLOW_SETTINGS=$(L4_SETTINGS) \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4) FLOW_SETTINGS=$(firstword $(L4_SETTINGS)) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The derivative tsu_l4p shifts for its longest chain, a clk_core chain of 682 flops
@@ -192,12 +192,12 @@ SCAN_SHIFT_CYCLES_L4P := 682
 .PHONY: check-floorplan-l4p check-floorplan-l4p-placed
 check-floorplan-l4p: $(L4P_FLOW_DIR)/final/tsu.odb
 	FLOORPLAN_DEF=$(L4P_FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(L4P_FLOW_DIR)/final/tsu.def \
-		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P) FLOW_SETTINGS=$(L4P_SETTINGS) \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P) FLOW_SETTINGS=$(firstword $(L4P_SETTINGS)) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-l4p-placed: $(L4P_FLOW_DIR)/place/tsu.odb
 	FLOORPLAN_DEF=$(L4P_FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(L4P_FLOW_DIR)/place/tsu.def \
-		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P) FLOW_SETTINGS=$(L4P_SETTINGS) \
+		SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_L4P) FLOW_SETTINGS=$(firstword $(L4P_SETTINGS)) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-force:
