@@ -180,10 +180,10 @@ counts.
      - both 200 MHz
 
 The tester shifts all 16 chains together for 584 cycles a pattern, the length
-of the clk_axi chain, in both revisions. B0 adds the flag's flop to chain 7 at
-position 199 from scan_in[7], which makes chain 7 one flop longer and inverts
-its output, and moves every later chain-7 flop one place. Patterns written for
-A0 therefore do not fit chain 7 of B0. The chain tables of both revisions
+of the clk_axi chain, in both revisions. B0 adds the flag's flop to chain 8 at
+position 85 from scan_in[8], which makes chain 8 one flop longer and inverts
+its output, and moves every later chain-8 flop one place. Patterns written for
+A0 therefore do not fit chain 8 of B0. The chain tables of both revisions
 (length, output polarity, first and last flop and the spare flops used) are
 the hand-off files ``handoff/scan_chains_a0.txt`` and
 ``handoff/scan_chains_b0.txt``, and ``make checks`` writes the full order of
@@ -200,11 +200,11 @@ every chain (``scan_order.txt`` in the checks folder of each revision).
      - clk_core
      - 559, output inverted
      - 559, output inverted
-   * - 7
+   * - 8
      - clk_core
      - 560, output true
      - 561, output inverted
-   * - 1 to 4, 6, 8, 9, 11 to 14
+   * - 1 to 4, 6, 7, 9, 11 to 14
      - clk_core
      - 560, output true
      - 560, output true
@@ -395,7 +395,7 @@ placed. No cell is added or moved, and every layer up to and including M1 is
 identical to A0, which the layer XOR shows. The outline, pins and cell
 placement are the same in both revisions, so B0 can replace A0 without any
 change to the chip floorplan or to the connections at its pins. Only scan
-chain 7 changes (section Scan), so the tester needs the B0 patterns.
+chain 8 changes (section Scan), so the tester needs the B0 patterns.
 
 Derivative tsu_l4
 =================

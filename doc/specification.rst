@@ -619,7 +619,7 @@ has flops.
 The chain rule for both revisions is:
 
 * No spare flop is on a chain in A0. In B0 the conflict flag ``spare_0_flop``
-  is on chain 7, and no other spare flop is on a chain.
+  is on chain 8, and no other spare flop is on a chain.
 * Once those B0 spare flops are taken out, the clk_core chains differ by at
   most one flop.
 * The longest chain, and so the shift, is 584 flops in both revisions.
@@ -861,7 +861,7 @@ The flag is a spare scan flop in the issue cluster with the next state::
 Here ``status_clear`` is the STATUS write strobe and ``core_reset`` the
 synchronized core reset. The flop's clock pin joins an ungated clk_core leaf
 net beside it, so that it sees every stall cycle and every STATUS write. It
-is spliced into the nearest clk_core scan chain, which is chain 7 (section
+is spliced into the nearest clk_core scan chain, which is chain 8 (section
 Scan and clock gating).
 
 The flag reaches the AXI read data register through ``status_read_sel``. The
