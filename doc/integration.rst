@@ -20,7 +20,8 @@ and every path between them is timed with the edges aligned at the pins, so
 any skew between the two clock pins adds directly to those paths. Route both
 clocks from the divider with matched delay. Inside the block the clk_axi
 insertion delay is matched to that of clk_core within 30 ps over the register
-region.
+region, except in the present A0 and B0 layouts, where clk_axi reaches the
+transfer registers 30.4 and 30.5 ps after clk_core.
 
 In scan shift both clocks run at 200 MHz (5 ns). Each scan chain holds flops
 of one clock domain only, so the two shift clocks need not be aligned.
@@ -38,16 +39,16 @@ to within 0.1 ps.
      - Range
    * - clk_core
      - flops
-     - 275.7
-     - 259.4 to 301.6
+     - 289.9
+     - 272.3 to 313.3
    * - clk_core
      - SRAMs
-     - 266.4
-     - 257.9 to 274.8
+     - 259.9
+     - 235.1 to 284.3
    * - clk_axi
      - flops
-     - 285.9
-     - 284.6 to 287.5
+     - 323.1
+     - 320.6 to 324.4
 
 Resets
 ======
@@ -422,8 +423,8 @@ them at SS, TT and FF: setup within +1.1 ps of the block's port slack, hold
 never above it, and hold at the scan inputs up to 12.1 ps pessimistic at SS.
 
 Clock insertion at the registers of the present layout (``make checks
-CHECK_STAGE=l4``) is about 290 ps (late, SS) and 149 ps (early, FF) on
-clk_core and 275 and 142 ps on clk_axi, with the SRAMs clocked 30.3 ps after
+CHECK_STAGE=l4``) is about 290 ps (late, SS) and 152 ps (early, FF) on
+clk_core and 276 and 144 ps on clk_axi, with the SRAMs clocked 17.9 ps ahead of
 the registers on average.
 
 Latency at four lanes: an isotropic hit with nothing ahead returns after
@@ -473,10 +474,10 @@ most 0.6 ps pessimistic at SS. Hold at the AXI4-Lite inputs reads up to
 19.2 ps pessimistic.
 
 Clock insertion at the registers of the present layout (``make checks
-CHECK_STAGE=l4p``) is about 335 ps (late, SS) and 170 ps (early, FF) on
-clk_core and 350 and 176 ps on clk_axi, which meets clk_core at the transfer
-registers within 10.4 ps late and 3.6 ps early, with the SRAMs clocked about
-21 ps ahead of the registers.
+CHECK_STAGE=l4p``) is about 347 ps (late, SS) and 176 ps (early, FF) on
+clk_core and 374 and 187 ps on clk_axi, which meets clk_core at the transfer
+registers within 15.6 ps late and 3.8 ps early, with the SRAMs clocked about
+18 ps ahead of the registers.
 
 Throughput: in a full 4K frame of 16 x 16 pixel tiles one sampler filters
 1,070 million samples a second, 107.5% of a full-screen 4K120 layer, with an

@@ -96,7 +96,7 @@ Layouts and sign-off
 
 Every revision was laid out again from the new RTL, B0 by the same metal-only
 edit on the new A0 database (66 pins rewired with 20 spare gates and one spare
-flop, 54 nets rerouted, no cell added, removed or moved, every layer to M1
+flop, 50 nets rerouted, no cell added, removed or moved, every layer to M1
 equal). The B0 edit now masks its read path with the AXI close, and its
 equivalence hints take the same net; ``make b0-equiv`` proved the B0 netlist
 equal to the B0 RTL.
@@ -105,6 +105,17 @@ equal to the B0 RTL.
 fill-data inputs of a chroma SRAM (3 of 19,262 endpoints). Its hold ECO now
 also pads every SRAM input that the router leaves under 10 ps at FF, as that
 of ``tsu_l4p_lp_hs_ar`` does, and the second layout passed.
+
+The first layouts of A0, ``tsu_l4`` and ``tsu_l4p`` placed their pins anew,
+because the pin placer follows the netlist: 571 of A0's 614 signal pins and
+576 of ``tsu_l4``'s stood elsewhere than in release 1.5, and ``make
+abstract-check-l4p-lp`` failed with 604 differences between ``tsu_l4p`` and
+``tsu_l4p_lp``, which keeps ``tsu_l4p``'s released pin table. A0 and
+``tsu_l4`` now take pin tables written from their release 1.5 floorplans
+(``flow/pins_tsu.txt``, ``flow/pins_tsu_l4.txt``, from commit 8502e2c), and
+``tsu_l4p`` takes its own released table, so that every revision keeps the
+pins that the chip was floorplanned with. These three and B0 were laid out
+again.
 
 Each revision then ran the sign-off command with ``--record`` (runs
 ``rec_<configuration>``, five threads, up to three at once):
@@ -121,31 +132,31 @@ Each revision then ran the sign-off command with ``--record`` (runs
      - Mutants
    * - A0
      - PASS
-     - +17.8 ps
-     - +3.0 ps
-     - +3.00 ns, +36.2 ps
-     - 92.48 mW, 1.74%
+     - +32.4 ps
+     - +4.2 ps
+     - +3.02 ns, +30.1 ps
+     - 92.45 mW, 1.48%
      - 27 of 30, 20 of 20
    * - B0
      - FAIL (equiv)
-     - +17.8 ps
-     - +3.0 ps
-     - +3.00 ns, +35.6 ps
-     - 92.49 mW, 1.74%
+     - +32.0 ps
+     - +4.2 ps
+     - +3.01 ns, +31.5 ps
+     - 92.46 mW, 1.48%
      - 27 of 30, 20 of 20
    * - ``tsu_l4``
      - PASS
-     - +27.5 ps
-     - +2.7 ps
-     - +3.04 ns, +44.6 ps
-     - 92.81 mW, 1.55%
+     - +16.0 ps
+     - +5.4 ps
+     - +3.01 ns, +32.6 ps
+     - 92.98 mW, 1.54%
      - 27 of 30, 20 of 20
    * - ``tsu_l4p``
      - PASS
-     - +25.4 ps
+     - +22.5 ps
      - +3.1 ps
-     - +2.99 ns, +34.6 ps
-     - 115.0 mW, 1.51%
+     - +2.98 ns, +39.3 ps
+     - 115.0 mW, 1.29%
      - 28 of 30, 20 of 20
    * - ``tsu_l4p_lp``
      - PASS
@@ -169,7 +180,9 @@ Each revision then ran the sign-off command with ``--record`` (runs
      - 81.33 mW, 2.61%
      - 28 of 30, 20 of 20
 
-Against release 1.5, setup moved by -11.1 ps (A0) to +12.4 ps
+The table gives the runs of the layouts that keep the released pins (A0, B0,
+``tsu_l4`` and ``tsu_l4p`` ran a second time after that change). Against
+release 1.5, setup moved by -7.6 ps (``tsu_l4p``) to +12.4 ps
 (``tsu_l4p_lp``) at 1.188 GHz, and by -0.3 ps (``tsu_l4p_lp_hs``) and +10.1 ps
 (``tsu_l4p_lp_hs_ar``) at 1.30 GHz. scan_en is the worst path of the
 shift mode on the three ``tsu_l4p_lp`` layouts, whose flow repairs setup with
@@ -178,7 +191,7 @@ tied pins of the unused spare flops on every revision.
 
 B0's run passed 28 checks and failed equiv::
 
-   ERROR equiv        5 of 6 items passed, 1743 s
+   ERROR equiv        5 of 6 items passed, 2274 s
            error registers: 36 of 8989 registers' next states are undecided: u_datapath.u_bilinear.filter_rgb[0], ...
 
 The check compares the B0 layout's netlist, whose bilinear multiplier is A0's
@@ -200,8 +213,19 @@ misses it. The reset port test now also checks the AXI readies at every
 clk_core edge of the core reset, and ``make reset-ports-bad`` fails on that
 mutant with 15 fault lines.
 
-The own checks passed on every revision, but B0's listed spare reach miss,
-which now reads 20.7 um (AND2x2) and 20.5 um (BUFx2). ``tsu_l4p_lp_hs_ar``'s
+The own checks passed on every revision but these. B0's listed spare reach
+miss now reads 26.6 um (AND2x2) and 25.2 um (NOR2x1). On the layouts that keep
+the released pins, clk_axi reaches A0's transfer registers 30.4 ps after
+clk_core (B0 30.5 ps) against 30 ps: the clock tree stage matched it to
+12.7 ps by its estimate with a seventh delay buffer, and routing then made
+clk_core 20 ps faster. It is a listed miss. ``tsu_l4p``'s clk_axi chain
+starts 21.3 um from scan_in[15] against 20 um, so ``make check-floorplan-l4p``
+fails. B0's flag now sits on chain 8 at position 85, the nearest clk_core
+chain in this layout, and the floorplan check and the tester's documents
+follow it. The equivalence of every final netlist, the port comparisons and
+their bad copies, the proofs of the surviving mutants, the hand-off views and
+their checks (``tsu_l4p_lp``'s abstract equal to ``tsu_l4p``'s again), the
+spare maps and B0's layer XOR passed. ``tsu_l4p_lp_hs_ar``'s
 floorplan check first failed on chain 5, which repair had routed through a
 clock inverter (CKINVDCx16) taken as a buffer. The scan shift simulation had
 passed all 16 chains, and the check now follows such cells as well.

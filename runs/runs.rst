@@ -412,10 +412,10 @@ something has a record in this folder, named by its title in the last column.
      - Run 32: release 1.5
    * - 33
      - final, all seven revisions, PASS on six, B0 FAIL on equiv
-     - +17.8 (A0) to +30.1 (tsu_l4p_lp)
+     - +16.0 (tsu_l4) to +32.4 (A0)
      - 0
-     - +1.1 (tsu_l4p_lp) to +3.6 (tsu_l4p_lp_hs_ar)
-     - 4 (tsu_l4p_lp_hs_ar) to 303 (tsu_l4), cleared by the detailed router
+     - +1.1 (tsu_l4p_lp) to +5.4 (tsu_l4)
+     - 4 (tsu_l4p_lp_hs_ar) to 72 (tsu_l4), cleared by the detailed router
      - 0
-     - as before, 7,797 um2 (A0) to 11,065 um2 (tsu_l4p_lp_hs) of cells
+     - as before, 7,718 um2 (A0) to 11,065 um2 (tsu_l4p_lp_hs) of cells
      - Run 33: ports closed ahead of reset, scan_en timed

@@ -1,65 +1,65 @@
 name,figure,value
 tsu,bench_hit_latency_cycles,17
 tsu,bench_throughput_pct,100
-tsu,cell_area_um2,7796.74
+tsu,cell_area_um2,7717.7
 tsu,core_area_um2,29464.6
 tsu,die_area_um2,31336.6
 tsu,excepted_endpoints,3460
 tsu,exceptions,11
-tsu,hold_slack_ns,0.003029
+tsu,hold_slack_ns,0.0042
 tsu,max_delays_ns,6.0251
 tsu,period_ns,0.8417
-tsu,power_mw,92.4813
-tsu,setup_slack_ns,0.017827
+tsu,power_mw,92.4519
+tsu,setup_slack_ns,0.032399
 tsu,synth_cells,44060
 tsu,timed_endpoints,47215
-tsu,wire_length_um,387569
+tsu,wire_length_um,372132
 tsu_b0,bench_hit_latency_cycles,17
 tsu_b0,bench_throughput_pct,100
-tsu_b0,cell_area_um2,7796.74
+tsu_b0,cell_area_um2,7717.7
 tsu_b0,core_area_um2,29464.6
 tsu_b0,die_area_um2,31336.6
 tsu_b0,excepted_endpoints,3462
 tsu_b0,exceptions,11
-tsu_b0,hold_slack_ns,0.003037
+tsu_b0,hold_slack_ns,0.0042
 tsu_b0,max_delays_ns,6.0251
 tsu_b0,period_ns,0.8417
-tsu_b0,power_mw,92.486
-tsu_b0,setup_slack_ns,0.017832
+tsu_b0,power_mw,92.4565
+tsu_b0,setup_slack_ns,0.031974
 tsu_b0,synth_cells,43750
 tsu_b0,timed_endpoints,47220
-tsu_b0,wire_length_um,388379
+tsu_b0,wire_length_um,372925
 tsu_l4,bench_hit_latency_cycles,16
 tsu_l4,bench_throughput_pct,100
-tsu_l4,cell_area_um2,8100.52
+tsu_l4,cell_area_um2,8063.57
 tsu_l4,core_area_um2,30067.3
 tsu_l4,die_area_um2,31969.7
 tsu_l4,excepted_endpoints,3450
 tsu_l4,exceptions,11
-tsu_l4,hold_slack_ns,0.002749
+tsu_l4,hold_slack_ns,0.005396
 tsu_l4,max_delays_ns,6.0251
 tsu_l4,period_ns,0.8417
-tsu_l4,power_mw,92.8149
-tsu_l4,setup_slack_ns,0.027475
+tsu_l4,power_mw,92.9839
+tsu_l4,setup_slack_ns,0.016014
 tsu_l4,synth_cells,45649
 tsu_l4,timed_endpoints,48054
-tsu_l4,wire_length_um,459377
+tsu_l4,wire_length_um,449701
 tsu_l4p,bench_hit_latency_cycles,18
 tsu_l4p,bench_layer_pct,107.25
 tsu_l4p,bench_throughput_pct,100
-tsu_l4p,cell_area_um2,9984.17
+tsu_l4p,cell_area_um2,9960.68
 tsu_l4p,core_area_um2,35853.8
 tsu_l4p,die_area_um2,37916.2
 tsu_l4p,excepted_endpoints,5148
 tsu_l4p,exceptions,11
-tsu_l4p,hold_slack_ns,0.003072
+tsu_l4p,hold_slack_ns,0.003058
 tsu_l4p,max_delays_ns,6.0251
 tsu_l4p,period_ns,0.8417
-tsu_l4p,power_mw,115.037
-tsu_l4p,setup_slack_ns,0.025394
+tsu_l4p,power_mw,114.995
+tsu_l4p,setup_slack_ns,0.022539
 tsu_l4p,synth_cells,58156
 tsu_l4p,timed_endpoints,56591
-tsu_l4p,wire_length_um,527425
+tsu_l4p,wire_length_um,525853
 tsu_l4p_lp,bench_hit_latency_cycles,18
 tsu_l4p_lp,bench_layer_pct,107.25
 tsu_l4p_lp,bench_throughput_pct,100
