@@ -230,6 +230,10 @@ floorplan check first failed on chain 5, which repair had routed through a
 clock inverter (CKINVDCx16) taken as a buffer. The scan shift simulation had
 passed all 16 chains, and the check now follows such cells as well.
 
+CI from a clean clone of commit 3c013bc, with an empty HOME, passed every
+step in 638 s, the reset port test and the scan session with their bad copies
+among them.
+
 What was not run
 ================
 
