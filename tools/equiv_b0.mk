@@ -8,9 +8,10 @@ EQUIV_B0_THREADS ?= 4
 # Inner stages of a synthesis of the B0 RTL
 # The hints take these up to the first stage that the A0 synthesis does not share, and the A0 stages with the B0
 # changes after it (tools/equiv_b0_hints.py), so that the last rung lies close to the A0 layout.
-$(B0_DIR)/synth/stages/hints.lec: $(B0_DIR)/files.f tools/synth.tcl constraints/tsu_func.sdc
+# It is built as A0's is, with the same modules apart (A0_SYNTH_ENV), and redone when A0's synthesis inputs change.
+$(B0_DIR)/synth/stages/hints.lec: $(B0_DIR)/files.f tools/synth.tcl constraints/tsu_func.sdc $(BUILD)/tsu/synth/inputs.sha256
 	@mkdir -p $(B0_DIR)/synth
-	FLOW_THREADS=$(EQUIV_B0_THREADS) $(SYNTH) tools/synth.tcl netlist $(B0_DIR)/synth constraints/tsu_func.sdc \
+	$(A0_SYNTH_ENV) FLOW_THREADS=$(EQUIV_B0_THREADS) $(SYNTH) tools/synth.tcl netlist $(B0_DIR)/synth constraints/tsu_func.sdc \
 		$$(cat $(B0_DIR)/files.f) > $(B0_DIR)/synth/synth.log 2>&1 || { tail -n 20 $(B0_DIR)/synth/synth.log; exit 1; }
 	@test -f $@
 
