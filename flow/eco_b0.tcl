@@ -80,8 +80,9 @@ proc free_spares {master} {
     return $found
 }
 
-# Take the free spare gate whose farthest distance to the cells it joins is least
-proc take_spare {kind purpose anchors} {
+# Take the free spare gate whose farthest distance to the cells it joins is least. With optional 1, a gate
+# beyond the reach gives "" in place of an error.
+proc take_spare {kind purpose anchors {optional 0}} {
     set best ""
     set best_reach inf
     foreach inst [free_spares ${kind}_ASAP7_75t_L] {
@@ -90,6 +91,7 @@ proc take_spare {kind purpose anchors} {
     }
     if {$best eq ""} { error "eco_b0: no free $kind left for $purpose" }
     set names [join [lmap anchor $anchors { $anchor getName }] ", "]
+    if {$best_reach > $::spare_reach && $optional} { return "" }
     if {$best_reach > $::spare_reach} {
         error [format "eco_b0: the nearest free %s for %s is %s, %.1f um from %s, over %.0f um" \
             $kind $purpose [$best getName] $best_reach $names $::spare_reach]
@@ -237,14 +239,21 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set word_cell [[net_driver [lindex $two_word $bank]] getInst]
 
     set nor [take_spare NOR2x1 "bank $bank hit NOR" [list $lo_cell $hi_cell $or_cell]]
-    set and [take_spare AND2x2 "bank $bank conflict AND" [list $word_cell $or_cell]]
+    # The AND is a spare AND2x2, or where none lies within reach a spare AO22x1 whose B1 and B2 stay on the
+    # island's tie low, so that it gives A1 AND A2
+    set and [take_spare AND2x2 "bank $bank conflict AND" [list $word_cell $or_cell] 1]
+    set and_pins {A B}
+    if {$and eq ""} {
+        set and [take_spare AO22x1 "bank $bank conflict AND" [list $word_cell $or_cell]]
+        set and_pins {A1 A2}
+    }
     set reused [new_net u_front.u_issue.chroma_reused_$bank]
     set term [new_net u_front.u_issue.conflict_term_$bank]
     rewire $nor A [lindex $hit_lo $bank]
     rewire $nor B [lindex $hit_hi $bank]
     rewire $nor Y $reused
-    rewire $and A [lindex $two_word $bank]
-    rewire $and B $reused
+    rewire $and [lindex $and_pins 0] [lindex $two_word $bank]
+    rewire $and [lindex $and_pins 1] $reused
     rewire $and Y $term
     rewire $or_cell [[$entry getMTerm] getName] $term
     lappend ::eco_report_through [$and getName]/Y

@@ -122,6 +122,7 @@ foreach bterm [$block getBTerms] {
 puts "place: $port_buffers input ports buffered"
 
 # Stitch the scan chains by location
+set ::scan_pulled {}
 source flow/scan_stitch.tcl
 
 # Buffer long and heavy nets, the scan enable among them
@@ -133,8 +134,11 @@ source flow/spares.tcl
 global_connect
 
 # Legalize
+# Scan end flops that were moved to their ports stay where legalization put them
 detailed_placement
+foreach inst $::scan_pulled { $inst setPlacementStatus FIRM }
 improve_placement
+foreach inst $::scan_pulled { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Report

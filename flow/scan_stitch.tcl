@@ -57,7 +57,7 @@ if {$::env(SCAN_PORT_REACH) ne ""} {
     source flow/scan_ends.tcl
     for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         set domain [expr {$chain < $core_chains ? "clk_core" : "clk_axi"}]
-        lassign [scan_port_ends $block $chain [dict get $domain_flops $domain]] head tail rest
+        lassign [scan_port_ends $block $chain [dict get $domain_flops $domain] 1] head tail rest
         dict set domain_flops $domain $rest
         lappend heads [list $head]
         lappend tails [list $tail]

@@ -50,6 +50,9 @@ set ::env(KEEP_NETS_FOUND) 16
 # scan ports, within that distance, so that no scan port drives or is driven by a long wire inside the block.
 set ::env(SCAN_CHAINS) 16
 set ::env(SCAN_PORT_REACH) {}
+# At placement, an end flop that lies beyond the reach is moved to this many um inside it, since legalization,
+# repair and the clock tree stage move it by up to a few um
+set ::env(SCAN_PORT_PULL) 5.0
 
 # Spare islands
 # The gates are sized at placement, and the clock tree and hold repair then add about 6% of cell area, so 2.2%
@@ -68,7 +71,8 @@ set ::env(CTS_OPTIONS) {}
 set ::env(CTS_STRUCTURE) builder
 # The SRAMs need 50 ps of hold on their inputs, so their clock edge aims this far (ps) ahead of the registers'.
 set ::env(SRAM_CLOCK_LEAD) 40.0
-# clk_axi is matched to clk_core at the transfer registers; this many ps of the match are left early (none in A0)
+# clk_axi is matched to clk_core at the transfer registers; this many ps of the match are left early (a revision's
+# settings may raise it)
 set ::env(CLK_AXI_EARLY) 0.0
 
 # Timing

@@ -112,7 +112,9 @@ flow_env = RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports FLOW_SETTINGS=$(firstword $
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Revision A0, from which B0 is edited
-$(eval $(call flow_revision,,$(FLOW_DIR),$(RTL_FILES),,flow/settings_tsu.tcl flow/pins_tsu.txt,route))
+# Its synthesis builds the datapath apart, as B0's does (tools/synth.tcl, SYNTH_KEEP)
+A0_SYNTH_ENV := SYNTH_KEEP=tsu_datapath
+$(eval $(call flow_revision,,$(FLOW_DIR),$(RTL_FILES),$(A0_SYNTH_ENV),flow/settings_tsu.tcl flow/pins_tsu.txt,route))
 
 # Derivative tsu_l4: B0 RTL at four lanes
 L4_DESIGN := design_l4.json
@@ -135,7 +137,7 @@ L4P_LP_DESIGN := design_l4p_lp.json
 L4P_LP_FLOW_DIR := $(BUILD)/tsu_l4p_lp
 L4P_LP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_DESIGN)"))["files"]))')
 L4P_LP_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_DESIGN)"))["defines"]))')
-L4P_LP_SETTINGS := flow/settings_tsu_l4p_lp.tcl flow/pins_tsu_l4p.txt
+L4P_LP_SETTINGS := flow/settings_tsu_l4p_lp.tcl flow/settings_tsu_l4p.tcl flow/pins_tsu_l4p.txt
 $(eval $(call flow_revision,l4p-lp-,$(L4P_LP_FLOW_DIR),$(L4P_LP_RTL_FILES),SYNTH_DEFINES="$(L4P_LP_DEFINES)",$(L4P_LP_SETTINGS),eco))
 
 # Speed grade tsu_l4p_lp_hs: tsu_l4p_lp at 1.30 GHz, in tsu_l4p's outline and pins
@@ -144,8 +146,8 @@ L4P_LP_HS_FLOW_DIR := $(BUILD)/tsu_l4p_lp_hs
 L4P_LP_HS_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_HS_DESIGN)"))["files"]))')
 L4P_LP_HS_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_HS_DESIGN)"))["defines"]))')
 L4P_LP_HS_SDC := constraints/tsu_hs_func.sdc
-L4P_LP_HS_SETTINGS := flow/settings_tsu_l4p_lp_hs.tcl flow/settings_tsu_l4p_lp.tcl flow/pins_tsu_l4p.txt \
-	constraints/tsu_hs_layout.sdc $(L4P_LP_HS_SDC)
+L4P_LP_HS_SETTINGS := flow/settings_tsu_l4p_lp_hs.tcl flow/settings_tsu_l4p_lp.tcl flow/settings_tsu_l4p.tcl \
+	flow/pins_tsu_l4p.txt constraints/tsu_hs_layout.sdc $(L4P_LP_HS_SDC)
 $(eval $(call flow_revision,l4p-lp-hs-,$(L4P_LP_HS_FLOW_DIR),$(L4P_LP_HS_RTL_FILES),SYNTH_DEFINES="$(L4P_LP_HS_DEFINES)",$(L4P_LP_HS_SETTINGS),eco,$(L4P_LP_HS_SDC)))
 
 # Pin table of tsu_l4p, which tsu_l4p_lp takes as it is
@@ -209,5 +211,5 @@ L4P_LP_HS_AR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.l
 L4P_LP_HS_AR_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4P_LP_HS_AR_DESIGN)"))["defines"]))')
 L4P_LP_HS_AR_SDC := constraints/tsu_hs_func.sdc
 L4P_LP_HS_AR_SETTINGS := flow/settings_tsu_l4p_lp_hs_ar.tcl flow/settings_tsu_l4p_lp_hs.tcl flow/settings_tsu_l4p_lp.tcl \
-	flow/pins_tsu_l4p_lp_hs_ar.txt constraints/tsu_hs_layout.sdc $(L4P_LP_HS_AR_SDC)
+	flow/settings_tsu_l4p.tcl flow/pins_tsu_l4p_lp_hs_ar.txt constraints/tsu_hs_layout.sdc $(L4P_LP_HS_AR_SDC)
 $(eval $(call flow_revision,l4p-lp-hs-ar-,$(L4P_LP_HS_AR_FLOW_DIR),$(L4P_LP_HS_AR_RTL_FILES),SYNTH_DEFINES="$(L4P_LP_HS_AR_DEFINES)",$(L4P_LP_HS_AR_SETTINGS),eco,$(L4P_LP_HS_AR_SDC)))
