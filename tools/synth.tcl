@@ -48,9 +48,9 @@ set_clock_gating -off
 if {$mode eq "units"} { set_keep_hierarchy -all -across }
 
 # SYNTH_KEEP names modules that are built apart, each once, by the times at its ports, with the names and ports
-# of the text and nothing optimised across them. A0 and B0 build the datapath so: B0's edit leaves its text as it
-# is, so B0's synthesis builds it as A0's did, and the sign-off equivalence check of the B0 layout finds the same
-# multipliers on both sides.
+# of the text and nothing optimised across them. A0 and B0 build the lanes, the bilinear filter and the
+# accumulator so, which hold the multipliers: B0's edit leaves their text as it is, so B0's synthesis builds them
+# as A0's did, and the sign-off equivalence check of the B0 layout finds the same multipliers on both sides.
 if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
     puts "synth: modules built apart: $::env(SYNTH_KEEP)"
     set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP)
