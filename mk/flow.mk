@@ -112,8 +112,8 @@ flow_env = RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports FLOW_SETTINGS=$(firstword $
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Revision A0, from which B0 is edited
-# Its synthesis builds the datapath apart, as B0's does (tools/synth.tcl, SYNTH_KEEP)
-A0_SYNTH_ENV := SYNTH_KEEP=tsu_datapath
+# Its synthesis builds the modules that hold the multipliers apart, as B0's does (tools/synth.tcl, SYNTH_KEEP)
+A0_SYNTH_ENV := SYNTH_KEEP="tsu_lane tsu_bilinear tsu_accumulate"
 $(eval $(call flow_revision,,$(FLOW_DIR),$(RTL_FILES),$(A0_SYNTH_ENV),flow/settings_tsu.tcl flow/pins_tsu.txt,route))
 
 # Derivative tsu_l4: B0 RTL at four lanes

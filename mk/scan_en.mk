@@ -15,9 +15,11 @@ SCAN_EN_LAYOUT_l4p-lp-hs = $(L4P_LP_HS_FLOW_DIR)/final
 SCAN_EN_LAYOUT_l4p-lp-hs-ar = $(L4P_LP_HS_AR_FLOW_DIR)/final
 
 # Views as the other checks read them
-# Parasitics are extracted from the DEF unless SCAN_EN_SPEF names a file, such as the one that sign-off wrote.
+# Parasitics are extracted from the DEF unless SCAN_EN_SPEF names a file, such as the one that sign-off wrote;
+# SCAN_EN_SPEF_FF names the fast corner's, and without it the fast corner reads SCAN_EN_SPEF too.
 SCAN_EN_LEF = $(filter-out --lef,$(IMAGES_LEF))
 SCAN_EN_SPEF ?=
+SCAN_EN_SPEF_FF ?=
 
 # Run the check at one corner: layout DEF, constraints, output folder, corner, parasitics
 # The log keeps the timer's warnings, and only the check's own lines are shown.
@@ -36,7 +38,7 @@ define scan_en_run
 	@rm -f $(3)/scan_en_timing_*
 	@echo "scan-en-timing: $(1) with $(2)"
 	$(call scan_en_corner,$(1),$(2),$(3),SS,$(SCAN_EN_SPEF))
-	$(call scan_en_corner,$(1),$(2),$(3),FF,$(or $(SCAN_EN_SPEF),$(3)/tsu.spef))
+	$(call scan_en_corner,$(1),$(2),$(3),FF,$(or $(SCAN_EN_SPEF_FF),$(SCAN_EN_SPEF),$(3)/tsu.spef))
 	@cat $(3)/scan_en_timing_SS.txt $(3)/scan_en_timing_FF.txt
 endef
 

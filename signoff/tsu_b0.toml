@@ -16,7 +16,7 @@ gds = "build/tsu/b0/tsu.gds"
 start = "build/tsu/final/tsu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 except = ["spare_0_flop"]
-reason = "B0 is a metal-only respin of A0. The spare scan flop spare_0_flop becomes the STATUS conflict flag. In A0 its clock pin is tied low like its other inputs; B0 joins it to the nearest ungated clock leaf (clknet_leaf_47_clk_core in the present layout), which adds one sink to the clock tree. No clock cell is added, removed, resized or moved"
+reason = "B0 is a metal-only respin of A0. The spare scan flop spare_0_flop becomes the STATUS conflict flag. In A0 its clock pin is tied low like its other inputs; B0 joins it to the nearest ungated clock leaf (clknet_leaf_46_clk_core in the present layout), which adds one sink to the clock tree. No clock cell is added, removed, resized or moved"
 
 # modes, each with its constraints
 [[mode]]
