@@ -32,8 +32,10 @@ set ::env(SCAN_PORT_REACH) 20.0
 
 # The clk_axi delay chain at the west pins came out 29 ps slower after routing than its estimate and clk_core
 # 15 ps faster, so a match within 2 ps at the clock tree read 41.4 ps late on the routed layout (run l4p-1).
-# One buffer (about 25 ps) less is aimed for.
-set ::env(CLK_AXI_EARLY) 25.0
+# One buffer (about 25 ps) less is aimed for. Since the chain-15 head flop is moved to scan_in[15] at placement,
+# seven buffers stopped 8.8 ps early by the estimate read 37.7 ps late on the routed layout (run 34), so the chain
+# stops one buffer earlier again.
+set ::env(CLK_AXI_EARLY) 50.0
 
 # Hold ECO after routing, as in tsu_l4
 set ::env(ECO_PORT_HOLD_MARGIN) 15

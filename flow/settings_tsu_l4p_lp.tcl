@@ -2,6 +2,11 @@
 
 source flow/settings_tsu_l4p.tcl
 
+# Clock tree
+# The derivative and those built on it keep tsu_l4p's earlier aim for the clk_axi delay chain, with which their
+# routed layouts match clk_axi within 30 ps (tsu_l4p_lp 7.3 ps in run 34)
+set ::env(CLK_AXI_EARLY) 25.0
+
 # Pins
 # The derivative keeps tsu_l4p's pins, layers and shapes exactly, so both abstracts have the same pins.
 set ::env(PIN_TABLE) flow/pins_tsu_l4p.txt
