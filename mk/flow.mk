@@ -162,10 +162,10 @@ $(FLOW_DIR)/place/tsu.png: $(FLOW_DIR)/place/tsu.odb scripts/layout_image.tcl
 
 # Floorplan and scan targets on the placed block, and again on the final one
 # Both revisions shift for their longest chain, the clk_axi chain. B0 splices its one used spare flop, the conflict
-# flag, into the nearest clk_core chain (chain 8 in the present layout), which stays shorter.
+# flag, into the nearest clk_core chain (chain 7 in the present layout), which stays shorter.
 SCAN_SHIFT_CYCLES_A0 := 584
 SCAN_SHIFT_CYCLES_B0 := 584
-SCAN_SPARES_B0 := {spare_0_flop 8}
+SCAN_SPARES_B0 := {spare_0_flop 7}
 
 check-floorplan: $(FLOW_DIR)/place/tsu.odb
 	FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/tsu.def PLACED_DEF=$(FLOW_DIR)/place/tsu.def SCAN_SHIFT_CYCLES=$(SCAN_SHIFT_CYCLES_A0) \
