@@ -20,15 +20,15 @@ and every path between them is timed with the edges aligned at the pins, so
 any skew between the two clock pins adds directly to those paths. Route both
 clocks from the divider with matched delay. Inside the block the clk_axi
 insertion delay is matched to that of clk_core within 30 ps over the register
-region, except in the present A0 and B0 layouts, where clk_axi reaches the
-transfer registers 30.4 and 30.5 ps after clk_core.
+region.
 
 In scan shift both clocks run at 200 MHz (5 ns). Each scan chain holds flops
 of one clock domain only, so the two shift clocks need not be aligned.
 
 Inside the block the clock tree gives the figures below (present layouts, SS,
-router's extraction, ps, from ``make checks``). They are the same in A0 and B0
-to within 0.1 ps.
+router's extraction, ps, from ``make checks`` on A0). B0's differ from them by
+1.5 ps at the most, and its clk_axi reaches the transfer registers 11.3 ps
+after clk_core, where A0's does 15.5 ps after it.
 
 .. list-table::
    :header-rows: 1
@@ -39,16 +39,16 @@ to within 0.1 ps.
      - Range
    * - clk_core
      - flops
-     - 289.9
-     - 272.3 to 313.3
+     - 288.6
+     - 275.6 to 319.0
    * - clk_core
      - SRAMs
-     - 259.9
-     - 235.1 to 284.3
+     - 280.9
+     - 245.7 to 305.7
    * - clk_axi
      - flops
-     - 323.1
-     - 320.6 to 324.4
+     - 300.4
+     - 297.7 to 303.5
 
 Resets
 ======
@@ -181,10 +181,10 @@ counts.
      - both 200 MHz
 
 The tester shifts all 16 chains together for 584 cycles a pattern, the length
-of the clk_axi chain, in both revisions. B0 adds the flag's flop to chain 8 at
-position 85 from scan_in[8], which makes chain 8 one flop longer and inverts
-its output, and moves every later chain-8 flop one place. Patterns written for
-A0 therefore do not fit chain 8 of B0. The chain tables of both revisions
+of the clk_axi chain, in both revisions. B0 adds the flag's flop to chain 7 at
+position 543 from scan_in[7], which makes chain 7 one flop longer and inverts
+its output, and moves every later chain-7 flop one place. Patterns written for
+A0 therefore do not fit chain 7 of B0. The chain tables of both revisions
 (length, output polarity, first and last flop and the spare flops used) are
 the hand-off files ``handoff/scan_chains_a0.txt`` and
 ``handoff/scan_chains_b0.txt``, and ``make checks`` writes the full order of
@@ -322,17 +322,19 @@ for it (given in its section), from their final layouts.
      - the scan chain tables for the tester
 
 The checks of the views gave these results (``make views-check``, on the
-layouts of the runs full7 and b0-2):
+layouts of run record "Run 34: B0 signed off, multipliers synthesized
+apart"):
 
 * The GDS has the LEF's outline (347.49 x 90.18 um), and every one of the 648
   pin shapes of the 616 LEF pins is covered by a GDS pin shape of that name
   on its layer, in both revisions.
-* The netlist and SPEF read in OpenSTA annotate 54,197 nets in A0 and 54,218
-  in B0. The nets left out (1,672 and 1,651) have no wires. With the SPEF the
-  block times at +23.2 ps of setup at SS and +4.7 ps of hold at FF.
+* The netlist and SPEF read in OpenSTA annotate 53,212 nets in A0 and 53,234
+  in B0. The nets left out (1,685 and 1,663) have no wires. With the SPEF the
+  block times at +16.38 ps of setup at SS and +3.34 ps of hold at FF in A0,
+  and +16.21 and +3.24 ps in B0.
 * The LEF and Liberty read in OpenROAD as a macro of a small top, with the
   block's port budgets on the top's ports, give port slacks that are never
-  more than 0.9 ps above the block's own for setup, and never above them for
+  more than 1.8 ps above the block's own for setup, and never above them for
   hold, at SS, TT and FF in both revisions (tolerance 5 ps). The outputs read
   up to 3 ps less setup slack than the block, and the scan inputs up to
   10.7 ps less hold slack (run record "Run 16: Liberty views that time as the
@@ -396,7 +398,7 @@ placed. No cell is added or moved, and every layer up to and including M1 is
 identical to A0, which the layer XOR shows. The outline, pins and cell
 placement are the same in both revisions, so B0 can replace A0 without any
 change to the chip floorplan or to the connections at its pins. Only scan
-chain 8 changes (section Scan), so the tester needs the B0 patterns.
+chain 7 changes (section Scan), so the tester needs the B0 patterns.
 
 Derivative tsu_l4
 =================
@@ -468,16 +470,17 @@ name: ``tsu_l4p.gds``, ``tsu_l4p.lef``, ``tsu_l4p_SS.lib``,
 ``tsu_l4p_TT.lib``, ``tsu_l4p_FF.lib``, ``tsu_l4p.v``, ``tsu_l4p_sim.v``,
 ``tsu_l4p.spef``, ``tsu_l4p_func.sdc`` and ``tsu_l4p_shift.sdc``, each with
 the cell ``tsu``. ``make views-check`` passed on them at SS, TT and FF:
-setup within +2.1 ps of the block's port slack and hold never above it.
-Because the chains end beside their ports, hold at the scan inputs reads at
-most 0.6 ps pessimistic at SS. Hold at the AXI4-Lite inputs reads up to
-19.2 ps pessimistic.
+setup within +2.2 ps of the block's port slack and hold never above it. Because
+the chains end beside their ports, hold at the scan inputs reads at most
+0.7 ps pessimistic at SS. Hold at the AXI4-Lite inputs reads up to 17.5 ps
+pessimistic (run record "Run 34: B0 signed off, multipliers synthesized
+apart").
 
 Clock insertion at the registers of the present layout (``make checks
-CHECK_STAGE=l4p``) is about 347 ps (late, SS) and 176 ps (early, FF) on
-clk_core and 374 and 187 ps on clk_axi, which meets clk_core at the transfer
-registers within 15.6 ps late and 3.8 ps early, with the SRAMs clocked about
-18 ps ahead of the registers.
+CHECK_STAGE=l4p``) is about 323 ps (late, SS) and 165 ps (early, FF) on
+clk_core and 344 and 173 ps on clk_axi, which meets clk_core at the transfer
+registers within 17.4 ps late and 5.0 ps early, with the SRAMs clocked about
+15 ps ahead of the registers.
 
 Throughput: in a full 4K frame of 16 x 16 pixel tiles one sampler filters
 1,070 million samples a second, 107.5% of a full-screen 4K120 layer, with an

@@ -619,7 +619,7 @@ has flops.
 The chain rule for both revisions is:
 
 * No spare flop is on a chain in A0. In B0 the conflict flag ``spare_0_flop``
-  is on chain 8, and no other spare flop is on a chain.
+  is on chain 7, and no other spare flop is on a chain.
 * Once those B0 spare flops are taken out, the clk_core chains differ by at
   most one flop.
 * The longest chain, and so the shift, is 584 flops in both revisions.
@@ -861,8 +861,8 @@ The flag is a spare scan flop in the issue cluster with the next state::
 Here ``status_clear`` is the STATUS write strobe and ``core_reset`` the
 synchronized core reset. The flop's clock pin joins an ungated clk_core leaf
 net beside it, so that it sees every stall cycle and every STATUS write. It
-is spliced into the nearest clk_core scan chain, which is chain 8 (section
-Scan and clock gating).
+is spliced into the nearest clk_core scan chain, which is chain 7 in the
+present layout (section Scan and clock gating).
 
 The flag reaches the AXI read data register through ``status_read_sel``. The
 read data register clears synchronously on the AXI reset, while the spare
@@ -884,12 +884,22 @@ the A0 database, and the matching RTL change is a patch applied to a copy of
 the A0 RTL, so that the A0 database can still be rebuilt. B0 is signed off
 under its own configuration, ``tsu_b0``, with the same limits.
 
+B0's sign-off proves the B0 layout's netlist equal to a synthesis of the B0
+RTL. Both that synthesis and A0's build the modules that hold the
+multipliers, the lanes (``tsu_lane``), the bilinear filter
+(``tsu_bilinear``) and the accumulator (``tsu_accumulate``), apart from the
+rest of the block, each once and with nothing optimized across its ports,
+and the rest flat. B0 leaves their text as it is, so both syntheses build
+them alike, and the equivalence check meets the same multipliers on both
+sides. Flat builds of the two texts put the filter's multipliers together
+differently, and the check could not decide them.
+
 .. image:: images/tsu_b0_eco.png
    :alt: B0 edit, the spare cells used and the rewired nets over the faded A0 floorplan
    :width: 100%
 
-The B0 edit over the faded A0 layout, marking the 21 spare cells that B0
-uses and the 51 nets that it rewires. ``make images`` draws it from the final
+The B0 edit over the faded A0 layout, marking the 22 spare cells that B0
+uses and the 53 nets that it rewires. ``make images`` draws it from the final
 DEF.
 
 Kept nets
@@ -940,7 +950,8 @@ Margins
 -------
 
 B0 puts a NOR2 and an AND2 from an island up to 20 um away into each chroma
-bank's two-word path, which adds about 50 to 100 ps at SS (95 ps on the worst
+bank's two-word path (where no free AND2 lies within 20 um, an AO22 whose
+second pair stays on the island's tie low; the present layout needs none), which adds about 50 to 100 ps at SS (95 ps on the worst
 bank in the trial B0 run). A0 therefore keeps these margins:
 
 * Every ``chroma_two_word`` term keeps 120 ps of setup slack to the advance at

@@ -419,3 +419,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - as before, 7,718 um2 (A0) to 11,065 um2 (tsu_l4p_lp_hs) of cells
      - Run 33: ports closed ahead of reset, scan_en timed
+   * - 34
+     - final, A0, B0, tsu_l4p and tsu_l4p_lp laid out again, all seven PASS
+     - +6.1 (tsu_l4p) to +21.3 (tsu_l4p_lp)
+     - 0
+     - +3.3 (B0) to +4.7 (tsu_l4p)
+     - 21 (A0) to 45 (tsu_l4p), cleared by the detailed router
+     - 0
+     - 7,722 um2 (A0) to 9,949 um2 (tsu_l4p) of cells
+     - Run 34: B0 signed off, multipliers synthesized apart
