@@ -61,6 +61,19 @@ holds no tags: a clone finds a release by the commit below.
        speed grade ``tsu_l4p_lp_hs``, ``tsu_l4p_lp`` at 1.30 GHz with the same
        function, outline and pins; SIGNOFF PASS on all six
      - Run 30: release 1.4
+   * - 1.5
+     - 8502e2c
+     - 2026-12-25
+     - the six revisions as in 1.4, and ``tsu_l4p_lp_hs_ar``, the speed
+       grade's RTL in a die 10% smaller; SIGNOFF PASS on all seven
+     - Run 32: release 1.5
+   * - 1.6
+     - 801d923
+     - 2026-12-25
+     - all seven revisions with ports closed ahead of reset, scan_en timed,
+       A0, B0, ``tsu_l4p`` and ``tsu_l4p_lp`` laid out again, and B0's
+       reference synthesized as A0; SIGNOFF PASS on all seven
+     - Run 35: release 1.6
 
 Release 1.0 is commit 63f80c0. From a clean clone of it, ``make signoff``
 built both revisions, and ``signoff run --release`` gave SIGNOFF PASS on
@@ -193,3 +206,26 @@ release closed these items:
   start, which a clean clone of release 1.4's record commit had failed on.
 * The README is short, and ``runs/perf_4k.txt`` is its generator's output
   with the speed grade's section.
+
+Release 1.6 is commit 801d923. It keeps the seven revisions of release 1.5
+with their RTL and constraints mended and laid out again. From a clean clone
+of it, ``make signoff`` gave SIGNOFF PASS on all seven configurations with
+``signoff/pending`` empty, every own check passing or listed, and the views
+check passing on all seven, in 104 minutes (run record "Run 35:
+release 1.6", with the SHA-256 of every final DEF and GDS). The release
+closed these items:
+
+* No port takes a transfer in the first cycle of its synchronized reset:
+  every ready and valid takes the reset synchronizer's close into its next
+  state, and ``make reset-ports`` counts no such transfer on any revision
+  (run record "Run 33: ports closed ahead of reset, scan_en timed").
+* Assertions over registers behind clock gates are off while scan_en is 1,
+  so a scan shift session after traffic runs (``make scan-session``).
+* Sign-off times scan_en in shift mode with its 30% budget on every
+  revision, and ``make scan-en-timing-REV`` reaches every SE pin.
+* B0's sign-off equivalence check passes: A0's synthesis and B0's reference
+  synthesis build the lanes, the bilinear filter and the accumulator apart
+  (run record "Run 34: B0 signed off, multipliers synthesized apart").
+* clk_axi meets clk_core within 30 ps at the transfer registers of A0 and
+  B0 again, and ``tsu_l4p``'s chain 15 starts within 20 um of scan_in[15].
+

@@ -428,3 +428,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - 7,722 um2 (A0) to 9,949 um2 (tsu_l4p) of cells
      - Run 34: B0 signed off, multipliers synthesized apart
+   * - 35 (release 1.6)
+     - release 1.6, all seven revisions, PASS
+     - as runs 33 and 34
+     - 0
+     - as runs 33 and 34
+     - as runs 33 and 34
+     - 0
+     - as runs 33 and 34
+     - Run 35: release 1.6
