@@ -60,11 +60,18 @@ proc new_net {name} {
     return [odb::dbNet_create $block $name]
 }
 
+# Spare cells by master, found once; the edit changes only their connections
+set ::spares_by_master {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} { dict lappend ::spares_by_master [master_of $inst] [list $inst $island] }
+}
+
 # Spare cells of one master that are still free: not taken, inputs on their island's tie net, output open
 proc free_spares {master} {
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^spare_(\d+)_} [$inst getName] -> island] || [master_of $inst] ne $master} continue
+    if {![dict exists $::spares_by_master $master]} { return $found }
+    foreach entry [dict get $::spares_by_master $master] {
+        lassign $entry inst island
         if {[dict exists $::taken [$inst getName]]} continue
         set free 1
         foreach iterm [$inst getITerms] {
@@ -80,30 +87,109 @@ proc free_spares {master} {
     return $found
 }
 
-# Take the free spare gate whose farthest distance to the cells it joins is least. With optional 1, a gate
-# beyond the reach gives "" in place of an error.
-proc take_spare {kind purpose anchors {optional 0}} {
-    set best ""
-    set best_reach inf
-    foreach inst [free_spares ${kind}_ASAP7_75t_L] {
-        set reach [tcl::mathfunc::max {*}[lmap anchor $anchors { distance $inst $anchor }]]
-        if {$reach < $best_reach} { set best $inst; set best_reach $reach }
+# Spare reach
+# The spare reach check measures from the origin of every flop to the origin of the nearest free spare of each
+# master, and asks for at most spare_reach um. A spare may be taken only while every flop within that reach of
+# it keeps another free spare of its master within the reach.
+proc origin {inst} {
+    lassign [$inst getLocation] x y
+    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+set ::reach_flops {}
+foreach inst [$block getInsts] {
+    set master [master_of $inst]
+    if {!([string match *DFF* $master] || [string match SDF* $master]) || [string match spare_* [$inst getName]]} continue
+    lappend ::reach_flops [origin $inst]
+}
+if {[llength $::reach_flops] == 0} { error "eco_b0: no flops found" }
+
+# The flops that a spare leaves beyond the reach of every other free spare of its master, if it is taken
+proc flops_left {inst} {
+    lassign [origin $inst] x y
+    # Any other spare that covers a flop within the reach of this one lies within twice the reach of it
+    set others {}
+    foreach other [free_spares [master_of $inst]] {
+        if {$other eq $inst} continue
+        lassign [origin $other] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= 2 * $::spare_reach} { lappend others [list $other_x $other_y] }
     }
-    if {$best eq ""} { error "eco_b0: no free $kind left for $purpose" }
-    set names [join [lmap anchor $anchors { $anchor getName }] ", "]
-    if {$best_reach > $::spare_reach && $optional} { return "" }
-    if {$best_reach > $::spare_reach} {
-        error [format "eco_b0: the nearest free %s for %s is %s, %.1f um from %s, over %.0f um" \
-            $kind $purpose [$best getName] $best_reach $names $::spare_reach]
+    set left 0
+    foreach flop $::reach_flops {
+        lassign $flop flop_x flop_y
+        if {abs($flop_x - $x) + abs($flop_y - $y) > $::spare_reach} continue
+        set covered 0
+        foreach point $others {
+            if {abs($flop_x - [lindex $point 0]) + abs($flop_y - [lindex $point 1]) <= $::spare_reach} { set covered 1; break }
+        }
+        if {!$covered} { incr left }
     }
-    lappend ::eco_spares [format "eco_b0: %-20s %-26s %5.1f um from %s" $purpose [$best getName] $best_reach $names]
-    dict set ::taken [$best getName] 1
-    return $best
+    return $left
+}
+
+# Free spares of the masters of a request within the reach of all its cells, nearest first, as
+# {reach inst} pairs; with keep 1, only those that leave no flop beyond the spare reach
+proc spare_choices {request keep} {
+    lassign $request purpose anchors kinds
+    set choices {}
+    foreach kind $kinds {
+        set found {}
+        foreach inst [free_spares ${kind}_ASAP7_75t_L] {
+            set reach [tcl::mathfunc::max {*}[lmap anchor $anchors { distance $inst $anchor }]]
+            if {$reach <= $::spare_reach} { lappend found [list $reach $inst] }
+        }
+        foreach choice [lsort -real -index 0 $found] {
+            if {!$keep || [flops_left [lindex $choice 1]] == 0} { lappend choices $choice }
+        }
+    }
+    return $choices
+}
+
+# Take spare gates for a list of requests, each a purpose, the cells that the gate joins and the masters that
+# serve it in order of preference
+# A gate serves a request while its farthest distance to those cells is within the reach and taking it leaves
+# every flop within the reach of another free spare of its master. The request that the fewest gates serve
+# goes first and takes its nearest gate of the first master that has one. A request that no gate serves so
+# takes its nearest gate within the reach, and the report notes the flops left beyond the spare reach.
+# Returns a dictionary of the gates by purpose.
+proc take_spares {requests} {
+    set taken_by {}
+    while {[llength $requests] > 0} {
+        set first -1
+        for {set index 0} {$index < [llength $requests]} {incr index} {
+            set count [llength [spare_choices [lindex $requests $index] 1]]
+            if {$first < 0 || $count < $first_count} { set first $index; set first_count $count }
+        }
+        set request [lindex $requests $first]
+        set requests [lreplace $requests $first $first]
+        lassign $request purpose anchors kinds
+        set names [join [lmap anchor $anchors { $anchor getName }] ", "]
+        set choices [spare_choices $request 1]
+        set note ""
+        if {[llength $choices] == 0} {
+            set choices [spare_choices $request 0]
+            if {[llength $choices] == 0} {
+                error [format "eco_b0: no free %s lies within %.0f um of %s for %s" [join $kinds " or "] \
+                    $::spare_reach $names $purpose]
+            }
+            set note [format ", leaving %d flops beyond %.0f um of a free %s" \
+                [flops_left [lindex $choices 0 1]] $::spare_reach [master_of [lindex $choices 0 1]]]
+        }
+        lassign [lindex $choices 0] reach best
+        lappend ::eco_spares [format "eco_b0: %-20s %-26s %5.1f um from %s%s" $purpose [$best getName] $reach $names $note]
+        dict set ::taken [$best getName] 1
+        dict set taken_by $purpose $best
+    }
+    return $taken_by
+}
+
+proc take_spare {kind purpose anchors} {
+    dict get [take_spares [list [list $purpose $anchors [list $kind]]]] $purpose
 }
 
 # Tap a net for a far spare gate through spare buffers
 # The first buffer sits beside the net's driver, so the tapped net gains only a short stub. While the wire
-# left is longer than max_span um, the free spare buffer that splits it most evenly repeats it.
+# left is longer than max_span um, the free spare buffer that splits it most evenly repeats it, taken among the
+# buffers that leave every flop within the spare reach of another free buffer where one of those shortens it.
 set max_span 100.0
 proc buffered_tap {net name purpose far_cell} {
     set source [[net_driver $net] getInst]
@@ -114,18 +200,24 @@ proc buffered_tap {net name purpose far_cell} {
     set index 0
     while {[distance $stage $far_cell] > $::max_span} {
         set best ""
-        set best_span inf
-        foreach inst [free_spares BUFx2_ASAP7_75t_L] {
-            set span [expr {max([distance $stage $inst], [distance $inst $far_cell])}]
-            if {$span < $best_span} { set best $inst; set best_span $span }
+        foreach keep {1 0} {
+            set best_span inf
+            foreach inst [free_spares BUFx2_ASAP7_75t_L] {
+                set span [expr {max([distance $stage $inst], [distance $inst $far_cell])}]
+                if {$span < $best_span && (!$keep || [flops_left $inst] == 0)} { set best $inst; set best_span $span }
+            }
+            if {$best ne "" && $best_span < [distance $stage $far_cell]} break
+            set best ""
         }
-        if {$best eq "" || $best_span >= [distance $stage $far_cell]} {
+        if {$best eq ""} {
             error "eco_b0: no spare buffer shortens the wire from [$stage getName] to [$far_cell getName]"
         }
+        set left [flops_left $best]
         incr index
         dict set ::taken [$best getName] 1
-        lappend ::eco_spares [format "eco_b0: %-20s %-26s %5.1f um from %s, %5.1f um to %s" "$purpose repeater" \
-            [$best getName] [distance $stage $best] [$stage getName] [distance $best $far_cell] [$far_cell getName]]
+        lappend ::eco_spares [format "eco_b0: %-20s %-26s %5.1f um from %s, %5.1f um to %s%s" "$purpose repeater" \
+            [$best getName] [distance $stage $best] [$stage getName] [distance $best $far_cell] [$far_cell getName] \
+            [expr {$left > 0 ? [format ", leaving %d flops beyond %.0f um of a free BUFx2" $left $::spare_reach] : ""}]]
         set next [new_net ${name}_$index]
         rewire $best A $tap
         rewire $best Y $next
@@ -223,6 +315,8 @@ while {[llength $frontier] > 0} {
 # Build the reuse-aware conflict term of each chroma bank
 # two_word AND NOT (hit_lo OR hit_hi) takes the place of the two-word term at its conflict-OR input.
 set conflict_gates {}
+set conflict_entries {}
+set requests {}
 for {set bank 0} {$bank < 4} {incr bank} {
     set entries {}
     foreach iterm [[lindex $two_word $bank] getITerms] {
@@ -234,19 +328,24 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set entry [lindex $entries 0]
     set or_cell [$entry getInst]
     lappend conflict_gates $or_cell
+    lappend conflict_entries $entry
     set lo_cell [[net_driver [lindex $hit_lo $bank]] getInst]
     set hi_cell [[net_driver [lindex $hit_hi $bank]] getInst]
     set word_cell [[net_driver [lindex $two_word $bank]] getInst]
+    lappend requests [list "bank $bank hit NOR" [list $lo_cell $hi_cell $or_cell] {NOR2x1}]
+    # The AND is a spare AND2x2, or a spare AO22x1 whose B1 and B2 stay on the island's tie low, so that it
+    # gives A1 AND A2
+    lappend requests [list "bank $bank conflict AND" [list $word_cell $or_cell] {AND2x2 AO22x1}]
+}
 
-    set nor [take_spare NOR2x1 "bank $bank hit NOR" [list $lo_cell $hi_cell $or_cell]]
-    # The AND is a spare AND2x2, or where none lies within reach a spare AO22x1 whose B1 and B2 stay on the
-    # island's tie low, so that it gives A1 AND A2
-    set and [take_spare AND2x2 "bank $bank conflict AND" [list $word_cell $or_cell] 1]
-    set and_pins {A B}
-    if {$and eq ""} {
-        set and [take_spare AO22x1 "bank $bank conflict AND" [list $word_cell $or_cell]]
-        set and_pins {A1 A2}
-    }
+# The banks' eight gates are taken together, so that the most constrained goes first
+set bank_gates [take_spares $requests]
+for {set bank 0} {$bank < 4} {incr bank} {
+    set nor [dict get $bank_gates "bank $bank hit NOR"]
+    set and [dict get $bank_gates "bank $bank conflict AND"]
+    set and_pins [expr {[master_of $and] eq "AND2x2_ASAP7_75t_L" ? {A B} : {A1 A2}}]
+    set entry [lindex $conflict_entries $bank]
+    set or_cell [$entry getInst]
     set reused [new_net u_front.u_issue.chroma_reused_$bank]
     set term [new_net u_front.u_issue.conflict_term_$bank]
     rewire $nor A [lindex $hit_lo $bank]
