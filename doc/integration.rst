@@ -27,8 +27,9 @@ of one clock domain only, so the two shift clocks need not be aligned.
 
 Inside the block the clock tree gives the figures below (present layouts, SS,
 router's extraction, ps, from ``make checks`` on A0). B0's differ from them by
-1.5 ps at the most, and its clk_axi reaches the transfer registers 11.3 ps
-after clk_core, where A0's does 15.5 ps after it.
+0.3 ps at the most. At the registers that transfer between the clocks,
+clk_axi arrives within 3.4 ps of clk_core in A0 and 3.5 ps in B0, on average
+and both at the latest (SS) and at the earliest (FF).
 
 .. list-table::
    :header-rows: 1
@@ -39,16 +40,16 @@ after clk_core, where A0's does 15.5 ps after it.
      - Range
    * - clk_core
      - flops
-     - 288.6
-     - 275.6 to 319.0
+     - 290.7
+     - 281.8 to 318.3
    * - clk_core
      - SRAMs
-     - 280.9
-     - 245.7 to 305.7
+     - 283.9
+     - 240.5 to 299.7
    * - clk_axi
      - flops
-     - 300.4
-     - 297.7 to 303.5
+     - 297.8
+     - 294.6 to 300.0
 
 Resets
 ======
@@ -322,8 +323,9 @@ for it (given in its section), from their final layouts.
      - the scan chain tables for the tester
 
 The checks of the views gave these results (``make views-check``, on the
-layouts of run record "Run 34: B0 signed off, multipliers synthesized
-apart"):
+A0 layout of run record "Run 34: B0 signed off, multipliers synthesized
+apart" and the B0 layout of run record "Run 36: B0 keeps its spare
+reach"):
 
 * The GDS has the LEF's outline (347.49 x 90.18 um), and every one of the 648
   pin shapes of the 616 LEF pins is covered by a GDS pin shape of that name
@@ -331,7 +333,7 @@ apart"):
 * The netlist and SPEF read in OpenSTA annotate 53,212 nets in A0 and 53,234
   in B0. The nets left out (1,685 and 1,663) have no wires. With the SPEF the
   block times at +16.38 ps of setup at SS and +3.34 ps of hold at FF in A0,
-  and +16.21 and +3.24 ps in B0.
+  and +16.17 and +3.25 ps in B0.
 * The LEF and Liberty read in OpenROAD as a macro of a small top, with the
   block's port budgets on the top's ports, give port slacks that are never
   more than 1.8 ps above the block's own for setup, and never above them for

@@ -879,9 +879,14 @@ Metal-only rules
 ----------------
 
 B0 rewires placed spare cells only. No cell is added or moved, and every layer
-up to and including M1 must be XOR-clean against A0. The edit is a script on
-the A0 database, and the matching RTL change is a patch applied to a copy of
-the A0 RTL, so that the A0 database can still be rebuilt. B0 is signed off
+up to and including M1 must be XOR-clean against A0. The edit takes a spare
+cell only while every flop within 20 um of it keeps another free spare of the
+same type within 20 um, so that after B0 every flop still lies within 20 um
+of a free spare of every type (the spare reach check of section
+Verification). It chooses the eight gates of the chroma banks together, the
+gate with the fewest such spares in reach first. The edit is a script on the
+A0 database, and the matching RTL change is a patch applied to a copy of the
+A0 RTL, so that the A0 database can still be rebuilt. B0 is signed off
 under its own configuration, ``tsu_b0``, with the same limits.
 
 B0's sign-off proves the B0 layout's netlist equal to a synthesis of the B0
@@ -949,10 +954,11 @@ issue-cluster spare flop (1.7 um away in the trial B0 run).
 Margins
 -------
 
-B0 puts a NOR2 and an AND2 from an island up to 20 um away into each chroma
-bank's two-word path (where no free AND2 lies within 20 um, an AO22 whose
-second pair stays on the island's tie low; the present layout needs none), which adds about 50 to 100 ps at SS (95 ps on the worst
-bank in the trial B0 run). A0 therefore keeps these margins:
+B0 puts a NOR2 and an AND from an island up to 20 um away into each chroma
+bank's two-word path, which adds about 50 to 100 ps at SS (95 ps on the worst
+bank in the trial B0 run). The AND is an AND2, or where no AND2 may be taken
+an AO22 whose second pair stays on the island's tie low (banks 2 and 3 in the
+present layout). A0 therefore keeps these margins:
 
 * Every ``chroma_two_word`` term keeps 120 ps of setup slack to the advance at
   SS.

@@ -437,3 +437,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - as runs 33 and 34
      - Run 35: release 1.6
+   * - 36
+     - B0 edited again on run 34's A0, PASS
+     - +20.5 (B0)
+     - 0
+     - +3.8 (B0)
+     - as run 34 (A0 not laid out again)
+     - 0
+     - as run 34
+     - Run 36: B0 keeps its spare reach

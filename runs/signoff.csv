@@ -21,14 +21,14 @@ tsu_b0,core_area_um2,29464.6
 tsu_b0,die_area_um2,31336.6
 tsu_b0,excepted_endpoints,3462
 tsu_b0,exceptions,11
-tsu_b0,hold_slack_ns,0.003298
+tsu_b0,hold_slack_ns,0.003802
 tsu_b0,max_delays_ns,6.0251
 tsu_b0,period_ns,0.8417
-tsu_b0,power_mw,92.7501
-tsu_b0,setup_slack_ns,0.020374
+tsu_b0,power_mw,92.7503
+tsu_b0,setup_slack_ns,0.020453
 tsu_b0,synth_cells,43670
 tsu_b0,timed_endpoints,47220
-tsu_b0,wire_length_um,373435
+tsu_b0,wire_length_um,373397
 tsu_l4,bench_hit_latency_cycles,16
 tsu_l4,bench_throughput_pct,100
 tsu_l4,cell_area_um2,8063.57
