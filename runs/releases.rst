@@ -74,6 +74,13 @@ holds no tags: a clone finds a release by the commit below.
        A0, B0, ``tsu_l4p`` and ``tsu_l4p_lp`` laid out again, and B0's
        reference synthesized as A0; SIGNOFF PASS on all seven
      - Run 35: release 1.6
+   * - 1.7
+     - 21b0319
+     - 2026-12-26
+     - the seven revisions as in 1.6 but B0, edited again so that every
+       flop keeps a free spare of every type within 20 um; SIGNOFF PASS on
+       all seven
+     - Run 37: release 1.7
 
 Release 1.0 is commit 63f80c0. From a clean clone of it, ``make signoff``
 built both revisions, and ``signoff run --release`` gave SIGNOFF PASS on
@@ -229,3 +236,17 @@ closed these items:
 * clk_axi meets clk_core within 30 ps at the transfer registers of A0 and
   B0 again, and ``tsu_l4p``'s chain 15 starts within 20 um of scan_in[15].
 
+Release 1.7 is commit 21b0319. It keeps A0, ``tsu_l4``, ``tsu_l4p``,
+``tsu_l4p_lp``, ``tsu_l4p_lp_hs`` and ``tsu_l4p_lp_hs_ar`` of release 1.6
+byte for byte, and B0 edited again on the same A0. From a clean clone of it,
+``make signoff`` gave SIGNOFF PASS on all seven configurations with
+``signoff/pending`` empty, every own check passing with none listed as a
+miss, and the views check passing on all seven, in 106 minutes (run record
+"Run 37: release 1.7", with the SHA-256 of every final DEF and GDS). The
+release closed this item:
+
+* After B0's edit every flop lies within 20 um of a free spare gate of every
+  type (at most 19.7 um), where the free AND2x2 and NOR2x1 cells had lain up
+  to 27.3 and 24.7 um from the issue cluster's flops: the edit takes a spare
+  only while every flop near it keeps another of its type within 20 um (run
+  record "Run 36: B0 keeps its spare reach").

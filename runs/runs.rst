@@ -446,3 +446,12 @@ something has a record in this folder, named by its title in the last column.
      - 0
      - as run 34
      - Run 36: B0 keeps its spare reach
+   * - 37 (release 1.7)
+     - release 1.7, all seven revisions, PASS
+     - as runs 33, 34 and 36
+     - 0
+     - as runs 33, 34 and 36
+     - as runs 33 and 34
+     - 0
+     - as runs 33 and 34
+     - Run 37: release 1.7
